@@ -1,0 +1,407 @@
+Kiviuq-AMC interface
+====================
+
+Kiviuq-AMC sits between the channelizer on its west edge and the demodulator on its east edge. Samples
+pass through it unchanged, three cycles late, while it classifies the channel. Software reaches it over
+the chip's register ring, which also carries the decision-tree table and read access to the four analysis
+memories. This page is what the ports and registers do, in enough detail to verify the block from.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 10 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - Core clock, 137 MHz (7.30 ns)
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low
+   * - ``ring_clk``
+     - in
+     -
+     - Register ring clock, 20 MHz (50 ns), asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - async
+     - Ring reset, active low
+   * - ``in_valid``
+     - in
+     - ``clk``
+     - A sample is present on ``in_i`` and ``in_q``
+   * - ``in_i[11:0]``, ``in_q[11:0]``
+     - in
+     - ``clk``
+     - Complex sample, two's complement
+   * - ``in_sync``
+     - in
+     - ``clk``
+     - With ``in_valid``, the first sample of a channelizer frame
+   * - ``out_valid``, ``out_i``, ``out_q``, ``out_sync``
+     - out
+     - ``clk``
+     - ``in_valid``, ``in_i``, ``in_q`` and ``in_sync`` exactly 3 cycles later
+   * - ``out_frame``
+     - out
+     - ``clk``
+     - With ``out_valid``, the first sample of an analysis frame
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - ``ring_clk``
+     - Ring bytes from the previous node
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - ``ring_clk``
+     - Ring bytes to the next node
+   * - ``scan_en``
+     - in
+     - both
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - both
+     - Test mode, 0 in functional mode; bypasses both reset synchronizers
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - both
+     - Scan chains, one bit each
+
+Sample path
+-----------
+
+There is no back-pressure, so the channelizer may present a sample in every cycle. The east outputs copy
+the west inputs with a fixed latency of exactly 3 ``clk`` cycles, whether the core is classifying, idle or
+in reset. Only ``out_valid`` is forced, and it is held low while the core reset is asserted and for the 3
+cycles after it is released, so that no sample taken in reset appears on the east side.
+
+The analysis frame grid counts valid samples, ``FFT_POINTS`` (256) to a frame. While no classification is
+collecting, a sample with ``in_valid`` and ``in_sync`` both high restarts the grid and becomes the first
+sample of a frame. During a collection the grid runs free, so that every analysis frame is whole. An
+``in_sync`` that then falls off the grid sets the ``SYNC_OFF_GRID`` flag of the classification and is
+otherwise ignored. ``out_frame`` marks the sample that the grid counted as the first of a frame, 3 cycles
+after it arrived.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes, 8 bits wide with a valid, clocked by ``ring_clk``. Every node passes
+each byte on one ring cycle later, so this block adds exactly one cycle of latency to the ring. A packet is
+seven bytes long and packets are separated by at least one idle cycle (``ring_in_valid`` low).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Byte
+     - Name
+     - Contents
+   * - 0
+     - command
+     - Bit 7 is 1 for a write and 0 for a read, bits 6 to 4 are 0, bits 3 to 0 name the node
+   * - 1, 2
+     - address
+     - Register word address, most significant byte first
+   * - 3 to 6
+     - data
+     - 32-bit data, most significant byte first
+
+This block is node 1 (``RING_NODE``). A packet for another node passes unchanged. A write to this node
+takes effect when its seventh byte arrives and also passes on unchanged. On a read, the node copies the
+whole addressed register when the second address byte arrives and puts that copy in place of the four data
+bytes as they pass, so a read is never torn by a register that changes mid-packet. A read or write of an
+unused address returns zero and has no effect.
+
+A node acts only on a complete run of seven bytes. It clears its byte count on every idle cycle and ignores
+any byte after the seventh until the next idle cycle. A packet cut short by a reset further up the ring is
+therefore dropped whole, and the ring reframes on the next packet. After its own reset a node neither acts
+nor forwards until it has seen ``ring_in_valid`` low.
+
+Register map
+------------
+
+Addresses are word addresses. Unlisted bits read 0 and ignore writes. Configuration registers live in the
+ring domain and are copied into the core when a classification starts, so writing them during a
+classification changes nothing until the next start. Results are copied into the ring domain in one
+transfer when a classification ends, so a set read after ``DONE`` belongs to one classification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4B414D43
+     - Block identifier
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 0
+     - Bit 0 ``START``: writing 1 requests a classification; reads 0. Bit 1 ``TABLE_LOADED``: software sets
+       it once the tree table holds a valid tree
+   * - 0x0002
+     - ``STATUS``
+     - RO
+     - see below
+     - Status bits, listed below
+   * - 0x0003
+     - ``ENV_SHIFT``
+     - RW
+     - 32
+     - Bits 5 to 0: right shift that brings the envelope (I²+Q²)² to 12 bits
+   * - 0x0004
+     - ``AMP_SCALE``
+     - RW
+     - 0x400
+     - Bits 11 to 0: amplitude bin scale, unsigned with 10 fraction bits
+   * - 0x0005
+     - ``PHASE_STEP``
+     - RW
+     - 0
+     - Bits 15 to 0: phase ramp step per sample, two's complement, in units of 2π/65536
+   * - 0x0006
+     - ``FIT_CONFIG``
+     - RW
+     - 0x48
+     - Bits 3 to 0: ring-fit iterations, 1 to 8 (0 counts as 1, above 8 as 8). Bits 6 to 4: rings, 1 to 4
+       (0 counts as 1, above 4 as 4)
+   * - 0x0007
+     - ``LINE_GUARD``
+     - RW
+     - 2
+     - Bits 7 to 0: envelope bins next to DC left out of the line search
+   * - 0x0010
+     - ``CLASS``
+     - RO
+     - 0
+     - Bits 3 to 0 format class, bits 7 to 4 rate class, bits 14 to 8 nodes visited, bit 15 tree error
+   * - 0x0011
+     - ``CYCLES``
+     - RO
+     - 0
+     - Core cycles from the accepted start to done
+   * - 0x0012 to 0x001F
+     - ``FEATURE0`` to ``FEATURE13``
+     - RO
+     - 0
+     - The feature vector, listed below
+   * - 0x0020
+     - ``RING_RADII``
+     - RO
+     - 0
+     - Ring radii in amplitude bins, ring 0 in bits 7 to 0 up to ring 3 in bits 31 to 24
+   * - 0x0021
+     - ``FLAGS``
+     - RO
+     - 0
+     - Bit 0 tree error, bit 1 spectrum saturated, bit 2 envelope saturated, bit 3 ``in_sync`` off the grid
+   * - 0x0030
+     - ``WIN_ADDR``
+     - RW
+     - 0
+     - Bits 7 to 0 word address, bits 10 to 8 memory: 0 tree table, 1 power spectrum, 2 envelope spectrum,
+       3 amplitude histogram, 4 phase histogram
+   * - 0x0031
+     - ``WIN_DATA_HI``
+     - RW
+     - 0
+     - Bits 63 to 32 of the window word
+   * - 0x0032
+     - ``WIN_DATA_LO``
+     - RW
+     - 0
+     - Bits 31 to 0 of the window word
+   * - 0x0033
+     - ``WIN_CMD``
+     - WO
+     - 0
+     - Bit 0 read, bit 1 write; reads 0
+   * - 0x0034
+     - ``WIN_STATUS``
+     - RO
+     - 0
+     - Bit 0 busy, bit 1 done, bit 2 error
+
+``STATUS`` bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``BUSY``
+     - A classification has been accepted and has not ended
+   * - 1
+     - ``DONE``
+     - The result registers hold a classification; cleared by the next accepted start
+   * - 2
+     - ``ABORTED``
+     - A core reset dropped a classification; sticky, cleared by the next accepted start
+   * - 3
+     - ``CORE_IN_RESET``
+     - The core reset is asserted now (synchronized into the ring domain)
+   * - 4
+     - ``START_REFUSED``
+     - The last start was refused because the core was busy or in reset; cleared by an accepted start
+   * - 5
+     - ``DISCARDED``
+     - The ring was reset during the last classification, whose results were discarded
+   * - 6
+     - ``WIN_ERROR``
+     - Copy of ``WIN_STATUS`` bit 2
+
+The feature vector, in the order in which the tree addresses it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Index
+     - Feature
+     - Meaning
+   * - 0
+     - ``TOTAL_POWER``
+     - Sum of the averaged power spectrum, shifted right by 8, saturating at 2\ :sup:`32`-1
+   * - 1
+     - ``CENTRE``
+     - Band centre in bins, two's complement
+   * - 2
+     - ``BANDWIDTH``
+     - Occupied bandwidth B in bins
+   * - 3
+     - ``WIDTH_3DB``
+     - Width at half the peak power, in bins
+   * - 4
+     - ``ROLLOFF``
+     - Roll-off α, unsigned with 8 fraction bits
+   * - 5
+     - ``RATE_BIN``
+     - Envelope bin of the symbol-rate line
+   * - 6
+     - ``LINE_STRENGTH``
+     - Line peak over the mean of the searched bins, 8 fraction bits
+   * - 7 to 9
+     - ``RING_RATIO_1`` to ``_3``
+     - Ring radius over the innermost, 8 fraction bits
+   * - 10 to 12
+     - ``HARM_2``, ``HARM_4``, ``HARM_8``
+     - Normalized phase-histogram harmonic magnitudes, 16 fraction bits
+   * - 13
+     - ``AMP_SPREAD``
+     - Amplitude spread about the fitted rings
+
+The units' own pages in the specification give each feature's arithmetic exactly.
+
+Classification
+--------------
+
+Software loads the tree table through the window, sets ``TABLE_LOADED``, writes the configuration and
+then writes ``START``. The start is accepted when the core is idle and out of reset, and it waits for any
+window operation in progress to finish. The core then clears both histograms, waits for the next frame
+boundary, collects 64 power frames and 64 envelope frames in turn (power first), drains the FFT, runs the
+spectral estimator, line search, ring fitter and phase statistics, walks the tree and copies the results
+into the ring domain, which sets ``DONE``. From an accepted start to ``DONE`` takes at most 40,000 core
+cycles at 256 points with a sample in every cycle.
+
+The tree table holds 64 nodes of 64 bits. The walk starts at node 0 and reads one node at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Internal node (bit 63 = 0)
+   * - 62 to 58
+     - Feature index, 0 to 13
+   * - 45 to 40
+     - Next node when the feature is below the threshold
+   * - 37 to 32
+     - Next node otherwise
+   * - 31 to 0
+     - Threshold, compared unsigned with the feature word
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Leaf (bit 63 = 1)
+   * - 7 to 4
+     - Rate class
+   * - 3 to 0
+     - Format class
+
+A walk that visits more than 64 nodes, meets a feature index above 13, or starts while ``TABLE_LOADED`` is
+0 ends with format and rate class 0xF and sets the tree error bit.
+
+Memory window
+-------------
+
+The window reaches the tree table (read and write) and the two spectra and two histograms (read only). To
+write a tree node, software writes ``WIN_DATA_HI`` and ``WIN_DATA_LO``, then ``WIN_ADDR``, then ``WIN_CMD``
+with bit 1 set. To read a word, it writes ``WIN_ADDR`` and then ``WIN_CMD`` with bit 0 set, polls
+``WIN_STATUS`` until done, and reads the data registers (a spectrum or histogram word comes back in
+``WIN_DATA_LO``, with ``WIN_DATA_HI`` zero).
+
+The core serves a window command only while it is idle. A command issued during a classification, a write
+to any memory but the tree table, a memory code above 4, or a command while one is still busy ends with
+error set and touches no memory. A window write and a tree walk can therefore never meet on the table, and a
+window read never meets the histogram clear or an accumulation.
+
+Requests that can meet
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - ``START`` while busy or in core reset
+     - Refused, ``START_REFUSED`` set, the running classification continues
+   * - ``START`` while a window command is busy
+     - Accepted; the classification begins once the window command has finished
+   * - Window command during a classification
+     - Refused with the window error bit; no memory is touched
+   * - Configuration write during a classification
+     - Takes effect at the next start
+   * - Register read during the results copy
+     - Returns either the whole old or the whole new word, never a mix
+   * - ``in_sync`` off the grid during a collection
+     - Ignored by the grid; ``SYNC_OFF_GRID`` set in ``FLAGS``
+   * - ``in_sync`` while not collecting
+     - Restarts the grid at that sample
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a two-flop
+synchronizer. Both must be held low for at least 8 ring clock cycles (400 ns, which is at least 54 core
+cycles), so that every synchronizer and both halves of every handshake see it.
+
+A core reset alone aborts any classification, drops every sample in flight and holds ``out_valid`` low. The
+ring keeps forwarding packets and answers for the core: ``CORE_IN_RESET`` is set while the reset lasts, a
+classification in progress sets the sticky ``ABORTED``, and a start is refused. The tree table keeps its
+contents, because the memories' enables change only on clock edges.
+
+A ring reset alone returns every ring register to its reset value and holds ``ring_out_valid`` low. The core
+finishes any classification in progress with the configuration that it took at start, and then discards
+its results and sets ``DISCARDED``. Neither side waits on the other while the other is in reset.
+
+After either reset, a ring access or a sample in the first cycle after release is handled normally.
