@@ -1,0 +1,245 @@
+// Twiddle multiplier after a radix-2^2 pair. The twiddle comes from the cosine table, radix-4 Booth
+// digits of its magnitudes select the partial products, a carry-save tree reduces them, and a
+// two-slice adder finishes the sum, rounded half up to 16 bits.
+module amc_fft_twiddle #(
+  parameter int TAG_W = 10,
+  parameter int SPAN_BITS = 6
+) (
+  input  logic             clk,
+  input  logic             pipe_clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  input  logic [TAG_W-1:0] in_tag,
+  input  logic [31:0]      in_data,
+  output logic             out_valid,
+  output logic [TAG_W-1:0] out_tag,
+  output logic [31:0]      out_data
+);
+
+  localparam int LATENCY = 4;
+  localparam int WIDTH = 31;
+  localparam int ROWS = 18;
+
+  // Twiddle exponent from the position. The pair's output index is position + span, and its
+  // exponent is (index mod span) times the bit-reversed two bits above.
+  logic [1:0]           quarter;
+  logic [1:0]           factor;
+  logic [SPAN_BITS+1:0] exponent;
+  logic [7:0]           cos_angle;
+  logic [7:0]           sin_angle;
+
+  assign quarter = in_tag[SPAN_BITS +: 2] + 2'd1;
+  assign factor = {quarter[0], quarter[1]};
+  assign exponent = in_tag[SPAN_BITS-1:0] * factor;
+  assign cos_angle = 8'(exponent) << (6 - SPAN_BITS);
+  assign sin_angle = cos_angle - 8'd64;
+
+  logic [14:0] cos_magnitude;
+  logic        cos_negative;
+  logic [14:0] sin_magnitude;
+  logic        sin_negative;
+
+  amc_fft_cosine u_cos (
+    .angle(cos_angle),
+    .magnitude(cos_magnitude),
+    .negative(cos_negative)
+  );
+
+  amc_fft_cosine u_sin (
+    .angle(sin_angle),
+    .magnitude(sin_magnitude),
+    .negative(sin_negative)
+  );
+
+  // Booth digits of the magnitudes, as {negative, double, single}. Negating every digit negates the
+  // value, so the table's sign costs no adder.
+  logic [16:0] cos_bits;
+  logic [16:0] sin_bits;
+  logic [2:0]  cos_select [8];
+  logic [2:0]  sin_select [8];
+
+  assign cos_bits = {1'b0, cos_magnitude, 1'b0};
+  assign sin_bits = {1'b0, sin_magnitude, 1'b0};
+
+  for (genvar i = 0; i < 8; i++) begin : g_digit
+    logic [2:0] c;
+    logic [2:0] s;
+
+    assign c = cos_bits[2*i +: 3];
+    assign s = sin_bits[2*i +: 3];
+    assign cos_select[i] = {c[2] ^ cos_negative, (c == 3'b100) | (c == 3'b011), c[1] ^ c[0]};
+    assign sin_select[i] = {s[2] ^ sin_negative, (s == 3'b100) | (s == 3'b011), s[1] ^ s[0]};
+  end
+
+  // Digits and data
+  logic [2:0]         cos_digit [8];
+  logic [2:0]         sin_digit [8];
+  logic [7:0]         sin_flip_im;
+  logic signed [15:0] a_re;
+  logic signed [15:0] a_im;
+
+  always_ff @(posedge pipe_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      cos_digit[i] <= cos_select[i];
+      sin_digit[i] <= sin_select[i];
+      sin_flip_im[i] <= ~sin_select[i][2];
+    end
+    a_re <= in_data[31:16];
+    a_im <= in_data[15:0];
+  end
+
+  // Partial products: re = a_re*cos + a_im*sin, im = a_im*cos - a_re*sin
+  logic [WIDTH-1:0] re_wide;
+  logic [WIDTH-1:0] im_wide;
+  logic [WIDTH-1:0] re_rows [16];
+  logic [WIDTH-1:0] im_rows [16];
+  logic [WIDTH-1:0] re_correction;
+  logic [WIDTH-1:0] im_correction;
+  logic [15:0]      re_negative;
+  logic [15:0]      im_negative;
+
+  assign re_wide = WIDTH'(a_re);
+  assign im_wide = WIDTH'(a_im);
+
+  for (genvar i = 0; i < 8; i++) begin : g_rows
+    logic             re_cos_flip;
+    logic             re_sin_flip;
+    logic             im_cos_flip;
+    logic             im_sin_flip;
+    logic [WIDTH-1:0] re_cos;
+    logic [WIDTH-1:0] re_sin;
+    logic [WIDTH-1:0] im_cos;
+    logic [WIDTH-1:0] im_sin;
+
+    assign re_cos_flip = cos_digit[i][2];
+    assign re_sin_flip = sin_digit[i][2];
+    assign im_cos_flip = cos_digit[i][2];
+    assign im_sin_flip = sin_flip_im[i];
+
+    assign re_cos = cos_digit[i][0] ? re_wide : cos_digit[i][1] ? re_wide << 1 : '0;
+    assign re_sin = sin_digit[i][0] ? im_wide : sin_digit[i][1] ? im_wide << 1 : '0;
+    assign im_cos = cos_digit[i][0] ? im_wide : cos_digit[i][1] ? im_wide << 1 : '0;
+    assign im_sin = sin_digit[i][0] ? re_wide : sin_digit[i][1] ? re_wide << 1 : '0;
+
+    assign re_rows[2*i] = (re_cos_flip ? ~re_cos : re_cos) << (2 * i);
+    assign re_rows[2*i+1] = (re_sin_flip ? ~re_sin : re_sin) << (2 * i);
+    assign im_rows[2*i] = (im_cos_flip ? ~im_cos : im_cos) << (2 * i);
+    assign im_rows[2*i+1] = (im_sin_flip ? ~im_sin : im_sin) << (2 * i);
+
+    assign re_negative[2*i] = re_cos_flip;
+    assign re_negative[2*i+1] = re_sin_flip;
+    assign im_negative[2*i] = im_cos_flip;
+    assign im_negative[2*i+1] = im_sin_flip;
+  end
+
+  // The +1 of each inverted row, two per digit weight, packed into one row
+  for (genvar i = 0; i < 8; i++) begin : g_correction
+    assign re_correction[2*i] = re_negative[2*i] ^ re_negative[2*i+1];
+    assign re_correction[2*i+1] = re_negative[2*i] & re_negative[2*i+1];
+    assign im_correction[2*i] = im_negative[2*i] ^ im_negative[2*i+1];
+    assign im_correction[2*i+1] = im_negative[2*i] & im_negative[2*i+1];
+  end
+
+  assign re_correction[WIDTH-1:16] = '0;
+  assign im_correction[WIDTH-1:16] = '0;
+
+  localparam logic [WIDTH-1:0] ROUND = WIDTH'(1) << 14;
+
+  logic [ROWS*WIDTH-1:0] re_tree;
+  logic [ROWS*WIDTH-1:0] im_tree;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      re_tree[i*WIDTH +: WIDTH] = re_rows[i];
+      im_tree[i*WIDTH +: WIDTH] = im_rows[i];
+    end
+    re_tree[16*WIDTH +: WIDTH] = re_correction;
+    im_tree[16*WIDTH +: WIDTH] = im_correction;
+    re_tree[17*WIDTH +: WIDTH] = ROUND;
+    im_tree[17*WIDTH +: WIDTH] = ROUND;
+  end
+
+  logic [WIDTH-1:0] re_sum;
+  logic [WIDTH-1:0] re_carry;
+  logic [WIDTH-1:0] im_sum;
+  logic [WIDTH-1:0] im_carry;
+
+  amc_fft_csa #(
+    .ROWS(ROWS),
+    .WIDTH(WIDTH)
+  ) u_re_tree (
+    .rows(re_tree),
+    .sum(re_sum),
+    .carry(re_carry)
+  );
+
+  amc_fft_csa #(
+    .ROWS(ROWS),
+    .WIDTH(WIDTH)
+  ) u_im_tree (
+    .rows(im_tree),
+    .sum(im_sum),
+    .carry(im_carry)
+  );
+
+  logic [WIDTH-1:0] re_sum_q;
+  logic [WIDTH-1:0] re_carry_q;
+  logic [WIDTH-1:0] im_sum_q;
+  logic [WIDTH-1:0] im_carry_q;
+
+  always_ff @(posedge pipe_clk) begin
+    re_sum_q <= re_sum;
+    re_carry_q <= re_carry;
+    im_sum_q <= im_sum;
+    im_carry_q <= im_carry;
+  end
+
+  // Final add over two cycles
+  logic [WIDTH-1:0] re_total;
+  logic [WIDTH-1:0] im_total;
+
+  amc_fft_adder #(
+    .WIDTH(WIDTH),
+    .SLICE(16)
+  ) u_re_adder (
+    .clk(pipe_clk),
+    .a(re_sum_q),
+    .b(re_carry_q),
+    .sum(re_total)
+  );
+
+  amc_fft_adder #(
+    .WIDTH(WIDTH),
+    .SLICE(16)
+  ) u_im_adder (
+    .clk(pipe_clk),
+    .a(im_sum_q),
+    .b(im_carry_q),
+    .sum(im_total)
+  );
+
+  assign out_data = {re_total[30:15], im_total[30:15]};
+
+  // Valid and tag beside the data
+  logic [LATENCY-1:0] valid_line;
+  logic [TAG_W-1:0]   tag_line [LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_line <= '0;
+    end else begin
+      valid_line <= {valid_line[LATENCY-2:0], in_valid};
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    tag_line[0] <= in_tag;
+    for (int i = 1; i < LATENCY; i++) begin
+      tag_line[i] <= tag_line[i-1];
+    end
+  end
+
+  assign out_valid = valid_line[LATENCY-1];
+  assign out_tag = tag_line[LATENCY-1];
+
+endmodule
