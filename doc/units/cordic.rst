@@ -1,0 +1,108 @@
+CORDIC
+======
+
+``amc_cordic`` (instance ``u_cordic``) turns each tagged sample into an amplitude bin and a phase bin for
+the histograms. It is a vectoring CORDIC with one iteration per pipeline stage. The phase is taken after
+subtracting a ramp of ``PHASE_STEP`` per sample, so that a known carrier offset can be removed before
+binning. The reference model is ``model/cordic.py`` (``cordic(i, q)`` for one sample and
+``cordic_bins(i, q, amp_scale, phase_step)`` for a collection).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Port
+     - Dir
+     - Function
+   * - ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``
+     - in
+     - A tagged sample, two's complement
+   * - ``amp_scale[11:0]``
+     - in
+     - ``AMP_SCALE``, unsigned with 10 fraction bits
+   * - ``phase_step[15:0]``
+     - in
+     - ``PHASE_STEP``, in units of 2π/65536
+   * - ``col_begin``
+     - in
+     - Pulse at the start of a collection, sets the ramp to 0
+   * - ``bin_valid``, ``amp_bin[7:0]``, ``phase_bin[7:0]``
+     - out
+     - The bins of one sample, exactly 15 cycles after its ``smp_valid``
+
+Arithmetic
+----------
+
+Samples with I < 0 are first turned by π: (x, y) = (-I, -Q) and z = 0x8000, else (x, y) = (I, Q) and
+z = 0. Both are scaled by 16 (4 fraction bits) into 18-bit signed registers. Iteration k = 0 to 11 then
+does, with arithmetic right shifts (floor)::
+
+   y >= 0:  x += y >> k,  y -= x >> k,  z += atan[k]
+   y <  0:  x -= y >> k,  y += x >> k,  z -= atan[k]
+
+where atan[k] = round(atan(2\ :sup:`-k`) · 32768/π) = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20,
+10, 5, and z wraps modulo 2\ :sup:`16`. The largest \|x\| or \|y\| over every 12-bit input is 76,311, so 18
+bits hold them. The final x is the magnitude m, with 4 fraction bits and the CORDIC gain of about 1.6468,
+which is not compensated (``AMP_SCALE`` takes it up). z is the angle in units of 2π/65536, within a few
+units of the true angle.
+
+.. code-block:: text
+
+   amp_bin   = min(255, (m · AMP_SCALE) >> 18)
+   phase_bin = ((z - ramp) mod 65536) >> 8,   ramp of sample n = n · PHASE_STEP mod 65536
+
+The ramp counts the samples that leave the iterations since ``col_begin``, so the first sample of a
+collection takes ramp 0. ``col_begin`` must come while no sample is in the pipeline, which the sequencer
+guarantees because it pulses ``col_begin`` before the collection's first frame.
+
+With the default ``AMP_SCALE`` of 0x400 the bins are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Constant envelope \|x\|
+     - m
+     - ``amp_bin``
+     - ``amp_bin`` at 0xFFF
+   * - 2047 (full scale)
+     - 53,936
+     - 210
+     - 255
+   * - 1024 (-6 dBFS)
+     - 26,983
+     - 105
+     - 255
+   * - 205 (-20 dBFS)
+     - 5,406
+     - 21
+     - 84
+   * - 65 (-30 dBFS)
+     - 1,717
+     - 6
+     - 26
+
+A -20 dBFS signal therefore spans about 21 bins at the default scale, enough to tell rings apart, and
+``AMP_SCALE`` = 0xFFF moves it to 84. A zero sample gives amplitude bin 0 and phase bin 71 (z = 18,177).
+I = -2048, Q = 0 gives z = 32,765, three units short of π.
+
+Pipeline
+--------
+
+The pre-rotation takes one stage, the 12 iterations one stage each, then the ramp is subtracted and the
+magnitude is multiplied by the two 6-bit halves of ``AMP_SCALE`` in one stage, and the halves are added
+and saturated in the last. The latency is 15 cycles for every sample. Valid flags take the asynchronous
+core reset, so a reset drops the samples in flight. Data registers have no reset. The unit runs on a
+gated clock enabled by ``smp_valid``, ``col_begin`` or any sample in flight.
+
+Verification
+------------
+
+``tests/unit/run_stats.sh`` runs ``tb/unit/cordic_tb.sv`` on vectors from ``tests/unit/cordic_vectors.py``:
+every pair of 0, ±1, 2047, -2047, -2048 and ±1024 at scales 0x400, 0xFFF and 0, random samples at random
+scales and steps, full-scale and -20 dBFS tones, a tone with a carrier offset and the ramp that removes it,
+and a step of 0x7FFF. The bench feeds them with random gaps, checks every bin and the 15-cycle latency
+against ``model/cordic.py``, and ends with a core reset in mid-stream after which no bin may appear.

@@ -1,0 +1,142 @@
+// Amplitude and phase bins of each tagged sample.
+// A vectoring CORDIC turns the sample into the right half plane and then runs one iteration per
+// pipeline stage, giving the magnitude (gain not compensated, 4 fraction bits) and the angle in units
+// of 2*pi/65536. The amplitude bin is the magnitude times amp_scale, saturated to 8 bits. The phase bin
+// is the top byte of the angle less a ramp that advances by phase_step per sample from col_begin.
+module amc_cordic
+  import amc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [11:0] amp_scale,
+  input  logic [15:0] phase_step,
+  input  logic        col_begin,
+  input  logic        smp_valid,
+  input  logic [11:0] smp_i,
+  input  logic [11:0] smp_q,
+  output logic        bin_valid,
+  output logic [7:0]  amp_bin,
+  output logic [7:0]  phase_bin
+);
+
+  localparam int ITERATIONS = 12;
+  localparam int FRACTION = 4;
+  localparam int WIDTH = 18;
+  localparam int AMP_SHIFT = 18;
+
+  function automatic logic [15:0] atan_step(input int step);
+    case (step)
+      0: atan_step = 16'd8192;
+      1: atan_step = 16'd4836;
+      2: atan_step = 16'd2555;
+      3: atan_step = 16'd1297;
+      4: atan_step = 16'd651;
+      5: atan_step = 16'd326;
+      6: atan_step = 16'd163;
+      7: atan_step = 16'd81;
+      8: atan_step = 16'd41;
+      9: atan_step = 16'd20;
+      10: atan_step = 16'd10;
+      default: atan_step = 16'd5;
+    endcase
+  endfunction
+
+  // Clock gate
+  logic [ITERATIONS+2:0] valid;
+  logic gclk;
+
+  amc_clock_gate u_gate (
+    .clk(clk),
+    .en(smp_valid | col_begin | (|valid)),
+    .scan_en(scan_en),
+    .gclk(gclk)
+  );
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[ITERATIONS+1:0], smp_valid};
+    end
+  end
+
+  // Turn into the right half plane
+  logic signed [WIDTH-1:0] x [0:ITERATIONS];
+  logic signed [WIDTH-1:0] y [0:ITERATIONS];
+  logic [15:0]             z [0:ITERATIONS];
+
+  logic signed [WIDTH-1:0] in_i;
+  logic signed [WIDTH-1:0] in_q;
+  assign in_i = {{(WIDTH-12-FRACTION){smp_i[11]}}, smp_i, {FRACTION{1'b0}}};
+  assign in_q = {{(WIDTH-12-FRACTION){smp_q[11]}}, smp_q, {FRACTION{1'b0}}};
+
+  always_ff @(posedge gclk) begin
+    if (smp_i[11]) begin
+      x[0] <= -in_i;
+      y[0] <= -in_q;
+      z[0] <= 16'h8000;
+    end else begin
+      x[0] <= in_i;
+      y[0] <= in_q;
+      z[0] <= 16'h0000;
+    end
+  end
+
+  // Iterations
+  for (genvar step = 0; step < ITERATIONS; step++) begin : g_iteration
+    always_ff @(posedge gclk) begin
+      if (!y[step][WIDTH-1]) begin
+        x[step+1] <= x[step] + (y[step] >>> step);
+        y[step+1] <= y[step] - (x[step] >>> step);
+        z[step+1] <= z[step] + atan_step(step);
+      end else begin
+        x[step+1] <= x[step] - (y[step] >>> step);
+        y[step+1] <= y[step] + (x[step] >>> step);
+        z[step+1] <= z[step] - atan_step(step);
+      end
+    end
+  end
+
+  // Phase ramp, applied as samples leave the iterations
+  logic [15:0] ramp;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ramp <= '0;
+    end else if (col_begin) begin
+      ramp <= '0;
+    end else if (valid[ITERATIONS]) begin
+      ramp <= ramp + phase_step;
+    end
+  end
+
+  // Scale and bin. The product is split over two stages: the two halves of amp_scale are multiplied in
+  // one, and added and saturated in the next.
+  logic [WIDTH-1:0]  magnitude;
+  logic [WIDTH+5:0]  product_low;
+  logic [WIDTH+5:0]  product_high;
+  logic [WIDTH+11:0] product;
+  logic [15:0]       phase;
+  assign magnitude = x[ITERATIONS];
+
+  always_ff @(posedge gclk) begin
+    product_low <= magnitude * amp_scale[5:0];
+    product_high <= magnitude * amp_scale[11:6];
+    phase <= z[ITERATIONS] - ramp;
+  end
+
+  assign product = {6'd0, product_low} + {product_high, 6'd0};
+
+  always_ff @(posedge gclk) begin
+    if (|product[WIDTH+11:AMP_SHIFT+8]) begin
+      amp_bin <= 8'hFF;
+    end else begin
+      amp_bin <= product[AMP_SHIFT+7:AMP_SHIFT];
+    end
+    phase_bin <= phase[15:8];
+  end
+
+  assign bin_valid = valid[ITERATIONS+2];
+
+endmodule
