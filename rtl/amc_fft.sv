@@ -84,6 +84,9 @@ module amc_fft
   logic [TAG_W-1:0] link_tag [STAGES+1];
   logic [31:0]      link_data [STAGES+1];
 
+  // The tag each flop-stage link takes at the next edge, from which the stages decode their steering
+  logic [TAG_W-1:0] link_early_tag [2:STAGES];
+
   // Input register; drain samples are zero
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,6 +126,7 @@ module amc_fft
     .in_data(link_data[0]),
     .out_valid(link_valid[1]),
     .out_tag(link_tag[1]),
+    .out_early_tag(),
     .out_data(link_data[1]),
     .read_en(delay0_read_en),
     .read_addr(delay0_read_addr),
@@ -154,6 +158,7 @@ module amc_fft
 
   logic             stage1_valid;
   logic [TAG_W-1:0] stage1_tag;
+  logic [TAG_W-1:0] stage1_early_tag;
   logic [31:0]      stage1_data;
 
   amc_fft_memory_stage #(
@@ -169,6 +174,7 @@ module amc_fft
     .in_data(link_data[1]),
     .out_valid(stage1_valid),
     .out_tag(stage1_tag),
+    .out_early_tag(stage1_early_tag),
     .out_data(stage1_data),
     .read_en(delay1_read_en),
     .read_addr(delay1_read_addr),
@@ -199,9 +205,11 @@ module amc_fft
     .rst_n(rst_n),
     .in_valid(stage1_valid),
     .in_tag(stage1_tag),
+    .early_tag(stage1_early_tag),
     .in_data(stage1_data),
     .out_valid(link_valid[2]),
     .out_tag(link_tag[2]),
+    .out_early_tag(link_early_tag[2]),
     .out_data(link_data[2])
   );
 
@@ -237,6 +245,7 @@ module amc_fft
       .rst_n(rst_n),
       .in_valid(link_valid[k]),
       .in_tag(link_tag[k]),
+      .early_tag(link_early_tag[k]),
       .in_data(link_data[k]),
       .head(head),
       .feedback(feedback),
@@ -255,14 +264,17 @@ module amc_fft
         .rst_n(rst_n),
         .in_valid(butterfly_valid),
         .in_tag(butterfly_tag),
+        .early_tag(link_tag[k]),
         .in_data(butterfly_data),
         .out_valid(link_valid[k+1]),
         .out_tag(link_tag[k+1]),
+        .out_early_tag(link_early_tag[k+1]),
         .out_data(link_data[k+1])
       );
     end else begin : g_direct
       assign link_valid[k+1] = butterfly_valid;
       assign link_tag[k+1] = butterfly_tag;
+      assign link_early_tag[k+1] = link_tag[k];
       assign link_data[k+1] = butterfly_data;
     end
   end

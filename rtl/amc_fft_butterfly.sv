@@ -9,6 +9,7 @@ module amc_fft_butterfly #(
   input  logic             rst_n,
   input  logic             in_valid,
   input  logic [TAG_W-1:0] in_tag,
+  input  logic [TAG_W-1:0] early_tag,
   input  logic [31:0]      in_data,
   input  logic [31:0]      head,
   output logic [31:0]      feedback,
@@ -17,16 +18,37 @@ module amc_fft_butterfly #(
   output logic [31:0]      out_data
 );
 
-  // Second half of each span combines with the delayed first half
-  logic combine;
+  // Steering is decoded a cycle ahead, from the tag that in_tag takes at the next edge, so it leaves
+  // flops instead of a tag bit with 130 loads. Each select has two copies of opposite polarity,
+  // because synthesis merges flops that hold the same function.
+  logic take_sum;
+  logic take_input;
   logic rotate;
+  logic straight;
 
-  assign combine = in_tag[SPAN_BITS];
+  always_ff @(posedge pipe_clk) begin
+    take_sum <= early_tag[SPAN_BITS];
+    take_input <= ~early_tag[SPAN_BITS];
+  end
 
   if (ROTATE) begin : g_rotate
-    assign rotate = combine & ~in_tag[SPAN_BITS+1];
+    always_ff @(posedge pipe_clk) begin
+      rotate <= early_tag[SPAN_BITS] & ~early_tag[SPAN_BITS+1];
+      straight <= ~early_tag[SPAN_BITS] | early_tag[SPAN_BITS+1];
+    end
   end else begin : g_plain
     assign rotate = 1'b0;
+    assign straight = 1'b1;
+  end
+
+  // Both registers load on every pipe_clk edge, so the copies always match the tag beside the data.
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      assert (take_sum == in_tag[SPAN_BITS] && take_input != in_tag[SPAN_BITS])
+        else $error("amc_fft_butterfly: combine select out of step with the tag");
+      assert (rotate == (ROTATE && in_tag[SPAN_BITS] && !in_tag[SPAN_BITS+1]) && straight != rotate)
+        else $error("amc_fft_butterfly: rotate select out of step with the tag");
+    end
   end
 
   logic signed [15:0] x_re;
@@ -50,10 +72,10 @@ module amc_fft_butterfly #(
 
   assign sum_re_operand = rotate ? x_im : x_re;
   assign diff_re_operand = ~sum_re_operand;
-  assign sum_im_operand = rotate ? ~x_re : x_im;
+  assign sum_im_operand = straight ? x_im : ~x_re;
   assign sum_im_carry = rotate;
-  assign diff_im_operand = rotate ? x_re : ~x_im;
-  assign diff_im_carry = ~rotate;
+  assign diff_im_operand = straight ? ~x_im : x_re;
+  assign diff_im_carry = straight;
 
   logic [16:0] sum_re;
   logic [16:0] sum_im;
@@ -66,7 +88,7 @@ module amc_fft_butterfly #(
   assign diff_im = {u_im[15], u_im} + {diff_im_operand[15], diff_im_operand} + {16'd0, diff_im_carry};
 
   // Halve by dropping the low bit
-  assign feedback = combine ? {diff_re[16:1], diff_im[16:1]} : in_data;
+  assign feedback = take_input ? in_data : {diff_re[16:1], diff_im[16:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,7 +100,7 @@ module amc_fft_butterfly #(
 
   always_ff @(posedge pipe_clk) begin
     out_tag <= in_tag;
-    out_data <= combine ? {sum_re[16:1], sum_im[16:1]} : head;
+    out_data <= take_sum ? {sum_re[16:1], sum_im[16:1]} : head;
   end
 
 endmodule

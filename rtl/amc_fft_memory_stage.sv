@@ -14,6 +14,7 @@ module amc_fft_memory_stage #(
   input  logic [31:0]      in_data,
   output logic             out_valid,
   output logic [TAG_W-1:0] out_tag,
+  output logic [TAG_W-1:0] out_early_tag,
   output logic [31:0]      out_data,
   output logic             read_en,
   output logic [7:0]       read_addr,
@@ -65,6 +66,7 @@ module amc_fft_memory_stage #(
     .rst_n(rst_n),
     .in_valid(wait_valid[1]),
     .in_tag(wait_tag[1]),
+    .early_tag(wait_tag[0]),
     .in_data(wait_data[1]),
     .head(read_data),
     .feedback(feedback),
@@ -72,6 +74,8 @@ module amc_fft_memory_stage #(
     .out_tag(out_tag),
     .out_data(out_data)
   );
+
+  assign out_early_tag = wait_tag[1];
 
   // Write back to the same slot
   always_ff @(posedge clk) begin

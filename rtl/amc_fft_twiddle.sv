@@ -10,9 +10,11 @@ module amc_fft_twiddle #(
   input  logic             rst_n,
   input  logic             in_valid,
   input  logic [TAG_W-1:0] in_tag,
+  input  logic [TAG_W-1:0] early_tag,
   input  logic [31:0]      in_data,
   output logic             out_valid,
   output logic [TAG_W-1:0] out_tag,
+  output logic [TAG_W-1:0] out_early_tag,
   output logic [31:0]      out_data
 );
 
@@ -22,17 +24,33 @@ module amc_fft_twiddle #(
 
   // Twiddle exponent from the position. The pair's output index is position + span, and its
   // exponent is (index mod span) times the bit-reversed two bits above.
-  logic [1:0]           quarter;
-  logic [1:0]           factor;
-  logic [SPAN_BITS+1:0] exponent;
-  logic [7:0]           cos_angle;
-  logic [7:0]           sin_angle;
+  function automatic logic [7:0] angle_of(logic [TAG_W-1:0] tag);
+    logic [1:0]           quarter;
+    logic [1:0]           factor;
+    logic [SPAN_BITS+1:0] exponent;
+    quarter = tag[SPAN_BITS +: 2] + 2'd1;
+    factor = {quarter[0], quarter[1]};
+    exponent = tag[SPAN_BITS-1:0] * factor;
+    return 8'(exponent) << (6 - SPAN_BITS);
+  endfunction
 
-  assign quarter = in_tag[SPAN_BITS +: 2] + 2'd1;
-  assign factor = {quarter[0], quarter[1]};
-  assign exponent = in_tag[SPAN_BITS-1:0] * factor;
-  assign cos_angle = 8'(exponent) << (6 - SPAN_BITS);
+  // The angle is registered a cycle ahead, from the tag that in_tag takes at the next edge, so the
+  // first cycle holds only the table look-ups and the digit decode.
+  logic [7:0] cos_angle;
+  logic [7:0] sin_angle;
+
+  always_ff @(posedge pipe_clk) begin
+    cos_angle <= angle_of(early_tag);
+  end
+
   assign sin_angle = cos_angle - 8'd64;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      assert (cos_angle == angle_of(in_tag))
+        else $error("amc_fft_twiddle: angle out of step with the tag");
+    end
+  end
 
   logic [14:0] cos_magnitude;
   logic        cos_negative;
@@ -71,10 +89,12 @@ module amc_fft_twiddle #(
     assign sin_select[i] = {s[2] ^ sin_negative, (s == 3'b100) | (s == 3'b011), s[1] ^ s[0]};
   end
 
-  // Digits and data
+  // Digits and data. The imaginary rows take inverted copies of the digits, because synthesis
+  // merges flops of one function and each select would then drive 62 row bits.
   logic [2:0]         cos_digit [8];
   logic [2:0]         sin_digit [8];
-  logic [7:0]         sin_flip_im;
+  logic [2:0]         cos_digit_n [8];
+  logic [2:0]         sin_digit_n [8];
   logic signed [15:0] a_re;
   logic signed [15:0] a_im;
 
@@ -82,13 +102,15 @@ module amc_fft_twiddle #(
     for (int i = 0; i < 8; i++) begin
       cos_digit[i] <= cos_select[i];
       sin_digit[i] <= sin_select[i];
-      sin_flip_im[i] <= ~sin_select[i][2];
+      cos_digit_n[i] <= ~cos_select[i];
+      sin_digit_n[i] <= ~sin_select[i];
     end
     a_re <= in_data[31:16];
     a_im <= in_data[15:0];
   end
 
-  // Partial products: re = a_re*cos + a_im*sin, im = a_im*cos - a_re*sin
+  // Partial products: re = a_re*cos + a_im*sin, im = a_im*cos - a_re*sin. Single and double are
+  // never both set, so each row bit is an AND-OR of the two.
   logic [WIDTH-1:0] re_wide;
   logic [WIDTH-1:0] im_wide;
   logic [WIDTH-1:0] re_rows [16];
@@ -113,13 +135,13 @@ module amc_fft_twiddle #(
 
     assign re_cos_flip = cos_digit[i][2];
     assign re_sin_flip = sin_digit[i][2];
-    assign im_cos_flip = cos_digit[i][2];
-    assign im_sin_flip = sin_flip_im[i];
+    assign im_cos_flip = ~cos_digit_n[i][2];
+    assign im_sin_flip = sin_digit_n[i][2];
 
-    assign re_cos = cos_digit[i][0] ? re_wide : cos_digit[i][1] ? re_wide << 1 : '0;
-    assign re_sin = sin_digit[i][0] ? im_wide : sin_digit[i][1] ? im_wide << 1 : '0;
-    assign im_cos = cos_digit[i][0] ? im_wide : cos_digit[i][1] ? im_wide << 1 : '0;
-    assign im_sin = sin_digit[i][0] ? re_wide : sin_digit[i][1] ? re_wide << 1 : '0;
+    assign re_cos = ({WIDTH{cos_digit[i][0]}} & re_wide) | ({WIDTH{cos_digit[i][1]}} & (re_wide << 1));
+    assign re_sin = ({WIDTH{sin_digit[i][0]}} & im_wide) | ({WIDTH{sin_digit[i][1]}} & (im_wide << 1));
+    assign im_cos = ({WIDTH{~cos_digit_n[i][0]}} & im_wide) | ({WIDTH{~cos_digit_n[i][1]}} & (im_wide << 1));
+    assign im_sin = ({WIDTH{~sin_digit_n[i][0]}} & re_wide) | ({WIDTH{~sin_digit_n[i][1]}} & (re_wide << 1));
 
     assign re_rows[2*i] = (re_cos_flip ? ~re_cos : re_cos) << (2 * i);
     assign re_rows[2*i+1] = (re_sin_flip ? ~re_sin : re_sin) << (2 * i);
@@ -241,5 +263,6 @@ module amc_fft_twiddle #(
 
   assign out_valid = valid_line[LATENCY-1];
   assign out_tag = tag_line[LATENCY-1];
+  assign out_early_tag = tag_line[LATENCY-2];
 
 endmodule

@@ -59,6 +59,14 @@ count, so gaps in ``in_valid`` only stretch the stream. The flop delay lines shi
 reaches their butterfly, behind their own clock gate, and the SRAM delays count samples as described
 below.
 
+Steering is decoded one cycle ahead. Each butterfly registers its selects from the tag that its input
+register will take at the next edge, which is the input tag of the stage before it, and each twiddle
+multiplier registers its table angle the same way. Both registers load on every edge of the pipeline
+clock, so the early copy always matches the tag beside the data. An assertion in each butterfly and
+twiddle multiplier checks this for every valid sample. A butterfly keeps each select in two flops of
+opposite polarity (``take_sum`` and ``take_input``, ``rotate`` and ``straight``), each driving at most
+33 mux inputs. Two copies of one polarity would be merged by Yosys.
+
 Butterfly k (k = 0 first) has span D = ``FFT_POINTS``/2\ :sup:`k+1`. While bit log2(D) of the position is
 0 the input goes into the delay and the delay's head goes out. While that bit is 1 the head u and the
 input x are combined: (u + x)/2 goes out and (u - x)/2 goes into the delay. In the second butterfly of
@@ -113,13 +121,16 @@ well inside 16 bits. Downstream, re² + im² of an output is below 2\ :sup:`30`.
 Twiddle multipliers
 -------------------
 
-Each twiddle multiplier takes four cycles. In the first the angle is formed from the position and both
-table values are looked up, as a 15-bit magnitude and a sign. In the second, radix-4 Booth digits of the
-magnitudes select 16 partial products for each output, 31 bits wide. A sign is applied by negating every
-digit, so it costs no adder. The +1 of each inverted row and the rounding constant make two more rows,
-and a carry-save tree reduces the 18 rows to two. The last two cycles add those two rows, bits 15:0
-first, then 30:16 with the carry, and bits 30:15 are the result. The same tree and sliced adder
-(``amc_fft_csa``, ``amc_fft_adder``) serve the window unit.
+Each twiddle multiplier takes four cycles. The table angle is formed from the position in the cycle
+before the sample arrives. In the first cycle both table values are looked up, as a 15-bit magnitude and
+a sign, and recoded into radix-4 Booth digits. The digits are registered twice, as they are for the real
+rows and inverted for the imaginary rows, so that no select bit drives more than about 31 row bits. In
+the second cycle the digits select 16 partial products for each output, 31 bits wide. A digit never sets
+both its single and double bits, so each row bit is an AND-OR of the two multiples. A sign is applied by
+negating every digit, so it costs no adder. The +1 of each inverted row and the rounding constant make
+two more rows, and a carry-save tree reduces the 18 rows to two. The last two cycles add those two rows,
+bits 15:0 first, then 30:16 with the carry, and bits 30:15 are the result. The same tree and sliced
+adder (``amc_fft_csa``, ``amc_fft_adder``) serve the window unit.
 
 SRAM delays
 -----------
@@ -239,51 +250,88 @@ a full-scale alternating sign.
      - pass
      - pass
 
-The script was seen to fail on a copy of the vectors with one expected bin changed. The ``restart`` run
-was seen to stop on the SRAM wrapper's assertion with the read guard taken out, and the ``cut`` run to
-fail with the position-sequence check at the output tied true. The random-gap runs
+The script was seen to fail on a copy of the vectors with one expected bin changed. The steering
+assertions were seen to stop all 12 runs of ``fft_tb``, once with the early tag of the flop butterflies
+taken from their own input tag and once with that of the later twiddle multipliers taken the same way.
+The ``restart`` run was seen to stop on the SRAM wrapper's assertion with the read guard taken out, and
+the ``cut`` run to fail with the position-sequence check at the output tied true. The random-gap runs
 cover the cycle right after a gap. The unit testbench does not check the clock gates under ``scan_en``,
 and it drives no restart with gaps in valid.
 
 Synthesis
 ---------
 
-The unit was synthesized alone with Yosys (``synth -flatten``, then ``abc -D 7300`` on the kit's slow
-Liberty at 1.08 V and 125 C, SRAMs as black boxes) and timed in OpenSTA with a 7.30 ns clock, a late cell
-derate of 1.1235 and ideal clocks. The raw netlist has unbuffered nets with fanouts up to 89, so it was
-also run through OpenROAD ``repair_design`` and ``repair_timing`` with near-zero wire load and no
-placement. These are scratch runs outside the flow (scripts in ``build/fft/synth``, not committed), and
-the figures below are estimates for 256 points.
+The unit timing run synthesizes ``amc_fft`` alone with the flow's synthesis steps and settings:
+``read_slang``, ``synth -flatten`` with the Kogge-Stone carry map, ``dfflibmap``, and ``abc`` with the
+flow's area script at 7300 ps, on the kit's slow Liberty at 1.08 V and 125 C, with the SRAMs as black
+boxes. OpenROAD then removes the ABC buffers and runs ``repair_design`` with a maximum fanout of 8,
+near-zero wire RC and no placement. Timing uses a 7.30 ns clock, 0.22 ns setup uncertainty, a late cell
+derate of 1.1235 and ideal clocks. Without placement ``repair_design`` buffers almost nothing, so every
+high-fanout net is timed unbuffered. The scripts are scratch files outside the repository, and the
+figures are estimates at 256 points unless stated.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure
-     - Value
+     - Steering decoded at the butterfly
+     - Steering decoded a cycle ahead
    * - Cells after Yosys
-     - 20,709, of which 3,740 flops and 7 clock gates
-   * - Cell area after Yosys
-     - 359,849 um² (SRAMs not counted)
-   * - Worst setup slack, Yosys netlist as mapped
-     - -1.52 ns, from a tag flop with a fanout of 87
-   * - Worst setup slack after repair
-     - +0.11 ns, arrival 6.97 ns
-   * - Cell area after repair
-     - 553,918 um² with the two SRAMs (about 97,000 um² each), so about 360,000 um² of cells
+     - 25,685, of which 3,740 flops
+     - 25,958, of which 3,869 flops
+   * - Cell area after Yosys (SRAMs not counted)
+     - 391,163 um²
+     - 392,966 um²
+   * - Area after ``repair_design``, both SRAMs included
+     - 567,018 um²
+     - 572,425 um²
+   * - Worst path between standard-cell flops
+     - 7.86 ns, slack -1.00 ns
+     - 4.98 ns, slack +1.90 ns
+   * - Worst path overall
+     - 7.86 ns
+     - 6.11 ns, the SRAM read
+   * - Worst path between standard-cell flops at 128 points
+     - not run
+     - 5.62 ns
 
-The worst repaired path runs from the position bit that steers a flop butterfly (fanout 89), through the
-operand select and the 17-bit sum, to the output select. At 6.97 ns it misses the aim of 5.5 ns of logic
-a stage, and it has no room for wires. Decoding the steering bits one register earlier, in copies, would
-take about 1.5 ns off. The twiddle multipliers, whose row select and carry-save tree were the worst path
-before the digits were decoded in their first cycle, are no longer the worst.
+Before the change the five worst paths all started at one tag flop and ended in butterfly 7::
+
+    g_stage[6].u_butterfly.out_tag[0]  ->  g_stage[7].u_delay.line[0][30]       7.86 ns
+    g_stage[6].u_butterfly.out_tag[0]  ->  g_stage[7].u_butterfly.out_data[30]  7.81 ns
+    g_stage[6].u_butterfly.out_tag[0]  ->  g_stage[7].u_butterfly.out_data[29]  7.73 ns
+
+That tag bit had a fanout of 113 (2.01 ns) and fed a NAND gate of the select decode with a fanout of 49
+(another 1.99 ns), ahead of the operand select and the 17-bit sum. The butterfly in ``u_stage1`` and
+the twiddle carry-save cycles followed at 7.58 ns and 7.16 ns. In the twiddle cycle a digit flop with a
+fanout of 50 drove an inverter with a fanout of 43, which took 3.69 ns before the tree began.
+
+After the change the worst paths between standard-cell flops are all in the carry-save cycle of the
+twiddle multiplier after butterfly 5::
+
+    g_stage[5].g_twiddle.u_twiddle.cos_digit[0][8]  ->  re_sum_q[25]   4.98 ns
+    g_stage[5].g_twiddle.u_twiddle.cos_digit[0][8]  ->  re_sum_q[26]   4.97 ns
+    g_stage[5].g_twiddle.u_twiddle.cos_digit[0][8]  ->  re_sum_q[28]   4.94 ns
+
+Butterfly 7 now starts at its ``rotate`` flop (fanout 31, 0.81 ns) and ends at 4.34 ns, and the
+slowest butterfly, in ``u_stage1``, ends at 4.49 ns. The first cycle of the twiddle after butterfly 1
+went from 6.03 ns to 4.29 ns. The latency is unchanged.
+
+The worst path overall is the read of either SRAM into the read register of ``amc_sram_2p``. The macro
+takes 5.91 ns from ``B_CLK`` to ``B_DOUT`` with the derate, and the register is reached at 6.11 ns.
+This path was the same before the change, hidden behind the butterflies.
 
 Known weaknesses
 ----------------
 
-* The flop butterfly path above is 1.5 ns over the aim, and unit timing was taken with ideal wires.
+* The SRAM read path reaches 6.11 ns, over the 5.5 ns aim, with a slack of 0.70 ns left for wires and
+  skew. It is the macro's access time into the wrapper's read register, outside the FFT's own logic.
+* At 128 points the worst twiddle cycle is 5.62 ns, because ABC adds an inverter with a fanout of 14
+  behind an inverted digit copy.
+* Unit timing was taken with ideal wires and without fanout buffering.
 * Butterfly truncation leaves an error of up to about 3 LSB against a float FFT at the same scale.
-* The unit holds about 360,000 um² of cells, much of it the 2,016 delay flops and the three twiddle
+* The unit holds about 393,000 um² of cells, much of it the 2,016 delay flops and the three twiddle
   trees, which is more than half of the block's first cell estimate.
 * The unit testbench does not exercise ``scan_en`` on the clock gates, nor a restart with gaps in
   ``in_valid``.
