@@ -2,23 +2,39 @@
 
 POINTS = 256
 MASK32 = (1 << 32) - 1
+SPAN = 2
+STRENGTH_MAX = 0xFFFF
 
 
 def line_search(env, bandwidth, guard):
     """Returns rate_bin and line_strength of amc_line_search.
 
-    Bins guard .. min(bandwidth, POINTS/2 - 1) of the natural-order envelope spectrum
-    are searched. The first largest bin wins.
+    Every bin k from guard up to min(bandwidth, POINTS/2 - 1) of the natural-order envelope spectrum
+    is compared with the bins SPAN away on either side (addresses taken modulo POINTS). A bin is a
+    line candidate when 4 S(k) >= 3 (S(k - 2) + S(k + 2)), and the candidate with the largest positive
+    excess 2 S(k) - (S(k - 2) + S(k + 2)) wins, the lowest bin on ties. With no candidate both results
+    are 0.
     """
+    words = [int(word) & MASK32 for word in env]
     last = min(int(bandwidth) & MASK32, POINTS // 2 - 1)
     first = int(guard) & 0xFF
-    if first > last:
+    best_excess = 0
+    rate_bin = 0
+    surround = 0
+    for index in range(first, last + 1):
+        sides = words[(index - SPAN) % POINTS] + words[(index + SPAN) % POINTS]
+        if 4 * words[index] < 3 * sides:
+            continue
+        excess = 2 * words[index] - sides
+        if excess > best_excess:
+            best_excess = excess
+            rate_bin = index
+            surround = sides
+    if best_excess == 0:
         return dict(rate_bin=0, line_strength=0)
 
-    words = [int(env[index]) & MASK32 for index in range(first, last + 1)]
-    peak = max(words)
-    rate_bin = first + words.index(peak)
-    total = sum(words)
-    count = last - first + 1
-    strength = 0 if total == 0 else (peak * count * 256) // total
-    return dict(rate_bin=rate_bin, line_strength=strength)
+    # Line over the mean of the two side bins, 8 fraction bits, saturating
+    double = 2 * words[rate_bin]
+    if double >= 256 * surround:
+        return dict(rate_bin=rate_bin, line_strength=STRENGTH_MAX)
+    return dict(rate_bin=rate_bin, line_strength=(double * 256) // surround)

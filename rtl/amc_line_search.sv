@@ -1,8 +1,8 @@
 // Symbol-rate line search on the envelope spectrum.
-// The envelope is symmetric about DC, so we scan the positive half from the DC guard up to the occupied
-// bandwidth B (at most bin FFT_POINTS/2 - 1), where the line at Rs = B/(1+alpha) must sit. One pass keeps
-// the first largest bin and the sum, then the line strength is the peak over the mean of the searched
-// bins, built by a short shift-and-add multiply and the sequential divider.
+// We read the positive half from two bins below the DC guard to two bins above min(B, 127) and slide a
+// five-word window along it. The centre bin is a line candidate when it stands at least 1.5 times above
+// the mean of the bins two away on either side, and the candidate with the largest excess over that
+// mean wins. The line strength is the centre over that mean, from the sequential divider.
 module amc_line_search
   import amc_pkg::*;
 (
@@ -25,7 +25,7 @@ module amc_line_search
   typedef enum logic [2:0] {
     IDLE,
     SCAN,
-    SCALE,
+    CHECK,
     LAUNCH,
     DIVIDE,
     FINISH
@@ -45,8 +45,8 @@ module amc_line_search
   );
 
   // Search range
-  logic [7:0] first_bin;
   logic [7:0] last_bin;
+  logic [7:0] read_last;
   logic [7:0] start_last;
   logic       start_empty;
 
@@ -64,10 +64,10 @@ module amc_line_search
       rd_addr <= 8'd0;
     end else if (read_begin) begin
       rd_en <= 1'b1;
-      rd_addr <= guard;
+      rd_addr <= guard - 8'd2;
     end else if (rd_en) begin
       rd_addr <= rd_addr + 8'd1;
-      if (rd_addr == last_bin) begin
+      if (rd_addr == read_last) begin
         rd_en <= 1'b0;
       end
     end
@@ -75,88 +75,149 @@ module amc_line_search
 
   assign read_begin = (state == IDLE) && start && !start_empty;
 
-  // Read latency
+  // Read latency and window fill
   logic       read_valid;
   logic       data_valid;
-  logic [7:0] data_index;
+  logic       window_valid;
+  logic       stage_a_valid;
+  logic       stage_b_valid;
+  logic [2:0] fill;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       data_valid <= 1'b0;
+      window_valid <= 1'b0;
+      stage_a_valid <= 1'b0;
+      stage_b_valid <= 1'b0;
+      fill <= 3'd0;
     end else begin
       read_valid <= rd_en;
       data_valid <= read_valid;
+      window_valid <= data_valid && (fill == 3'd4);
+      stage_a_valid <= window_valid;
+      stage_b_valid <= stage_a_valid;
+      if (state == IDLE) begin
+        fill <= 3'd0;
+      end else if (data_valid && (fill != 3'd4)) begin
+        fill <= fill + 3'd1;
+      end
     end
   end
 
+  // Window, newest word first
+  logic [31:0] window [5];
+  logic [7:0]  arrive_index;
+  logic [7:0]  window_index;
+
+  always_ff @(posedge gclk) begin
+    if (state == IDLE) begin
+      arrive_index <= guard - 8'd2;
+    end else if (data_valid) begin
+      arrive_index <= arrive_index + 8'd1;
+    end
+    if (data_valid) begin
+      window[0] <= rd_data;
+      for (int slot = 1; slot < 5; slot++) begin
+        window[slot] <= window[slot - 1];
+      end
+      window_index <= arrive_index - 8'd2;
+    end
+  end
+
+  // Stage A: sum of the side bins
+  logic [32:0] sides_a;
+  logic [31:0] line_a;
+  logic [7:0]  index_a;
+
+  always_ff @(posedge gclk) begin
+    if (window_valid) begin
+      sides_a <= {1'b0, window[4]} + {1'b0, window[0]};
+      line_a <= window[2];
+      index_a <= window_index;
+    end
+  end
+
+  // Stage B: candidate test and excess
+  logic [34:0] sides_triple;
+  logic        candidate_b;
+  logic [33:0] excess_b;
+  logic [31:0] line_b;
+  logic [32:0] sides_b;
+  logic [7:0]  index_b;
+
+  assign sides_triple = {2'd0, sides_a} + {1'b0, sides_a, 1'b0};
+
+  always_ff @(posedge gclk) begin
+    if (stage_a_valid) begin
+      candidate_b <= ({1'b0, line_a, 2'd0} >= sides_triple);
+      excess_b <= {1'b0, line_a, 1'b0} - {1'b0, sides_a};
+      line_b <= line_a;
+      sides_b <= sides_a;
+      index_b <= index_a;
+    end
+  end
+
+  // Stage C: best candidate
+  logic [32:0] best_excess;
+  logic [31:0] best_line;
+  logic [32:0] best_sides;
+  logic [7:0]  best_bin;
+  logic        saturate;
+
   logic scan_end;
-  assign scan_end = data_valid && (data_index == last_bin);
-
-  // Divider
-  logic        div_start;
-  logic        div_done;
-  logic [15:0] div_quotient;
-  logic [38:0] sum;
-  logic [38:0] product;
-
-  amc_divider #(
-    .DIVISOR_W(39),
-    .QUOTIENT_W(16)
-  ) u_divider (
-    .clk(gclk),
-    .rst_n(rst_n),
-    .start(div_start),
-    .dividend({8'd0, product, 8'd0}),
-    .divisor(sum),
-    .steps(5'd16),
-    .done(div_done),
-    .quotient(div_quotient)
-  );
-
-  // Peak, sum and peak times bin count
-  logic [31:0] peak;
-  logic [7:0]  peak_bin;
-  logic [7:0]  bin_count;
-  logic [2:0]  scale_step;
-
-  assign div_start = (state == LAUNCH);
+  assign scan_end = stage_b_valid && (index_b == last_bin);
 
   always_ff @(posedge gclk) begin
     case (state)
       IDLE: begin
-        first_bin <= guard;
         last_bin <= start_last;
-        data_index <= guard;
-        peak <= 32'd0;
-        peak_bin <= guard;
-        sum <= 39'd0;
-        product <= 39'd0;
-        scale_step <= 3'd0;
+        read_last <= start_last + 8'd2;
+        best_excess <= 33'd0;
+        best_line <= 32'd0;
+        best_sides <= 33'd0;
+        best_bin <= 8'd0;
       end
 
       SCAN: begin
-        if (data_valid) begin
-          data_index <= data_index + 8'd1;
-          sum <= sum + {7'd0, rd_data};
-          if (rd_data > peak) begin
-            peak <= rd_data;
-            peak_bin <= data_index;
-          end
+        if (stage_b_valid && candidate_b && (excess_b[32:0] > best_excess)) begin
+          best_excess <= excess_b[32:0];
+          best_line <= line_b;
+          best_sides <= sides_b;
+          best_bin <= index_b;
         end
-        bin_count <= last_bin - first_bin + 8'd1;
       end
 
-      // Most significant bit of the count first
-      SCALE: begin
-        product <= {product[37:0], 1'b0} + (bin_count[3'd7 - scale_step] ? {7'd0, peak} : 39'd0);
-        scale_step <= scale_step + 3'd1;
+      // Quotient of 65,536 or more saturates, which also covers zero side bins
+      CHECK: begin
+        saturate <= ({8'd0, best_line[31:7]} >= best_sides);
       end
 
       default: begin
       end
     endcase
   end
+
+  // Divider
+  logic        div_start;
+  logic        div_done;
+  logic [15:0] div_quotient;
+
+  assign div_start = (state == LAUNCH) && !saturate;
+
+  amc_divider #(
+    .DIVISOR_W(33),
+    .QUOTIENT_W(16)
+  ) u_divider (
+    .clk(gclk),
+    .rst_n(rst_n),
+    .start(div_start),
+    .dividend({8'd0, best_line, 9'd0}),
+    .divisor(best_sides),
+    .steps(5'd16),
+    .done(div_done),
+    .quotient(div_quotient)
+  );
 
   // Control and results
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -177,17 +238,20 @@ module amc_line_search
         end
         SCAN: begin
           if (scan_end) begin
-            state <= SCALE;
+            state <= CHECK;
           end
         end
-        SCALE: begin
-          if (scale_step == 3'd7) begin
-            rate_bin <= {24'd0, peak_bin};
-            state <= (sum != 39'd0) ? LAUNCH : FINISH;
-          end
+        CHECK: begin
+          state <= (best_excess != 33'd0) ? LAUNCH : FINISH;
         end
         LAUNCH: begin
-          state <= DIVIDE;
+          rate_bin <= {24'd0, best_bin};
+          if (saturate) begin
+            line_strength <= 32'h0000_FFFF;
+            state <= FINISH;
+          end else begin
+            state <= DIVIDE;
+          end
         end
         DIVIDE: begin
           if (div_done) begin

@@ -3,10 +3,18 @@ Line search
 
 ``amc_line_search`` (instance ``u_line_search``) finds the symbol-rate line in the averaged envelope
 spectrum and reports its bin and strength. The envelope is real, so its spectrum is symmetric about DC and
-we only read the positive half. The line lies at Rs = B/(1 + α), between B/2 and B on the envelope's own
-axis, so the search runs from the DC guard up to the occupied bandwidth B that the spectral estimator has
-just found. A mask on the power spectrum's axis would hide it, because the band there only reaches about
-±B/2. The reference model is ``model/line_search.py``.
+we only read the positive half, from the DC guard up to the occupied bandwidth B that the spectral
+estimator has just found. The line lies at Rs = B/(1 + α), so it is inside that range. The reference
+model is ``model/line_search.py``.
+
+The line is not the largest bin of the range. On measured spectra of pulse-shaped PSK, the continuous
+part of the fourth-power envelope is a broad hump that peaks near Rs/2 and falls towards B, and the line
+at Rs sits on its falling slope. For QPSK at Rs = 32 bins, α = 0.35 and 25 dB, the bins around 16 are
+larger than the line at 32, so the largest bin is 16. The line is narrow, though. A line on bin k puts
+its power into bins k - 1 to k + 1 (the main lobe of the Hann window), while the continuum changes
+slowly over a few bins. We therefore compare every bin with the mean of the two bins two away, which
+hold none of the line's power and follow the slope of the continuum. The bin that stands out most above
+that local mean is the line.
 
 Ports
 -----
@@ -41,100 +49,124 @@ Ports
 Arithmetic
 ----------
 
-The search covers bins first = ``guard`` to last = min(B, 127), where 127 is ``FFT_POINTS``/2 - 1. When
-first is above last the range is empty, nothing is read, and both results are 0.
+The search covers bins first = ``guard`` to last = min(B, 127), where 127 is ``FFT_POINTS``/2 - 1, so
+n = last - first + 1 bins. S(k) is the envelope word at natural address k, with addresses taken modulo
+256, and T(k) = S(k - 2) + S(k + 2) is the sum of its two side bins. The unit reads addresses first - 2
+up to last + 2 in order (n + 4 words) and slides a five-word window along them.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
-   * - Result
+   * - Term
      - Definition
+   * - Candidate
+     - A bin k in the range with 4 S(k) >= 3 T(k), that is a bin at least 1.5 times the mean of its
+       side bins
+   * - Excess
+     - E(k) = 2 S(k) - T(k), twice the height of bin k over that mean
    * - ``rate_bin``
-     - The bin of the largest word in the range, the lowest bin on ties
+     - The candidate with the largest positive excess, the lowest bin on ties. 0 when no bin has a
+       positive excess as a candidate
    * - ``line_strength``
-     - floor(256 · peak · n / sum), with n = last - first + 1 and sum the sum of the n words. This is the
-       peak over the mean of the searched bins with 8 fraction bits. It is 0 when the sum is 0
+     - floor(512 S / T) for the winning bin, the line over the mean of its side bins with 8 fraction
+       bits. It is 65,535 when that quotient does not fit 16 bits (S >= 128 T, which includes T = 0),
+       and 0 when there is no line
 
-The sum needs 39 bits and peak · n 39 bits. The product is formed by eight shift-and-add steps, most
-significant bit of n first, and the division takes 16 steps of the shared divider (see Spectral
-estimator, Divider). The quotient is at most 256 · n, so 16 steps are enough.
+The surroundings of ``LINE_STRENGTH`` are therefore the two side bins of the line, not the whole
+searched range. A reported line always has a strength of at least 384 (1.5). When first is above last
+the range is empty, nothing is read, and both results are 0. A zero or flat spectrum has no candidate.
 
-For the specification's own example (QPSK, Rs = 32 bins, α = 0.35, B about 43), a synthetic envelope
-spectrum with a DC term, a decaying floor and lines at ±32 gives ``rate_bin`` 32, with 42 bins searched.
+T needs 33 bits and 3 T 35 bits, and E fits 33 bits for every candidate. The saturation test is
+floor(S / 128) >= T. Otherwise the divider (see Spectral estimator, Divider) takes 512 S as its dividend
+and T as its divisor for 16 steps, and the quotient is below 65,536 by that test.
+
+The 1.5 threshold sits well above the scatter of an averaged bin. Each bin is the sum of 64 frames, so
+on a smooth continuum it varies by about one eighth of its mean, and a bin reaches 1.5 times the mean
+of its side bins only at about four times that spread. The side bins sit two away because a line that
+falls between two bins still leaves under 3% of its power two bins from the nearer one.
+
+As an example, QPSK at Rs = 32 bins, α = 0.35, 25 dB, through the window, FFT and accumulator models,
+gives B = 39 and a search over bins 2 to 39. The hump near bin 16 holds the largest words but never
+reaches 1.5 times its side bins, while bin 32 does, so ``rate_bin`` is 32 with a strength near 4.
 
 Cycles
 ------
 
-A run takes n + 30 cycles, 158 at most (n = 128, guard 0), and 2 cycles when the range is empty. This
-is from the unit testbench run by ``tests/unit/run_post.sh``.
+A run takes n + 30 cycles when the strength needs the division, n + 13 when it saturates and n + 12 when
+there is no line, so 158 at most (n = 128, guard 0). An empty range takes 2 cycles. The three counts
+are read from the unit testbench run by ``tests/unit/run_post.sh``, whose longest run is 156 cycles
+(n = 126 with a division), and the maximum follows from them. With the spectral estimator's 573 cycles,
+the two units take at most 731 cycles.
+
+The window test is pipelined over three stages (side sum, then the candidate test and excess, then the
+comparison with the best so far), so no stage holds more than two carry chains of 35 bits.
 
 Clocking and reset
 ------------------
 
 The unit has its own clock gate, enabled by ``start`` or a run in progress. The read enable and address
 sit on the free-running clock with a synchronous reset, so a core reset closes the read port on the next
-edge. The results reset to zero.
+edge. The results and the pipeline's valid flags reset to zero.
 
 Verification
 ------------
 
-The unit testbench (``tb/unit/line_search_tb.sv``) compares both results with the model on 30 cases:
-synthetic lines at rates 5 to 120 with B between 6 and 160, measured envelope spectra of QPSK, 8PSK and
-16APSK with B taken from the spectral model, an empty range, guards of 0, 127, 128 and 255, a flat and an
-all-zero spectrum, saturated words, ties, and random words and bandwidths. It also resets the core during
-the scan.
+The unit testbench (``tb/unit/line_search_tb.sv``) compares both results with the model on 48 cases and
+checks that every run reads exactly n + 4 words (none for an empty range). The cases are synthetic lines
+at rates 5 to 120, ten spectra of QPSK, 8PSK, BPSK and 16APSK from the bit-exact window, FFT and
+accumulator models at rates 8 to 64, roll-offs 0.2 to 0.5, carrier offsets 0, ±6 and ±17 bins and SNRs
+from 10 dB to noiseless, a line on bin 127 and on the guard, guards of 0, 1, 127, 128 and 255 (the
+first two read across address 0), the candidate threshold met exactly and missed by one, equal excesses,
+the strength at and next to saturation, zero side bins, full-scale words, an empty, flat and all-zero
+spectrum, and random words and bandwidths. It also resets the core during the scan.
 
-Known weakness
---------------
-
-The largest-bin rule finds the line on the synthetic spectra, but it misses on most measured envelope
-spectra of pulse-shaped PSK. There, the continuous part of the fourth-power envelope rises above the line,
-mostly near Rs/2. ``tests/unit/line_rate_check.py`` keeps these cases as listed misses and fails on any
-change in them. The spectra come from the model signals with a Hann window and a 256-point FFT in floating
-point, so they stand in for the FFT unit's output rather than reproduce it.
+``tests/unit/line_rate_check.py`` runs the model on the same measured chain over every kind, rate and
+roll-off (96 cases, with the offset and SNR stepped along the grid) and requires each case to find its
+rate or to be a listed miss with the listed reason. With ``--full`` it sweeps all 1,920 combinations of
+kind, rate, roll-off, offset and SNR. The sweep gives these hit counts, against the largest-bin rule
+that the unit used before on the same spectra:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 12 36
+   :widths: 40 30 30
 
-   * - Signal
-     - B
-     - Found
-     - Result
-   * - QPSK, Rs 32, α 0.35, 25 dB
-     - 39
-     - 16
-     - miss
-   * - QPSK, Rs 32, α 0.35, offset 17 bins, 25 dB
-     - 39
-     - 16
-     - miss
-   * - 8PSK, Rs 16, α 0.25, offset -6 bins, 25 dB
-     - 19
-     - 8
-     - miss
-   * - QPSK, Rs 64, α 0.2, 25 dB
-     - 70
-     - 36
-     - miss
-   * - 16APSK, Rs 32, α 0.35, offset 3 bins, 25 dB
-     - 39
-     - 32
-     - found
-   * - BPSK, Rs 24, α 0.5, 15 dB
-     - 173
-     - 24
-     - found
-   * - 8PSK, Rs 48, α 0.35, offset 10 bins, 15 dB
-     - 174
+   * - Cases
+     - Largest bin
+     - This rule
+   * - Roll-off 0.5 (480)
+     - 444
+     - 480
+   * - Roll-off 0.35 (480)
+     - 136
+     - 313
+   * - Roll-off 0.25 (480)
+     - 0
+     - 130
+   * - Roll-off 0.2 (480)
+     - 0
      - 33
-     - miss
-   * - QPSK, Rs 8, α 0.35, 10 dB
-     - 230
-     - 5
-     - miss
+   * - All (1,920)
+     - 580
+     - 956
 
-At 15 dB and below, noise also widens B far past the band. A detector that compares each bin with its
-neighbours two bins away found the line in more of these cases, but not in all, so the unit keeps the
-specified rule until the classifier's own training shows which measure the tree needs.
+The rule hardly depends on the noise. From noiseless to 10 dB it finds 245, 241, 239 and 231 of 480.
+
+Known weaknesses
+----------------
+
+Every miss of the check's grid is a case where the line at Rs does not reach 1.5 times the mean of its
+side bins, so it is not a line that the unit can see. This covers most cases at roll-offs of 0.2 and
+0.25, where the line is weak against the continuum, BPSK up to a roll-off of 0.35, and Rs = 8 bins below
+a roll-off of 0.5, where the whole envelope band is only a few bins wide. In the full sweep, 624 of the
+964 misses report no line (rate 0). The other 340 report a bin of the continuum or of the noise with a
+strength of at most 534 (2.09). Found lines start at 387, so the strength alone cannot tell the two
+apart, and the tree should expect a wrong rate below a strength of about 2.
+
+Noise at 15 dB and below still widens B to 170 to 230 bins, so the search then runs up to bin 127. That
+costs cycles but few hits, because the noise above the band seldom passes the candidate test. A guard
+of 0 or 1 lets the DC term or its Hann side bin into the search, and it will usually win. The default
+guard is 2.
+
+At 10 dB a few envelope samples of some cases exceed 12 bits at the default ``ENV_SHIFT`` and saturate
+in the window unit (68 of the 1,920 sweep cases, all at 10 dB). None of the cases needed another shift.

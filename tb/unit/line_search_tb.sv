@@ -37,9 +37,13 @@ module line_search_tb;
   logic [31:0] memory [256];
   logic [7:0] read_addr_q;
   logic read_q;
+  int reads;
 
   always_ff @(posedge clk) begin
     read_q <= rd_en;
+    if (rd_en) begin
+      reads <= reads + 1;
+    end
     if (rd_en) begin
       read_addr_q <= rd_addr;
     end
@@ -64,12 +68,17 @@ module line_search_tb;
 
   task automatic run_case(input int index);
     int base;
+    int last;
+    int expected_reads;
     base = 1 + index * RECORD;
     for (int bin = 0; bin < 256; bin++) begin
       memory[bin] = vectors[base + bin];
     end
     bandwidth = vectors[base + 256];
     guard = vectors[base + 257][7:0];
+    last = (bandwidth > 127) ? 127 : int'(bandwidth);
+    expected_reads = (int'(guard) > last) ? 0 : last - int'(guard) + 5;
+    reads = 0;
     @(negedge clk);
     start = 1'b1;
     @(negedge clk);
@@ -90,6 +99,10 @@ module line_search_tb;
     end
     if (cycles > worst_cycles) begin
       worst_cycles = cycles;
+    end
+    if (reads != expected_reads) begin
+      $display("MISMATCH case %0d: %0d words read, expected %0d", index, reads, expected_reads);
+      errors++;
     end
     check("rate_bin", index, rate_bin, vectors[base + 258]);
     check("line_strength", index, line_strength, vectors[base + 259]);

@@ -9,12 +9,34 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 
 from model import signals  # noqa: E402
+from model.accum import FRAMES_PER_KIND, KIND_ENVELOPE, KIND_POWER, accumulate  # noqa: E402
+from model.fft import fft_frame  # noqa: E402
 from model.line_search import line_search  # noqa: E402
 from model.spectral import spectral  # noqa: E402
-from spectral_cases import averaged_spectrum  # noqa: E402
+from model.window import window_frame  # noqa: E402
 
 POINTS = 256
 MASK32 = (1 << 32) - 1
+ENV_SHIFT = 32
+
+
+def measured_spectra(kind, rate, rolloff, offset=0, snr_db=None, seed=1):
+    """Power and envelope spectra of one collection through the window, FFT and accumulator models.
+
+    Frames alternate, power first, 64 of each kind, as in a classification.
+    """
+    length = 2 * FRAMES_PER_KIND * POINTS
+    i, q = signals.modulated(kind, rate, rolloff, offset_bins=offset, snr_db=snr_db, length=length, seed=seed)
+    frames = []
+    for frame in range(2 * FRAMES_PER_KIND):
+        kind_of_frame = KIND_POWER if frame % 2 == 0 else KIND_ENVELOPE
+        samples = slice(frame * POINTS, (frame + 1) * POINTS)
+        re, im, _ = window_frame([int(v) for v in i[samples]], [int(v) for v in q[samples]], kind_of_frame,
+                                 ENV_SHIFT)
+        out_re, out_im = fft_frame(re, im)
+        frames.append((kind_of_frame, out_re, out_im))
+    power, env, _ = accumulate(frames)
+    return power, env
 
 
 def envelope_lines(rate, line, floor, dc, seed):
@@ -35,12 +57,53 @@ def cases():
                                    (64, 77, 4), (100, 127, 2), (120, 160, 2), (5, 6, 0)]:
         yield envelope_lines(rate, 40_000_000, 3_000_000, 4_000_000_000, rate), bandwidth, guard
 
-    # Measured envelope spectra of modulated signals, bandwidth from the power spectrum
-    for kind, rate, rolloff, offset in [("qpsk", 32, 0.35, 0), ("qpsk", 32, 0.35, 17), ("8psk", 16, 0.25, -6),
-                                        ("qpsk", 64, 0.2, 0), ("16apsk", 32, 0.35, 3)]:
-        i, q = signals.modulated(kind, rate, rolloff, offset_bins=offset, snr_db=25)
-        bandwidth = spectral(averaged_spectrum(i, q))["bandwidth"]
-        yield averaged_spectrum(i, q, envelope=True), bandwidth, 2
+    # Measured spectra at several rates, roll-offs and carrier offsets, bandwidth from the power spectrum
+    for kind, rate, rolloff, offset, snr_db in [("qpsk", 32, 0.35, 0, 25), ("qpsk", 32, 0.35, 17, 25),
+                                                ("8psk", 16, 0.5, -6, 25), ("qpsk", 64, 0.2, 0, 25),
+                                                ("16apsk", 32, 0.25, 6, None), ("bpsk", 24, 0.5, 0, 15),
+                                                ("8psk", 48, 0.35, -17, 15), ("qpsk", 8, 0.5, 6, 10),
+                                                ("16apsk", 64, 0.35, -6, 10), ("bpsk", 32, 0.35, 17, None)]:
+        power, env = measured_spectra(kind, rate, rolloff, offset, snr_db)
+        yield env, spectral(power)["bandwidth"], 2
+
+    # Line at the top of the half and on the guard, reads that wrap below address 0
+    top = [1000] * POINTS
+    top[127] = 50_000
+    yield top, 1_000_000, 2
+    yield top, 127, 127
+    low = envelope_lines(3, 40_000_000, 3_000_000, 4_000_000_000, 3)
+    yield low, 20, 0
+    yield low, 20, 1
+    yield low, 20, 3
+
+    # Strength saturation, side bins of zero, the widest excess and quotient
+    lone = [0] * POINTS
+    lone[40] = 9
+    yield lone, 100, 2
+    edge = [0] * POINTS
+    edge[60] = 128 * 7
+    edge[58] = 7
+    yield edge, 100, 2
+    edge = list(edge)
+    edge[60] -= 1
+    yield edge, 100, 2
+    wide = [0] * POINTS
+    wide[70] = MASK32
+    yield wide, 100, 2
+    wide = list(wide)
+    wide[68] = MASK32
+    yield wide, 100, 2
+
+    # Candidate threshold exactly met and just missed, equal excesses
+    threshold = [100] * POINTS
+    threshold[50] = 150
+    yield threshold, 100, 2
+    threshold = list(threshold)
+    threshold[50] = 149
+    yield threshold, 100, 2
+    equal = [100] * POINTS
+    equal[30] = equal[80] = 400
+    yield equal, 100, 2
 
     # Empty range, guard at the limit, ties, zero and saturated words
     flat = envelope_lines(20, 0, 1_000_000, 9_000_000, 1)
