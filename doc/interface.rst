@@ -122,7 +122,8 @@ unused address returns zero and has no effect.
 A node acts only on a complete run of seven bytes. It clears its byte count on every idle cycle and ignores
 any byte after the seventh until the next idle cycle. A packet cut short by a reset further up the ring is
 therefore dropped whole, and the ring reframes on the next packet. After its own reset a node neither acts
-nor forwards until it has seen ``ring_in_valid`` low.
+nor forwards until it has seen ``ring_in_valid`` low (the last cycle of the reset counts). A command byte
+whose bits 6 to 4 are not 0 addresses no node, so that packet passes unchanged.
 
 Register map
 ------------
@@ -228,7 +229,7 @@ transfer when a classification ends, so a set read after ``DONE`` belongs to one
      - ``WIN_CMD``
      - WO
      - 0
-     - Bit 0 read, bit 1 write; reads 0
+     - Bit 0 read, bit 1 write (a write when both are set, no command when neither is); reads 0
    * - 0x0034
      - ``WIN_STATUS``
      - RO
@@ -261,7 +262,8 @@ transfer when a classification ends, so a set read after ``DONE`` belongs to one
      - The last start was refused because the core was busy or in reset; cleared by an accepted start
    * - 5
      - ``DISCARDED``
-     - The ring was reset during the last classification, whose results were discarded
+     - The ring was reset during the last classification, whose results were discarded; cleared by the
+       next accepted start
    * - 6
      - ``WIN_ERROR``
      - Copy of ``WIN_STATUS`` bit 2
@@ -295,7 +297,7 @@ The feature vector, in the order in which the tree addresses it:
      - Envelope bin of the symbol-rate line
    * - 6
      - ``LINE_STRENGTH``
-     - Line peak over the mean of the searched bins, 8 fraction bits
+     - Line over the mean of its two side bins, two bins away on either side, 8 fraction bits
    * - 7 to 9
      - ``RING_RATIO_1`` to ``_3``
      - Ring radius over the innermost, 8 fraction bits
@@ -360,9 +362,15 @@ with bit 1 set. To read a word, it writes ``WIN_ADDR`` and then ``WIN_CMD`` with
 ``WIN_DATA_LO``, with ``WIN_DATA_HI`` zero).
 
 The core serves a window command only while it is idle. A command issued during a classification, a write
-to any memory but the tree table, a memory code above 4, or a command while one is still busy ends with
-error set and touches no memory. A window write and a tree walk can therefore never meet on the table, and a
-window read never meets the histogram clear or an accumulation.
+to any memory but the tree table, a memory code above 4, a tree table address above 63, or a command while
+one is still busy ends with error set and touches no memory. A window write and a tree walk can therefore
+never meet on the table, and a window read never meets the histogram clear or an accumulation.
+
+An accepted command sets busy and clears done and error. When it ends, busy falls and done rises, with error
+set if the core refused it. A command refused at once (during a classification or a core reset) sets done and
+error. A command written while another is busy sets error only, and the busy command still ends and sets done,
+so error stays set until the next accepted command. Only a read that ends without error writes the data
+registers, and it overwrites any software write to them made while it was busy.
 
 Requests that can meet
 ----------------------
@@ -375,6 +383,11 @@ Requests that can meet
      - Outcome
    * - ``START`` while busy or in core reset
      - Refused, ``START_REFUSED`` set, the running classification continues
+   * - ``START`` while the core finishes a classification that a ring reset discarded
+     - Refused, ``START_REFUSED`` set. The core is seen idle again at most 4 ring cycles after
+       ``DISCARDED`` is set
+   * - Window command while another is busy
+     - The new one is refused with error; the busy one ends normally
    * - ``START`` while a window command is busy
      - Accepted; the classification begins once the window command has finished
    * - Window command during a classification
@@ -404,4 +417,8 @@ A ring reset alone returns every ring register to its reset value and holds ``ri
 finishes any classification in progress with the configuration that it took at start, and then discards
 its results and sets ``DISCARDED``. Neither side waits on the other while the other is in reset.
 
-After either reset, a ring access or a sample in the first cycle after release is handled normally.
+After either reset, a ring access or a sample in the first cycle after release is handled normally. The
+synchronizer releases its domain on the second rising edge after the reset pin rises, so the first sample
+taken is the one sampled on the third ``clk`` rising edge after ``rst_n`` rises, and the first packet taken is
+one whose command byte is sampled on the third ``ring_clk`` rising edge after ``ring_rst_n`` rises, provided
+``ring_in_valid`` was low on the second.

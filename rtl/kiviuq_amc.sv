@@ -384,7 +384,6 @@ module kiviuq_amc
 
   // Sequencer
   logic        seq_start;
-  logic        seq_busy;
   logic        seq_done;
   logic [31:0] seq_cycles;
 
@@ -397,13 +396,22 @@ module kiviuq_amc
   logic        win_error;
   logic [63:0] win_rdata;
 
+  logic flag_sync_off_grid;
+  logic flag_env_saturated;
+  logic flag_spec_saturated;
+
   amc_sequencer u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
     .start(seq_start),
-    .busy(seq_busy),
     .done(seq_done),
     .cycles(seq_cycles),
+    .sync_off_grid(sync_off_grid),
+    .env_saturated(env_saturated),
+    .accum_saturated(accum_saturated),
+    .flag_sync_off_grid(flag_sync_off_grid),
+    .flag_env_saturated(flag_env_saturated),
+    .flag_spec_saturated(flag_spec_saturated),
     .hist_clear(hist_clear),
     .hist_clear_busy(hist_clear_busy),
     .hist_busy(hist_busy),
@@ -446,24 +454,93 @@ module kiviuq_amc
     .tree_win_rdata(tree_win_rdata)
   );
 
-  // Core half of the ring crossings, and the ring node
-  // (the crossing buses below are owned by the ring node and core link and may change with them)
-  logic [FEATURES*32-1:0] result_features;
-  logic [31:0] result_class;
-  logic [31:0] result_cycles;
-  logic [31:0] result_radii;
-  logic [15:0] result_flags;
+  // Results, held by the units from seq_done until the next start
+  logic [15:0] result_class;
+  logic [3:0]  result_flags;
 
-  assign result_features = features;
-  assign result_class = {16'd0, tree_error, tree_nodes, class_rate, class_format};
-  assign result_cycles = seq_cycles;
-  assign result_radii = ring_radii;
-  assign result_flags = {12'd0, sync_off_grid, env_saturated, accum_saturated, tree_error};
+  assign result_class = {tree_error, tree_nodes, class_rate, class_format};
+  assign result_flags = {flag_sync_off_grid, flag_env_saturated, flag_spec_saturated, tree_error};
+
+  // Ring crossings: start with the configuration snapshot, window command, results
+  logic                   start_req;
+  logic [5:0]             snap_env_shift;
+  logic [11:0]            snap_amp_scale;
+  logic [15:0]            snap_phase_step;
+  logic [3:0]             snap_fit_iterations;
+  logic [2:0]             snap_fit_rings;
+  logic [7:0]             snap_line_guard;
+  logic                   snap_table_loaded;
+  logic                   start_ack;
+  logic                   win_req;
+  logic [2:0]             win_req_mem;
+  logic [7:0]             win_req_addr;
+  logic                   win_req_write;
+  logic [63:0]            win_req_wdata;
+  logic                   win_ack;
+  logic [63:0]            win_ack_rdata;
+  logic                   win_ack_error;
+  logic                   res_req;
+  logic                   res_discard;
+  logic [15:0]            res_class;
+  logic [31:0]            res_cycles;
+  logic [FEATURES*32-1:0] res_features;
+  logic [31:0]            res_radii;
+  logic [3:0]             res_flags;
+  logic                   res_ack;
+  logic                   discard_busy;
 
   amc_core_link u_core_link (
     .clk(clk),
-    .rst_n(core_rst_n)
-    // crossing ports to be defined with amc_ring_node
+    .rst_n(core_rst_n),
+    .ring_rst_n(ring_rst_sync_n),
+    .start_req(start_req),
+    .snap_env_shift(snap_env_shift),
+    .snap_amp_scale(snap_amp_scale),
+    .snap_phase_step(snap_phase_step),
+    .snap_fit_iterations(snap_fit_iterations),
+    .snap_fit_rings(snap_fit_rings),
+    .snap_line_guard(snap_line_guard),
+    .snap_table_loaded(snap_table_loaded),
+    .start_ack(start_ack),
+    .win_req(win_req),
+    .win_req_mem(win_req_mem),
+    .win_req_addr(win_req_addr),
+    .win_req_write(win_req_write),
+    .win_req_wdata(win_req_wdata),
+    .win_ack(win_ack),
+    .win_ack_rdata(win_ack_rdata),
+    .win_ack_error(win_ack_error),
+    .res_req(res_req),
+    .res_discard(res_discard),
+    .res_class(res_class),
+    .res_cycles(res_cycles),
+    .res_features(res_features),
+    .res_radii(res_radii),
+    .res_flags(res_flags),
+    .res_ack(res_ack),
+    .discard_busy(discard_busy),
+    .cfg_env_shift(cfg_env_shift),
+    .cfg_amp_scale(cfg_amp_scale),
+    .cfg_phase_step(cfg_phase_step),
+    .cfg_fit_iterations(cfg_fit_iterations),
+    .cfg_fit_rings(cfg_fit_rings),
+    .cfg_line_guard(cfg_line_guard),
+    .cfg_table_loaded(cfg_table_loaded),
+    .seq_start(seq_start),
+    .seq_done(seq_done),
+    .win_valid(win_valid_cmd),
+    .win_mem(win_mem),
+    .win_addr(win_addr),
+    .win_write(win_write),
+    .win_wdata(win_wdata),
+    .win_done(win_done),
+    .win_error(win_error),
+    .win_rdata(win_rdata),
+    .result_features(features),
+    .result_class(result_class),
+    .result_cycles(seq_cycles),
+    .result_radii(ring_radii),
+    .result_flags(result_flags)
   );
 
   amc_ring_node u_ring_node (
@@ -472,8 +549,34 @@ module kiviuq_amc
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
-    .ring_out_data(ring_out_data)
-    // crossing ports to be defined with amc_core_link
+    .ring_out_data(ring_out_data),
+    .core_rst_n(core_rst_n),
+    .start_req(start_req),
+    .snap_env_shift(snap_env_shift),
+    .snap_amp_scale(snap_amp_scale),
+    .snap_phase_step(snap_phase_step),
+    .snap_fit_iterations(snap_fit_iterations),
+    .snap_fit_rings(snap_fit_rings),
+    .snap_line_guard(snap_line_guard),
+    .snap_table_loaded(snap_table_loaded),
+    .start_ack(start_ack),
+    .win_req(win_req),
+    .win_req_mem(win_req_mem),
+    .win_req_addr(win_req_addr),
+    .win_req_write(win_req_write),
+    .win_req_wdata(win_req_wdata),
+    .win_ack(win_ack),
+    .win_ack_rdata(win_ack_rdata),
+    .win_ack_error(win_ack_error),
+    .res_req(res_req),
+    .res_discard(res_discard),
+    .res_class(res_class),
+    .res_cycles(res_cycles),
+    .res_features(res_features),
+    .res_radii(res_radii),
+    .res_flags(res_flags),
+    .res_ack(res_ack),
+    .discard_busy(discard_busy)
   );
 
 endmodule
