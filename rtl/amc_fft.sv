@@ -38,8 +38,12 @@ module amc_fft
   logic [FFT_BITS-1:0] position;
   logic                whole;
   logic                whole_q;
+  logic                frame_open;
 
-  assign advance = in_valid | drain;
+  // A drain sample never enters a frame that is still arriving. The window's pipeline can hold the
+  // last samples of a collection behind a gap in valid after the drain has been raised, and a zero
+  // slipped into that gap would spoil the last frame.
+  assign advance = in_valid | (drain & ~frame_open);
   assign position = (in_valid & in_first) ? '0 : count;
   assign whole = (position == '0) ? in_valid : whole_q & in_valid;
 
@@ -50,6 +54,14 @@ module amc_fft
     end else if (advance) begin
       count <= position + 1'b1;
       whole_q <= whole;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+    end else if (in_valid) begin
+      frame_open <= (position != FFT_BITS'(FFT_POINTS - 1));
     end
   end
 

@@ -166,6 +166,13 @@ during the next ``FFT_POINTS`` advances, and the drain frame itself never raises
 shorter than that cuts the last frame short, so the sequencer must drain for at least ``FFT_POINTS`` +
 25 cycles.
 
+A drain sample is only taken between frames. The sequencer raises ``drain`` when the ingress has issued
+the last sample of the collection, while the window's 12-stage pipeline may still hold the last samples
+behind a gap in ``in_valid``. A zero taken into that gap would break the last frame, which then never
+raises ``out_valid``, and the classification would wait for it forever. The FFT therefore keeps a
+``frame_open`` flag, set by every real sample but the frame's last, and ignores ``drain`` while it is
+set. The top-level bench's run ``test=stream`` covers it with a gap before each of the last samples.
+
 Latency
 -------
 
