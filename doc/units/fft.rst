@@ -171,7 +171,7 @@ the last sample of the collection, while the window's 12-stage pipeline may stil
 behind a gap in ``in_valid``. A zero taken into that gap would break the last frame, which then never
 raises ``out_valid``, and the classification would wait for it forever. The FFT therefore keeps a
 ``frame_open`` flag, set by every real sample but the frame's last, and ignores ``drain`` while it is
-set. The top-level bench's run ``test=stream`` covers it with a gap before each of the last samples.
+set. The top-level bench's run ``test=stream`` covers it with a one-cycle gap among the last samples of a collection.
 
 Latency
 -------
