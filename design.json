@@ -68,8 +68,18 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rates",
+      "+test=levels",
+      "+test=phase",
+      "+test=stream",
+      "+test=regs",
+      "+test=tree_errors",
+      "+test=reset_ring",
+      "+test=reset_core",
+      "+test=results_copy"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,384 @@
+Kiviuq-AMC verification
+=======================
+
+The top-level testbench (``tb/kiviuq_amc_tb.sv``) checks the block at its ports only, from what
+*Kiviuq-AMC interface* promises and from the whole-datapath reference model. It was written from the
+interface, the specification and the unit pages, without reading the RTL beyond the top's port list. Each
+unit also has its own testbench, described on its unit page. This page covers the top level.
+
+Testbench
+---------
+
+The bench drives ``clk`` at the period given by ``+period_ns`` (7.3 ns in sign-off) and ``ring_clk`` at
+50 ns, started 3.7 ns late so that the two clocks drift through every phase of each other. Both resets are
+held from time zero for the minimum length of 8 ring cycles, and nothing is judged until they have acted,
+so a netlist may start from any state.
+
+Every reset pulse lasts the minimum length. The bench counts the rising edges of each clock after its reset
+pin rises, as *Kiviuq-AMC interface* (section Resets) counts them. The domain leaves reset on the second
+edge, so its first cycle out of reset is the third. An access "in the first cycle after a reset" is
+therefore issued on the second edge, which puts the command byte on the third ``ring_clk`` edge with
+``ring_in_valid`` low on the second. After a core reset, a START issued in the same way reaches the ring in
+the first ring cycle in which the core is out of reset. A release that falls within 0.5 ns of a rising edge
+of either clock is moved 1 ns later, because the edge count would otherwise depend on the simulator's event
+order.
+
+A ring engine sends one seven-byte packet at a time, followed by an idle cycle, and collects the bytes that
+the block forwards one ring cycle later. Every normal access checks that all seven bytes come out one cycle
+late, that the command and address bytes are unchanged, that writes and other nodes' packets pass
+unchanged, and that the idle cycle is forwarded. Register reads, register writes, window commands and
+polling are built on it. We poll ``STATUS`` back-to-back while a classification runs, which is also the
+realistic host load for the power run.
+
+The sample source plays a case's stimulus, optionally with random gaps in ``in_valid``, and raises
+``in_sync`` on every 256th sample. A checker compares the east outputs with the west inputs three cycles
+earlier in every cycle. Data must always follow ``in_valid``. ``out_valid`` must be high for exactly the
+samples that the core takes, which are those sampled from the third ``clk`` rising edge after ``rst_n``
+rises and not overtaken by a core reset on their way through. For example, with a sample in every cycle,
+the sample on the second edge after the release must not appear and the one on the third must appear three
+cycles later. The cycle in which ``rst_n`` falls is not judged, because the bench may assert it in the
+same time step as the check. ``out_frame`` is compared with the bench's own copy of the frame grid, which
+follows only the samples that the core takes and restarts on ``in_sync`` whenever the block is known to
+be out of a collection.
+
+Collection start
+~~~~~~~~~~~~~~~~
+
+A collection begins on the first frame boundary after the histogram clear, so the bench must know which
+frame that is before it can compare results. In most runs the bench stops ``in_valid`` on a frame boundary,
+writes ``START``, waits 600 cycles (the clear takes 257), and then plays the case from its first sample with
+``in_sync``. The collection must begin on that sample, and a result set that matches the next frame instead
+is reported as a late start.
+
+The workload run streams without a pause, as the channelizer would. Every stimulus repeats after 64 frames,
+so a 128-frame collection counts each sample exactly twice wherever it begins, and only the parity of the
+first frame changes the spectra. The generator therefore writes the expected results for both parities,
+and the workload run accepts either. The phase ramps in the cases are whole multiples of 256, which keeps
+the phase histogram independent of the start as well.
+
+Model and cases
+---------------
+
+``model/amc_model.py`` composes the unit models into the datapath. Its ``classify`` takes the 32,768
+samples of one collection, the configuration and the tree table, and returns every result register except
+``CYCLES``, the four memories and the feature vector. Frames alternate power and envelope, power first,
+each using its own 256 samples, and the histograms take every sample. ``model/signals.py`` makes the
+stimuli: QPSK, 8PSK, BPSK and 16APSK (4+12, ring ratio 2.85) with root-raised-cosine shaping, generated
+circularly so that the 16,384-sample period has no seam, plus tones and constants, all seeded and
+quantized to 12 bits.
+
+``model/gen_cases.py`` writes ``tests/cases``. Run it from the project root after any change to a unit
+model.
+
+.. code-block:: console
+
+   python3 model/gen_cases.py
+
+The generator is deterministic, so a second run must leave ``tests/cases`` unchanged.
+
+Each case has a stimulus file (``NAME.stim.hex``, I and Q in 24 bits) and an expected file
+(``NAME.expect.hex``). The expected file holds, in 32-bit words:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Words
+     - Contents
+   * - 0 to 2
+     - Nominal symbol rate in bins, true format class, true rate class (all ones where none applies)
+   * - 3 to 7
+     - ``ENV_SHIFT``, ``AMP_SCALE``, ``PHASE_STEP``, ``FIT_CONFIG``, ``LINE_GUARD`` for the case
+   * - 16 to 32
+     - ``CLASS``, ``FEATURE0`` to ``FEATURE13``, ``RING_RADII``, ``FLAGS`` for a start on an even frame
+   * - 33 to 49
+     - The same for a start on an odd frame
+   * - 64 to 1087
+     - Power spectrum, envelope spectrum, amplitude and phase histograms, 256 words each, even start
+   * - 1088 to 2111
+     - The same, odd start
+   * - 2112
+     - 0xCA5E0E0F, which marks a whole file
+
+The stimulus and tree files end with the same mark. The tree files (``NAME.tree.hex``) hold the node
+count, then 64 nodes. The main tree decides the format
+from the phase harmonics and then the rate class from ``RATE_BIN``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Condition, in order
+     - Format class
+   * - ``HARM_2`` >= 0x8000
+     - 1 (BPSK)
+   * - ``HARM_4`` >= 0x4000
+     - 2 (QPSK)
+   * - ``HARM_8`` >= 0x2000
+     - 3 (8PSK)
+   * - otherwise
+     - 4 (16APSK)
+
+The rate class is 0 below bin 8, then 1, 2, 3 and 4 from bins 8, 28, 44 and 60. The tree uses 39 of the 64
+nodes. ``RING_RATIO_1`` was left out, because with four rings fitted to pulse-shaped signals it differs by
+less than 5% between 8PSK and 16APSK. The other tables are a two-node loop and a node with feature
+index 15.
+
+.. list-table:: Cases
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Case
+     - Signal
+     - Expected
+   * - ``qpsk_r32``
+     - QPSK, Rs 32 bins, roll-off 0.35, -9 dBFS, 25 dB SNR
+     - QPSK, rate class 2, bin 32
+   * - ``qpsk_r24``
+     - QPSK, Rs 24, roll-off 0.35, offset +6 bins, ramp 1536
+     - QPSK, rate class 1, bin 24
+   * - ``8psk_r48``
+     - 8PSK, Rs 48, roll-off 0.35, offset -10 bins, ramp -2560
+     - 8PSK, rate class 3, bin 48
+   * - ``16apsk_r40``
+     - 16APSK, Rs 40, roll-off 0.5, offset +4 bins, ramp 1024
+     - 16APSK, rate class 2, bin 40
+   * - ``8psk_r32``
+     - 8PSK, Rs 32, roll-off 0.35
+     - 8PSK, rate class 2
+   * - ``8psk_o3``
+     - 8PSK, Rs 32, offset +3 bins, no ramp
+     - bin 32, format not judged
+   * - ``8psk_o3_ramp``
+     - The same with ramp 768
+     - 8PSK, rate class 2
+   * - ``constant``
+     - I = 700, Q = 300 in every sample
+     - model only
+   * - ``tone_fs``
+     - Full-scale tone on bin 10, ``ENV_SHIFT`` 32
+     - an envelope or spectrum saturation flag
+   * - ``qpsk_m20``
+     - ``qpsk_r32`` at -20 dBFS, ``ENV_SHIFT`` 24, ``AMP_SCALE`` 0xC00
+     - QPSK, rate class 2, no saturation flag
+   * - ``qpsk_r32_loop``, ``_badindex``, ``_unloaded``
+     - ``qpsk_r32`` with the loop table, the bad index table, and ``TABLE_LOADED`` clear
+     - class 0xFF, tree error
+
+Every result register must equal the model exactly. On top of that, the format and rate classes must equal
+the signal's true classes and ``RATE_BIN`` must lie within one bin of the symbol rate, so a model and RTL
+that agree on a wrong answer still fail.
+
+Runs
+----
+
+Sign-off runs the bench once for each entry of ``bench.plusargs`` in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Run
+     - What it checks
+     - Findings
+   * - ``test=workload``
+     - Register reset values, a 64-node table load with read-back of five nodes, ``TABLE_LOADED``, one QPSK
+       classification on a continuous stream at one sample per cycle, every result register, ``CYCLES``
+       against the bench's own START-to-DONE window, 16 words of the four memories, and the four figures
+     - R6
+   * - ``test=rates``
+     - Three classifications at 24, 40 and 48 bins, roll-offs 0.35 and 0.5, offsets -10 to +6 bins with
+       the matching ramp
+     - R1
+   * - ``test=levels``
+     - The constant input with every nonzero histogram and spectrum word read back exactly, the full-scale
+       tone with its saturation flag, and the -20 dBFS signal without one
+     - R3, R5
+   * - ``test=phase``
+     - QPSK and 8PSK without offset, 8PSK with a 3-bin offset (``HARM_8`` must fall below half), and with
+       the ramp (``HARM_8`` must come back)
+     - R4
+   * - ``test=stream``
+     - Grid restart on an off-grid ``in_sync`` while idle, an off-grid ``in_sync`` mid-collection
+       (``FLAGS`` bit 3, grid unchanged), a refused window command and ``WIN_ERROR``, ``START`` while busy
+       refused, a configuration write taking effect only at the next start, ``FEATURE0`` read during the
+       results copy (old or new, never torn), ``in_valid`` stopped after the last frame, then a
+       classification with 25% random valid gaps (none among the last 16 samples), and one with a single
+       gap right before the last sample
+     - R6, R12
+   * - ``test=regs``
+     - Write masks of every RW register, the read-only ``ID``, six unused addresses, other nodes' packets,
+       twelve random tree nodes written and read back, four refused window commands, and ``START``
+       issued right behind a window read
+     - R6, R17
+   * - ``test=tree_errors``
+     - The loop table, the bad feature index and a walk with ``TABLE_LOADED`` clear, each with the full
+       result set
+     - R16
+   * - ``test=reset_ring``
+     - Ring reset mid-packet on a packet for node 3, then a read of ``ID`` in the first cycle out of
+       reset; a release in the middle of a packet for this node (neither forwarded nor acted on); a ring
+       reset at each of 56 core cycles from the last byte of ``START``; the same for a tree write through
+       the window (old or new node, never torn); a ring reset mid-classification with ``STATUS`` read in
+       the first cycle out of reset (``DISCARDED``, no results), then a clean classification
+     - R10, R11, R13, R14, R17
+   * - ``test=reset_core``
+     - Core reset during ring traffic; a long core reset with ``CORE_IN_RESET``, a refused ``START`` and a
+       window command that must not hang; ``START`` in the first cycle out of reset; ``ABORTED``; a core
+       reset mid-collection with a sample in every cycle, so that the first sample taken is judged at its
+       edge, and ``STATUS`` read in the first cycle out of reset; a core reset at each of 56 core cycles of
+       a tree write, with the used table compared afterwards; both resets together mid-classification and
+       mid-packet with ``STATUS`` read in the first cycle out of both, then a clean classification
+     - R10, R14, R16
+   * - ``test=results_copy``
+     - Core resets at -10, 9 to 14 and 40 cycles from the expected done, each on its own classification.
+       The result set must be the whole old one with ``ABORTED``, or the whole set that the same case gave
+       without a reset, with ``DONE``
+     - R11
+
+Every run begins with both resets at the minimum length, and in gate-level simulation from a random
+start. The 2-port wrapper's same-address assertion is live in every run.
+
+Results
+-------
+
+From ``signoff run signoff/kiviuq_amc.toml --only lock,design,bench`` on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (run ``test=workload``)
+     - Measured
+     - Limit
+     - Unit
+   * - ``classify_cycles``
+     - 36,638
+     - 40,000
+     - cycles
+   * - ``frame_interval_cycles``
+     - 256
+     - 256
+     - cycles
+   * - ``samples_per_kcycle``
+     - 1,000
+     - 1,000
+     - samples
+   * - ``latency_cycles``
+     - 3
+     - 4
+     - cycles
+
+The bench saw DONE between 36,651 and 36,713 cycles after ``START``, which brackets the ``CYCLES`` value.
+All ten runs took 10.4 s of simulation together in one run and 11.9 s in the next, on a shared machine
+(``results_copy`` 2.2 to 3.6 s, ``phase`` 1.3 to 1.6 s, the others 0.3 to 1.3 s). The bench check took 28 to
+32 s with the build.
+
+The verdicts depend on the ring node. With the ring node's reset change (the present
+``rtl/amc_ring_node.sv``), every run passes. With the ring node as first integrated, ``test=reset_ring``
+fails and the other nine pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Run
+     - Ring node as first integrated
+     - With its reset change
+   * - ``test=reset_ring``
+     - FAIL, 94 errors
+     - PASS (44 starts accepted, 12 dropped)
+   * - ``test=reset_core``
+     - PASS
+     - PASS
+   * - the other eight
+     - PASS
+     - PASS
+
+Earlier versions of the bench issued the first-cycle accesses one or two ring edges before the third edge
+after the release, where the node is still in reset. ``reset_ring`` and ``reset_core`` failed on them
+(``ring byte 0 of packet to 0x0000 not forwarded``). The bench now follows the release timing given above.
+A classification with one cycle without ``in_valid`` before any of its last 10 samples never ended until
+the FFT was changed. The check stays in ``test=stream`` and now passes.
+
+Open misses
+~~~~~~~~~~~
+
+The ring node as first integrated fails ``test=reset_ring`` against *Kiviuq-AMC interface* (sections Resets
+and Requests that can meet). The miss stays open until that ring node is replaced.
+
+* In the sweep of ring resets across the start transfer, a reset asserted 12 or more core cycles after
+  byte 6 of the ``START`` write is driven leaves ``STATUS`` with ``BUSY`` 0, yet the next ``START`` is
+  refused. The first mismatch is ``START after a dropped one, delay 12: STATUS 0x10, expected 0x01 under
+  mask 0x13``. Delays 0 to 11 pass. The core reset that follows sets no ``ABORTED``
+  (``STATUS after aborting``: expected 0x04 under mask 0x07, got 0x10), at every delay from 12 to 55.
+* No delay of the sweep shows the start as accepted (0 accepted, 56 dropped), so the check that the sweep
+  crosses the start transfer fails too.
+* After a ring reset mid-classification, ``STATUS`` in the first cycle out of reset reads 0x00, where
+  0x01 is expected under mask 0x0B. When ``BUSY`` falls, ``STATUS`` is 0x00, where ``DISCARDED`` alone
+  (0x20 in bits 5 to 0) is expected.
+* The clean classification that follows is refused (``8psk_r48: STATUS 0x10 after START``) and never
+  sets ``DONE``.
+
+On the synthesized netlist (``signoff run ... --only gatesim``, three random starts and all ones) the
+runs behaved as on the RTL, apart from ``RATE_BIN`` and ``LINE_STRENGTH``, which differed in every case
+because that netlist was synthesized before the last change to the line search. That run predates the
+bench's present reset timing and was not repeated. It also showed that the workload wrote only the 39
+nodes in use while it read back node 63, which the RTL run had hidden because its memories start at zero.
+The workload now writes all 64 nodes.
+
+Check of the checker
+~~~~~~~~~~~~~~~~~~~~
+
+The bench reads its cases from the folder given by ``+cases=`` (``tests/cases`` by default). To show that
+it fails on a bad expectation, we copied the cases to ``build/bench/bad``, added one to ``FEATURE5`` of
+both parities in ``qpsk_r32.expect.hex``, and ran the workload with ``+cases=build/bench/bad``. The run
+ended in BENCH FAIL with the single difference ``FEATURE5: expected 0x00000021, got 0x00000020``. A missing or short case file also
+fails the run.
+
+The release timing was checked the same way, on copies of the bench built in ``build/benchfix`` with one
+edge count changed each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Result
+   * - First-cycle ring access issued on the first edge after the release instead of the second
+     - ``reset_ring`` and ``reset_core`` fail, ``ring byte 0 of packet to 0x0000 not forwarded`` (and the
+       same for 0x0002)
+   * - Samples taken from the second ``clk`` edge after the release instead of the third
+     - ``reset_core`` fails twice, ``sample lost on the east side``
+   * - Samples taken from the fourth edge instead of the third
+     - ``reset_core`` fails twice, ``out_valid high for a sample taken in core reset``
+
+So the block takes its first packet and its first sample on exactly the edge that the interface gives,
+and the bench would see either one move.
+
+Not covered
+-----------
+
+The following are not checked by the top-level bench, or only in part:
+
+* A reset released in the same time step as a rising edge of either clock. The bench moves such a
+  release 1 ns later, because the outcome would depend on the simulator's event order.
+* The configuration captured by the core after a ring reset in the start transfer. The results of such a
+  classification are discarded by definition, so the bench checks only that the start is cleanly taken or
+  dropped and that both sides agree.
+* The results copy is swept in every core cycle only from 9 to 14 cycles after the expected done, where
+  the outcome was seen to change (between 10 and 11), because each point costs a whole classification.
+  The expected done comes from ``CYCLES``, so a change in the post-processing time moves the window.
+* A window command while another is still busy cannot be produced from one ring master, because packets
+  are at least 8 ring cycles apart and a command ends in fewer.
+* ``FLAGS`` bit 1 (spectrum saturated) cannot be set with 16-bit FFT words (see the accumulator's unit
+  page), so the full-scale tone shows the envelope flag only.
+* The reset values of ``WIN_DATA_HI`` and ``WIN_DATA_LO`` are not checked, because they are crossing data
+  registers without reset.
+* The cases are generated for 256 points. The bench fails at once if ``FFT_POINTS`` is 128.
+* Impulses through the delay lines (R2), the four-state walk on an unloaded table (R16) and a noise-only
+  ring fit (R17) are left to the unit benches and the four-state simulation.
+* Coverage and mutants were not measured, because sign-off runs them only once every run passes.
+* Two probes of the model found rate misses that no case covers: BPSK at 56 bins gives ``RATE_BIN`` 4,
+  and QPSK at 20 bins with roll-off 0.25 gives bin 7 or no line at all. The rate cases were chosen at
+  roll-off 0.35 and above, where the line search finds the line.
