@@ -250,8 +250,15 @@ module amc_ring_node
   logic win_ok;
   logic res_capture;
 
+  // After our own reset the core can still be running a start that we have forgotten. That run shows as
+  // BUSY until its discarded results arrive, so software never takes the core for idle while it is not.
+  logic finishing;
+  logic finishing_held;
+
+  assign finishing = discard_busy_seen & ~discarded;
+
   assign start_ok = ~busy & core_up & ~discard_busy_seen;
-  assign win_ok = ~win_busy & ~busy & core_up;
+  assign win_ok = ~win_busy & ~busy & ~finishing & core_up;
   assign res_capture = res_req_seen & ~res_ack & core_up;
 
   // Result shadow registers
@@ -320,6 +327,7 @@ module amc_ring_node
       win_pending <= 1'b0;
       win_req <= 1'b0;
       res_ack <= 1'b0;
+      finishing_held <= 1'b0;
     end else begin
       // Start
       if (write_control && write_data[0]) begin
@@ -370,11 +378,18 @@ module amc_ring_node
         win_error <= win_error | win_ack_error;
       end
 
+      // A core reset drops discard_busy and core_up together, but their synchronizers can resolve a cycle
+      // apart. The held copy ends only with the discarded results or with the core reset itself.
+      if (finishing) begin
+        finishing_held <= 1'b1;
+      end
+
       // Results
       if (res_capture) begin
         res_ack <= 1'b1;
         if (res_discard) begin
           discarded <= 1'b1;
+          finishing_held <= 1'b0;
         end else begin
           busy <= 1'b0;
           done <= 1'b1;
@@ -390,7 +405,8 @@ module amc_ring_node
         win_pending <= 1'b0;
         win_req <= 1'b0;
         res_ack <= 1'b0;
-        if (busy) begin
+        finishing_held <= 1'b0;
+        if (busy || finishing_held) begin
           busy <= 1'b0;
           aborted <= 1'b1;
         end
@@ -458,7 +474,9 @@ module amc_ring_node
     case (read_addr)
       ADDR_ID: read_data = BLOCK_ID;
       ADDR_CONTROL: read_data = {30'd0, table_loaded, 1'b0};
-      ADDR_STATUS: read_data = {25'd0, win_error, discarded, start_refused, ~core_up, aborted, done, busy};
+      ADDR_STATUS: begin
+        read_data = {25'd0, win_error, discarded, start_refused, ~core_up, aborted, done, busy | finishing};
+      end
       ADDR_ENV_SHIFT: read_data = {26'd0, env_shift};
       ADDR_AMP_SCALE: read_data = {20'd0, amp_scale};
       ADDR_PHASE_STEP: read_data = {16'd0, phase_step};

@@ -71,8 +71,9 @@ because the two halves of a toggle that are reset apart show a false event.
      - The core drops every handshake while it is low, and marks a running classification for discard
    * - ``discard_busy``
      - core
-     - The core is finishing a classification whose results it will discard, so a start is refused. Its
-       synchronizer resets to 1, so the ring assumes this until the real level is through
+     - The core is finishing a classification whose results it will discard. A start is refused and
+       ``BUSY`` reads 1 until ``DISCARDED`` is set. Its synchronizer resets to 1, so the ring assumes this
+       until the real level is through
 
 Every data register loads only while its own request (or, for the window answer, its acknowledge) is low
 and takes no reset. A reset on the sending side therefore clears only the request flop, and the word that
@@ -106,6 +107,33 @@ last ``res_ack`` has fallen. The ring copies all 18 result words in one ``ring_c
 either the old or the new word, and sets ``DONE``. When ``res_discard`` is set it copies nothing and sets
 ``DISCARDED`` instead.
 
+Discarded run
+~~~~~~~~~~~~~
+
+A ring reset clears ``busy`` in the node, but a core that has already taken the start keeps running. The
+node therefore rebuilds the run from ``discard_busy``. While the synchronized level is high and
+``DISCARDED`` is still clear, ``BUSY`` reads 1 (``finishing``). This term is
+combinational, so the first packet after the release already shows it, at the same time as
+``CORE_IN_RESET``. For example, a START written 10 ring cycles before a ring reset reads back as ``BUSY``
+with every other bit clear, a second START sets ``START_REFUSED`` and a window command ends at once with
+error. When the discarded results arrive ``DISCARDED`` is set and ``BUSY`` falls in the same edge. The core
+drops ``discard_busy`` a few core cycles after the acknowledge, so a START is accepted again at most 4 ring
+cycles later.
+
+A core reset during such a run sets ``ABORTED``, like one during any other classification. The core reset
+clears ``discard_busy`` and ``core_rst_n`` together, but their two synchronizers can resolve a ring cycle
+apart. We keep a registered copy (``finishing_held``) that is cleared only by the discarded copy or by the
+core reset itself, so the core reset finds it set whichever synchronizer resolves first. The core-reset
+clear also masks the reset value of the ``discard_busy`` synchronizer, because ``core_up`` resets to 0 and
+both resolve on the same edge. No other end of
+the run exists. The core drops ``discard_busy`` only after the ring has acknowledged the discarded results,
+and a second ring reset clears the copy with every other ring register. Because a ring reset lasts at least
+8 ring cycles, the core has dropped ``discard_busy`` long before the ring can see it again.
+
+A core reset that lands within about two ring cycles after the ring leaves its own reset can clear
+``discard_busy`` before the ring has seen it high. The ring never learned of that run, so it ends with
+``STATUS`` clear and without ``ABORTED``.
+
 Resets
 ------
 
@@ -122,7 +150,8 @@ Resets
        snapshot and discards the results
    * - Classification
      - ``ABORTED`` as above. A start during the reset is refused
-     - The core finishes, then raises ``res_req`` with ``res_discard`` set, and the ring sets ``DISCARDED``
+     - The core finishes, then raises ``res_req`` with ``res_discard`` set, and the ring sets ``DISCARDED``.
+       ``BUSY`` reads 1 from the first packet after the release until then
    * - Window command
      - The ring ends it with done and error. The table write may or may not have happened, but it is whole
      - The core finishes the access and drops the answer
@@ -165,6 +194,15 @@ core cycle and every ring cycle of the transfer:
      - 28 copied whole, 48 ``ABORTED`` with the old results
    * - Ring reset across the results copy
      - 61 ``DISCARDED``, 15 copied before the reset, registers at reset value
+   * - Second ring reset across a discarded results copy
+     - 15 ``DISCARDED`` again, 36 cleared. ``BUSY`` falls every time and a later core reset with the core
+       idle sets no ``ABORTED``
+
+In every run that a ring reset discarded, each ``STATUS`` poll must show ``BUSY`` or ``DISCARDED``, and
+``BUSY`` must fall together with ``DISCARDED`` being set. The bench also reads ``STATUS`` in the first packet
+after a ring reset mid-classification (``BUSY`` alone), refuses a START and a window command during the
+run, and checks ``ABORTED`` for a core reset during the run, once with the ``discard_busy`` synchronizer forced
+low a ring cycle ahead of the core reset.
 
 Assertions in the bench check that neither side raises a request or acknowledge while it sees the other in
 reset. A zero-delay simulation always resolves two synchronizers of signals that change together in the same

@@ -455,6 +455,23 @@ module ring_tb;
     check((status & mask) == value, $sformatf("%s: STATUS 0x%02x", what, status));
   endtask
 
+  // Poll a run that a ring reset discarded: BUSY until the results come back, then DISCARDED alone
+  task automatic wait_discarded(input int limit, input string what);
+    logic [31:0] status;
+    int polls;
+    bit covered;
+    polls = 0;
+    covered = 1'b1;
+    read_status(status);
+    while (status[S_BUSY] && polls < limit) begin
+      polls++;
+      read_status(status);
+      covered &= status[S_BUSY] | status[S_DISCARDED];
+    end
+    check(covered, $sformatf("%s: BUSY holds until DISCARDED", what));
+    check((status & 32'h2F) == 32'h20, $sformatf("%s: STATUS 0x%02x when BUSY falls", what, status));
+  endtask
+
   task automatic wait_win_idle(input string what);
     logic [31:0] status;
     int polls;
@@ -606,7 +623,11 @@ module ring_tb;
         started++;
         check(cfg_seen == config_bits(config_b, 1'b1),
               $sformatf("ring reset %0.1f ns into the start: core took the whole snapshot", delay));
-        wait_status(32'h7F, 32'h20, 400, "ring reset during the start: DISCARDED once the core ends");
+        read_status(status);
+        check(status[S_BUSY] || status[S_DISCARDED],
+              $sformatf("ring reset %0.1f ns into the start: BUSY while the core finishes, STATUS 0x%02x", delay,
+                        status));
+        wait_discarded(400, "ring reset during the start");
       end else begin
         dropped++;
         read_status(status);
@@ -619,6 +640,42 @@ module ring_tb;
     end
     $display("ring reset across the start transfer: %0d started, %0d dropped", started, dropped);
     check(started > 0 && dropped > 0, "ring reset sweep reaches both outcomes");
+  endtask
+
+  // A second ring reset across the discarded results copy: BUSY falls, and a later core reset with the core
+  // idle sets no ABORTED
+  task automatic sweep_ring_reset_discard();
+    int repeated;
+    int cleared;
+    repeated = 0;
+    cleared = 0;
+    for (real delay = 0.0; delay < 400.0; delay += 7.9) begin
+      logic [31:0] status;
+      reg_write(A_CONTROL, 32'h3);
+      ring_idle(10);
+      ring_reset_pulse(0.0);
+      @(posedge res_req);
+      ring_reset_pulse(delay);
+      ring_idle(4);
+      wait_status(32'h01, 32'h00, 50, $sformatf("second ring reset %0.1f ns into the discard: BUSY falls", delay));
+      read_status(status);
+      check((status & 32'h5F) == 32'h0, $sformatf("second ring reset %0.1f ns into the discard: STATUS 0x%02x",
+                                                  delay, status));
+      if (status[S_DISCARDED]) begin
+        repeated++;
+      end else begin
+        cleared++;
+      end
+      wait_core_quiet("second ring reset into the discard");
+      core_reset_pulse(0.0);
+      wait_status(32'h08, 32'h00, 100, "core reset ends");
+      read_status(status);
+      check(!status[S_ABORTED],
+            $sformatf("second ring reset %0.1f ns into the discard: idle core reset sets no ABORTED", delay));
+      classify("start after a second ring reset into the discard");
+    end
+    $display("second ring reset across the discarded copy: %0d discarded again, %0d cleared", repeated, cleared);
+    check(repeated > 0 && cleared > 0, "discard ring reset sweep reaches both outcomes");
   endtask
 
   // Start transfer cut by a core reset: the start is refused or aborted, never taken late
@@ -1178,24 +1235,71 @@ module ring_tb;
              feature_old, feature_new, copies_in_read);
     check(copies_in_read > 0, "a results copy lands inside a read packet");
 
-    // R14: a ring reset during a classification discards its results
+    // R14: a ring reset during a classification discards its results. The run reads BUSY from the first
+    // packet after the release until DISCARDED, and a START or window command meanwhile is refused.
+    class_length = 3000;
+    reg_write(A_CONTROL, 32'h3);
+    ring_idle(10);
+    ring_reset_pulse(0.0);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    read_status(status);
+    check(status[6:0] == 7'h01, $sformatf("BUSY alone in the first packet after a ring reset, STATUS 0x%02x",
+                                          status));
+    expect_reg(A_ENV_SHIFT, 32'd32, "ENV_SHIFT after a ring reset mid-classification");
+    reg_write(A_CONTROL, 32'h3);
+    read_status(status);
+    check(status[S_REFUSED] && status[S_BUSY] && !status[S_DONE],
+          $sformatf("START refused while the core finishes a discarded run, STATUS 0x%02x", status));
+    earlier = windows_seen;
+    reg_write(A_WIN_ADDR, {21'd0, MEM_POWER, 8'd3});
+    reg_write(A_WIN_CMD, 32'h1);
+    expect_reg(A_WIN_STATUS, 32'h6, "window command while the core finishes a discarded run");
+    check(windows_seen == earlier, "a refused window command never reaches the core");
+    wait_discarded(400, "ring reset mid-classification");
+    expect_results_zero("discarded results");
+    class_length = 300;
+    classify("start after DISCARDED");
+    read_status(status);
+    check(!status[S_DISCARDED], "an accepted start clears DISCARDED");
+
+    // A core reset while the core finishes a discarded run aborts it like any other classification
     class_length = 3000;
     reg_write(A_CONTROL, 32'h3);
     ring_idle(10);
     ring_reset_pulse(0.0);
     ring_idle(4);
     read_status(status);
-    check(status[6:0] == 7'h00, "STATUS clear after a ring reset");
+    check(status[S_BUSY], "BUSY while the core finishes a discarded run");
+    core_reset_pulse(0.0);
+    wait_status(32'h0F, 32'h04, 100, "ABORTED after a core reset in a discarded run");
+    classify("start after aborting a discarded run");
+    core_reset_pulse(0.0);
+    wait_status(32'h08, 32'h00, 100, "core reset ends");
+    read_status(status);
+    check(!status[S_ABORTED], "a core reset with the core idle after an aborted discarded run sets no ABORTED");
+    classify("start after an idle core reset");
+
+    // The same with discard_busy seen low a ring cycle before the core reset itself
     reg_write(A_CONTROL, 32'h3);
+    ring_idle(10);
+    ring_reset_pulse(0.0);
+    ring_idle(8);
     read_status(status);
-    check(status[S_REFUSED] && !status[S_BUSY], "START refused while the core finishes a discarded run");
-    wait_status(32'h20, 32'h20, 400, "DISCARDED after the core ends");
-    expect_results_zero("discarded results");
+    check(status[S_BUSY], "BUSY before the skewed core reset");
+    @(negedge ring_clk);
+    force u_node.u_discard_busy.q = 1'b0;
+    @(negedge ring_clk);
+    force u_node.u_core_up.q = 1'b0;
+    rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    release u_node.u_discard_busy.q;
+    release u_node.u_core_up.q;
+    #200;
+    rst_n = 1'b1;
+    wait_status(32'h0F, 32'h04, 100, "ABORTED with the discard level seen before the core reset");
+    classify("start after the skewed core reset");
     class_length = 300;
-    ring_idle(6);
-    classify("start after DISCARDED");
-    read_status(status);
-    check(!status[S_DISCARDED], "an accepted start clears DISCARDED");
 
     // R14: a core reset during a classification sets the sticky ABORTED
     reg_write(A_CONTROL, 32'h3);
@@ -1230,6 +1334,7 @@ module ring_tb;
     sweep_core_reset_window();
     sweep_core_reset_results();
     sweep_ring_reset_results();
+    sweep_ring_reset_discard();
 
     // The ring reset's synchronizer can resolve a cycle before the request's: a request still seen while
     // the ring is already seen in reset must not be taken.

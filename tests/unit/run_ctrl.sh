@@ -3,7 +3,7 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/ctrl/unit"
+build="${UNIT_BUILD:-$root/build/ctrl/unit}"
 sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 mkdir -p "$build"
 
