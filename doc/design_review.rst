@@ -1,0 +1,179 @@
+Kiviuq-AMC design review
+========================
+
+The plan was reviewed once before design work, from the requirements and the plan alone. The review
+worked concrete cases through it by reading and arithmetic against the PDK's views, and no flow or
+simulation was run for it. Every finding was fixed in the plan before the RTL was written, and
+*Kiviuq-AMC specification* carries the fixes. Faults found later are added below the review's own rows.
+
+A top-level testbench run is named by its argument (``test=NAME``), a unit testbench by the script that
+runs it, and a flow run by its record in the runs folder. The top-level verdicts are from a ``signoff``
+bench check (``--only lock,design,bench``) on the RTL with the FFT's drain fix and the ring node's reset
+change, in which all ten runs pass. *Kiviuq-AMC verification*, section Results, gives the runs and the
+failures that came before these fixes. A unit testbench result is the one its unit page reports. A row
+that says planned has no such test or run yet, and a row whose run fails says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - QPSK at Rs = 32 bins with roll-off 0.35 is in band for \|k\| <= 21, so an envelope mask on the
+       power spectrum's axis hides the symbol-rate line at bin 32
+     - serious
+     - The line search works on the envelope spectrum's own axis, centred on DC, one half, from the DC
+       guard to B
+     - ``test=rates`` (passes) and the line search unit testbench (``tests/unit/run_post.sh``). See also
+       F1
+   * - R2
+     - A word addressed in cycle t reaches the read register at t+2, so pointers 128 apart give a delay of
+       130 and every bin is wrong
+     - serious
+     - Superseded by R12 (delay lines count samples)
+     - FFT unit testbench (``tests/unit/run_fft.sh``), impulses at n = 0, ``FFT_POINTS``/2 and /4 at 256
+       and 128 points
+   * - R3
+     - A CW tone puts every sample in one amplitude bin, so the write of sample n and the read of sample
+       n+2 meet on one address of a macro without conflict handling
+     - serious
+     - Compare with the updates in flight and forward the count instead of reading. The 2-port wrapper
+       asserts that no read and write meet on one address
+     - ``test=levels`` (passes), the histogram unit testbench (``tests/unit/run_stats.sh``) with every
+       distance between equal bins, and the same-address assertion live in every run
+   * - R4
+     - Nothing read the phase histogram, so QPSK and 8PSK gave equal features, and a carrier offset of one
+       bin flattens the histogram over a collection
+     - serious
+     - Phase statistics unit (2nd, 4th and 8th harmonics) and a ``PHASE_STEP`` ramp subtracted before
+       binning
+     - ``test=phase`` (passes), and the CORDIC and phase statistics unit testbenches
+   * - R5
+     - \|X\|² reaches 2\ :sup:`31` and 64 frames need 38 bits, so a strong DC bin wraps after 16 frames.
+       A fixed full-scale envelope shift gives zero at -20 dBFS
+     - moderate
+     - Accumulate \|X\|² >> 6 with saturation, configurable ``ENV_SHIFT`` and ``AMP_SCALE``
+     - ``test=levels`` (passes), and the accumulator and window unit testbenches. The spectrum flag cannot
+       be set with 16-bit FFT words, so only the envelope flag is seen set
+   * - R6
+     - An ``in_sync`` every 1,000 samples cut frames, the drain waited for samples that may never come, a
+       64-bit node could not be written over 32-bit data, and a 4-byte read could tear
+     - moderate
+     - Free-running grid during a collection with a flag, self-advancing drain, 64-bit staging register,
+       whole-word capture on the second address byte
+     - ``test=workload``, ``test=regs`` and ``test=stream`` (pass), with ``in_sync`` off the grid,
+       ``in_valid`` stopped after the last frame, table read-back and a read during the results copy
+   * - R7
+     - The east strip (404 x 374 um) needed at least 250,000 um² for FFT stages 3 to 8, 165% full
+     - serious
+     - FFT stages 3 to 8 and all twiddle multipliers from x = 1,100 um east plus the east strip, and a
+       region area table with no region above 60% after growth
+     - Run ``place-04``: the region check passed with the main band at 58.3% before the clock tree.
+       Planned: the congestion map, since no run has reached global route
+   * - R8
+     - The macro gap is at x = 823 um, not at the core's centre, and the tree table ends at 1,627 um, past
+       the other rows
+     - moderate
+     - Positions stated as they are
+     - Planned: a recorded run of the floorplan check (``make check-floorplan``), which holds macro
+       positions, orientations and pin sides. The check exists but no run of it is recorded yet
+   * - R9
+     - Metal5 stripes must land on each macro's bands (the table's ``VDDARRAY!`` is 18.9 um tall), the die
+       is held to 1.6:1, hold and tie cells count in the channels, placed utilization nears 60%, and the
+       3% drop needs stated feed points
+     - minor
+     - Stripes placed from each LEF, die held to 1.6:1, hold and tie cells in the region table, 52% held at
+       the floorplan, chip straps stated in *Kiviuq-AMC integration notes*, section Power
+     - Planned: grid and ir in sign-off on the routed block, and the floorplan check. The grid passes
+       ``check_power_grid`` after placement, according to the floorplan page
+   * - R10
+     - A ring reset clears the ring's toggle while the core keeps its copy, giving a false start, and a core
+       reset mid-window leaves the ring waiting forever
+     - serious
+     - Four-phase level handshakes, each domain takes the other's synchronized reset, drops its half to idle
+       and refuses new requests
+     - ``test=reset_ring`` and ``test=reset_core`` (pass), each reset at 400 ns across a start, a table
+       write and a classification, with an access in the first cycle after release, and the ring node
+       unit testbench sweeps
+   * - R11
+     - ``ring_rst_n`` falls 0.2 ns before the core's capturing edge, so reset snapshot flops give the core a
+       mix of old and reset bits. Likewise the tree staging and the results shadow
+     - serious
+     - Crossing data registers take no reset and load only while their request is low
+     - ``test=results_copy`` and ``test=reset_ring`` (pass), and the ring node unit testbench sweeps with
+       every captured word checked
+   * - R12
+     - With a gap in ``in_valid`` after sample 100, sample 101 took slot 100, and two butterflies went
+       wrong in each SRAM stage for every gap
+     - serious
+     - Each sample reads its slot on arrival and writes back to the same slot, and flop delays advance on
+       the FFT's own advance
+     - FFT unit testbench, runs ``gaps`` at 256 and 128 points, and ``test=stream`` (passes) with random
+       gaps and a gap right before the last sample
+   * - R13
+     - A node reset mid-packet cut a write, the next node took bytes of the following packet as data, and
+       every later node stayed misframed
+     - serious
+     - Idle cycle between packets, byte count cleared on idle, act only on a complete run of seven bytes
+     - ``test=reset_ring`` (passes), a ring reset inside a packet for node 3, then a clean access, and the
+       ring node unit testbench
+   * - R14
+     - After a ring reset 100 us into a classification, software started again, and the old classification's
+       results were taken as the answer
+     - moderate
+     - Results of a classification during which the ring was reset are discarded (``DISCARDED``), and a
+       start dropped by a core reset sets ``ABORTED``
+     - ``test=reset_ring`` and ``test=reset_core`` (pass), with ``DISCARDED`` and ``ABORTED``, and the
+       ring node unit testbench
+   * - R15
+     - Shifted data drove ``MEN``, ``WEN`` and addresses, giving random accesses, about 1.5 collisions per
+       1,000 shift cycles and a corrupted tree table
+     - moderate
+     - The wrappers hold ``MEN`` low while ``scan_en`` is 1, and the collision assertion is off in
+       ``scan_mode``
+     - Planned: scan shift simulation through every chain with the table compared before and after
+   * - R16
+     - Envelope shift without saturation wraps into false lines, a walk past 64 nodes, a bad feature index
+       or a never-loaded table had no defined outcome, and an asynchronous reset of SRAM enables can write a
+       random word
+     - minor
+     - Saturation, error class 0xF with the tree error bit, ``TABLE_LOADED``, SRAM enables that change only
+       on clock edges
+     - ``test=tree_errors`` and ``test=reset_core`` with the table compared (pass), and the tree unit
+       testbench. Planned: walk before loading in the four-state simulation
+   * - R17
+     - A node leaving reset took the tail of a cut packet as a command, 400 ns spans 54 core edges and not
+       55, delays at 128 points are 64 and 32, ``CORE_IN_RESET`` can be missed by polling, a window read
+       in the last idle cycle met the histogram clear, an unconverged ring fit must end, and the SRAM read
+       path has only about 1.1 ns
+     - moderate and minor
+     - Wait for ``ring_in_valid`` low after reset, delays as ``FFT_POINTS``/2 and /4, sticky ``ABORTED``,
+       start waits for an open window operation, at most 8 fit iterations, read registers at ``DOUT``
+       with the macro clock no later
+     - ``test=regs`` (start behind a window read) and ``test=reset_ring`` (pass), FFT unit testbench at 128
+       points, ring fitter unit testbench (noise-only histograms). Planned: SRAM read paths in the placed
+       timing report
+   * - F1
+     - Found since the review. The continuous part of the envelope of pulse-shaped PSK is a hump near Rs/2
+       that rises above the symbol-rate line, so the largest bin of the range misses it (QPSK, Rs 32,
+       α 0.35, 25 dB gives bin 16). Over 1,920 measured spectra it found 580 lines
+     - serious
+     - The line search takes the bin that stands out most above the mean of the bins two away, at 1.5
+       times that mean at least, which finds 956 of the 1,920. Lines at roll-offs of 0.25 and below, BPSK
+       up to 0.35 and Rs = 8 bins stay too weak to see, and a miss reports a strength below about 2.
+       This change has not had a review of its own
+     - Line search unit testbench (48 cases) and ``tests/unit/line_rate_check.py`` (96 cases, misses
+       listed with their reason), both through ``tests/unit/run_post.sh``, and ``test=rates`` (passes)
+
+Open rows
+---------
+
+* R8, R9 and R15 have no test or run yet. They wait for a recorded run of the whole floorplan check, the
+  routed sign-off and the stitched scan chains. R7 still lacks the congestion map of a global route. The
+  SRAM read paths of R17 and the four-state walk of R16 are planned in the same way.
+* F1 is open in part. The line search sees about half of the measured lines, and the tree should treat a
+  rate with a strength below about 2 as unknown.
