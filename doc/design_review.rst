@@ -168,6 +168,15 @@ that says planned has no such test or run yet, and a row whose run fails says so
        This change has not had a review of its own
      - Line search unit testbench (48 cases) and ``tests/unit/line_rate_check.py`` (96 cases, misses
        listed with their reason), both through ``tests/unit/run_post.sh``, and ``test=rates`` (passes)
+   * - F2
+     - Found since the review. A ring reset during a classification leaves the core finishing a run whose
+       results it will discard. A core reset that lands within about two ring cycles after the ring
+       leaves its own reset can clear the core's discard flag before the ring has seen it, so that run
+       ends with STATUS clear and no ``ABORTED``, although the interface promises ``ABORTED`` for every
+       classification that a core reset drops
+     - moderate
+     - None yet. The window is two ring cycles wide and needs both resets within 100 ns of each other
+     - Open. Not tested (the ring node unit page lists it)
 
 Open rows
 ---------
@@ -175,5 +184,6 @@ Open rows
 * R8, R9 and R15 have no test or run yet. They wait for a recorded run of the whole floorplan check, the
   routed sign-off and the stitched scan chains. R7 still lacks the congestion map of a global route. The
   SRAM read paths of R17 and the four-state walk of R16 are planned in the same way.
+* F2 is open: the two-reset window that loses ``ABORTED`` has neither a fix nor a test.
 * F1 is open in part. The line search sees about half of the measured lines, and the tree should treat a
   rate with a strength below about 2 as unknown.
