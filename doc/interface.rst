@@ -208,7 +208,8 @@ transfer when a classification ends, so a set read after ``DONE`` belongs to one
      - ``FLAGS``
      - RO
      - 0
-     - Bit 0 tree error, bit 1 spectrum saturated, bit 2 envelope saturated, bit 3 ``in_sync`` off the grid
+     - Bit 0 tree error, bit 1 spectrum saturated (never set at 16-bit FFT words, whose 64-frame sum
+       stays below 2\ :sup:`31`), bit 2 envelope saturated, bit 3 ``in_sync`` off the grid
    * - 0x0030
      - ``WIN_ADDR``
      - RW
