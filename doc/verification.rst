@@ -217,8 +217,9 @@ Sign-off runs the bench once for each entry of ``bench.plusargs`` in ``design.js
      - R16
    * - ``test=reset_ring``
      - Ring reset mid-packet on a packet for node 3, then a read of ``ID`` in the first cycle out of
-       reset; a release in the middle of a packet for this node (neither forwarded nor acted on); a ring
-       reset at each of 56 core cycles from the last byte of ``START``; the same for a tree write through
+       reset; a release in the middle of a packet for this node (neither forwarded nor acted on); a write
+       whose command byte is sampled on the second edge after the release (neither forwarded nor acted on);
+       a ring reset at each of 56 core cycles from the last byte of ``START``; the same for a tree write through
        the window (old or new node, never torn); a ring reset mid-classification with ``STATUS`` read in
        the first cycle out of reset (``DISCARDED``, no results), then a clean classification
      - R10, R11, R13, R14, R17
@@ -272,7 +273,8 @@ From ``signoff run signoff/kiviuq_amc.toml --only lock,design,bench`` on the RTL
 The bench saw DONE between 36,651 and 36,713 cycles after ``START``, which brackets the ``CYCLES`` value.
 All ten runs took 10.4 s of simulation together in one run and 11.9 s in the next, on a shared machine
 (``results_copy`` 2.2 to 3.6 s, ``phase`` 1.3 to 1.6 s, the others 0.3 to 1.3 s). The bench check took 28 to
-32 s with the build.
+32 s with the build. After the packet one edge early was added to ``test=reset_ring``, the same check passed
+every run with 12.4 s of simulation together (``results_copy`` 2.6 s, ``reset_ring`` 1.2 s) and took 29 s.
 
 The verdicts depend on the ring node. With the ring node's reset change (the present
 ``rtl/amc_ring_node.sv``), every run passes. With the ring node as first integrated, ``test=reset_ring``
@@ -356,6 +358,98 @@ edge count changed each:
 So the block takes its first packet and its first sample on exactly the edge that the interface gives,
 and the bench would see either one move.
 
+The check of a packet one edge early was shown to fail against a copy of the RTL in which the ring reset
+synchronizer's first flop is stuck at 1, so the ring domain leaves reset one edge early. That copy was
+built in ``build/survivors`` with the core synchronizer left as it is. ``test=reset_ring`` ended in BENCH
+FAIL with exactly these two errors, and the same bench passed on an unchanged copy:
+
+.. code-block:: text
+
+   ERROR 4203.7 ns [reset_ring] 7 bytes of a packet one edge before the first cycle out of reset were forwarded
+   ERROR 4653.7 ns [reset_ring] LINE_GUARD after a write one edge before the first cycle out of reset: expected 0x00000002, got 0x00000055
+
+Mutants
+~~~~~~~
+
+From ``signoff run signoff/kiviuq_amc.toml --only mutants,coverage``, the benches catch 28 of the 30
+mutants drawn over all modules (26 required) and 16 of the 20 in control logic (14 required). One more
+control mutant was proved equivalent and replaced. Lines are 99.1% covered (1,744 of 1,760) and branches
+97.0% (834 of 860). Before the packet one edge early was added, the same draw gave 27 of 30 and 16 of 20.
+The reasons below read the RTL, while the expected behaviour of the new check comes from *Kiviuq-AMC
+interface* (section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 20 20
+
+   * - Mutant
+     - Change
+     - Before
+     - After
+   * - 0
+     - ``amc_ring_node``, address bit 4 inverted in the upper bound of the feature range
+     - survived
+     - survived, equivalent
+   * - 5
+     - ``u_ring_reset``, first synchronizer flop stuck at 1
+     - survived
+     - caught by ``test=reset_ring``
+   * - 6
+     - ``u_ring_fit``, clock gate enable stuck at 1
+     - survived
+     - survived, power only
+   * - 90
+     - ``amc_spectral``, ``SCAN`` state match stuck at 1 for ``half_first``
+     - survived
+     - survived, equivalent
+   * - 97
+     - ``amc_ring_node``, the command term of the window request load stuck at 1
+     - survived
+     - survived, equivalent at the ports
+   * - 106
+     - ``u_amp_update``, macro read enabled for a forwarded bin
+     - survived
+     - survived, seen only by the wrapper's assertion
+   * - 107
+     - ``amc_spectral``, ``SCAN`` state match inverted for ``half_last``
+     - survived
+     - survived, equivalent
+
+Mutant 5 releases the ring domain one edge early. The bench now sends a write whose command byte is
+sampled on the second ``ring_clk`` edge after the release, which the interface leaves to the reset, and
+expects none of its bytes forwarded and ``LINE_GUARD`` unchanged.
+
+The other six change nothing that the ports show in a run without assertions, and we give no test for
+them:
+
+* Mutant 0. The feature registers end at 0x001F, and an address is below 0x0020 exactly when bits 15 to 5
+  are 0, whatever bit 4 is. The decode is the same for every one of the 65,536 addresses, which the same
+  script also checks by enumeration. The sign-off proof did not finish in its time.
+* Mutant 6. With the fitter's gate always open, its registers see every clock while the unit is idle.
+  The pipeline valids stay low, and the registers loaded in ``IDLE`` take the same configuration again on
+  the start edge, so only the clock power changes.
+* Mutant 90. ``half_first`` is also loaded in the first pass, but only while ``half_found`` is clear,
+  and the second pass clears it and loads ``half_first`` again on the first bin at half the peak. The peak
+  bin always qualifies, so the first pass is always overwritten. A spectrum of zeros skips both the second
+  pass and the width, and ``WIDTH_3DB`` stays 0.
+* Mutant 107. ``half_last`` is loaded only in the first pass, against the running peak instead of the
+  final one. Every bin at or after the peak sees the final peak, and the last bin at half the peak always
+  lies at or after the peak, so the two passes find the same bin. A script in ``build/survivors`` found
+  no difference on 200,000 random and band-limited spectra, 1,402 of them with a band that reaches bin
+  -128 or +127, and on spectra with long runs of equal bins.
+* Mutant 97. The window request registers are also loaded in cycles without a command, but only while
+  no command is busy. The core copies them when it accepts a request, and a request is raised only while
+  a command is busy, so the copy always sees the values of the command. In idle cycles the registers
+  follow ``WIN_ADDR`` and the data registers, and nothing reads them until the next accepted command loads
+  them again. A refused command loads nothing, with or without the mutant.
+* Mutant 106. The histogram reads the macro for a bin that it takes from an update in flight, so a read
+  can meet the write of the same address. The read word is not used for such a bin, and with the PDK's
+  SRAM model every count and every result stays the same. The 2-port wrapper's same-address assertion
+  does catch it in the bench's own runs, but mutants run without assertions. On a copy of the RTL with
+  this change, built in ``build/survivors``, ``test=levels`` stopped on ``amc_sram_2p: read and write of
+  address 78 in one cycle`` and ``test=workload`` on address 82. On silicon the collision costs power and
+  leaves the read undefined, which no simulation at the ports shows.
+
 Not covered
 -----------
 
@@ -378,7 +472,8 @@ The following are not checked by the top-level bench, or only in part:
 * The cases are generated for 256 points. The bench fails at once if ``FFT_POINTS`` is 128.
 * Impulses through the delay lines (R2), the four-state walk on an unloaded table (R16) and a noise-only
   ring fit (R17) are left to the unit benches and the four-state simulation.
-* Coverage and mutants were not measured, because sign-off runs them only once every run passes.
+* Mutants 0, 6, 90, 97, 106 and 107 survive, for the reasons given under Mutants. No test at the ports
+  can catch them.
 * Two probes of the model found rate misses that no case covers: BPSK at 56 bins gives ``RATE_BIN`` 4,
   and QPSK at 20 bins with roll-off 0.25 gives bin 7 or no line at all. The rate cases were chosen at
   roll-off 0.35 and above, where the line search finds the line.

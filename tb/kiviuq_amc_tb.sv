@@ -1202,6 +1202,17 @@ module kiviuq_amc_tb;
     if (ring_forwarded != 0) fail($sformatf("%0d bytes of a packet cut by the release were forwarded", ring_forwarded));
     reg_expect(REG_LINE_GUARD, 32'd2, "LINE_GUARD after a packet cut by the release");
 
+    // Packet one edge early
+    // Its command byte is sampled on the second edge after the release, the last one in reset, and
+    // ring_in_valid stays high from there, so the whole packet is ignored.
+    ring_reset_pulse();
+    wait (ring_rst_n === 1'b1 && ring_edges_out >= 1);
+    ring_access(1'b1, RING_NODE, REG_LINE_GUARD, 32'h55, unused, 0);
+    if (ring_forwarded != 0)
+      fail($sformatf("%0d bytes of a packet one edge before the first cycle out of reset were forwarded",
+                     ring_forwarded));
+    reg_expect(REG_LINE_GUARD, 32'd2, "LINE_GUARD after a write one edge before the first cycle out of reset");
+
     // Each cycle of the start transfer. No samples are played, so an accepted start waits
     // for its first frame and a core reset ends it.
     write_tree("tree", 0);
