@@ -475,5 +475,7 @@ The following are not checked by the top-level bench, or only in part:
 * Mutants 0, 6, 90, 97, 106 and 107 survive, for the reasons given under Mutants. No test at the ports
   can catch them.
 * Two probes of the model found rate misses that no case covers: BPSK at 56 bins gives ``RATE_BIN`` 4,
-  and QPSK at 20 bins with roll-off 0.25 gives bin 7 or no line at all. The rate cases were chosen at
-  roll-off 0.35 and above, where the line search finds the line.
+  and QPSK at 20 bins with roll-off 0.25 gives bin 7 or no line at all. The rate cases were chosen among
+  signals whose line the line search finds (roll-off 0.35 and above, not BPSK). Even at 0.35 it finds
+  about two thirds of the measured lines (the line search unit page gives the sweep), so the rate cases
+  show the unit working, not its hit rate.
