@@ -1,0 +1,63 @@
+# Kiviuq-AMC on the ORFS engine
+export KIVIUQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = kiviuq_amc
+export DESIGN_NICKNAME = kiviuq_amc
+export PLATFORM = ihp-sg13g2
+export FLOW_VARIANT ?= base
+export MODE = func
+export SCAN_PINS_FREE = 1
+
+# Sources, as design.json lists them
+export VERILOG_FILES ?= $(addprefix $(KIVIUQ_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(KIVIUQ_ROOT)/design.json))
+export SDC_FILE = $(KIVIUQ_ROOT)/constraints/kiviuq_amc.sdc
+
+# SRAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export LOAD_ADDITIONAL_FILES = 0
+
+# Corners
+# Synthesis reads the slow corner, and timing repair sees the slow and fast corners together.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# ABC's speed script balances the carry chains that its area script left as ripple chains 62 cells deep
+# (32-bit increments), for 2% more area. The buffers that ABC adds are removed at the floorplan, so cell
+# counts and the floorplan area leave them out.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 0
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+export SKIP_REPAIR_TIE_FANOUT = 1
+export PRE_FLOORPLAN_TCL = $(KIVIUQ_ROOT)/flow/floorplan.tcl
+export FOOTPRINT_TCL = $(KIVIUQ_ROOT)/flow/pins.tcl
+export MAKE_TRACKS = $(KIVIUQ_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(KIVIUQ_ROOT)/flow/routing.tcl
+export MACRO_PLACEMENT_TCL = $(KIVIUQ_ROOT)/flow/macros.tcl
+export PRE_PDN_TCL = $(KIVIUQ_ROOT)/flow/scan.tcl
+export PDN_TCL = $(KIVIUQ_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(KIVIUQ_ROOT)/flow/pdn_check.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+export POST_DETAIL_PLACE_TCL = $(KIVIUQ_ROOT)/flow/place.tcl
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(KIVIUQ_ROOT)/flow/clock.tcl
+export HOLD_SLACK_MARGIN = 0.03

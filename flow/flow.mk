@@ -1,0 +1,102 @@
+# Kiviuq-AMC implementation flow, included by the top Makefile
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK := $(FLOW_ROOT)/build/flow
+FLOW_CORES ?= 4
+FLOW_VARIANT ?= base
+FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/kiviuq_amc/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/kiviuq_amc/$(FLOW_VARIANT)
+# The platform limits resizing to cells of the same footprint, which keeps every fanout buffer at
+# sg13g2_buf_1, and it sets that after the design's own settings, so the override goes here.
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=$(FLOW_VARIANT) MATCH_CELL_FOOTPRINT=0
+OPENROAD := openroad -no_init -threads $(FLOW_CORES) -exit
+
+FLOW_RTL := $(or $(VERILOG_FILES),$(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json)))
+FLOW_SYNTH_INPUTS := $(FLOW_RTL) $(FLOW_ROOT)/design.json $(FLOW_ROOT)/constraints/kiviuq_amc.sdc \
+  $(FLOW_ROOT)/flow/grade.tcl $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/flow.mk
+FLOW_FLOORPLAN_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_ROOT)/flow/config.mk \
+  $(addprefix $(FLOW_ROOT)/flow/,setup.tcl grade.tcl floorplan.tcl pins.tcl tracks.tcl routing.tcl macros.tcl \
+  scan.tcl pdn.tcl pdn_check.tcl)
+FLOW_PLACE_INPUTS := $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_ROOT)/flow/config.mk \
+  $(FLOW_ROOT)/flow/flow.mk $(FLOW_ROOT)/flow/place.tcl
+
+# A stage runs again only when the content of its inputs changes, never for a newer date alone.
+# $(1) stage, $(2) input files, $(3) command
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@sum=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ "$$sum" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "flow: $(1) is up to date"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1); \
+	  $(3) && echo $$sum > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: flow-synth flow-floorplan flow-global-place flow-detail-place flow-place flow-report flow-early ci-flow \
+  check-floorplan check-floorplan-rejects flow-picture flow-clean
+
+flow-synth:
+	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+flow-floorplan: flow-synth
+	$(call flow_stage,floorplan,$(FLOW_FLOORPLAN_INPUTS),$(ORFS) do-floorplan)
+
+flow-global-place: flow-floorplan
+	$(call flow_stage,global_place,$(FLOW_PLACE_INPUTS),$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+# Design repair and legalization
+flow-detail-place: flow-global-place
+	$(call flow_stage,detail_place,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/flow.mk,$(ORFS) \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# Setup repair on the legal placement; the clock tree starts from its result.
+flow-place: flow-detail-place
+	$(call flow_stage,place,$(FLOW_RESULTS)/3_5_place_dp.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROOT)/flow/repair.tcl \
+	  $(FLOW_ROOT)/flow/setup.tcl,KIVIUQ_ROOT=$(FLOW_ROOT) FLOW_RESULTS=$(FLOW_RESULTS) \
+	  $(OPENROAD) $(FLOW_ROOT)/flow/repair.tcl 2>&1 | tee $(FLOW_REPORTS)/3_place_repair.log)
+
+# Timing at the slow and fast corners of the placed design, with the committed SDC
+flow-report: flow-place
+	MODE=func KIVIUQ_ROOT=$(FLOW_ROOT) FLOW_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  $(OPENROAD) $(FLOW_ROOT)/flow/report.tcl 2>&1 | tee $(FLOW_REPORTS)/kiviuq_timing.rpt
+
+# Constraint, macro and supply checks of the CI on the legal placement, in both modes, then the
+# floorplan check
+ci-flow: flow-detail-place
+	for mode in func shift; do \
+	  MODE=$$mode KIVIUQ_ROOT=$(FLOW_ROOT) FLOW_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb \
+	    $(OPENROAD) $(FLOW_ROOT)/flow/ci_checks.tcl 2>&1 | tee $(FLOW_REPORTS)/ci_checks_$$mode.log; \
+	done
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-rejects PLACED_STAGE=3_5_place_dp
+
+# Early sign-off on the legal placement; setup repair changes nothing that it judges.
+flow-early: flow-detail-place
+	signoff run signoff/kiviuq_amc.toml --early $(FLOW_RESULTS)/3_5_place_dp.odb --out $(FLOW_WORK)/early
+
+PLACED_STAGE ?= 3_place
+check-floorplan:
+	KIVIUQ_ROOT=$(FLOW_ROOT) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/$(PLACED_STAGE).odb \
+	  $(OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# The check must reject a placed database with one macro flipped and one pin moved, for those reasons
+check-floorplan-rejects:
+	KIVIUQ_ROOT=$(FLOW_ROOT) PLACED_ODB=$(FLOW_RESULTS)/$(PLACED_STAGE).odb FLOW_WORK=$(FLOW_WORK) \
+	  $(OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan_bad.tcl
+	if KIVIUQ_ROOT=$(FLOW_ROOT) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(FLOW_WORK)/bad/3_place_bad.odb \
+	    $(OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(FLOW_WORK)/bad/check_floorplan.log 2>&1; then \
+	  echo "check-floorplan-rejects: the damaged database passed"; exit 1; \
+	fi
+	grep "FAIL macro u_accum.u_spec_power.u_macro is MX" $(FLOW_WORK)/bad/check_floorplan.log
+	grep "FAIL pin in_valid is not on the west edge" $(FLOW_WORK)/bad/check_floorplan.log
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_STAMPS)
+
+# Picture of a placed database for a run record, FLOW_ODB and FLOW_PICTURE as given, cut to 16 colours
+flow-picture:
+	mkdir -p $(FLOW_WORK)/pictures
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(FLOW_WORK)/pictures/full.png \
+	  openroad -no_init -no_splash -gui -exit $(FLOW_ROOT)/flow/picture.tcl
+	convert $(FLOW_WORK)/pictures/full.png -colors 16 -strip png8:$(FLOW_PICTURE)

@@ -1,0 +1,110 @@
+Runs
+====
+
+Each run is the flow of ``flow/flow.mk`` on the RTL of its day, built in
+``build/flow/results/ihp-sg13g2/kiviuq_amc/VARIANT``. Timing is from ``flow/report.tcl`` on the
+placed database with the committed SDC in func mode: setup at the slow corner with the grade's derates
+and uncertainty, hold at the fast corner, ideal clocks and placement parasitics. Hold is repaired at
+placement in place-01 to place-05 (the stock step) and left to the clock tree from place-06 on. The
+place-05 row is t8, and t7 reached -4.99 ns. Global route,
+routing and DRC were not reached in any run, so those columns are empty. Cell area counts standard
+cells only, and instances leave out the seven macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 16 10 10 9 9 7 13 11
+
+   * - Run
+     - Variant
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Instances
+   * - synth-01
+     - ci, hier
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,070,800
+     - 64,614
+   * - place-01
+     - base
+     - setup repair at placement
+     - -6.57
+     - -186.1
+     - 0.00
+     -
+     -
+     - 1,359,539
+     - 94,751
+   * - place-02
+     - t3
+     - setup repair at placement
+     - -5.33
+     - -61.6
+     - 0.00
+     -
+     -
+     - 1,227,429
+     - 76,726
+   * - place-03
+     - t4
+     - setup repair at placement
+     - -4.51
+     - -76.1
+     - 0.00
+     -
+     -
+     - 1,278,199
+     - 80,545
+   * - place-04
+     - t5
+     - setup repair at placement
+     - -4.05
+     - -244.4
+     - 0.00
+     -
+     -
+     - 1,289,015
+     - 82,240
+   * - place-05
+     - t7, t8
+     - setup repair at placement
+     - -2.69
+     - -424.1
+     - 0.00
+     -
+     -
+     - 1,324,976
+     - 77,393
+   * - place-06
+     - ci
+     - setup repair at placement
+     - -1.54
+     - -121.3
+     - -0.72
+     -
+     -
+     - 1,320,836
+     - 76,571
+
+The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
+place-06),
+so the rows compare flows only roughly. The records:
+
+- ``synth-01.rst``: cell count of the trial synthesis, by unit, and the expected placed count
+- ``place-01.rst``: one tie per pin and open scan pins
+- ``place-02.rst``: the scan enable held by case analysis in the flow
+- ``place-03.rst``: ripple increments from ABC, macro ties and the early sign-off ports
+- ``place-04.rst``: a tighter ABC target that changed nothing, and fanout trees of the smallest buffer
+- ``place-05.rst``: free buffer sizes, ABC's speed script and the rebuffer chains of setup repair
+- ``place-06.rst``: the committed flow from a clean build, with the CI run time and the early sign-off
+
+Pictures (``place-NN.png``) are made by ``make flow-picture`` from each run's placed database.
