@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run is the flow of ``flow/flow.mk`` on the RTL of its day, built in
+Each run is the flow of ``flow/flow.mk`` on the RTL as it stood when the run started, built in
 ``build/flow/results/ihp-sg13g2/kiviuq_amc/VARIANT``. Timing is from ``flow/report.tcl`` on the
 placed database with the committed SDC in func mode: setup at the slow corner with the grade's derates
 and uncertainty, hold at the fast corner, ideal clocks and placement parasitics. Hold is repaired at
