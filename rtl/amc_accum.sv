@@ -1,8 +1,10 @@
 // Averaged power and envelope spectra, one 256 x 32 macro each.
 // Every FFT output adds |X|^2 >> 6 with saturation into its bin of the spectrum of its frame's kind,
-// through a read-add-write pipeline (read in stage 2, data and the low half of the add in stage 4, high
-// half in stage 5, write in stage 6). The first frame of each kind after col_begin writes without reading, and frames_done rises
-// once 64 frames of each kind are written. Port B of each macro is shared with the spectral units and the window.
+// through a nine-stage read-add-write pipeline (squares in stages 2 to 4, read in stage 3, power and
+// read data in stage 5, the add in halves in stages 7 and 8, saturation and write in stage 9). The
+// first frame of each kind after col_begin writes without reading, and frames_done rises once 64
+// frames of each kind are written.
+// Port B of each macro is shared with the spectral units and the window.
 module amc_accum
   import amc_pkg::*;
 (
@@ -73,159 +75,176 @@ module amc_accum
   end
 
   // Pipeline valid flags
-  logic valid_1;
-  logic valid_2;
-  logic valid_3;
-  logic valid_4;
-  logic valid_5;
-  logic valid_6;
+  localparam int STAGES = 9;
+
+  logic [STAGES:1] valid;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      valid_1 <= 1'b0;
-      valid_2 <= 1'b0;
-      valid_3 <= 1'b0;
-      valid_4 <= 1'b0;
-      valid_5 <= 1'b0;
-      valid_6 <= 1'b0;
+      valid <= '0;
     end else begin
-      valid_1 <= accept;
-      valid_2 <= valid_1;
-      valid_3 <= valid_2;
-      valid_4 <= valid_3;
-      valid_5 <= valid_4;
-      valid_6 <= valid_5;
+      valid <= {valid[STAGES-1:1], accept};
     end
   end
 
-  assign busy = valid_1 | valid_2 | valid_3 | valid_4 | valid_5 | valid_6;
+  assign busy = |valid;
 
-  // Stage 1: input registers
-  logic signed [15:0] re_1;
-  logic signed [15:0] im_1;
-  logic [7:0]         bin_1;
-  logic               kind_1;
-  logic               fresh_1;
+  // Bin, kind and first-frame flag along the pipeline
+  logic [7:0] bin [1:STAGES];
+  logic       kind [1:STAGES];
+  logic       fresh_1;
+  logic       fresh_2;
+  logic       fresh_3;
+  logic       fresh_4;
 
   always_ff @(posedge gclk) begin
-    re_1 <= fft_re;
-    im_1 <= fft_im;
-    bin_1 <= 8'(fft_bin);
-    kind_1 <= fft_kind;
+    bin[1] <= 8'(fft_bin);
+    kind[1] <= fft_kind;
+    for (int stage = 2; stage <= STAGES; stage++) begin
+      bin[stage] <= bin[stage-1];
+      kind[stage] <= kind[stage-1];
+    end
     fresh_1 <= fresh;
-  end
-
-  // Stage 2: read, partial products, x^2 = x * x[7:0] + (x * x[15:8]) << 8 with the high byte signed
-  logic signed [8:0]  re_low;
-  logic signed [7:0]  re_high;
-  logic signed [8:0]  im_low;
-  logic signed [7:0]  im_high;
-  logic signed [24:0] re_part_low;
-  logic signed [23:0] re_part_high;
-  logic signed [24:0] im_part_low;
-  logic signed [23:0] im_part_high;
-  logic [7:0]         bin_2;
-  logic               kind_2;
-  logic               fresh_2;
-
-  assign re_low = {1'b0, re_1[7:0]};
-  assign re_high = re_1[15:8];
-  assign im_low = {1'b0, im_1[7:0]};
-  assign im_high = im_1[15:8];
-
-  always_ff @(posedge gclk) begin
-    re_part_low <= re_1 * re_low;
-    re_part_high <= re_1 * re_high;
-    im_part_low <= im_1 * im_low;
-    im_part_high <= im_1 * im_high;
-    bin_2 <= bin_1;
-    kind_2 <= kind_1;
     fresh_2 <= fresh_1;
-  end
-
-  logic power_rd;
-  logic env_rd;
-  assign power_rd = valid_2 & ~fresh_2 & (kind_2 == KIND_POWER);
-  assign env_rd = valid_2 & ~fresh_2 & (kind_2 == KIND_ENVELOPE);
-
-  // Stage 3: squares
-  logic signed [31:0] square_re;
-  logic signed [31:0] square_im;
-  logic [7:0]         bin_3;
-  logic               kind_3;
-  logic               fresh_3;
-
-  always_ff @(posedge gclk) begin
-    square_re <= 32'(re_part_low) + (32'(re_part_high) <<< 8);
-    square_im <= 32'(im_part_low) + (32'(im_part_high) <<< 8);
-    bin_3 <= bin_2;
-    kind_3 <= kind_2;
     fresh_3 <= fresh_2;
-  end
-
-  // Stage 4: power
-  logic [31:0] power_4;
-  logic [31:0] sum_3;
-  logic [7:0]  bin_4;
-  logic        kind_4;
-  logic        fresh_4;
-
-  assign sum_3 = square_re + square_im;
-
-  always_ff @(posedge gclk) begin
-    power_4 <= sum_3 >> POWER_SHIFT;
-    bin_4 <= bin_3;
-    kind_4 <= kind_3;
     fresh_4 <= fresh_3;
   end
 
-  // Low half of the add, on the word read in stage 2. The first frame of a kind adds to zero, so its
-  // words are never read.
-  logic [31:0] old_word;
-  logic [16:0] low_sum;
+  // Squares of re and im over stages 1 to 4, from nibble products. With x = sum of n_k 16^k, n_3 signed,
+  // x^2 = 65536 h^2 + 512 h l + l^2 for the bytes h and l, and every byte product is a sum of at most
+  // three nibble products.
+  logic signed [31:0] square [0:1];
 
-  assign old_word = fresh_4 ? 32'd0 : (kind_4 ? ev_rd_data : pw_rd_data);
-  assign low_sum = {1'b0, old_word[15:0]} + {1'b0, power_4[15:0]};
+  for (genvar part = 0; part < 2; part++) begin : g_square
+    logic [15:0]        value;
+    logic signed [4:0]  nibble_0;
+    logic signed [4:0]  nibble_1;
+    logic signed [4:0]  nibble_2;
+    logic signed [3:0]  nibble_3;
+    logic [7:0]         square_0;
+    logic [7:0]         square_1;
+    logic [7:0]         square_2;
+    logic [7:0]         square_3;
+    logic [7:0]         product_01;
+    logic [7:0]         product_02;
+    logic [7:0]         product_12;
+    logic signed [7:0]  product_03;
+    logic signed [7:0]  product_13;
+    logic signed [7:0]  product_23;
+    logic [15:0]        low_square;
+    logic [15:0]        high_square;
+    logic [15:0]        cross_term;
 
-  // Stage 5: high half of the add, saturation
-  logic [15:0] low_5;
-  logic        carry_5;
-  logic [15:0] old_high_5;
-  logic [15:0] power_high_5;
-  logic [7:0]  bin_5;
-  logic        kind_5;
-  logic [16:0] high_sum;
+    // Stage 1: input registers
+    always_ff @(posedge gclk) begin
+      value <= (part == 0) ? fft_re : fft_im;
+    end
 
-  always_ff @(posedge gclk) begin
-    low_5 <= low_sum[15:0];
-    carry_5 <= low_sum[16];
-    old_high_5 <= old_word[31:16];
-    power_high_5 <= power_4[31:16];
-    bin_5 <= bin_4;
-    kind_5 <= kind_4;
+    assign nibble_0 = {1'b0, value[3:0]};
+    assign nibble_1 = {1'b0, value[7:4]};
+    assign nibble_2 = {1'b0, value[11:8]};
+    assign nibble_3 = value[15:12];
+
+    // Stage 2: nibble products
+    always_ff @(posedge gclk) begin
+      square_0 <= value[3:0] * value[3:0];
+      square_1 <= value[7:4] * value[7:4];
+      square_2 <= value[11:8] * value[11:8];
+      square_3 <= 8'(nibble_3 * nibble_3);
+      product_01 <= value[3:0] * value[7:4];
+      product_02 <= value[3:0] * value[11:8];
+      product_12 <= value[7:4] * value[11:8];
+      product_03 <= nibble_0 * nibble_3;
+      product_13 <= nibble_1 * nibble_3;
+      product_23 <= nibble_2 * nibble_3;
+    end
+
+    // Stage 3: l^2, h^2 and h l
+    always_ff @(posedge gclk) begin
+      low_square <= {square_1, square_0} + (16'(product_01) << 5);
+      high_square <= {square_3, square_2} + (16'(product_23) << 5);
+      cross_term <= {product_13, product_02} + (16'(product_12) << 4) + (16'(product_03) << 4);
+    end
+
+    // Stage 4: square
+    always_ff @(posedge gclk) begin
+      square[part] <= {high_square, low_square} + ({{16{cross_term[15]}}, cross_term} << 9);
+    end
   end
 
-  assign high_sum = {1'b0, old_high_5} + {1'b0, power_high_5} + 17'(carry_5);
+  // Read in stage 3, unless the frame is the first
+  logic power_rd;
+  logic env_rd;
+  assign power_rd = valid[3] & ~fresh_3 & (kind[3] == KIND_POWER);
+  assign env_rd = valid[3] & ~fresh_3 & (kind[3] == KIND_ENVELOPE);
 
-  // Stage 6: write
-  logic [31:0] word_6;
-  logic [7:0]  bin_6;
-  logic        kind_6;
+  // Stage 5: power. The word selects are decoded a stage early, so the read data passes one AND-OR.
+  logic [31:0] sum_4;
+  logic [31:0] power_5;
+  logic        take_power_5;
+  logic        take_env_5;
+
+  assign sum_4 = square[0] + square[1];
 
   always_ff @(posedge gclk) begin
-    if (high_sum[16]) begin
-      word_6 <= 32'hFFFF_FFFF;
+    power_5 <= sum_4 >> POWER_SHIFT;
+    take_power_5 <= ~fresh_4 & (kind[4] == KIND_POWER);
+    take_env_5 <= ~fresh_4 & (kind[4] == KIND_ENVELOPE);
+  end
+
+  // Stage 6: the word read in stage 3. The first frame of a kind adds to zero, so its words are never
+  // read.
+  logic [31:0] old_6;
+  logic [31:0] power_6;
+
+  always_ff @(posedge gclk) begin
+    old_6 <= ({32{take_power_5}} & pw_rd_data) | ({32{take_env_5}} & ev_rd_data);
+    power_6 <= power_5;
+  end
+
+  // Stage 7: low half of the add
+  logic [16:0] low_sum;
+  logic [15:0] low_7;
+  logic        carry_7;
+  logic [15:0] old_high_7;
+  logic [15:0] power_high_7;
+
+  assign low_sum = {1'b0, old_6[15:0]} + {1'b0, power_6[15:0]};
+
+  always_ff @(posedge gclk) begin
+    low_7 <= low_sum[15:0];
+    carry_7 <= low_sum[16];
+    old_high_7 <= old_6[31:16];
+    power_high_7 <= power_6[31:16];
+  end
+
+  // Stage 8: high half of the add
+  logic [16:0] high_sum;
+  logic [31:0] sum_8;
+  logic        clip_8;
+
+  assign high_sum = {1'b0, old_high_7} + {1'b0, power_high_7} + 17'(carry_7);
+
+  always_ff @(posedge gclk) begin
+    sum_8 <= {high_sum[15:0], low_7};
+    clip_8 <= high_sum[16];
+  end
+
+  // Stage 9: saturation, write
+  logic [31:0] word_9;
+
+  always_ff @(posedge gclk) begin
+    if (clip_8) begin
+      word_9 <= 32'hFFFF_FFFF;
     end else begin
-      word_6 <= {high_sum[15:0], low_5};
+      word_9 <= sum_8;
     end
-    bin_6 <= bin_5;
-    kind_6 <= kind_5;
   end
 
   always_ff @(posedge gclk) begin
     if (!rst_n || col_begin) begin
       saturated <= 1'b0;
-    end else if (valid_5 && high_sum[16]) begin
+    end else if (valid[8] && clip_8) begin
       saturated <= 1'b1;
     end
   end
@@ -240,8 +259,8 @@ module amc_accum
   logic       env_b_en;
   logic [7:0] env_b_addr;
 
-  assign power_a_en = valid_6 & (kind_6 == KIND_POWER);
-  assign env_a_en = valid_6 & (kind_6 == KIND_ENVELOPE);
+  assign power_a_en = valid[9] & (kind[9] == KIND_POWER);
+  assign env_a_en = valid[9] & (kind[9] == KIND_ENVELOPE);
 
   always_comb begin
     if (win_sel) begin
@@ -251,9 +270,9 @@ module amc_accum
       env_b_addr = win_rd_addr;
     end else begin
       power_b_en = pw_rd_en | power_rd;
-      power_b_addr = pw_rd_en ? pw_rd_addr : bin_2;
+      power_b_addr = pw_rd_en ? pw_rd_addr : bin[3];
       env_b_en = ev_rd_en | env_rd;
-      env_b_addr = ev_rd_en ? ev_rd_addr : bin_2;
+      env_b_addr = ev_rd_en ? ev_rd_addr : bin[3];
     end
   end
 
@@ -262,8 +281,8 @@ module amc_accum
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .a_en(power_a_en),
-    .a_addr(bin_6),
-    .a_wdata(word_6),
+    .a_addr(bin[9]),
+    .a_wdata(word_9),
     .b_en(power_b_en),
     .b_addr(power_b_addr),
     .b_rdata(pw_rd_data)
@@ -274,8 +293,8 @@ module amc_accum
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .a_en(env_a_en),
-    .a_addr(bin_6),
-    .a_wdata(word_6),
+    .a_addr(bin[9]),
+    .a_wdata(word_9),
     .b_en(env_b_en),
     .b_addr(env_b_addr),
     .b_rdata(ev_rd_data)
@@ -287,11 +306,13 @@ module amc_accum
     if (rst_n && !scan_mode) begin
       assert (!(fft_valid && accept && fft_first != (count[FFT_BITS-1:0] == '0)))
         else $error("amc_accum: frame start out of step with the output count");
-      assert (!((power_rd || env_rd) && ((valid_3 && kind_3 == kind_2 && bin_3 == bin_2)
-                                         || (valid_4 && kind_4 == kind_2 && bin_4 == bin_2)
-                                         || (valid_5 && kind_5 == kind_2 && bin_5 == bin_2)
-                                         || (valid_6 && kind_6 == kind_2 && bin_6 == bin_2))))
-        else $error("amc_accum: bin %0d read while its update is in flight", bin_2);
+      assert (!((power_rd || env_rd) && ((valid[4] && kind[4] == kind[3] && bin[4] == bin[3])
+                                         || (valid[5] && kind[5] == kind[3] && bin[5] == bin[3])
+                                         || (valid[6] && kind[6] == kind[3] && bin[6] == bin[3])
+                                         || (valid[7] && kind[7] == kind[3] && bin[7] == bin[3])
+                                         || (valid[8] && kind[8] == kind[3] && bin[8] == bin[3])
+                                         || (valid[9] && kind[9] == kind[3] && bin[9] == bin[3]))))
+        else $error("amc_accum: bin %0d read while its update is in flight", bin[3]);
       assert (!((pw_rd_en || ev_rd_en || win_sel) && busy))
         else $error("amc_accum: port B read while updates are in flight");
     end

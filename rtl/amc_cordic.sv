@@ -43,7 +43,7 @@ module amc_cordic
   endfunction
 
   // Clock gate
-  logic [ITERATIONS+2:0] valid;
+  logic [ITERATIONS+5:0] valid;
   logic gclk;
 
   amc_clock_gate u_gate (
@@ -57,7 +57,7 @@ module amc_cordic
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[ITERATIONS+1:0], smp_valid};
+      valid <= {valid[ITERATIONS+4:0], smp_valid};
     end
   end
 
@@ -111,22 +111,39 @@ module amc_cordic
     end
   end
 
-  // Scale and bin. The product is split over two stages: the two halves of amp_scale are multiplied in
-  // one, and added and saturated in the next.
+  // Scale and bin over four stages: six products of the halves of the magnitude with the nibbles of
+  // amp_scale, one row per nibble, the first two rows added, then the third, then the saturation.
+  // amp_scale is registered here, because it comes from the configuration at the far side of the core.
+  logic [11:0]       scale;
   logic [WIDTH-1:0]  magnitude;
-  logic [WIDTH+5:0]  product_low;
-  logic [WIDTH+5:0]  product_high;
+  logic [12:0]       part_low [0:2];
+  logic [12:0]       part_high [0:2];
+  logic [WIDTH+3:0]  row [0:2];
+  logic [WIDTH+7:0]  pair;
+  logic [WIDTH+3:0]  row_last;
   logic [WIDTH+11:0] product;
-  logic [15:0]       phase;
+  logic [15:0]       phase [0:3];
+
   assign magnitude = x[ITERATIONS];
 
   always_ff @(posedge gclk) begin
-    product_low <= magnitude * amp_scale[5:0];
-    product_high <= magnitude * amp_scale[11:6];
-    phase <= z[ITERATIONS] - ramp;
+    scale <= amp_scale;
   end
 
-  assign product = {6'd0, product_low} + {product_high, 6'd0};
+  always_ff @(posedge gclk) begin
+    for (int slice = 0; slice < 3; slice++) begin
+      part_low[slice] <= magnitude[8:0] * scale[4*slice +: 4];
+      part_high[slice] <= magnitude[WIDTH-1:9] * scale[4*slice +: 4];
+      row[slice] <= (WIDTH+4)'(part_low[slice]) + ((WIDTH+4)'(part_high[slice]) << 9);
+    end
+    pair <= (WIDTH+8)'(row[0]) + ((WIDTH+8)'(row[1]) << 4);
+    row_last <= row[2];
+    product <= (WIDTH+12)'(pair) + ((WIDTH+12)'(row_last) << 8);
+    phase[0] <= z[ITERATIONS] - ramp;
+    for (int stage = 1; stage < 4; stage++) begin
+      phase[stage] <= phase[stage-1];
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (|product[WIDTH+11:AMP_SHIFT+8]) begin
@@ -134,9 +151,9 @@ module amc_cordic
     end else begin
       amp_bin <= product[AMP_SHIFT+7:AMP_SHIFT];
     end
-    phase_bin <= phase[15:8];
+    phase_bin <= phase[3][15:8];
   end
 
-  assign bin_valid = valid[ITERATIONS+2];
+  assign bin_valid = valid[ITERATIONS+5];
 
 endmodule

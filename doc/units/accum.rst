@@ -60,19 +60,33 @@ its kind is below ``FFT_POINTS``, the output belongs to the first frame and is w
    * - 1
      - Input registers (the FFT output arrives from the far end of the main band)
    * - 2
-     - Read of the bin on port B, unless the frame is the first. Partial products of the squares,
-       x² = x·x[7:0] + 256·x·x[15:8] with the high byte signed
+     - Nibble products. With x split into nibbles n\ :sub:`0` to n\ :sub:`3` (n\ :sub:`3` signed), the
+       ten products n\ :sub:`i`\ ·n\ :sub:`j` with i ≤ j are registered for re and for im
    * - 3
-     - re² and im²
+     - Byte products l², h² and h·l, where x = 256·h + l with h signed. Each is a sum of at most three
+       nibble products. Read of the bin on port B, unless the frame is the first
    * - 4
-     - p = (re² + im²) >> 6. The word read in stage 2 arrives, and the low 16 bits of word + p are added
+     - x² = 65536·h² + 512·h·l + l² for re and im
    * - 5
-     - High 16 bits with the carry. A carry out of bit 31 clips the word to 2\ :sup:`32`-1 and sets
-       ``saturated``
+     - p = (re² + im²) >> 6. The word read in stage 3 is in the read register
    * - 6
-     - Write on port A
+     - The read word is registered through an AND-OR with the kind selects decoded in stage 4 (zero for
+       the first frame)
+   * - 7
+     - Low 16 bits of word + p, with the carry registered
+   * - 8
+     - High 16 bits with the carry
+   * - 9
+     - A carry out of bit 31 clips the word to 2\ :sup:`32`-1 and sets ``saturated``. Write on port A
 
-``frames_done`` rises 7 cycles after the last output of the 64th frame of the later kind is taken, in the
+Every stage holds at most one 16-bit carry chain or one 4 x 4 product, so that the logic of a stage stays
+near 4 ns before placement. Run ``timing_stats/accum_v4`` (yosys with the flow's ABC speed script, slow
+corner, 1.1235 late derate, ideal wires, ``repair_design``) gives a worst register-to-register arrival of
+3.94 ns, at ``cross_term``, against 7.12 ns for the previous six-stage pipeline with its 16 x 8 partial
+products. The read path from the macros into the read register of ``amc_sram_2p`` (6.06 ns, mostly the
+macro access time) belongs to the wrapper and is not changed here.
+
+``frames_done`` rises 10 cycles after the last output of the 64th frame of the later kind is taken, in the
 cycle after its write, and stays high until the next ``col_begin``.
 
 The read-add-write loop has no forwarding. Within a frame every bin comes once, and a bin comes back to one

@@ -31,7 +31,7 @@ Ports
      - Pulse at the start of a collection, sets the ramp to 0
    * - ``bin_valid``, ``amp_bin[7:0]``, ``phase_bin[7:0]``
      - out
-     - The bins of one sample, exactly 15 cycles after its ``smp_valid``
+     - The bins of one sample, exactly 18 cycles after its ``smp_valid``
 
 Arithmetic
 ----------
@@ -92,11 +92,24 @@ I = -2048, Q = 0 gives z = 32,765, three units short of π.
 Pipeline
 --------
 
-The pre-rotation takes one stage, the 12 iterations one stage each, then the ramp is subtracted and the
-magnitude is multiplied by the two 6-bit halves of ``AMP_SCALE`` in one stage, and the halves are added
-and saturated in the last. The latency is 15 cycles for every sample. Valid flags take the asynchronous
-core reset, so a reset drops the samples in flight. Data registers have no reset. The unit runs on a
-gated clock enabled by ``smp_valid``, ``col_begin`` or any sample in flight.
+The pre-rotation takes one stage and the 12 iterations one stage each. The scaling then takes five
+stages. The first forms six products of the two 9-bit halves of the magnitude with the three nibbles of
+``AMP_SCALE``, the second adds them into one row per nibble, the third and fourth add the rows, and the
+last saturates. The ramp is subtracted in the first of these stages and the phase is delayed alongside.
+``AMP_SCALE`` is registered inside the unit before it reaches the products, because it comes from the
+configuration register at the far side of the core. It is taken on every enabled clock, including the
+one that takes a sample in, so a value written while the unit is idle applies to the next sample. The
+latency is 18 cycles for every sample.
+
+In scratch run ``timing_stats/cordic_v2`` (yosys with the flow's ABC speed script, slow corner, 1.1235 late
+derate, ideal wires, ``repair_design``) the worst register-to-register arrival is 4.68 ns, in an
+iteration (``y``), and the scaling products reach 4.38 ns, against 5.47 ns for the previous two-stage
+product. The iterations are unchanged. Each one is an 18-bit add whose direction comes from the sign of
+``y``, and the sign also drives the shifted operand, so the iterations stay above the 4.0 ns aimed at
+for the unit alone.
+
+Valid flags take the asynchronous core reset, so a reset drops the samples in flight. Data registers have
+no reset. The unit runs on a gated clock enabled by ``smp_valid``, ``col_begin`` or any sample in flight.
 
 Verification
 ------------
@@ -104,5 +117,5 @@ Verification
 ``tests/unit/run_stats.sh`` runs ``tb/unit/cordic_tb.sv`` on vectors from ``tests/unit/cordic_vectors.py``:
 every pair of 0, ±1, 2047, -2047, -2048 and ±1024 at scales 0x400, 0xFFF and 0, random samples at random
 scales and steps, full-scale and -20 dBFS tones, a tone with a carrier offset and the ramp that removes it,
-and a step of 0x7FFF. The bench feeds them with random gaps, checks every bin and the 15-cycle latency
+and a step of 0x7FFF. The bench feeds them with random gaps, checks every bin and the 18-cycle latency
 against ``model/cordic.py``, and ends with a core reset in mid-stream after which no bin may appear.

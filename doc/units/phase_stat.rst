@@ -53,11 +53,23 @@ Sequence
 --------
 
 The pass reads one bin every six cycles and spends one multiply-accumulate on each of C_2, S_2, C_4, S_4,
-C_8 and S_8. The multiplier (17 x 17 bits) is split over two stages, and the accumulation adds the low and
-high 20 bits on consecutive cycles. Each sum is then divided by T in a restoring divider, one quotient bit
-per cycle for 17 cycles. The six sums rotate through the divider and come back as c and s in the same
-registers. For each harmonic the multiplier squares c and s, the two squares are added in two halves, and
-a digit-by-digit square root gives 17 root bits in 17 cycles.
+C_8 and S_8. The multiplier (17 x 17 bits) has five stages. The first forms eight products of the two
+halves of ``operand_a`` (9 and 8 bits) with four slices of ``operand_b`` (5, 4, 4 and 4 bits), the next
+two add them into one row per slice and then into two pairs, and the last two give the low 20 bits of the
+product with their carry and, a cycle later, the high 14 bits. Both halves leave the multiplier inverted
+when the coefficient is negative, and the +1 of the negation enters as the carry of the low half. The
+accumulation adds the low and high 20 bits on consecutive cycles. A sum comes round only every six
+cycles, so its old halves are taken into registers a cycle before the add and the one-hot write selects
+are decoded a stage early.
+
+Each sum is then divided by T in a restoring divider that spends two cycles on each of the 17 quotient
+bits. The difference of the trial remainder and T is registered in the first cycle and selected in the
+second, while the remainder holds. Before the load, \|sum\| is formed in two 20-bit halves over two
+cycles. The six sums rotate through the divider and come back as c and s in the same registers. For
+each harmonic the multiplier squares c and s, the two squares are added in two halves, and a
+digit-by-digit square root gives the 17 root bits, again two cycles per bit. The rotate, load and select
+strobes, which each fan out to a whole register bank, are registered one cycle ahead of their use. The
+total T is added in a 16-bit low part and an 8-bit high part on consecutive cycles.
 
 .. list-table::
    :header-rows: 1
@@ -66,15 +78,21 @@ a digit-by-digit square root gives 17 root bits in 17 cycles.
    * - Phase
      - Cycles
    * - Pass over 256 bins and pipeline drain
-     - 1,543
-   * - Six divisions of 18 cycles
-     - 108
-   * - Three squares and roots of 23 cycles
-     - 69
+     - 1,545
+   * - Six divisions of 38 cycles
+     - 228
+   * - Three squares of 9 cycles and roots of 35 cycles
+     - 132
    * - ``done``
      - 1
    * - From ``start`` to ``done``, as measured by ``tests/unit/run_stats.sh``
-     - 1,721
+     - 1,906
+
+Every stage holds at most one carry chain of about 20 bits or one 9 x 5 product. In scratch run
+``timing_stats/phase_v3`` (yosys with the flow's ABC speed script, slow corner, 1.1235 late derate,
+ideal wires, ``repair_design``) the worst register-to-register arrival is 4.57 ns, at ``part_low_0``,
+against 8.25 ns for the previous design at the sum registers. The partial products remain above the 4.0 ns
+aimed at for the unit alone, so they are the first candidates if the placed run still misses.
 
 The pass runs alongside the ring fitter, which takes longer, so it adds nothing to the classification
 time. The unit runs on a gated clock while a pass is in progress. The state, the read enable and the

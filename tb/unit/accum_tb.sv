@@ -1,7 +1,7 @@
 // amc_accum against model/accum.py vectors: whole collections with gaps, the first-frame write, full scale
 module accum_tb;
 
-  localparam int DONE_LATENCY = 7;
+  localparam int DONE_LATENCY = 10;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;

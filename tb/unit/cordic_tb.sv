@@ -1,7 +1,7 @@
 // amc_cordic against model/cordic.py vectors, with random gaps and a mid-stream reset
 module cordic_tb;
 
-  localparam int LATENCY = 15;
+  localparam int LATENCY = 18;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
