@@ -81,6 +81,9 @@ module amc_line_search
   logic       window_valid;
   logic       stage_a_valid;
   logic       stage_b_valid;
+  logic       stage_c_valid;
+  logic       stage_d_valid;
+  logic       stage_e_valid;
   logic [2:0] fill;
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -90,6 +93,9 @@ module amc_line_search
       window_valid <= 1'b0;
       stage_a_valid <= 1'b0;
       stage_b_valid <= 1'b0;
+      stage_c_valid <= 1'b0;
+      stage_d_valid <= 1'b0;
+      stage_e_valid <= 1'b0;
       fill <= 3'd0;
     end else begin
       read_valid <= rd_en;
@@ -97,6 +103,9 @@ module amc_line_search
       window_valid <= data_valid && (fill == 3'd4);
       stage_a_valid <= window_valid;
       stage_b_valid <= stage_a_valid;
+      stage_c_valid <= stage_b_valid;
+      stage_d_valid <= stage_c_valid;
+      stage_e_valid <= stage_d_valid;
       if (state == IDLE) begin
         fill <= 3'd0;
       end else if (data_valid && (fill != 3'd4)) begin
@@ -125,40 +134,103 @@ module amc_line_search
     end
   end
 
-  // Stage A: sum of the side bins
-  logic [32:0] sides_a;
+  // Candidate pipeline
+  // Every sum and comparison is split at bit 16 or 17 with the carry or borrow registered, so no stage
+  // holds a carry chain of more than about 18 bits.
+
+  // Stage A: low half of the side sum
+  logic [16:0] sides_low_a;
+  logic [15:0] side_far_a;
+  logic [15:0] side_near_a;
   logic [31:0] line_a;
   logic [7:0]  index_a;
 
   always_ff @(posedge gclk) begin
     if (window_valid) begin
-      sides_a <= {1'b0, window[4]} + {1'b0, window[0]};
+      sides_low_a <= {1'b0, window[4][15:0]} + {1'b0, window[0][15:0]};
+      side_far_a <= window[4][31:16];
+      side_near_a <= window[0][31:16];
       line_a <= window[2];
       index_a <= window_index;
     end
   end
 
-  // Stage B: candidate test and excess
-  logic [34:0] sides_triple;
-  logic        candidate_b;
-  logic [33:0] excess_b;
-  logic [31:0] line_b;
+  // Stage B: high half of the side sum
   logic [32:0] sides_b;
+  logic [31:0] line_b;
   logic [7:0]  index_b;
-
-  assign sides_triple = {2'd0, sides_a} + {1'b0, sides_a, 1'b0};
 
   always_ff @(posedge gclk) begin
     if (stage_a_valid) begin
-      candidate_b <= ({1'b0, line_a, 2'd0} >= sides_triple);
-      excess_b <= {1'b0, line_a, 1'b0} - {1'b0, sides_a};
+      sides_b[32:16] <= {1'b0, side_far_a} + {1'b0, side_near_a} + {16'd0, sides_low_a[16]};
+      sides_b[15:0] <= sides_low_a[15:0];
       line_b <= line_a;
-      sides_b <= sides_a;
       index_b <= index_a;
     end
   end
 
-  // Stage C: best candidate
+  // Stage C: low parts of 2 L - S and 3 S
+  logic [17:0] excess_low_c;
+  logic [18:0] triple_low_c;
+  logic [31:0] line_c;
+  logic [32:0] sides_c;
+  logic [7:0]  index_c;
+
+  always_ff @(posedge gclk) begin
+    if (stage_b_valid) begin
+      excess_low_c <= {1'b0, line_b[15:0], 1'b0} - {1'b0, sides_b[16:0]};
+      triple_low_c <= {1'b0, sides_b[17:0]} + {1'b0, sides_b[16:0], 1'b0};
+      line_c <= line_b;
+      sides_c <= sides_b;
+      index_c <= index_b;
+    end
+  end
+
+  // Stage D: high parts, and the low part of the test 4 L >= 3 S
+  logic [16:0] excess_high_d;
+  logic [32:0] excess_d;
+  logic [16:0] triple_high_d;
+  logic [18:0] test_low_d;
+  logic        test_borrow_d;
+  logic [31:0] line_d;
+  logic [32:0] sides_d;
+  logic [7:0]  index_d;
+
+  assign excess_high_d = {1'b0, line_c[31:16]} - {1'b0, sides_c[32:17]} - {16'd0, excess_low_c[17]};
+  assign test_low_d = {1'b0, line_c[15:0], 2'd0} - {1'b0, triple_low_c[17:0]};
+
+  always_ff @(posedge gclk) begin
+    if (stage_c_valid) begin
+      excess_d <= {excess_high_d[15:0], excess_low_c[16:0]};
+      triple_high_d <= {2'd0, sides_c[32:18]} + {1'b0, sides_c[32:17]} + {16'd0, triple_low_c[18]};
+      test_borrow_d <= test_low_d[18];
+      line_d <= line_c;
+      sides_d <= sides_c;
+      index_d <= index_c;
+    end
+  end
+
+  // Stage E: candidate test
+  logic [17:0] test_high_e;
+  logic        candidate_e;
+  logic [32:0] excess_e;
+  logic [31:0] line_e;
+  logic [32:0] sides_e;
+  logic [7:0]  index_e;
+
+  assign test_high_e = {2'd0, line_d[31:16]} - {1'b0, triple_high_d} - {17'd0, test_borrow_d};
+
+  always_ff @(posedge gclk) begin
+    if (stage_d_valid) begin
+      candidate_e <= !test_high_e[17];
+      excess_e <= excess_d;
+      line_e <= line_d;
+      sides_e <= sides_d;
+      index_e <= index_d;
+    end
+  end
+
+  // Stage F: best candidate
   logic [32:0] best_excess;
   logic [31:0] best_line;
   logic [32:0] best_sides;
@@ -166,7 +238,7 @@ module amc_line_search
   logic        saturate;
 
   logic scan_end;
-  assign scan_end = stage_b_valid && (index_b == last_bin);
+  assign scan_end = stage_e_valid && (index_e == last_bin);
 
   always_ff @(posedge gclk) begin
     case (state)
@@ -180,11 +252,11 @@ module amc_line_search
       end
 
       SCAN: begin
-        if (stage_b_valid && candidate_b && (excess_b[32:0] > best_excess)) begin
-          best_excess <= excess_b[32:0];
-          best_line <= line_b;
-          best_sides <= sides_b;
-          best_bin <= index_b;
+        if (stage_e_valid && candidate_e && (excess_e > best_excess)) begin
+          best_excess <= excess_e;
+          best_line <= line_e;
+          best_sides <= sides_e;
+          best_bin <= index_e;
         end
       end
 
@@ -207,7 +279,8 @@ module amc_line_search
 
   amc_divider #(
     .DIVISOR_W(33),
-    .QUOTIENT_W(16)
+    .QUOTIENT_W(16),
+    .SPLIT(1'b1)
   ) u_divider (
     .clk(gclk),
     .rst_n(rst_n),

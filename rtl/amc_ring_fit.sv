@@ -101,6 +101,9 @@ module amc_ring_fit (
   logic [12:0] bound [3];
   logic [15:0] weight [4];
   logic [27:0] moment [4];
+  logic [3:0]  weight_carry;
+  logic [3:0]  moment_carry;
+  logic [3:0]  weight_used;
   logic [7:0]  low_bin;
   logic [7:0]  high_bin;
   logic        occupied;
@@ -110,39 +113,57 @@ module amc_ring_fit (
   logic [2:0]  ratio_index;
   logic        ratio_running;
 
-  // Pass pipeline: A has the histogram word, B the partial products, C their sum, D accumulates
+  // Pass pipeline
+  // A has the histogram word, S the nearest ring, B the factor, C four 16x3 partial products, D two
+  // partial sums, E and F the product and the accumulation in halves, G the pass end. The high halves
+  // of the product and the sums run one cycle behind their low halves with a registered carry.
   logic       read_valid;
   logic       valid_a;
+  logic       valid_s;
   logic       valid_b;
   logic       valid_c;
   logic       valid_d;
+  logic       valid_e;
+  logic       valid_f;
+  logic       valid_g;
   logic [7:0] bin_a;
+  logic       last_s;
   logic       last_b;
   logic       last_c;
+  logic       last_d;
+  logic       last_e;
+  logic       last_f;
+  logic       last_g;
   logic       measure_pass;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       valid_a <= 1'b0;
+      valid_s <= 1'b0;
       valid_b <= 1'b0;
       valid_c <= 1'b0;
       valid_d <= 1'b0;
+      valid_e <= 1'b0;
+      valid_f <= 1'b0;
+      valid_g <= 1'b0;
     end else begin
       read_valid <= rd_en;
       valid_a <= read_valid;
-      valid_b <= valid_a && (state != FIND);
+      valid_s <= valid_a && (state != FIND);
+      valid_b <= valid_s;
       valid_c <= valid_b;
       valid_d <= valid_c;
+      valid_e <= valid_d;
+      valid_f <= valid_e;
+      valid_g <= valid_f;
     end
   end
 
-  // Stage A: nearest ring and its distance
+  // Stage A: nearest ring
   logic [15:0] count_a;
   logic [12:0] position_a;
   logic [1:0]  ring_a;
-  logic [12:0] offset_a;
-  logic [11:0] distance_a;
 
   assign count_a = rd_data[15:0];
   assign position_a = {bin_a, 5'd0};
@@ -160,55 +181,120 @@ module amc_ring_fit (
     end
   end
 
-  assign offset_a = {1'b0, bin_a, 4'd0} - {1'b0, radius[ring_a]};
-  assign distance_a = offset_a[12] ? 12'(-offset_a) : offset_a[11:0];
+  logic [15:0] count_s;
+  logic [7:0]  bin_s;
+  logic [1:0]  ring_s;
+  logic [11:0] radius_s;
+
+  always_ff @(posedge gclk) begin
+    if (valid_a) begin
+      count_s <= count_a;
+      bin_s <= bin_a;
+      ring_s <= ring_a;
+      radius_s <= radius[ring_a];
+      last_s <= (bin_a == 8'd255);
+    end
+  end
+
+  // Stage S: distance to the ring, both differences at once
+  logic [12:0] offset_up;
+  logic [12:0] offset_down;
+  logic [11:0] distance_s;
+
+  assign offset_up = {1'b0, bin_s, 4'd0} - {1'b0, radius_s};
+  assign offset_down = {1'b0, radius_s} - {1'b0, bin_s, 4'd0};
+  assign distance_s = offset_up[12] ? offset_down[11:0] : offset_up[11:0];
 
   logic [15:0] count_b;
   logic [1:0]  ring_b;
   logic [11:0] factor_b;
 
   always_ff @(posedge gclk) begin
-    if (valid_a) begin
-      count_b <= count_a;
-      ring_b <= measure_pass ? 2'd0 : ring_a;
-      factor_b <= measure_pass ? distance_a : {4'd0, bin_a};
-      last_b <= (bin_a == 8'd255);
+    if (valid_s) begin
+      count_b <= count_s;
+      ring_b <= measure_pass ? 2'd0 : ring_s;
+      factor_b <= measure_pass ? distance_s : {4'd0, bin_s};
+      last_b <= last_s;
     end
   end
 
-  // Stage B: two 16x6 partial products to keep the multiply short
-  logic [21:0] product_low;
-  logic [21:0] product_high;
+  // Stage B: four 16x3 partial products
+  logic [18:0] partial_c [4];
   logic [15:0] count_c;
   logic [1:0]  ring_c;
 
   always_ff @(posedge gclk) begin
     if (valid_b) begin
-      product_low <= count_b * factor_b[5:0];
-      product_high <= count_b * factor_b[11:6];
+      for (int k = 0; k < 4; k++) begin
+        partial_c[k] <= count_b * factor_b[3*k +: 3];
+      end
       count_c <= count_b;
       ring_c <= ring_b;
       last_c <= last_b;
     end
   end
 
-  // Stage C: whole product
-  logic [27:0] product_d;
+  // Stage C: products by the low and high six factor bits
+  logic [21:0] product_low;
+  logic [21:0] product_high;
   logic [15:0] count_d;
-  logic [3:0]  ring_select_d;
-  logic        last_d;
+  logic [1:0]  ring_d;
 
   always_ff @(posedge gclk) begin
     if (valid_c) begin
-      product_d <= {6'd0, product_low} + {product_high, 6'd0};
+      product_low <= {3'd0, partial_c[0]} + {partial_c[1], 3'd0};
+      product_high <= {3'd0, partial_c[2]} + {partial_c[3], 3'd0};
       count_d <= count_c;
-      ring_select_d <= 4'b0001 << ring_c;
+      ring_d <= ring_c;
       last_d <= last_c;
     end
   end
 
+  // Stage D: low half of the whole product
+  logic [14:0] product_sum_d;
+  logic [13:0] product_low_e;
+  logic        product_carry_e;
+  logic [7:0]  product_rest_e;
+  logic [13:0] product_high_e;
+  logic [15:0] count_e;
+  logic [3:0]  ring_select_e;
+
+  assign product_sum_d = {1'b0, product_low[13:0]} + {1'b0, product_high[7:0], 6'd0};
+
+  always_ff @(posedge gclk) begin
+    if (valid_d) begin
+      product_low_e <= product_sum_d[13:0];
+      product_carry_e <= product_sum_d[14];
+      product_rest_e <= product_low[21:14];
+      product_high_e <= product_high[21:8];
+      count_e <= count_d;
+      ring_select_e <= 4'b0001 << ring_d;
+      last_e <= last_d;
+    end
+  end
+
+  // Stage E: high half of the product
+  logic [13:0] product_f;
+  logic [7:0]  count_f;
+  logic [3:0]  ring_select_f;
+
+  always_ff @(posedge gclk) begin
+    if (valid_e) begin
+      product_f <= {6'd0, product_rest_e} + product_high_e + {13'd0, product_carry_e};
+      count_f <= count_e[15:8];
+      ring_select_f <= ring_select_e;
+      last_f <= last_e;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (valid_f) begin
+      last_g <= last_f;
+    end
+  end
+
   logic pass_end;
-  assign pass_end = valid_d && last_d;
+  assign pass_end = valid_g && last_g;
 
   // Divider operands
   always_comb begin
@@ -221,7 +307,7 @@ module amc_ring_fit (
         div_start = 1'b1;
       end
       UPDATE: begin
-        div_start = (weight[ring_index] != 16'd0);
+        div_start = weight_used[ring_index];
         div_dividend = {moment[ring_index][23:0], 12'd0};
         div_divisor = weight[ring_index];
       end
@@ -233,7 +319,7 @@ module amc_ring_fit (
         div_steps = 5'd20;
       end
       SPREAD: begin
-        div_start = (weight[0] != 16'd0);
+        div_start = weight_used[0];
         div_dividend = {moment[0], 8'd0};
         div_divisor = weight[0];
         div_steps = 5'd16;
@@ -403,11 +489,20 @@ module amc_ring_fit (
       end
     endcase
 
-    // Stage D: accumulate into the bin's ring
+    // Registered so that the update division starts off a flop rather than a 16-bit OR of a muxed word
     for (int j = 0; j < 4; j++) begin
-      if (valid_d && ring_select_d[j]) begin
-        weight[j] <= weight[j] + count_d;
-        moment[j] <= moment[j] + product_d;
+      weight_used[j] <= (weight[j] != 16'd0);
+    end
+
+    // Stages E and F: accumulate into the bin's ring, low halves first
+    for (int j = 0; j < 4; j++) begin
+      if (valid_e && ring_select_e[j]) begin
+        {weight_carry[j], weight[j][7:0]} <= {1'b0, weight[j][7:0]} + {1'b0, count_e[7:0]};
+        {moment_carry[j], moment[j][13:0]} <= {1'b0, moment[j][13:0]} + {1'b0, product_low_e};
+      end
+      if (valid_f && ring_select_f[j]) begin
+        weight[j][15:8] <= weight[j][15:8] + count_f + {7'd0, weight_carry[j]};
+        moment[j][27:14] <= moment[j][27:14] + product_f + {13'd0, moment_carry[j]};
       end
     end
 

@@ -67,21 +67,32 @@ module amc_spectral (
   assign rd_addr = read_index ^ 8'h80;
 
   // Read latency and bin index
-  logic       read_valid;
-  logic       data_valid;
-  logic       data_valid_q;
-  logic [7:0] data_index;
-  logic [7:0] data_index_q;
+  // The read word is registered here before any arithmetic, because it arrives from the wrapper's own
+  // read register on the far side of the macro.
+  logic        read_valid;
+  logic        data_valid;
+  logic        word_valid;
+  logic        low_valid;
+  logic        high_valid;
+  logic [7:0]  data_index;
+  logic [7:0]  word_index;
+  logic [7:0]  low_index;
+  logic [7:0]  high_index;
+  logic [31:0] word;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       data_valid <= 1'b0;
-      data_valid_q <= 1'b0;
+      word_valid <= 1'b0;
+      low_valid <= 1'b0;
+      high_valid <= 1'b0;
     end else begin
       read_valid <= rd_en;
       data_valid <= read_valid;
-      data_valid_q <= data_valid;
+      word_valid <= data_valid;
+      low_valid <= word_valid;
+      high_valid <= low_valid;
     end
   end
 
@@ -92,12 +103,19 @@ module amc_spectral (
       data_index <= data_index + 8'd1;
     end
     if (data_valid) begin
-      data_index_q <= data_index;
+      word <= rd_data;
+      word_index <= data_index;
+    end
+    if (word_valid) begin
+      low_index <= word_index;
+    end
+    if (low_valid) begin
+      high_index <= low_index;
     end
   end
 
   logic pass_end;
-  assign pass_end = data_valid_q && (data_index_q == 8'd255);
+  assign pass_end = high_valid && (high_index == 8'd255);
 
   // Divider
   logic        div_start;
@@ -109,7 +127,8 @@ module amc_spectral (
 
   amc_divider #(
     .DIVISOR_W(41),
-    .QUOTIENT_W(33)
+    .QUOTIENT_W(33),
+    .SPLIT(1'b1)
   ) u_divider (
     .clk(gclk),
     .rst_n(rst_n),
@@ -122,18 +141,29 @@ module amc_spectral (
   );
 
   // Sums and extremes
-  // The moment register holds the sum of the cumulative power in the first pass, then the rounding
-  // numerator of the centre, then the cumulative power itself in the second pass.
+  // Every wide sum is split at bit 20 with a registered carry. The high half of the cumulative power
+  // follows its low half by one cycle, and the moment and the edge tests follow the same skew.
+  // The total register holds the cumulative power in both passes. The moment register holds the sum of
+  // the cumulative power in the first pass, then the rounding numerator of the centre.
   logic [39:0] total;
+  logic        total_carry;
+  logic [11:0] word_high;
   logic [31:0] peak;
   logic [48:0] moment;
+  logic        moment_carry;
   logic        moment_negative;
-  logic [1:0]  prep_step;
+  logic [2:0]  prep_step;
+  logic        prep_borrow;
+  logic        prep_bit;
   logic [32:0] edge_low;
   logic [39:0] edge_high;
+  logic        edge_borrow;
+  logic [1:0]  edge_step;
+  logic        low_borrow;
+  logic        high_borrow;
 
-  logic [7:0] low_index;
-  logic [7:0] high_index;
+  logic [7:0] low_bin;
+  logic [7:0] high_bin;
   logic       low_found;
   logic       high_found;
   logic [7:0] half_first;
@@ -141,16 +171,43 @@ module amc_spectral (
   logic       half_found;
 
   logic [48:0] moment_base;
-  logic        moment_above;
   assign moment_base = {2'd0, total, 7'd0};
-  assign moment_above = (moment > moment_base);
+
+  // Operands of |128 P - Q|, larger first once the sign is known
+  logic [48:0] minuend;
+  logic [48:0] subtrahend;
+  assign minuend = moment_negative ? moment : moment_base;
+  assign subtrahend = moment_negative ? moment_base : moment;
 
   logic half_power;
-  assign half_power = ({rd_data, 1'b0} >= {1'b0, peak});
+  assign half_power = ({word, 1'b0} >= {1'b0, peak});
+
+  logic [20:0] total_low_sum;
+  logic [20:0] moment_low_sum;
+  logic [20:0] base_low_difference;
+  logic [29:0] base_high_difference;
+  logic [20:0] magnitude_low;
+  logic [20:0] numerator_low;
+  logic [20:0] edge_low_difference;
+  logic [20:0] low_test;
+  logic [20:0] high_test;
+  logic [20:0] low_test_high;
+  logic [20:0] high_test_high;
+  assign total_low_sum = {1'b0, total[19:0]} + {1'b0, word[19:0]};
+  assign moment_low_sum = {1'b0, moment[19:0]} + {1'b0, total[19:0]};
+  assign base_low_difference = {1'b0, moment_base[19:0]} - {1'b0, moment[19:0]};
+  assign base_high_difference = {1'b0, moment_base[48:20]} - {1'b0, moment[48:20]} - {29'd0, prep_borrow};
+  assign magnitude_low = {1'b0, minuend[19:0]} - {1'b0, subtrahend[19:0]};
+  assign numerator_low = {1'b0, moment[18:0], 1'b0} + {1'b0, total[19:0]};
+  assign edge_low_difference = {1'b0, total[19:0]} - {1'b0, edge_low[19:0]};
+  assign low_test = {1'b0, edge_low[19:0]} - {1'b0, total[19:0]};
+  assign high_test = {1'b0, total[19:0]} - {1'b0, edge_high[19:0]};
+  assign low_test_high = {8'd0, edge_low[32:20]} - {1'b0, total[39:20]} - {20'd0, low_borrow};
+  assign high_test_high = {1'b0, total[39:20]} - {1'b0, edge_high[39:20]} - {20'd0, high_borrow};
 
   logic [8:0] band_bins;
   logic [8:0] half_bins;
-  assign band_bins = {1'b0, high_index} - {1'b0, low_index} + 9'd1;
+  assign band_bins = {1'b0, high_bin} - {1'b0, low_bin} + 9'd1;
   assign half_bins = {1'b0, half_last} - {1'b0, half_first} + 9'd1;
 
   always_comb begin
@@ -228,6 +285,17 @@ module amc_spectral (
     end
   end
 
+  // Edge threshold steps
+  // P - D is formed in the two cycles after the edge division, and the cumulative power is cleared
+  // in the second, well before the first word of the second pass.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_step <= 2'd0;
+    end else begin
+      edge_step <= {edge_step[0], (state == EDGE) && div_done};
+    end
+  end
+
   // Datapath
   always_ff @(posedge gclk) begin
     case (state)
@@ -235,38 +303,61 @@ module amc_spectral (
         total <= 40'd0;
         peak <= 32'd0;
         moment <= 49'd0;
-        prep_step <= 2'd0;
+        prep_step <= 3'd0;
       end
 
       SUM: begin
-        if (data_valid) begin
-          total <= total + {8'd0, rd_data};
-          if (rd_data > peak) begin
-            peak <= rd_data;
+        if (word_valid) begin
+          total[19:0] <= total_low_sum[19:0];
+          total_carry <= total_low_sum[20];
+          word_high <= word[31:20];
+          if (word > peak) begin
+            peak <= word;
           end
         end
-        if (data_valid_q) begin
-          moment <= moment + {9'd0, total};
+        if (low_valid) begin
+          total[39:20] <= total[39:20] + {8'd0, word_high} + {19'd0, total_carry};
+          moment[19:0] <= moment_low_sum[19:0];
+          moment_carry <= moment_low_sum[20];
+        end
+        if (high_valid) begin
+          moment[48:20] <= moment[48:20] + {9'd0, total[39:20]} + {28'd0, moment_carry};
         end
       end
 
       // Sign and magnitude of the moment 128 P - Q, then the rounding numerator 2|M| + P
       // The magnitude is taken as one of two differences rather than by a slow 49-bit negation.
       EDGE: begin
-        if (prep_step == 2'd0) begin
-          moment_negative <= moment_above;
-          prep_step <= 2'd1;
-        end else if (prep_step == 2'd1) begin
-          moment <= moment_negative ? moment - moment_base : moment_base - moment;
-          prep_step <= 2'd2;
-        end else if (prep_step == 2'd2) begin
-          moment <= {moment[47:0], 1'b0} + {9'd0, total};
-          prep_step <= 2'd3;
+        case (prep_step)
+          3'd0: begin
+            prep_borrow <= base_low_difference[20];
+          end
+          3'd1: begin
+            moment_negative <= base_high_difference[29];
+          end
+          3'd2: begin
+            moment[19:0] <= magnitude_low[19:0];
+            prep_borrow <= magnitude_low[20];
+          end
+          3'd3: begin
+            moment[48:20] <= minuend[48:20] - subtrahend[48:20] - {28'd0, prep_borrow};
+          end
+          3'd4: begin
+            moment[19:0] <= numerator_low[19:0];
+            prep_borrow <= numerator_low[20];
+            prep_bit <= moment[19];
+          end
+          3'd5: begin
+            moment[48:20] <= {moment[47:20], prep_bit} + {9'd0, total[39:20]} + {28'd0, prep_borrow};
+          end
+          default: begin
+          end
+        endcase
+        if (prep_step != 3'd6) begin
+          prep_step <= prep_step + 3'd1;
         end
         if (div_done) begin
           edge_low <= div_quotient;
-          edge_high <= total - {7'd0, div_quotient};
-          moment <= 49'd0;
           low_found <= 1'b0;
           high_found <= 1'b0;
           half_found <= 1'b0;
@@ -274,23 +365,38 @@ module amc_spectral (
       end
 
       SCAN: begin
-        if (data_valid) begin
-          moment <= moment + {17'd0, rd_data};
+        if (edge_step[0]) begin
+          edge_high[19:0] <= edge_low_difference[19:0];
+          edge_borrow <= edge_low_difference[20];
+        end
+        if (edge_step[1]) begin
+          edge_high[39:20] <= total[39:20] - {7'd0, edge_low[32:20]} - {19'd0, edge_borrow};
+          total <= 40'd0;
+        end
+        if (word_valid) begin
+          total[19:0] <= total_low_sum[19:0];
+          total_carry <= total_low_sum[20];
+          word_high <= word[31:20];
           if (half_power) begin
             if (!half_found) begin
-              half_first <= data_index;
+              half_first <= word_index;
             end
             half_found <= 1'b1;
-            half_last <= data_index;
+            half_last <= word_index;
           end
         end
-        if (data_valid_q) begin
-          if (!low_found && (moment[39:0] > {7'd0, edge_low})) begin
-            low_index <= data_index_q;
+        if (low_valid) begin
+          total[39:20] <= total[39:20] + {8'd0, word_high} + {19'd0, total_carry};
+          low_borrow <= low_test[20];
+          high_borrow <= high_test[20];
+        end
+        if (high_valid) begin
+          if (!low_found && low_test_high[20]) begin
+            low_bin <= high_index;
             low_found <= 1'b1;
           end
-          if (!high_found && (moment[39:0] >= edge_high)) begin
-            high_index <= data_index_q;
+          if (!high_found && !high_test_high[20]) begin
+            high_bin <= high_index;
             high_found <= 1'b1;
           end
         end

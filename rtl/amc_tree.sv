@@ -90,7 +90,8 @@ module amc_tree
   logic [NODE_BITS-1:0] node_below;
   logic [NODE_BITS-1:0] node_otherwise;
   logic [31:0]          node_threshold;
-  logic [31:0]          feature_word;
+  logic [FEATURES-1:0]  feature_below;
+  logic                 take_below;
   logic                 feature_bad;
   logic                 walk_limit;
 
@@ -102,11 +103,17 @@ module amc_tree
   assign feature_bad = (node_feature >= 5'(FEATURES));
   assign walk_limit = (nodes == 7'(NODES - 1));
 
+  // Threshold against every feature at once
+  // Comparing all the features in parallel and then selecting one result bit keeps the feature index,
+  // which arrives with the threshold from the table's read register, off the 32-bit compare.
   always_comb begin
-    feature_word = features[31:0];
+    for (int index = 0; index < FEATURES; index++) begin
+      feature_below[index] = (features[32*index +: 32] < node_threshold);
+    end
+    take_below = feature_below[0];
     for (int index = 1; index < FEATURES; index++) begin
       if (node_feature == 5'(index)) begin
-        feature_word = features[32*index +: 32];
+        take_below = feature_below[index];
       end
     end
   end
@@ -118,7 +125,7 @@ module amc_tree
       issue = start && loaded;
     end else if (state == WALK && node_valid && !node_leaf && !feature_bad && !walk_limit) begin
       issue = 1'b1;
-      issue_addr = (feature_word < node_threshold) ? node_below : node_otherwise;
+      issue_addr = take_below ? node_below : node_otherwise;
     end
   end
 

@@ -93,14 +93,36 @@ reaches 1.5 times its side bins, while bin 32 does, so ``rate_bin`` is 32 with a
 Cycles
 ------
 
-A run takes n + 30 cycles when the strength needs the division, n + 13 when it saturates and n + 12 when
-there is no line, so 158 at most (n = 128, guard 0). An empty range takes 2 cycles. The three counts
-are read from the unit testbench run by ``tests/unit/run_post.sh``, whose longest run is 156 cycles
-(n = 126 with a division), and the maximum follows from them. With the spectral estimator's 573 cycles,
-the two units take at most 731 cycles.
+Here n is the number of candidate bins, min(B, 127) - guard + 1. A run takes n + 49 cycles when the
+strength needs the division, n + 16 when it saturates and n + 15 when there is no line, so 177 at most
+(n = 128, guard 0). An empty range takes 2 cycles. The three counts are read from the unit testbench run
+by ``tests/unit/run_post.sh``, whose longest run is 175 cycles (n = 126 with a division), and the
+maximum follows from them. With the spectral estimator's 627 cycles, the two units take at most 804
+cycles.
 
-The window test is pipelined over three stages (side sum, then the candidate test and excess, then the
-comparison with the best so far), so no stage holds more than two carry chains of 35 bits.
+The window test is pipelined over six stages, and every sum and comparison in it is split at bit 16 or
+17 with the carry or borrow registered between stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - A
+     - Low half of the side sum S
+   * - B
+     - High half of S
+   * - C
+     - Low parts of 2 L - S and 3 S
+   * - D
+     - High parts of 2 L - S and 3 S, low borrow of 4 L - 3 S
+   * - E
+     - Candidate test 4 L >= 3 S
+   * - F
+     - Comparison with the best excess so far
+
+The divider runs with two cycles a step (see Spectral estimator, Divider).
 
 Clocking and reset
 ------------------

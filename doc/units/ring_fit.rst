@@ -78,9 +78,14 @@ Every division runs on the unit's own divider (see Spectral estimator, Divider) 
 The radius update takes 12 steps, the spread 16 and the ratios 20. The ratios are divided while the final
 pass runs.
 
-The counts times the bin or the distance are formed in two 16 x 6 partial products, added in the next
-stage and accumulated in the one after. Keeping each of these in its own stage holds every stage well
-inside the clock period.
+The histogram word, the nearest ring and its radius are registered before the distance is formed. The
+distance is taken as one of the two differences 16 b - r and r - 16 b, both formed at once, so the
+absolute value needs no negation. The counts times the bin or the distance are then formed in four 16 x 3
+partial products, summed into two 16 x 6 products in the next stage, and the whole product is formed
+and accumulated in halves split at bit 14 (bit 8 for the weight), the high halves one cycle behind the
+low ones with a registered carry. A pass ends one cycle after the last high half so that the flag
+telling whether each ring's weight is nonzero, which starts the update division, is already registered.
+No stage holds a carry chain of more than about 19 bits outside the divider.
 
 For example, 32,768 samples on two rings of radius 60 and 171 bins with Gaussian noise of 3 bins in I and
 Q, two rings and eight iterations, give radii 59 and 170, ``ratio_1`` 732 (2.86) and ``spread`` 612
@@ -98,12 +103,12 @@ Cycles
      - 8, 2
      - 8, 1
    * - Cycles from ``start`` to ``done``
-     - 3,102
-     - 2,878
-     - 2,766
+     - 3,138
+     - 2,914
+     - 2,802
 
-A pass over the histogram takes 262 cycles and each ring's update about 15 more. Fewer iterations scale
-the count down by that much (863 cycles for one iteration of four rings). These counts are from the unit
+A pass over the histogram takes 266 cycles and each ring's update about 15 more. Fewer iterations scale
+the count down by that much (871 cycles for one iteration of four rings). These counts are from the unit
 testbench run by ``tests/unit/run_post.sh``.
 
 Clocking and reset

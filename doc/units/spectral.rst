@@ -102,6 +102,13 @@ top ``DIVISOR_W`` bits are below the divisor, which holds whenever the quotient 
 The quotient is then exact. The divisor is registered at ``start``. A zero divisor gives all ones in the
 stepped bits, and every caller avoids it.
 
+With ``SPLIT`` set, each step takes two cycles. The first registers the low two thirds of the trial
+difference and their borrow, and the second forms the high third, whose sign selects the new remainder.
+The spectral estimator (41-bit divisor) and the line search (33-bit divisor) set it, because a full
+trial subtraction and the fan-out of its sign to every remainder bit do not fit one cycle at those
+widths. The ring fitter keeps one step a cycle, since its 16-bit divisor fits and its update divisions
+are on the critical cycle count.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 20 20 30
@@ -126,10 +133,24 @@ stepped bits, and every caller avoids it.
 Cycles
 ------
 
-A run takes 573 cycles from ``start`` to ``done`` for any spectrum with power, and 261 for an empty one.
-The two passes take 259 cycles each (256 reads and the read latency), the edge division 33 and the
-roll-off division 17, and the centre division is hidden in the second pass. These counts come from the
-unit testbench run by ``tests/unit/run_post.sh``.
+A run takes 627 cycles from ``start`` to ``done`` for any spectrum with power, and 263 for an empty one.
+The two passes take 261 cycles each (256 reads, the read latency and the split sums), the edge division
+66 and the roll-off division 34, and the centre division is hidden in the second pass. These counts come
+from the unit testbench run by ``tests/unit/run_post.sh``.
+
+Pipeline
+--------
+
+The read word is registered inside the unit before it is added, because it comes straight from the
+wrapper's read register across the macro. Every wide sum is then split at bit 20 with a registered
+carry. The high half of the cumulative power C(k) is formed one cycle after its low half, the moment
+sum Q follows the same skew one cycle later, and in the second pass the two edge tests take their low
+borrow from the low half and finish on the high half in the next cycle. A pass therefore ends two
+cycles after its last word is registered.
+
+The sign and magnitude of M and the numerator 2 \|M\| + P are formed in six steps of one half each
+while the edge division runs, and P - D is formed in the two cycles after it. No carry chain in the
+unit is longer than 30 bits outside the divider.
 
 Clocking and reset
 ------------------

@@ -63,8 +63,10 @@ A walk ends with both classes 0xF and ``error`` set when:
 A loop in the table is therefore caught by the node limit.
 
 Each node takes three cycles: the address is registered, the macro answers into its read register, and
-the next address is formed from that register in the third cycle. ``nodes`` counts during the walk and
-keeps its final value until the next ``start``. ``format``, ``rate`` and ``error`` change only when the
+the next address is formed from that register in the third cycle. To keep that cycle short, the
+threshold is compared with all 14 feature words at once and the node's feature index then selects one
+result bit, so the index never drives a 32-bit multiplexer ahead of the compare. ``nodes`` counts during
+the walk and keeps its final value until the next ``start``. ``format``, ``rate`` and ``error`` change only when the
 walk ends.
 
 Cycles
