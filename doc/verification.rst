@@ -254,7 +254,7 @@ From ``signoff run signoff/kiviuq_amc.toml --only lock,design,bench`` on the RTL
      - Limit
      - Unit
    * - ``classify_cycles``
-     - 36,638
+     - 36,677
      - 40,000
      - cycles
    * - ``frame_interval_cycles``
