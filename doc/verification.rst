@@ -415,6 +415,19 @@ interface* (section Resets).
      - survived
      - survived, equivalent
 
+After the arithmetic units were pipelined for placement, the same command drew again from the new RTL.
+The benches still pass both bars, and coverage still passes, but two of the new mutants survive with no
+test yet. Both are open misses:
+
+* ``amc_divider`` in the line search, bit 13 of the low part of a split step's trial difference stuck at
+  0. It can only show in ``LINE_STRENGTH`` for a quotient whose step takes that borrow path, which no case
+  reaches.
+* ``amc_spectral``, the ``SUM`` state match stuck at 1 in the logic of ``moment_carry``. The extra load of
+  the moment's carry register has not been shown either to change a result or to be equivalent.
+
+The older survivors keep their numbers in the table above. In the new draw they are numbered 0, 6, 90,
+96 (was 97), 103 (was 106) and 105 (was 107).
+
 Mutant 5 releases the ring domain one edge early. The bench now sends a write whose command byte is
 sampled on the second ``ring_clk`` edge after the release, which the interface leaves to the reset, and
 expects none of its bytes forwarded and ``LINE_GUARD`` unchanged.
@@ -473,7 +486,7 @@ The following are not checked by the top-level bench, or only in part:
 * Impulses through the delay lines (R2), the four-state walk on an unloaded table (R16) and a noise-only
   ring fit (R17) are left to the unit benches and the four-state simulation.
 * Mutants 0, 6, 90, 97, 106 and 107 survive, for the reasons given under Mutants. No test at the ports
-  can catch them.
+  can catch them. Two mutants of the pipelined divider and spectral estimator survive with no test yet.
 * Two probes of the model found rate misses that no case covers: BPSK at 56 bins gives ``RATE_BIN`` 4,
   and QPSK at 20 bins with roll-off 0.25 gives bin 7 or no line at all. The rate cases were chosen among
   signals whose line the line search finds (roll-off 0.35 and above, not BPSK). Even at 0.35 it finds
