@@ -94,6 +94,16 @@ cells only, and instances leave out the seven macros.
      -
      - 1,320,836
      - 76,571
+   * - place-07
+     - place07
+     - setup repair at placement
+     - 0.00
+     - 0.0
+     - -0.71
+     -
+     -
+     - 1,187,889
+     - 80,996
 
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
@@ -106,5 +116,6 @@ so the rows compare flows only roughly. The records:
 - ``place-04.rst``: a tighter ABC target that changed nothing, and fanout trees of the smallest buffer
 - ``place-05.rst``: free buffer sizes, ABC's speed script and the rebuffer chains of setup repair
 - ``place-06.rst``: the committed flow from a clean build, with the CI run time and the early sign-off
+- ``place-07.rst``: the arithmetic units pipelined, setup met at placement
 
 Pictures (``place-NN.png``) are made by ``make flow-picture`` from each run's placed database.
