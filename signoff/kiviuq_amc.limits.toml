@@ -83,3 +83,10 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 4
+
+# Outline at RTL freeze: 52% starting utilization of the frozen synthesis
+# (1,218,170 um2 of cells and 628,089 um2 of macros) gives a die of
+# 2,412.96 x 1,508.22 um at 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+max = 3640000
