@@ -1,5 +1,5 @@
 // Decision-tree walk over the feature vector.
-// The walk starts at node 0 and reads one 64-bit node per table access, three cycles a node: an internal
+// The walk starts at node 0 and reads one 64-bit node per table access, four cycles a node: an internal
 // node compares one feature word with its threshold and names the next node, a leaf gives the classes.
 // A walk that would visit a 65th node, meets a feature index above 13, or starts on a table that software
 // has not marked loaded ends with the error class. The memory window shares the table while no walk runs.
@@ -104,16 +104,53 @@ module amc_tree
   assign walk_limit = (nodes == 7'(NODES - 1));
 
   // Threshold against every feature at once
-  // Comparing all the features in parallel and then selecting one result bit keeps the feature index,
-  // which arrives with the threshold from the table's read register, off the 32-bit compare.
   always_comb begin
     for (int index = 0; index < FEATURES; index++) begin
       feature_below[index] = (features[32*index +: 32] < node_threshold);
     end
-    take_below = feature_below[0];
+  end
+
+  // Decoded node
+  // The compare results and the node's fields are registered before the feature index selects a result
+  // bit and the next address, because the whole decode from the read register did not fit one cycle.
+  // The registers load in every cycle, as the read register holds the node until the next read.
+  logic                 decoded_valid;
+  logic                 decoded_leaf;
+  logic                 decoded_bad;
+  logic [4:0]           decoded_feature;
+  logic [FEATURES-1:0]  decoded_below_mask;
+  logic [NODE_BITS-1:0] decoded_below;
+  logic [NODE_BITS-1:0] decoded_otherwise;
+  logic [3:0]           decoded_format;
+  logic [3:0]           decoded_rate;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      decoded_leaf <= 1'b0;
+      decoded_bad <= 1'b0;
+      decoded_feature <= 5'd0;
+      decoded_below_mask <= '0;
+      decoded_below <= '0;
+      decoded_otherwise <= '0;
+      decoded_format <= 4'd0;
+      decoded_rate <= 4'd0;
+    end else begin
+      decoded_leaf <= node_leaf;
+      decoded_bad <= feature_bad;
+      decoded_feature <= node_feature;
+      decoded_below_mask <= feature_below;
+      decoded_below <= node_below;
+      decoded_otherwise <= node_otherwise;
+      decoded_format <= win_rdata[3:0];
+      decoded_rate <= win_rdata[7:4];
+    end
+  end
+
+  always_comb begin
+    take_below = decoded_below_mask[0];
     for (int index = 1; index < FEATURES; index++) begin
-      if (node_feature == 5'(index)) begin
-        take_below = feature_below[index];
+      if (decoded_feature == 5'(index)) begin
+        take_below = decoded_below_mask[index];
       end
     end
   end
@@ -123,9 +160,9 @@ module amc_tree
     issue_addr = '0;
     if (state == IDLE) begin
       issue = start && loaded;
-    end else if (state == WALK && node_valid && !node_leaf && !feature_bad && !walk_limit) begin
+    end else if (state == WALK && decoded_valid && !decoded_leaf && !decoded_bad && !walk_limit) begin
       issue = 1'b1;
-      issue_addr = take_below ? node_below : node_otherwise;
+      issue_addr = take_below ? decoded_below : decoded_otherwise;
     end
   end
 
@@ -136,6 +173,7 @@ module amc_tree
       done <= 1'b0;
       read_pending <= 1'b0;
       node_valid <= 1'b0;
+      decoded_valid <= 1'b0;
       format <= 4'd0;
       rate <= 4'd0;
       error <= 1'b0;
@@ -143,6 +181,7 @@ module amc_tree
     end else begin
       read_pending <= walk_en;
       node_valid <= read_pending;
+      decoded_valid <= node_valid;
       case (state)
         IDLE: begin
           if (start) begin
@@ -159,14 +198,14 @@ module amc_tree
           end
         end
         WALK: begin
-          if (node_valid) begin
+          if (decoded_valid) begin
             nodes <= nodes + 7'd1;
-            if (node_leaf) begin
-              format <= win_rdata[3:0];
-              rate <= win_rdata[7:4];
+            if (decoded_leaf) begin
+              format <= decoded_format;
+              rate <= decoded_rate;
               error <= 1'b0;
               state <= FINISH;
-            end else if (feature_bad || walk_limit) begin
+            end else if (decoded_bad || walk_limit) begin
               format <= CLASS_ERROR;
               rate <= CLASS_ERROR;
               error <= 1'b1;

@@ -62,19 +62,21 @@ A walk ends with both classes 0xF and ``error`` set when:
 
 A loop in the table is therefore caught by the node limit.
 
-Each node takes three cycles: the address is registered, the macro answers into its read register, and
-the next address is formed from that register in the third cycle. To keep that cycle short, the
-threshold is compared with all 14 feature words at once and the node's feature index then selects one
-result bit, so the index never drives a 32-bit multiplexer ahead of the compare. ``nodes`` counts during
-the walk and keeps its final value until the next ``start``. ``format``, ``rate`` and ``error`` change only when the
-walk ends.
+Each node takes four cycles. The address is registered in the first, and the macro answers into its read
+register in the second. In the third the threshold is compared with all 14 feature words at once, and the
+14 results are registered with the leaf bit, the check on the feature index, both next-node addresses and
+the classes. In the fourth the feature index selects one result bit and the next address is formed, so the
+index never drives a 32-bit multiplexer ahead of the compare. The decode had a single cycle until the
+routed design missed setup by 0.141 ns on the path from the read register into ``walk_addr`` (run
+signoff-03). ``nodes`` counts during the walk and keeps its final value until the next ``start``.
+``format``, ``rate`` and ``error`` change only when the walk ends.
 
 Cycles
 ------
 
-A walk over d nodes takes 3 d + 2 cycles from ``start`` to ``done``, so 194 at most (64 nodes), and 2
-cycles when ``loaded`` is 0. A typical tree of depth 4 takes 14 cycles. These counts are from the unit
-testbench run by ``tests/unit/run_post.sh``.
+A walk over d nodes takes 4 d + 2 cycles from ``start`` to ``done``, so 258 at most (64 nodes), and 2
+cycles when ``loaded`` is 0. A typical tree of depth 4 takes 18 cycles. The unit testbench run by
+``tests/unit/run_post.sh`` checks this count on every walk.
 
 Window and walk
 ---------------
@@ -94,9 +96,11 @@ Verification
 ------------
 
 The unit testbench (``tb/unit/tree_tb.sv``) runs the table on the kit's behavioural macro model. For each
-of 30 cases it writes the whole table through the window, then walks it and compares the four results with
-the model. The cases are an example tree on six feature vectors, a walk with ``loaded`` 0, a two-node loop,
-a node that points to itself, feature indices 14, 15 and 31, a chain that reaches a leaf on the 64th node,
-the same chain without the leaf, thresholds at 0, 0x7FFFFFFF, 0x80000000 and 0xFFFFFFFF, and twelve random
-trees. After the first walk the testbench reads all 64 nodes back through the window, then resets the core
-in the middle of a walk and reads them back again.
+of 30 cases it writes the whole table through the window, then walks it, compares the four results with
+the model and checks the walk's cycle count above. The cases are an example tree on six feature
+vectors, a walk with ``loaded`` 0, a two-node loop, a node that points to itself, feature indices 14, 15
+and 31, a chain that reaches a leaf on the 64th node, the same chain without the leaf, thresholds at 0,
+0x7FFFFFFF, 0x80000000 and 0xFFFFFFFF, and twelve random trees. After the first walk the testbench reads
+all 64 nodes back through the window, then resets the core in the middle of a walk and reads them back
+again. Run against the earlier decode of three cycles a node, the cycle check fails on all 30 walks that
+read a node.

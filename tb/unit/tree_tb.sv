@@ -116,6 +116,11 @@ module tree_tb;
     if (cycles > worst_cycles) begin
       worst_cycles = cycles;
     end
+    if (cycles != 4 * int'(vectors[base + 146]) + 2) begin
+      $display("MISMATCH case %0d: %0d cycles from start to done for %0d nodes", index, cycles,
+               vectors[base + 146]);
+      errors++;
+    end
     if (format !== vectors[base + 143][3:0] || rate !== vectors[base + 144][3:0]
         || error !== vectors[base + 145][0] || nodes !== vectors[base + 146][6:0]) begin
       $display("MISMATCH case %0d: format %0d rate %0d error %0d nodes %0d, model %0d %0d %0d %0d", index,
