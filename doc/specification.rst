@@ -494,11 +494,11 @@ wherever a unit's count depends on its input.
      - Ring fitter page
    * - Tree walk, 64 nodes at most
      - 200
-     - 194
+     - 258
      - Tree walk page
    * - Total
      - 36,700
-     - 36,901
+     - 36,965
      -
 
 The ring fitter sets the pace. The sequencer starts it, with the spectral estimator and the phase
@@ -506,11 +506,11 @@ statistics, once the drain has finished, so the drain counts in the total. The s
 627 cycles and the line search at most 177 after it, and the phase statistics take 1,906 cycles, so both
 branches end well before the ring fitter. The first estimate had the ring fitter start at the last binned
 sample, in parallel with the drain, which is why its total is about 170 cycles lower. With the unit
-figures about 3,100 cycles (8%) are left against the 40,000 of the target. At 128 points the frames take
+figures about 3,000 cycles (8%) are left against the 40,000 of the target. At 128 points the frames take
 16,384 cycles and the total is about 20,000.
 
 The testbench's workload run (``test=workload``, in the ``signoff`` bench check on the RTL) measured
-36,677 cycles from the accepted start to ``DONE`` on a continuous QPSK stream, which is 3,323 cycles (8.3%)
+36,682 cycles from the accepted start to ``DONE`` on a continuous QPSK stream, which is 3,318 cycles (8.3%)
 inside the target. It is below the sum above, mostly because the wait for the frame boundary was
 shorter than its worst case.
 
