@@ -984,21 +984,97 @@ module kiviuq_amc_tb;
     ring_wait(4);
   endtask
 
+  // Register map as the interface gives it. Writable bits hold what is written, command bits act on a
+  // write and read 0, and every other bit keeps its value.
+  localparam int MAP_SIZE = 32;
+  localparam int MAP_CONTROL = 1;
+  localparam int MAP_STATUS = 2;
+  localparam int MAP_ENV_SHIFT = 3;
+  localparam int MAP_LINE_GUARD = 7;
+  localparam int MAP_CLASS = 9;
+  localparam int MAP_WIN_ADDR = 27;
+  localparam int MAP_WIN_DATA_HI = 28;
+  localparam int MAP_WIN_DATA_LO = 29;
+  localparam int MAP_WIN_STATUS = 31;
+
+  string map_name[MAP_SIZE] = '{
+    "ID", "CONTROL", "STATUS", "ENV_SHIFT", "AMP_SCALE", "PHASE_STEP", "FIT_CONFIG", "LINE_GUARD", "PHASE_DELAY",
+    "CLASS", "CYCLES", "FEATURE0", "FEATURE1", "FEATURE2", "FEATURE3", "FEATURE4", "FEATURE5", "FEATURE6",
+    "FEATURE7", "FEATURE8", "FEATURE9", "FEATURE10", "FEATURE11", "FEATURE12", "FEATURE13", "RING_RADII", "FLAGS",
+    "WIN_ADDR", "WIN_DATA_HI", "WIN_DATA_LO", "WIN_CMD", "WIN_STATUS"};
+
+  logic [15:0] map_address[MAP_SIZE] = '{
+    16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0004, 16'h0005, 16'h0006, 16'h0007, 16'h0008,
+    16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0015, 16'h0016, 16'h0017, 16'h0018,
+    16'h0019, 16'h001A, 16'h001B, 16'h001C, 16'h001D, 16'h001E, 16'h001F, 16'h0020, 16'h0021,
+    16'h0030, 16'h0031, 16'h0032, 16'h0033, 16'h0034};
+
+  logic [31:0] map_reset[MAP_SIZE] = '{
+    32'h4B41_4D43, 32'h0, 32'h0, 32'h20, 32'h400, 32'h0, 32'h48, 32'h2, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+
+  logic [31:0] map_writable[MAP_SIZE] = '{
+    32'h0, 32'h2, 32'h0, 32'h3F, 32'hFFF, 32'hFFFF, 32'h7F, 32'hFF, 32'h3F,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h7FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, 32'h0};
+
+  logic [31:0] map_command[MAP_SIZE] = '{
+    32'h0, 32'h1, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h3, 32'h0};
+
+  // What each register must read now
+  logic [31:0] map_value[MAP_SIZE];
+  int map_size = MAP_SIZE;
+  int word_bits = 32;
+
+  task automatic map_check_all(string when);
+    logic [31:0] got;
+    for (int index = 0; index < map_size; index++) begin
+      reg_read(map_address[index], got);
+      check_word({map_name[index], " ", when}, got, map_value[index]);
+    end
+  endtask
+
   task automatic check_reset_values();
-    reg_expect(REG_ID, BLOCK_ID, "ID");
-    reg_expect(REG_CONTROL, 0, "CONTROL after reset");
-    reg_expect(REG_STATUS, 0, "STATUS after reset");
-    reg_expect(REG_ENV_SHIFT, 32, "ENV_SHIFT after reset");
-    reg_expect(REG_AMP_SCALE, 32'h400, "AMP_SCALE after reset");
-    reg_expect(REG_PHASE_STEP, 0, "PHASE_STEP after reset");
-    reg_expect(REG_FIT_CONFIG, 32'h48, "FIT_CONFIG after reset");
-    reg_expect(REG_LINE_GUARD, 2, "LINE_GUARD after reset");
-    reg_expect(REG_PHASE_DELAY, 0, "PHASE_DELAY after reset");
-    reg_expect(REG_CYCLES, 0, "CYCLES after reset");
-    for (int k = 0; k < result_count; k++) reg_expect(result_address(k), 0, {result_name(k), " after reset"});
-    reg_expect(REG_WIN_ADDR, 0, "WIN_ADDR after reset");
-    reg_expect(REG_WIN_CMD, 0, "WIN_CMD after reset");
-    reg_expect(REG_WIN_STATUS, 0, "WIN_STATUS after reset");
+    for (int index = 0; index < map_size; index++) map_value[index] = map_reset[index];
+    map_check_all("after reset");
+  endtask
+
+  // Command bits are left out of every pattern, so no pattern starts a classification or a window command.
+  task automatic map_write(int index, logic [31:0] pattern);
+    logic [31:0] data;
+    data = pattern & ~map_command[index];
+    reg_write(map_address[index], data);
+    map_value[index] = (map_value[index] & ~map_writable[index]) | (data & map_writable[index]);
+  endtask
+
+  task automatic map_write_check(int index, logic [31:0] pattern, string what);
+    logic [31:0] got;
+    map_write(index, pattern);
+    reg_read(map_address[index], got);
+    check_word($sformatf("%s after writing 0x%08h (%s)", map_name[index], pattern & ~map_command[index], what), got,
+               map_value[index]);
+  endtask
+
+  // All ones, all zeros, a walking one over the word and a walking zero over the writable bits; a
+  // register without writable or command bits takes alternating bits instead of the walk.
+  task automatic map_patterns(int index);
+    map_write_check(index, '1, "all ones");
+    map_write_check(index, '0, "all zeros");
+    if (map_writable[index] == 0 && map_command[index] == 0) begin
+      map_write_check(index, 32'hAAAA_AAAA, "alternating bits");
+      map_write_check(index, 32'h5555_5555, "alternating bits");
+      return;
+    end
+    for (int position = 0; position < word_bits; position++)
+      map_write_check(index, 32'h1 << position, "walking one");
+    for (int position = 0; position < word_bits; position++)
+      if (map_writable[index][position]) map_write_check(index, ~(32'h1 << position), "walking zero");
   endtask
 
   // Runs
@@ -1163,40 +1239,48 @@ module kiviuq_amc_tb;
     gap_at = NONE;
   endtask
 
-  // Register map, window rules, and a start issued right behind a window read
+  // Register map, window rules, sticky status bits, and a start issued right behind a window read
   task automatic run_regs();
     int parity;
     logic [31:0] status;
     logic [31:0] unused;
     logic [63:0] word;
+    logic [15:0] unused_addresses[$];
+    bit listed;
+
     check_reset_values();
+    for (int index = 0; index < map_size; index++) map_patterns(index);
 
-    reg_write(REG_ENV_SHIFT, '1);
-    reg_write(REG_AMP_SCALE, '1);
-    reg_write(REG_PHASE_STEP, '1);
-    reg_write(REG_FIT_CONFIG, '1);
-    reg_write(REG_LINE_GUARD, '1);
-    reg_write(REG_PHASE_DELAY, '1);
-    reg_write(REG_WIN_ADDR, '1);
-    reg_write(REG_CONTROL, 32'hFFFF_FFFE);
-    reg_write(REG_ID, 32'h0);
-    reg_expect(REG_ENV_SHIFT, 32'h3F, "ENV_SHIFT written with ones");
-    reg_expect(REG_AMP_SCALE, 32'hFFF, "AMP_SCALE written with ones");
-    reg_expect(REG_PHASE_STEP, 32'hFFFF, "PHASE_STEP written with ones");
-    reg_expect(REG_FIT_CONFIG, 32'h7F, "FIT_CONFIG written with ones");
-    reg_expect(REG_LINE_GUARD, 32'hFF, "LINE_GUARD written with ones");
-    reg_expect(REG_PHASE_DELAY, 32'h3F, "PHASE_DELAY written with ones");
-    reg_expect(REG_WIN_ADDR, 32'h7FF, "WIN_ADDR written with ones");
-    reg_expect(REG_CONTROL, CONTROL_TABLE_LOADED, "CONTROL written with ones but START");
-    reg_expect(REG_ID, BLOCK_ID, "ID after a write");
-    reg_expect(REG_STATUS, 32'h0, "STATUS after register writes");
+    // Every writable register takes a value of its own, in address order and then in reverse, so that a
+    // write landing on a second register shows whichever of the two is written first.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int step = 0; step < map_size; step++) begin
+        int index;
+        index = (pass == 0) ? step : map_size - 1 - step;
+        if (map_writable[index] != 0) map_write(index, $urandom);
+      end
+      map_check_all(pass == 0 ? "after writes in address order" : "after writes in reverse order");
+    end
 
+    // Unused addresses read 0 and ignore writes, all ones included
+    for (int address = 0; address < 64; address++) begin
+      listed = 0;
+      for (int index = 0; index < map_size; index++) if (map_address[index] == 16'(address)) listed = 1;
+      if (!listed) unused_addresses.push_back(16'(address));
+    end
+    unused_addresses.push_back(16'h0040);
+    unused_addresses.push_back(16'h0100);
+    unused_addresses.push_back(16'h1001);
+    unused_addresses.push_back(16'h8033);
+    unused_addresses.push_back(16'hFFFF);
     foreach (unused_addresses[k]) begin
       reg_write(unused_addresses[k], '1);
       reg_expect(unused_addresses[k], 32'h0, $sformatf("unused address 0x%04h", unused_addresses[k]));
     end
+    map_check_all("after writes to unused addresses");
 
     // Other nodes' packets pass unchanged and touch nothing here.
+    map_write(MAP_LINE_GUARD, 32'hFF);
     ring_access(1'b1, 4'h2, REG_LINE_GUARD, 32'h0000_0011, unused);
     ring_access(1'b1, 4'h0, REG_LINE_GUARD, 32'h0000_0022, unused);
     ring_access(1'b0, 4'hF, REG_ID, 32'h1234_5678, unused);
@@ -1222,7 +1306,43 @@ module kiviuq_amc_tb;
     end
     reg_expect(REG_WIN_CMD, 32'h0, "WIN_CMD reads 0");
 
-    // Start right behind a window read
+    // Writes clear no status bit.
+    reg_write(REG_STATUS, '1);
+    reg_write(REG_WIN_STATUS, '1);
+    reg_write(REG_STATUS, '0);
+    reg_write(REG_WIN_STATUS, '0);
+    reg_expect(REG_WIN_STATUS, 32'h6, "WIN_STATUS after writes to the status registers");
+    reg_expect(REG_STATUS, 32'h40, "STATUS after writes to the status registers");
+
+    // A classification that waits for samples. A refused START still writes TABLE_LOADED, configuration
+    // reads back at once, a window command is refused at once, the results stay, and the sticky bits
+    // survive writes and a core reset.
+    window_expect(MEM_TREE, 3, table_now[0], "tree node 3 before a classification");
+    map_value[MAP_WIN_ADDR] = {21'd0, MEM_TREE, 8'd3};
+    map_value[MAP_WIN_DATA_HI] = table_now[0][63:32];
+    map_value[MAP_WIN_DATA_LO] = table_now[0][31:0];
+    map_value[MAP_WIN_STATUS] = 32'h2;
+    reg_write(REG_CONTROL, CONTROL_START);
+    status_expect(32'h1, 32'h7F, "STATUS after START with no samples");
+    reg_write(REG_CONTROL, CONTROL_START | CONTROL_TABLE_LOADED);
+    map_value[MAP_CONTROL] = CONTROL_TABLE_LOADED;
+    map_write_check(MAP_ENV_SHIFT, 32'd7, "during a classification");
+    reg_write(REG_WIN_CMD, 32'h1);
+    map_value[MAP_WIN_STATUS] = 32'h6;
+    map_value[MAP_STATUS] = 32'h51;
+    reg_write(REG_STATUS, '1);
+    reg_write(REG_STATUS, '0);
+    map_check_all("during a classification");
+
+    core_reset_pulse();
+    core_released();
+    ring_wait(3);
+    map_value[MAP_STATUS] = 32'h54;
+    reg_write(REG_STATUS, '1);
+    reg_write(REG_STATUS, '0);
+    map_check_all("after a core reset ended a classification");
+
+    // Start right behind a window read; the result registers keep their values until the results arrive.
     write_tree("tree", 0);
     classify_begin("qpsk_r32", 0, COLLECTION, CONTROL_START | CONTROL_TABLE_LOADED, NONE, 1);
     reg_read(REG_WIN_STATUS, status);
@@ -1230,11 +1350,20 @@ module kiviuq_amc_tb;
     reg_read(REG_WIN_DATA_HI, word[63:32]);
     reg_read(REG_WIN_DATA_LO, word[31:0]);
     if (word !== tree_file[6]) fail($sformatf("window read before START returned 0x%016h", word));
+    status_expect(32'h1, 32'h7F, "STATUS during a classification");
+    for (int index = MAP_CLASS; index < MAP_WIN_ADDR; index++)
+      reg_expect(map_address[index], map_reset[index], {map_name[index], " during the first classification"});
     classify_finish("qpsk_r32");
     check_case("qpsk_r32", 0, parity);
+    reg_write(REG_STATUS, '0);
+    status_expect(32'h2, 32'h7F, "STATUS after a write once DONE");
+
+    // A ring reset returns every register, results included, to its reset value.
+    ring_reset_pulse();
+    ring_released();
+    check_reset_values();
   endtask
 
-  logic [15:0] unused_addresses[6] = '{16'h0009, 16'h000F, 16'h0022, 16'h0035, 16'h0100, 16'hFFFF};
   // command in bits 63:32, WIN_ADDR in bits 31:0
   logic [63:0] bad_window[4] = '{{32'h2, 32'h105}, {32'h2, 32'h4FF}, {32'h1, 32'h500}, {32'h1, 32'h700}};
 
