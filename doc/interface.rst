@@ -129,152 +129,298 @@ whose bits 6 to 4 are not 0 addresses no node, so that packet passes unchanged.
 Register map
 ------------
 
-Addresses are word addresses. Unlisted bits read 0 and ignore writes. Configuration registers live in the
-ring domain and are copied into the core when a classification starts, so writing them during a
-classification changes nothing until the next start. Results are copied into the ring domain in one
-transfer when a classification ends, so a set read after ``DONE`` belongs to one classification.
+Addresses are word addresses, and every register is 32 bits wide. Bits that the table does not list read 0
+and ignore writes, and a read or write of an unlisted address returns zero and has no effect. Every
+register lives in the ring domain. The reset column gives the value after a ring reset, which applies to
+the result registers as well, while a core reset changes only the ``STATUS`` bits that report it. Access is
+RW (reads back what was last written), RO (a write has no effect, so writing never clears a status bit) or
+WO (a write acts on the field, which reads 0).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 8 12 52
+   :widths: 9 13 7 16 6 11 38
 
    * - Address
-     - Name
+     - Register
+     - Bits
+     - Field
      - Access
      - Reset
-     - Contents
+     - Effect
    * - 0x0000
+     - ``ID``
+     - 31:0
      - ``ID``
      - RO
      - 0x4B414D43
-     - Block identifier
+     - Block identifier ("KAMC" in ASCII)
    * - 0x0001
      - ``CONTROL``
+     - 0
+     - ``START``
+     - WO
+     - 0
+     - Writing 1 requests a classification (section Classification)
+   * -
+     -
+     - 1
+     - ``TABLE_LOADED``
      - RW
      - 0
-     - Bit 0 ``START``: writing 1 requests a classification; reads 0. Bit 1 ``TABLE_LOADED``: software sets
-       it once the tree table holds a valid tree
+     - Software sets it once the tree table holds a valid tree. Every write to ``CONTROL`` loads it, also one
+       whose start is refused, and an accepted start takes the value of its own write
    * - 0x0002
      - ``STATUS``
+     - 0
+     - ``BUSY``
      - RO
-     - see below
-     - Status bits, listed below
+     - 0
+     - Set when a start is accepted, also while the start waits for a window command, and cleared when its
+       results arrive or a core reset ends it. Also set while a classification from before a ring reset
+       finishes
+   * -
+     -
+     - 1
+     - ``DONE``
+     - RO
+     - 0
+     - The result registers hold a classification. Cleared by the next accepted start
+   * -
+     -
+     - 2
+     - ``ABORTED``
+     - RO
+     - 0
+     - A core reset ended a classification. Cleared by the next accepted start
+   * -
+     -
+     - 3
+     - ``CORE_IN_RESET``
+     - RO
+     - 0
+     - The core reset is asserted now, as seen through a synchronizer into the ring domain
+   * -
+     -
+     - 4
+     - ``START_REFUSED``
+     - RO
+     - 0
+     - A start was refused, because a classification was running or finishing or the core was in reset.
+       Cleared by the next accepted start
+   * -
+     -
+     - 5
+     - ``DISCARDED``
+     - RO
+     - 0
+     - The ring was reset during the last classification, whose results were discarded. Cleared by the next
+       accepted start
+   * -
+     -
+     - 6
+     - ``WIN_ERROR``
+     - RO
+     - 0
+     - Copy of ``WIN_STATUS`` bit 2
    * - 0x0003
+     - ``ENV_SHIFT``
+     - 5:0
      - ``ENV_SHIFT``
      - RW
      - 32
-     - Bits 5 to 0: right shift that brings the envelope (I²+Q²)² to 12 bits
+     - Right shift that brings the envelope (I²+Q²)² to 12 bits
    * - 0x0004
+     - ``AMP_SCALE``
+     - 11:0
      - ``AMP_SCALE``
      - RW
      - 0x400
-     - Bits 11 to 0: amplitude bin scale, unsigned with 10 fraction bits
+     - Amplitude bin scale, unsigned with 10 fraction bits
    * - 0x0005
+     - ``PHASE_STEP``
+     - 15:0
      - ``PHASE_STEP``
      - RW
      - 0
-     - Bits 15 to 0: phase ramp step per sample, two's complement, in units of 2π/65536
+     - Phase ramp step per sample, two's complement, in units of 2π/65536
    * - 0x0006
      - ``FIT_CONFIG``
+     - 3:0
+     - ``ITERATIONS``
      - RW
-     - 0x48
-     - Bits 3 to 0: ring-fit iterations, 1 to 8 (0 counts as 1, above 8 as 8). Bits 6 to 4: rings, 1 to 4
-       (0 counts as 1, above 4 as 4)
+     - 8
+     - Ring-fit iterations, 1 to 8 (0 counts as 1, above 8 as 8)
+   * -
+     -
+     - 6:4
+     - ``RINGS``
+     - RW
+     - 4
+     - Rings, 1 to 4 (0 counts as 1, above 4 as 4)
    * - 0x0007
+     - ``LINE_GUARD``
+     - 7:0
      - ``LINE_GUARD``
      - RW
      - 2
-     - Bits 7 to 0: envelope bins next to DC left out of the line search
+     - Envelope bins next to DC left out of the line search
    * - 0x0008
+     - ``PHASE_DELAY``
+     - 5:0
      - ``PHASE_DELAY``
      - RW
      - 0
-     - Bits 5 to 0: delay D in tagged samples. When D is not 0, each phase bin has the phase bin of the
-       sample D earlier subtracted before it is counted. 0 turns this off
+     - Delay D in tagged samples. When D is not 0, each phase bin has the phase bin of the sample D earlier
+       subtracted before it is counted. 0 turns this off
    * - 0x0010
      - ``CLASS``
+     - 3:0
+     - ``FORMAT``
      - RO
      - 0
-     - Bits 3 to 0 format class, bits 7 to 4 rate class, bits 14 to 8 nodes visited, bit 15 tree error
+     - Format class
+   * -
+     -
+     - 7:4
+     - ``RATE``
+     - RO
+     - 0
+     - Rate class
+   * -
+     -
+     - 14:8
+     - ``NODES``
+     - RO
+     - 0
+     - Tree nodes visited
+   * -
+     -
+     - 15
+     - ``TREE_ERROR``
+     - RO
+     - 0
+     - The walk ended with an error (section Classification)
    * - 0x0011
+     - ``CYCLES``
+     - 31:0
      - ``CYCLES``
      - RO
      - 0
      - Core cycles from the accepted start to done
    * - 0x0012 to 0x001F
      - ``FEATURE0`` to ``FEATURE13``
+     - 31:0
+     - feature
      - RO
      - 0
      - The feature vector, listed below
    * - 0x0020
      - ``RING_RADII``
+     - 31:0
+     - ``RADIUS0`` to ``RADIUS3``
      - RO
      - 0
      - Ring radii in amplitude bins, ring 0 in bits 7 to 0 up to ring 3 in bits 31 to 24
    * - 0x0021
      - ``FLAGS``
+     - 0
+     - ``TREE_ERROR``
      - RO
      - 0
-     - Bit 0 tree error, bit 1 spectrum saturated (never set at 16-bit FFT words, whose 64-frame sum
-       stays below 2\ :sup:`31`), bit 2 envelope saturated, bit 3 ``in_sync`` off the grid
+     - Copy of ``CLASS`` bit 15
+   * -
+     -
+     - 1
+     - ``SPEC_SATURATED``
+     - RO
+     - 0
+     - A spectrum sum saturated. Never set at 16-bit FFT words, whose 64-frame sum stays below
+       2\ :sup:`31`
+   * -
+     -
+     - 2
+     - ``ENV_SATURATED``
+     - RO
+     - 0
+     - The envelope shift saturated
+   * -
+     -
+     - 3
+     - ``SYNC_OFF_GRID``
+     - RO
+     - 0
+     - An ``in_sync`` fell off the grid during the collection
    * - 0x0030
      - ``WIN_ADDR``
+     - 7:0
+     - ``WORD``
      - RW
      - 0
-     - Bits 7 to 0 word address, bits 10 to 8 memory: 0 tree table, 1 power spectrum, 2 envelope spectrum,
-       3 amplitude histogram, 4 phase histogram
+     - Word address in the memory
+   * -
+     -
+     - 10:8
+     - ``MEMORY``
+     - RW
+     - 0
+     - 0 tree table, 1 power spectrum, 2 envelope spectrum, 3 amplitude histogram, 4 phase histogram
    * - 0x0031
      - ``WIN_DATA_HI``
+     - 31:0
+     - data
      - RW
      - 0
-     - Bits 63 to 32 of the window word
+     - Bits 63 to 32 of the window word. A window read that ends without error loads it
    * - 0x0032
      - ``WIN_DATA_LO``
+     - 31:0
+     - data
      - RW
      - 0
-     - Bits 31 to 0 of the window word
+     - Bits 31 to 0 of the window word. A window read that ends without error loads it
    * - 0x0033
      - ``WIN_CMD``
+     - 0
+     - ``READ``
      - WO
      - 0
-     - Bit 0 read, bit 1 write (a write when both are set, no command when neither is); reads 0
+     - Writing 1 issues a read, unless bit 1 is also 1
+   * -
+     -
+     - 1
+     - ``WRITE``
+     - WO
+     - 0
+     - Writing 1 issues a write. A write to ``WIN_CMD`` with both bits 0 issues nothing
    * - 0x0034
      - ``WIN_STATUS``
+     - 0
+     - ``BUSY``
      - RO
      - 0
-     - Bit 0 busy, bit 1 done, bit 2 error
-
-``STATUS`` bits:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 22 70
-
-   * - Bit
-     - Name
-     - Meaning
-   * - 0
-     - ``BUSY``
-     - A classification has been accepted and has not ended
-   * - 1
+     - A window command was accepted and has not ended
+   * -
+     -
+     - 1
      - ``DONE``
-     - The result registers hold a classification; cleared by the next accepted start
-   * - 2
-     - ``ABORTED``
-     - A core reset dropped a classification; sticky, cleared by the next accepted start
-   * - 3
-     - ``CORE_IN_RESET``
-     - The core reset is asserted now (synchronized into the ring domain)
-   * - 4
-     - ``START_REFUSED``
-     - The last start was refused because the core was busy or in reset; cleared by an accepted start
-   * - 5
-     - ``DISCARDED``
-     - The ring was reset during the last classification, whose results were discarded; cleared by the
-       next accepted start
-   * - 6
-     - ``WIN_ERROR``
-     - Copy of ``WIN_STATUS`` bit 2
+     - RO
+     - 0
+     - The last command has ended. Cleared by the next accepted command
+   * -
+     -
+     - 2
+     - ``ERROR``
+     - RO
+     - 0
+     - A command was refused. Cleared by the next accepted command
+
+Configuration registers (0x0003 to 0x0008, and ``TABLE_LOADED``) are copied into a start snapshot when a
+start is accepted, and the core takes its configuration from that snapshot. Writing them during a
+classification changes what they read at once but changes nothing in the classification until the next
+start. Results are copied into the ring domain in one transfer when a classification ends, and ``DONE``
+and ``BUSY`` change in the same ring cycle, so a set read after ``DONE`` belongs to one classification.
+The result registers then hold their values until the next results copy or a ring reset. An accepted start
+clears ``DONE`` but leaves them as they were.
 
 The feature vector, in the order in which the tree addresses it:
 
@@ -368,21 +514,47 @@ The window reaches the tree table (read and write) and the two spectra and two h
 write a tree node, software writes ``WIN_DATA_HI`` and ``WIN_DATA_LO``, then ``WIN_ADDR``, then ``WIN_CMD``
 with bit 1 set. To read a word, it writes ``WIN_ADDR`` and then ``WIN_CMD`` with bit 0 set, polls
 ``WIN_STATUS`` until done, and reads the data registers (a spectrum or histogram word comes back in
-``WIN_DATA_LO``, with ``WIN_DATA_HI`` zero).
+``WIN_DATA_LO``, with ``WIN_DATA_HI`` zero). A command takes the memory, the address and the write data
+from the registers when it is accepted, so writing them again while it is busy does not change it.
 
-The core serves a window command only while it is idle. A command issued during a classification, a write
-to any memory but the tree table, a memory code above 4, a tree table address above 63, or a command while
-one is still busy ends with error set and touches no memory. A window write and a tree walk can therefore
-never meet on the table, and a window read never meets the histogram clear or an accumulation.
+The core serves a window command only while it is idle, one at a time. A window write and a tree walk can
+therefore never meet on the table, and a window read never meets the histogram clear or an accumulation.
 
-An accepted command sets busy and clears done and error. When it ends, busy falls and done rises, with error
-set if the core refused it. A command refused at once (during a classification or a core reset) sets done and
-error. A command written while another is busy sets error only, and the busy command still ends and sets done,
-so error stays set until the next accepted command. Only a read that ends without error writes the data
-registers, and it overwrites any software write to them made while it was busy.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Command
+     - ``WIN_STATUS``
+     - Memory and data registers
+   * - Accepted, names a valid word
+     - Busy at once, with done and error cleared. Then busy falls and done rises
+     - A write stores the node. A read loads both data registers, over any software write to them made
+       while it was busy, including one in the same ring cycle
+   * - Accepted, names no valid word (a write to any memory but the tree table, a memory code above 4, a
+       tree table address above 63)
+     - Busy, then done with error
+     - Untouched
+   * - Issued while a classification is running or finishing (``BUSY`` set, also for a start that waits for
+       a window command) or while the core is in reset
+     - Done and error at once
+     - Untouched
+   * - Issued while another command is busy
+     - Error at once. The busy command still ends and sets done, and error stays set until the next accepted
+       command
+     - The busy command completes as above, the new one is dropped
+   * - Open when a core reset begins
+     - Done and error
+     - A write stores the whole node or none of it
+   * - Open when a ring reset begins
+     - Reset value (0)
+     - A write stores the whole node or none of it, and the data registers return to 0
 
 Requests that can meet
 ----------------------
+
+Only one packet crosses the ring at a time, so two ring accesses never meet in one cycle. They meet the core
+instead, which runs a classification or a window command while software keeps accessing registers.
 
 .. list-table::
    :header-rows: 1
@@ -391,22 +563,37 @@ Requests that can meet
    * - Requests
      - Outcome
    * - ``START`` while busy or in core reset
-     - Refused, ``START_REFUSED`` set, the running classification continues
+     - Refused, ``START_REFUSED`` set, the running classification continues with its own snapshot.
+       ``TABLE_LOADED`` still takes bit 1 of the write
    * - ``START`` while the core finishes a classification that a ring reset discarded
      - Refused, ``START_REFUSED`` set. The core is seen idle again at most 4 ring cycles after
        ``DISCARDED`` is set
-   * - Window command while another is busy
-     - The new one is refused with error; the busy one ends normally
    * - ``START`` while a window command is busy
-     - Accepted; the classification begins once the window command has finished
+     - Accepted, with ``BUSY`` set at once. The classification begins once the window command has ended, and
+       a window command issued in between is refused
    * - Window command during a classification
-     - Refused with the window error bit; no memory is touched
-   * - Configuration write during a classification
-     - Takes effect at the next start
+     - Refused at once with done and error, and no memory is touched
+   * - Window command while another is busy
+     - The new one is refused with error, and the busy one ends normally
+   * - Write to ``WIN_ADDR``, ``WIN_DATA_HI`` or ``WIN_DATA_LO`` while a window command is busy
+     - The register takes the write, and the command keeps what it took when it was accepted. A read that
+       ends without error then loads both data registers
+   * - Configuration or ``TABLE_LOADED`` write during a classification
+     - Reads back at once and takes effect at the next start, because the start snapshot holds
+   * - Read of a result register during a classification
+     - The last completed classification's value, or the reset value when none has completed since the last
+       ring reset
    * - Register read during the results copy
      - Returns either the whole old or the whole new word, never a mix
+   * - Write to a read-only register, ``STATUS`` and ``WIN_STATUS`` included
+     - No effect, and no status bit is cleared
+   * - Core reset during a classification or a window command
+     - Section Resets. The classification ends with ``ABORTED``, and a window command ends with done and error
+   * - Ring reset during a classification or a window command
+     - Section Resets. The classification runs to its end and sets ``DISCARDED``, and a window command
+       either completes in the core or is dropped, never in part
    * - ``in_sync`` off the grid during a collection
-     - Ignored by the grid; ``SYNC_OFF_GRID`` set in ``FLAGS``
+     - Ignored by the grid, ``SYNC_OFF_GRID`` set in ``FLAGS``
    * - ``in_sync`` while not collecting
      - Restarts the grid at that sample
 

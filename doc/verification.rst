@@ -238,9 +238,21 @@ Sign-off runs the bench once for each entry of ``bench.plusargs`` in ``design.js
        gap right before the last sample
      - R6, R12
    * - ``test=regs``
-     - Write masks of every RW register, ``PHASE_DELAY`` included, the read-only ``ID``, six unused addresses, other nodes' packets,
-       twelve random tree nodes written and read back, four refused window commands, and ``START``
-       issued right behind a window read
+     - Every register of the map against the bench's own table of the interface: its reset value at power-up
+       and again after a ring reset at the end, result registers included. Every register is written with
+       all ones and all zeros, a writable one also with a walking one over the word and a walking zero over
+       its writable bits, a read-only one with alternating bits, and read back after each write (writable
+       bits hold, others keep their value, command bits read 0). Then every writable register is written
+       in address order and in reverse with the whole map read after each pass, and the 32 unused words
+       below 0x40 and five beyond are written with ones and read as 0. Other nodes' packets pass, twelve
+       random tree nodes are written and read back, and four bad window commands are refused. Writes to
+       ``STATUS`` and ``WIN_STATUS`` clear nothing. A classification waiting for samples refuses a second
+       ``START`` (which still writes ``TABLE_LOADED``), reads back ``ENV_SHIFT`` written during it,
+       refuses a window command at once and keeps every result register, and a core reset leaves
+       ``ABORTED``, ``START_REFUSED`` and ``WIN_ERROR`` set. Finally ``START`` is issued right behind a
+       window read, with the result registers at their reset values until ``DONE``. With ``AMP_SCALE``'s
+       reset value changed to 0x401 in the bench's table the run failed (2 errors, at power-up and after
+       the ring reset), and it passed again once the table was restored
      - R6, R17
    * - ``test=tree_errors``
      - The loop table, the bad feature index and a walk with ``TABLE_LOADED`` clear, each with the full
