@@ -45,6 +45,33 @@ module amc_cordic
     endcase
   endfunction
 
+  // Angle bits that never change. z[k] = z[0] + sum(atan) - 2 * sum(atan subtracted), and z[0] is 0 or
+  // 0x8000, so z[k] keeps the low bits of the first k arctangents' sum up to one above the lowest set
+  // bit among them. These bits are constants rather than flops, because synthesis removes such flops
+  // and the netlist must keep the RTL's registers.
+  function automatic int angle_fixed(input int stage);
+    logic [15:0] step_angle;
+    int zeros;
+    angle_fixed = 15;
+    for (int step = 0; step < stage; step++) begin
+      step_angle = atan_step(step);
+      zeros = 0;
+      while (!step_angle[zeros]) begin
+        zeros++;
+      end
+      if (zeros + 1 < angle_fixed) begin
+        angle_fixed = zeros + 1;
+      end
+    end
+  endfunction
+
+  function automatic logic [15:0] angle_base(input int stage);
+    angle_base = '0;
+    for (int step = 0; step < stage; step++) begin
+      angle_base = angle_base + atan_step(step);
+    end
+  endfunction
+
   // Clock gate
   logic [ITERATIONS+5:0] valid;
   logic gclk;
@@ -74,31 +101,41 @@ module amc_cordic
   assign in_i = {{(WIDTH-12-FRACTION){smp_i[11]}}, smp_i, {FRACTION{1'b0}}};
   assign in_q = {{(WIDTH-12-FRACTION){smp_q[11]}}, smp_q, {FRACTION{1'b0}}};
 
+  logic half;
+
   always_ff @(posedge gclk) begin
     if (smp_i[11]) begin
       x[0] <= -in_i;
       y[0] <= -in_q;
-      z[0] <= 16'h8000;
     end else begin
       x[0] <= in_i;
       y[0] <= in_q;
-      z[0] <= 16'h0000;
     end
+    half <= smp_i[11];
   end
+
+  assign z[0] = {half, 15'd0};
 
   // Iterations
   for (genvar step = 0; step < ITERATIONS; step++) begin : g_iteration
+    localparam int FIXED = angle_fixed(step + 1);
+    localparam logic [15:0] BASE = angle_base(step + 1);
+
+    logic [15:FIXED] angle;
+
     always_ff @(posedge gclk) begin
       if (!y[step][WIDTH-1]) begin
         x[step+1] <= x[step] + (y[step] >>> step);
         y[step+1] <= y[step] - (x[step] >>> step);
-        z[step+1] <= z[step] + atan_step(step);
+        angle <= (16-FIXED)'((z[step] + atan_step(step)) >> FIXED);
       end else begin
         x[step+1] <= x[step] - (y[step] >>> step);
         y[step+1] <= y[step] + (x[step] >>> step);
-        z[step+1] <= z[step] - atan_step(step);
+        angle <= (16-FIXED)'((z[step] - atan_step(step)) >> FIXED);
       end
     end
+
+    assign z[step+1] = {angle, BASE[FIXED-1:0]};
   end
 
   // Phase ramp, applied as samples leave the iterations

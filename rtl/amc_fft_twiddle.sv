@@ -89,6 +89,32 @@ module amc_fft_twiddle #(
     assign sin_select[i] = {s[2] ^ sin_negative, (s == 3'b100) | (s == 3'b011), s[1] ^ s[0]};
   end
 
+  // Digit bits that stay zero at this stage's angles, three bits {negative, double, single} per digit.
+  // With SPAN_BITS = 2 every angle is a multiple of 16 (magnitudes 32767, 30273, 23170, 12539 and 0),
+  // so digit 1 is never a double and digit 2 is always zero. With SPAN_BITS = 1, at 128 points, the
+  // angles are multiples of 32 (32767, 23170 and 0) and the sine is never negative. These bits are
+  // constants rather than flops, because synthesis removes such flops and the netlist must keep the
+  // RTL's registers. The table's own digits are checked against them below.
+  function automatic logic [23:0] fixed_digits(input logic sine);
+    case (SPAN_BITS)
+      1: fixed_digits = sine ? 24'h8522D0 : 24'h0522D0;
+      2: fixed_digits = 24'h0000D0;
+      default: fixed_digits = '0;
+    endcase
+  endfunction
+
+  localparam logic [23:0] COS_FIXED = fixed_digits(1'b0);
+  localparam logic [23:0] SIN_FIXED = fixed_digits(1'b1);
+
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      for (int i = 0; i < 8; i++) begin
+        assert (((cos_select[i] & COS_FIXED[3*i +: 3]) == '0) && ((sin_select[i] & SIN_FIXED[3*i +: 3]) == '0))
+          else $error("amc_fft_twiddle: a fixed digit bit is set");
+      end
+    end
+  end
+
   // Digits and data. The imaginary rows take inverted copies of the digits, because synthesis
   // merges flops of one function and each select would then drive 62 row bits.
   logic [2:0]         cos_digit [8];
@@ -98,13 +124,31 @@ module amc_fft_twiddle #(
   logic signed [15:0] a_re;
   logic signed [15:0] a_im;
 
-  always_ff @(posedge pipe_clk) begin
-    for (int i = 0; i < 8; i++) begin
-      cos_digit[i] <= cos_select[i];
-      sin_digit[i] <= sin_select[i];
-      cos_digit_n[i] <= ~cos_select[i];
-      sin_digit_n[i] <= ~sin_select[i];
+  for (genvar i = 0; i < 8; i++) begin : g_digit_flops
+    for (genvar b = 0; b < 3; b++) begin : g_bit
+      if (COS_FIXED[3*i+b]) begin : g_cos_fixed
+        assign cos_digit[i][b] = 1'b0;
+        assign cos_digit_n[i][b] = 1'b1;
+      end else begin : g_cos
+        always_ff @(posedge pipe_clk) begin
+          cos_digit[i][b] <= cos_select[i][b];
+          cos_digit_n[i][b] <= ~cos_select[i][b];
+        end
+      end
+
+      if (SIN_FIXED[3*i+b]) begin : g_sin_fixed
+        assign sin_digit[i][b] = 1'b0;
+        assign sin_digit_n[i][b] = 1'b1;
+      end else begin : g_sin
+        always_ff @(posedge pipe_clk) begin
+          sin_digit[i][b] <= sin_select[i][b];
+          sin_digit_n[i][b] <= ~sin_select[i][b];
+        end
+      end
     end
+  end
+
+  always_ff @(posedge pipe_clk) begin
     a_re <= in_data[31:16];
     a_im <= in_data[15:0];
   end
