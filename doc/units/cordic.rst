@@ -141,6 +141,39 @@ product. The iterations are unchanged. Each one is an 18-bit add whose direction
 ``y``, and the sign also drives the shifted operand, so the iterations stay above the 4.0 ns aimed at
 for the unit alone.
 
+The angle registers hold only the bits that a sample can change. z starts at 0 or 0x8000, and after
+iteration k it is that start plus the sum of atan[0] to atan[k], less twice the sum of the ones that were
+subtracted. Its low bits, up to one above the lowest set bit among those arctangents, are therefore the
+same for every sample. The RTL writes them as constants (``angle_fixed`` and ``angle_base``), and the
+flops of each iteration (``g_iteration[k].angle``) start above them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Angle
+     - Constant bits
+     - Value
+   * - After the turn into the right half plane
+     - 14:0
+     - 0 (the flop ``half`` gives bit 15)
+   * - After iteration 0
+     - 13:0
+     - 0x2000
+   * - After iteration 1
+     - 2:0
+     - 0b100
+   * - After iterations 2, 4, 5, 7 and 11
+     - 0
+     - 1
+   * - After iterations 3, 6, 8, 9 and 10
+     - 0
+     - 0
+
+Synthesis removes a flop that can only hold a constant, and the sign-off comparison of the netlist
+with the RTL starts an RTL register without a partner from any value. As flops, the bits of value 1
+made every later angle and phase register differ from the netlist (run ``signoff-03``).
+
 The phase delay sits beside the ramp stage and takes no extra cycle. The bin of each tagged sample leaves
 the ramp stage into a line of 63 8-bit registers, which shifts only on tagged samples behind its own clock
 gate (closed while ``PHASE_DELAY`` is 0). A new bin enters at stage 63 - D and every bin leaves from the

@@ -132,6 +132,31 @@ two more rows, and a carry-save tree reduces the 18 rows to two. The last two cy
 bits 15:0 first, then 30:16 with the carry, and bits 30:15 are the result. The same tree and sliced
 adder (``amc_fft_csa``, ``amc_fft_adder``) serve the window unit.
 
+Where a stage's angles are coarse, some digit bits never change. After butterfly 5 at 256 points every
+angle is a multiple of 16, so the magnitudes are 32767, 30273, 23170, 12539 and 0 only. Digit 1 of these
+is never a double, and digit 2 is always zero. The RTL writes such bits as constants (``fixed_digits``,
+0 in the digit and 1 in its inverted copy) instead of flops, and an assertion checks on every valid
+sample that the table's own digits agree. The other twiddle multipliers have no fixed bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Twiddle
+     - Angles
+     - Digit bits held at zero, cosine and sine
+   * - After butterfly 5, 256 points
+     - multiples of 16
+     - digit 1 double, digit 2 single and double
+   * - After butterfly 5, 128 points
+     - multiples of 32
+     - digits 1, 4 and 5 double, digits 3 and 6 single, digit 2 single and double, and the sine's digit 7 negative
+
+Synthesis removes a flop that can only hold a constant, and the sign-off comparison of the netlist with
+the RTL starts an RTL register without a partner from any value. As flops, the six inverted copies of
+value 1 after butterfly 5 made the real and imaginary carry-save registers of that multiplier differ from
+the netlist (run ``signoff-03``).
+
 SRAM delays
 -----------
 
@@ -261,7 +286,9 @@ The script was seen to fail on a copy of the vectors with one expected bin chang
 assertions were seen to stop all 12 runs of ``fft_tb``, once with the early tag of the flop butterflies
 taken from their own input tag and once with that of the later twiddle multipliers taken the same way.
 The ``restart`` run was seen to stop on the SRAM wrapper's assertion with the read guard taken out, and
-the ``cut`` run to fail with the position-sequence check at the output tied true. The random-gap runs
+the ``cut`` run to fail with the position-sequence check at the output tied true. The fixed-digit
+assertion was seen to stop the ``stream`` run at 256 points on a copy whose mask after butterfly 5 also
+held digit 1's single bit. The random-gap runs
 cover the cycle right after a gap. The unit testbench does not check the clock gates under ``scan_en``,
 and it drives no restart with gaps in valid.
 
