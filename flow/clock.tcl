@@ -143,6 +143,104 @@ foreach gate [$block getInsts] {
   }
 }
 
+# Registers on upper levels
+# The tree builder hangs a cluster of one register straight on the net above the leaf buffers. There it
+# sees that net's long wire, 304.8 ps of slew at typical on u_fft.u_stage1.wait_valid[0] against 150 ps
+# (run signoff-03), and it arrives one stage early. Each such pin moves to the nearest sibling leaf net
+# with room within 100 um, or else to a leaf buffer of its own on the same net. That buffer stands on the
+# way from the net's driver to the pin, at most 100 um from the pin as in a cluster of the builder. At
+# the driver it left the pin 149.6 ps of slew at typical before routing (run cts-08), and at the pin the
+# long wire stayed on the upper net and made that register the latest of the tree (run cts-07).
+proc ::amc::clock_tree_cell {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_*lgcp* $master]} {
+    return 1
+  }
+  if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+    return 0
+  }
+  set output [$inst getFirstOutput]
+  expr {$output ne "NULL" && [$output getNet] ne "NULL"}
+}
+proc ::amc::clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {![$master isBlock] && [regexp {^sg13g2_(s?df|dl[hl])} [$master getName]]}
+}
+
+set upper {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set cells 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[::amc::clock_tree_cell $iterm]} {
+      incr cells
+    } elseif {[::amc::clock_sink $iterm]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$cells && [llength $sinks]} {
+    lappend upper $net $sinks
+  }
+}
+
+set moved 0
+set own 0
+foreach {net sinks} $upper {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![::amc::clock_tree_cell $iterm]} {
+      continue
+    }
+    set leaf [[[$iterm getInst] getFirstOutput] getNet]
+    set loads [lmap load [$leaf getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength [lmap load $loads {expr {[::amc::clock_tree_cell $load] ? $load : [continue]}}]]} {
+      continue
+    }
+    lappend leaves $leaf [llength $loads]
+  }
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set nearest ""
+    set distance [expr {100 * [$block getDbUnitsPerMicron]}]
+    foreach {leaf count} $leaves {
+      lassign [[[$leaf getFirstOutput] getInst] getLocation] driver_x driver_y
+      set here [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+      if {[dict get $leaves $leaf] < 8 && $here <= $distance} {
+        set distance $here
+        set nearest $leaf
+      }
+    }
+    if {$nearest eq ""} {
+      set leaf_buffer [odb::dbInst_create $block $buffer clkbuf_leaf_own_$own]
+      set nearest [odb::dbNet_create $block clknet_leaf_own_$own]
+      $nearest setSigType CLOCK
+      [$leaf_buffer findITerm A] connect $net
+      [$leaf_buffer findITerm X] connect $nearest
+      lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+      set span [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+      set share [expr {$span > $distance ? double($distance) / $span : 1.0}]
+      $leaf_buffer setLocation [expr {round($pin_x + $share * ($driver_x - $pin_x))}] \
+        [expr {round($pin_y + $share * ($driver_y - $pin_y))}]
+      $leaf_buffer setPlacementStatus PLACED
+      dict set leaves $nearest 0
+      incr own
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    dict incr leaves $nearest
+    utl::report "Clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$net getName] to [$nearest getName]"
+    incr moved
+  }
+}
+utl::report "Clock: $moved register clock pins moved off upper-level nets, $own leaf buffers added"
+
 # Fanout
 # The tree builder keeps leaf clusters to 8 sinks but can hang more on a branch (32 leaf buffers on one
 # FFT delay-line branch, run cts-02). Such a net is split in groups of at most 8 loads in order of x,
