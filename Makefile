@@ -68,8 +68,16 @@ own-fourstate:
 own-grade:
 	GRADE_ODB=$(FINAL_ODB) GRADE_WORK=build/check/grade KIVIUQ_ROOT=$(CURDIR) MODE=func $(OPENROAD) scripts/grade_check.tcl
 
+# The clock measurement must also reject a copy with the farthest register hung on the head's net.
 own-clocks:
 	MEASURE_ODB=$(FINAL_ODB) KIVIUQ_ROOT=$(CURDIR) MODE=func $(OPENROAD) scripts/clock_measure.tcl
+	MEASURE_ODB=$(FINAL_ODB) BAD_DIR=build/check/clocks_bad $(OPENROAD) scripts/clock_measure_bad.tcl
+	if MEASURE_ODB=build/check/clocks_bad/clock_bad.odb KIVIUQ_ROOT=$(CURDIR) MODE=func \
+	    $(OPENROAD) scripts/clock_measure.tcl > build/check/clocks_bad/clock_measure.log 2>&1; then \
+	  echo "own-clocks: the damaged database passed"; exit 1; \
+	fi
+	grep -F "FAIL register_slew_clk_typical" build/check/clocks_bad/clock_measure.log
+	grep -F "sink $$(cat build/check/clocks_bad/clock_bad_pin.txt): slew" build/check/clocks_bad/clock_measure.log
 
 # The committed feed points must be those of the final database.
 own-power-sources:

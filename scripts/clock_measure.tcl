@@ -9,14 +9,14 @@ if {![info exists ::env(MEASURE_ODB)] || ![file exists $::env(MEASURE_ODB)]} {
 # Without MEASURE_CORNER the script runs itself once for each corner.
 if {![info exists ::env(MEASURE_CORNER)]} {
   set failed 0
-  foreach corner {slow fast} {
+  foreach corner {slow fast typical} {
     set ::env(MEASURE_CORNER) $corner
     set threads [expr {[info exists ::env(MEASURE_THREADS)] ? $::env(MEASURE_THREADS) : 2}]
     if {[catch {exec openroad -no_init -no_splash -threads $threads -exit [info script] 2>@1} output]} {
       set failed 1
     }
     foreach line [split $output \n] {
-      if {[regexp {^(PASS|FAIL|clock |sink |utilization|outline|database|corner|parasitics)} $line]} {
+      if {[regexp {^(PASS|FAIL|clock |sink |moved |utilization|outline|database|corner|parasitics)} $line]} {
         puts $line
       }
     }
@@ -31,8 +31,13 @@ if {![info exists ::env(MEASURE_CORNER)]} {
 
 set corner $::env(MEASURE_CORNER)
 source $::env(KIVIUQ_ROOT)/flow/setup.tcl
+set kit_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typical typ_1p20V_25C} $corner]
+set libraries [string map {slow_1p08V_125C typ_1p20V_25C} [dict get $::amc::liberty slow]]
+if {$corner ne "typical"} {
+  set libraries [dict get $::amc::liberty $corner]
+}
 define_corners $corner
-foreach file [dict get $::amc::liberty $corner] {
+foreach file $libraries {
   read_liberty -corner $corner $file
 }
 read_db $::env(MEASURE_ODB)
@@ -57,9 +62,10 @@ read_sdc $::env(KIVIUQ_ROOT)/constraints/kiviuq_amc.sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# The word CORNER in MEASURE_SPEF stands for the corner's name.
+# The word CORNER in MEASURE_SPEF stands for the kit's corner name (slow_1p08V_125C, fast_1p32V_m40C,
+# typ_1p20V_25C), as sign-off names its extractions.
 if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
-  set spef [string map [list CORNER $corner] $::env(MEASURE_SPEF)]
+  set spef [string map [list CORNER $kit_corner] $::env(MEASURE_SPEF)]
   if {![file exists $spef]} {
     puts "FAIL parasitics_$corner $spef does not exist"
     puts "clock_measure: [incr failures] failed"
@@ -127,6 +133,53 @@ foreach clock {clk ring_clk} {
   set extra [llength [lmap pin [dict keys $traced] {expr {[dict exists $timed $pin] ? [continue] : $pin}}]]
   verdict {$missing == 0 && $extra == 0} sinks_${clock}_$corner \
     "[dict size $traced] register and SRAM clock pins traced, [dict size $timed] in the timer, $missing missing from the trace, $extra not timed as registers"
+}
+
+# Clock pin slew
+# The grade holds every clock net to its clock transition limit (0.4 ns) at each corner, and sign-off
+# holds every register clock pin to 150 ps at the typical corner.
+if {[info exists ::grade_clock_transition]} {
+  set slew_limit $::grade_clock_transition
+} else {
+  set slew_limit 0.0
+  verdict 0 slew_limit_$corner "the constraints set no clock transition limit"
+}
+foreach clock {clk ring_clk} {
+  set slews {}
+  set unknown {}
+  foreach sink [dict get $sinks $clock] {
+    lassign $sink name kind
+    set pin [get_pins $name]
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+      lappend unknown $name
+      continue
+    }
+    lappend slews [list $name $kind [expr {max($rise, $fall)}]]
+  }
+  if {![llength $slews]} {
+    verdict 0 slew_${clock}_$corner "no sink slew, [llength $unknown] sinks without one"
+    continue
+  }
+  set slews [lsort -real -decreasing -index 2 $slews]
+  set checks [list slew_${clock}_$corner {register macro} $slew_limit]
+  if {$corner eq "typical"} {
+    lappend checks register_slew_${clock}_$corner register 0.150
+  }
+  foreach {item kinds limit} $checks {
+    set judged [lmap entry $slews {expr {[lindex $entry 1] in $kinds ? $entry : [continue]}}]
+    set over [lmap entry $judged {expr {[lindex $entry 2] > $limit + 1e-6 ? $entry : [continue]}}]
+    lassign [lindex $judged 0] worst_pin worst_kind worst_slew
+    puts [format "clock %s %s: worst %s slew %.1f ps at %s, limit %.0f ps" $clock $corner [join $kinds " and "] \
+      [expr {1000 * $worst_slew}] $worst_pin [expr {1000 * $limit}]]
+    foreach entry [lrange $over 0 9] {
+      puts [format "sink %s: slew %.1f ps at %s" [lindex $entry 0] [expr {1000 * [lindex $entry 2]}] $corner]
+    }
+    verdict {![llength $over] && ![llength $unknown]} $item \
+      [format "%d of %d pins over %.0f ps (worst %.1f ps), %d without a slew" [llength $over] [llength $judged] \
+        [expr {1000 * $limit}] [expr {1000 * $worst_slew}] [llength $unknown]]
+  }
 }
 
 # Insertion delay and skew
