@@ -71,8 +71,12 @@ export HOLD_SLACK_MARGIN = 0.03
 # Electrical repair after the tree and at global route
 # The routed wires load long enable and scan nets and the SRAM read-data pins about 30% more than the
 # estimates did: 306 pins over the 1.0 ns transition limit (worst 1.52 ns) and 83 fF on a 64 fF pin
-# (run signoff-01), where repair saw none. Repair keeps that much room.
-export SLEW_MARGIN = 35
+# (run signoff-01), where repair saw none. Repair keeps that much room on load.
+# A net that crosses a macro row north to south has no vertical layer over the macro and detours to
+# the next gap on Metal5, so the router's wire is 620 to 900 um for 94 to 478 um between the pins. The
+# global-route estimate of those nets read 0.52 to 0.88 ns where extraction gives 1.01 to 1.33 ns
+# (seven nets, run signoff-03), so slew keeps half of the limit in hand.
+export SLEW_MARGIN = 50
 export CAP_MARGIN = 35
 
 # Routing
