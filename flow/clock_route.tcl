@@ -1,8 +1,8 @@
 # Clock leaf routing after global route
 # The router has one layer range for signals and one for clock nets that reach no register, so the
-# leaf nets, which do reach registers, route with the signals up to Metal5 (128 leaf nets on Metal4 or
-# Metal5 in run signoff-03). They are routed once more here as a group of their own on Metal2 and
-# Metal3. The router keeps the guides of every other net, but it does not see their usage in this
+# leaf nets, which do reach registers, route with the signals up to Metal5 (128 of 1,623 leaf nets had
+# guides there in run signoff-03, and 88 were routed there). They are routed once more here as a group
+# of their own on Metal2 and Metal3. The router keeps the guides of every other net, but it does not see their usage in this
 # pass, so the overflow that it reports covers the leaf nets alone.
 set block [ord::get_db_block]
 set leaf_nets {}
