@@ -54,7 +54,7 @@ runs before the leaf pass and so repaired hold on the old leaf routes. The worst
 ``u_cordic.phase_bin[7]`` to ``u_hist.u_phase_update.source_1[0]`` at -0.163 ns in the slow corner,
 with 1.3 ns between launch and capture clock.
 
-Detailed routing of ``hgrade`` has not been run, so the routed layers are unchecked. The routed
-trunk of ``base`` has 12 nets with short Metal3 pieces (0.6 to 8.4 um) more than 5 um from a pin,
-placed by the detailed router inside guides that hold only Metal4 and Metal5 between the pins' own
-gcells (7.2 um). The leaf pass does not touch these nets.
+Detailed routing of ``hgrade`` has not been run, so the routed layers are unchecked. The detailed
+router may still leave the guides' layers. The routed trunk of ``base`` has 12 nets with short Metal3
+pieces (0.6 to 8.4 um) more than 5 um from any pin, which the grade counts as away from the pins,
+although a gcell here is 7.2 um wide. The leaf pass does not change the trunk nets.
