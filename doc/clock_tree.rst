@@ -25,9 +25,142 @@ Each gate is therefore moved to the centre of the registers that it clocks befor
 the root buffer of its branch is moved next to the gate afterwards. The enable, a register output, then
 has a long wire instead, which timing repair buffers.
 
-The builder pads the free-running branch to match the deepest gated branch, so every register of the
-core clock sees a similar delay. It still hangs more than 8 loads on some branch nets, against the kit's
-fanout limit of 8, and such nets are split into groups of at most 8 behind buffers of their own.
+The builder hangs more than 8 loads on some branch nets, against the kit's fanout limit of 8, and such
+nets are split into groups of at most 8 behind buffers of their own.
+
+Registers on upper levels
+-------------------------
+
+Where a cluster holds a single register, the builder connects that register straight to the net above
+the leaf buffers. The register then sees the long wire of an upper level and arrives one stage early. The
+placement of ``signoff-03`` had 13 such registers on 12 nets. Sign-off's clock check failed on one of them,
+``u_fft.u_stage1.wait_valid[0]``, which hung 330 um from its driver on the level-5 net
+``clknet_5_15_0_clk_trunk_band_regs`` beside four leaf buffers, at 304.8 ps of slew at the typical corner
+against 150 ps. Such a net also counted as a leaf and missed the trunk rule, which now covers 620 nets instead of 608.
+
+After the tree is built, every register or latch clock pin on a net that also drives tree cells is moved
+to a leaf net. It joins the nearest sibling leaf net that has fewer than 8 loads and a driver within
+100 um, or else it gets a leaf buffer of its own on the same upper net. That buffer stands on the way from
+the upper net's driver to the pin, at most 100 um from the pin, as in a cluster of the builder. The flow
+prints each pin that it moves. We tried the two obvious places first. A buffer at the pin left the long
+wire on the upper net, and that register became the latest of the tree (run ``cts-07``). A buffer at the
+driver left 149.6 ps at typical on the pin before routing (run ``cts-08``), where routing adds about as
+much again.
+
+.. list-table:: Tree step on the placement of ``signoff-03``, placement parasitics
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before (``cts-06``)
+     - After (``cts-09``)
+   * - Registers on upper-level nets
+     - 13 on 12 nets
+     - none (12 leaf buffers added, one pin joined a sibling leaf)
+   * - Worst register clock slew, typical
+     - 396.4 ps (``u_fft.g_stage[3].u_butterfly.out_valid``), 6 pins over 150 ps
+     - 39.5 ps
+   * - Worst clock sink slew, slow
+     - 416.4 ps, over the grade's 0.4 ns
+     - 317.6 ps (SRAM clock pin of ``u_fft.u_delay128``)
+   * - ``clk`` insertion delay, slow
+     - 2.418 to 3.477 ns, skew 1.059 ns (14.5%)
+     - 2.534 to 3.475 ns, skew 0.941 ns (12.9%)
+   * - ``clk`` insertion delay, fast
+     - 1.271 to 1.840 ns, skew 0.569 ns
+     - 1.316 to 1.850 ns, skew 0.533 ns
+   * - ``clk`` insertion delay, typical
+     - 1.607 to 2.300 ns, skew 0.693 ns
+     - 1.673 to 2.306 ns, skew 0.633 ns
+   * - Setup and hold before repair
+     - -0.74 ns, -1.25 ns
+     - -0.74 ns, -1.21 ns
+   * - Setup and hold after repair
+     - +0.016 ns, +0.030 ns (882 hold buffers)
+     - +0.016 ns, +0.030 ns (879 hold buffers)
+
+The SRAM clock pins keep up to 317.6 ps at slow and 302.5 ps at typical before routing, because each SRAM
+buffer drives a long wire from the tree net above its read registers. Sign-off's 150 ps applies to
+register clock pins only, and these pins stay inside the grade's 0.4 ns.
+
+Insertion delay and skew
+------------------------
+
+The builder balances the gated branches and the free-running register tree against each other. Once all
+trees are built, it times the clock network, takes the latest mean sink arrival of any branch as the
+target, and puts a chain of ``sg13g2_buf_16`` delay buffers (``delaybuf_*``) in front of every other
+branch to reach it. In ``signoff-03`` it inserted 54 of them. The reference branches were the three large
+gated branches ``u_cordic.gclk``, ``u_phase_stat.gclk`` and ``u_fft.g_stage[2].u_butterfly.pipe_clk``,
+whose 865 to 1,743 registers need 9 to 11 cells from the head buffer. They got no delay buffers,
+except two on part of ``u_phase_stat.gclk``. The free-running register tree,
+with 1,190 registers and six to seven levels, got the longest chain at its root, 12 buffers between
+``clk_trunk_head`` and ``clkbuf_regs_0_clk`` (1.36 ns at slow). The gated branches got shorter
+chains on the upper levels above their gates, shared between gates where their needs overlap.
+
+The balance does not hold once the tree is timed with its wires. The reference branches end up the
+earliest, and the means of the padded ones lie 0.2 to 1.0 ns later in ``signoff-03``. We have not found why the builder's estimate is off.
+
+.. list-table:: ``clk`` arrival by branch, slow corner, ``signoff-03`` database with sign-off's extraction
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Branch
+     - Delay buffers
+     - Mean arrival (ns)
+     - Range (ns)
+   * - ``u_cordic.gclk``
+     - 0
+     - 2.148
+     - 2.043 to 2.418
+   * - ``u_phase_stat.gclk``
+     - 2
+     - 2.193
+     - 2.055 to 2.271
+   * - ``u_fft.g_stage[2].u_butterfly.pipe_clk``
+     - 0
+     - 2.291
+     - 2.177 to 2.508
+   * - ``u_accum.gclk``, FFT delay lines of stages 2 to 5, ``u_cordic.history_clk``
+     - 7 to 9
+     - 2.512 to 2.727
+     - 2.499 to 2.734
+   * - ``u_ring_fit.gclk``, ``u_line_search.gclk``
+     - 9
+     - 2.860 to 2.862
+     - 2.842 to 2.890
+   * - SRAM clock pins
+     - 12 to 14
+     - 2.638
+     - 2.573 to 2.716
+   * - ``u_window.gclk``, ``u_spectral.gclk``, ``u_hist.gclk``
+     - 11 to 12
+     - 2.980 to 3.143
+     - 2.962 to 3.163
+   * - Free-running registers
+     - 12
+     - 2.993
+     - 2.835 to 3.257
+   * - ``u_tree.gclk``, FFT delay lines of stages 6 and 7
+     - 14 to 15
+     - 3.150 to 3.199
+     - 3.142 to 3.201
+
+With that extraction our measurement reads 2.043 to 3.257 ns at slow, a skew of 1.214 ns (16.6% of the
+period), and 0.926 to 1.544 ns at fast. The earliest sink, ``u_cordic.scale[9]``, is one of the registers
+that hung on an upper level. The latest, ``u_fft.u_delay64.b_rdata[9]``, is an SRAM read register at the
+end of the free-running tree. The figure of 2.42 to 3.47 ns for ``signoff-03`` comes from placement
+parasitics on the routed database.
+
+The spread does not set the worst setup path of ``signoff-03``, from ``u_tree.u_table.rdata[13]`` to
+``u_tree.walk_addr[0]`` at -0.141 ns. Both ends are on the free-running tree, the 12 delay buffers lie on
+the common part of the two clock paths, and the reconvergence credit of 0.367 ns returns their derate. The
+capture clock arrives 57 ps earlier than the launch clock after that credit. The spread does set the
+worst hold path, from the gated ``u_ring_fit.radii[8]`` to the free-running ``u_core_link.res_radii[8]``,
+whose capture clock is 0.25 ns later at fast. Hold repair pads it to +0.019 ns. It also sets the recovery
+paths from the reset register ``u_core_reset.held`` on the late free-running tree to the earlier
+``u_ring_fit`` registers, with 0.23 ns of slack, and at the tree step the enable path of the ``u_hist``
+gate. A chain trimmed to the measured arrivals after the tree is complete would narrow the
+spread, but it moves hold and setup in opposite directions on these crossings and has not been tried.
 
 SRAM clocks
 -----------
@@ -50,3 +183,16 @@ Settings
 
 The builder clusters at most 8 sinks within 100 um and places buffers 300 um apart on the upper levels.
 With the default 100 um it added 1,000 buffers and about 0.5 ns of delay (run ``cts-01``).
+
+Measurement
+-----------
+
+``scripts/clock_measure.tcl`` measures the tree in one session for each of the slow, fast and typical
+corners. It reports the insertion delay, the skew and the worst sink slew of each clock. It fails on a
+sink over the grade's clock transition limit at any corner and on a register clock pin over sign-off's
+150 ps at typical. The project's own checks also run it on a copy of the final database in which the
+register farthest from the head buffer hangs on the head's net, and that copy must fail. On the tree of
+``cts-08`` the copy failed with 1,172.6 ps at typical on ``u_fft.g_stage[3].u_delay.line[15][24]``.
+Without ``MEASURE_SPEF`` it uses placement parasitics, which at slow gave 175 ps on
+``u_fft.u_stage1.wait_valid[0]`` against 356 ps routed. With sign-off's extraction of ``signoff-03`` it read the same 304.8 ps as
+sign-off and failed.
