@@ -83,6 +83,9 @@ export CAP_MARGIN = 35
 # The layer settings of routing.tcl hold only in the session that reads them, so the route step reads
 # them again; without that the trunk routed on Metal2 and Metal3 (run route-01).
 export PRE_GLOBAL_ROUTE_TCL = $(KIVIUQ_ROOT)/flow/routing.tcl
+# Clock leaf nets reach registers, so the router gives them the signal layers. They are routed again
+# on their own below Metal4 once the signals have their guides (run grade-01).
+export POST_GLOBAL_ROUTE_TCL = $(KIVIUQ_ROOT)/flow/clock_route.tcl
 # Decap cells break the kit's Metal1 rule M1.b, so fill is filler cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -108,7 +108,8 @@ flow-cts: flow-stitch
 	  $(FLOW_ROOT)/flow/clock.tcl $(FLOW_ROOT)/flow/setup.tcl $(FLOW_ROOT)/flow/config.mk,$(ORFS) do-cts)
 
 flow-grt: flow-cts
-	$(call flow_stage,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/routing.tcl $(FLOW_ROOT)/flow/config.mk,\
+	$(call flow_stage,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/routing.tcl $(FLOW_ROOT)/flow/clock_route.tcl \
+	  $(FLOW_ROOT)/flow/config.mk,\
 	  $(ORFS) do-5_1_grt)
 
 flow-route: flow-grt
