@@ -32,10 +32,36 @@ foreach inst [$block getInsts] {
 source $::env(KIVIUQ_ROOT)/flow/routing.tcl
 remove_fillers
 global_route -start_incremental
+
+# Transition and load against sign-off's parasitics
+report_check_types -max_slew -violators -no_line_splits
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+
 # Setup keeps 50 ps for the nets that are routed again after the repair.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Clock tree stays put
+# Legalization must not move a tree buffer or gate, or its nets are routed again and the clock
+# arrivals that the repair was based on are gone. In run eco-03 the tree's wires changed under the
+# round, and a hold check of +0.083 ns read -0.128 ns at the fast corner.
+set frozen {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend frozen $inst
+    }
+  }
+}
 detailed_placement
+foreach inst $frozen {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 # Nets of new, resized or moved cells lose their wires
@@ -52,21 +78,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The trunk nets are routed again as well. The global router keeps trunk nets on Metal4 and Metal5 only
-# when routing.tcl is read in its own session, and the stock route step did not read it.
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq $trunk_rule} {
-    dict set touched [$net getName] $net
-  }
-}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::report "ECO: [dict size $touched] nets to route again"
+set clock_nets [llength [lmap net [dict values $touched] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]]
+utl::report "ECO: [dict size $touched] nets to route again, $clock_nets of them clock nets"
 global_route -end_incremental -allow_congestion
 
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
