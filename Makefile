@@ -85,26 +85,84 @@ own-power-sources:
 	SOURCES_ODB=$(FINAL_ODB) SOURCES_TOML=build/check/power/kiviuq_amc.power.toml $(OPENROAD) scripts/power_sources.tcl
 	diff signoff/kiviuq_amc.power.toml build/check/power/kiviuq_amc.power.toml
 
-# Views for chip integration: GDS, abstract LEF, Liberty for each corner (one session each, so that no
-# corner's delays leak into another's view), netlist, and from the sign-off run its extracted parasitics
-# and the constraints of each mode as it applied them
-HANDOFF := build/handoff
+# Views for chip integration, built from the ECO's database and the sign-off run's extraction and
+# constraints, and then read back together in a fresh session. HANDOFF_SIGNOFF may point at another
+# sign-off folder that holds parasitics/ and timing/.
+HANDOFF ?= build/handoff
+HANDOFF_ODB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
+HANDOFF_SIGNOFF ?= build/signoff/kiviuq_amc
+HANDOFF_JOBS ?= 2
+HANDOFF_VIEWS := func_slow func_fast shift_slow shift_fast
+HANDOFF_SESSION = KIVIUQ_ROOT=$(CURDIR) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
+  HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(call handoff_corner,$*).spef
+handoff_corner = $(if $(filter %_slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+
+.PHONY: handoff-views handoff-copy handoff-abstract handoff-load handoff-load-rejects
+
 handoff: flow-eco
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
+	$(MAKE) --no-print-directory handoff-load handoff-load-rejects
+
+handoff-views: handoff-copy handoff-abstract $(addprefix handoff-model-,$(HANDOFF_VIEWS)) \
+  $(addprefix handoff-report-,$(HANDOFF_VIEWS))
+
+# GDS, extraction and constraints as sign-off used them. Sign-off writes its constraints with
+# capacitance in fF, which the first line states.
+handoff-copy:
 	mkdir -p $(HANDOFF)
-	for corner in slow fast; do $(ORFS_ECO) do-generate_abstract CORNERS=$$corner; done
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/kiviuq_amc.lef \
-	  $(ECO_RESULTS)/kiviuq_amc_slow.lib $(ECO_RESULTS)/kiviuq_amc_fast.lib $(HANDOFF)/
-	cp build/signoff/kiviuq_amc/parasitics/*.spef $(HANDOFF)/
-	for mode in func shift; do \
-	  cp build/signoff/kiviuq_amc/timing/$$mode/slow_1p08V_125C/effective.sdc $(HANDOFF)/kiviuq_amc_$$mode.sdc; \
+	cp $(HANDOFF_GDS) $(HANDOFF)/kiviuq_amc.gds
+	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
+	  cp $(HANDOFF_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/kiviuq_amc_$$corner.spef; \
+	done
+	for view in $(HANDOFF_VIEWS); do \
+	  mode=$${view%_*}; corner=$$(case $$view in *_slow) echo slow_1p08V_125C;; *) echo fast_1p32V_m40C;; esac); \
+	  { echo "set_units -time ns -capacitance fF"; cat $(HANDOFF_SIGNOFF)/timing/$$mode/$$corner/effective.sdc; } \
+	    > $(HANDOFF)/kiviuq_amc_$$view.sdc; \
 	done
 
-# Whole sign-off from a clean checkout: the flow to GDS and its timing ECO, the project's own checks and
-# the command, each to its verdict, then the hand-off views
+handoff-abstract:
+	mkdir -p $(HANDOFF)/logs
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF) openroad -no_init -no_splash -threads 1 -exit \
+	  flow/handoff_abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1 || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
+
+handoff-model-%:
+	mkdir -p $(HANDOFF)/logs
+	$(HANDOFF_SESSION) HANDOFF_SDC=$(HANDOFF_SIGNOFF)/timing/$(word 1,$(subst _, ,$*))/$(call handoff_corner,$*)/effective.sdc \
+	  HANDOFF_WORK=$(HANDOFF)/work/$* HANDOFF_LIB=$(HANDOFF)/kiviuq_amc_$*.lib \
+	  openroad -no_init -no_splash -threads 1 -exit flow/handoff_model.tcl > $(HANDOFF)/logs/model_$*.log 2>&1 \
+	  || { grep -v STA-1212 $(HANDOFF)/logs/model_$*.log | tail -20; exit 1; }
+	grep "^handoff:" $(HANDOFF)/logs/model_$*.log
+
+handoff-report-%:
+	mkdir -p $(HANDOFF)/logs
+	$(HANDOFF_SESSION) HANDOFF_REPORTS=$(HANDOFF)/reports \
+	  openroad -no_init -no_splash -threads 1 -exit flow/handoff_report.tcl > $(HANDOFF)/logs/report_$*.log 2>&1 \
+	  || { grep -v STA-1212 $(HANDOFF)/logs/report_$*.log | tail -20; exit 1; }
+
+handoff-load:
+	HANDOFF_DIR=$(HANDOFF) openroad -no_init -no_splash -threads 1 -exit scripts/handoff_load.tcl 2>&1 \
+	  | tee $(HANDOFF)/logs/load.log | grep -E "^(PASS|FAIL|handoff_load)"
+	grep -q "^handoff_load: 0 failed" $(HANDOFF)/logs/load.log
+
+# The load must stop on a LEF cut short in its pin list, with the views' other files unchanged
+handoff-load-rejects:
+	rm -rf $(HANDOFF)/damaged && mkdir -p $(HANDOFF)/damaged
+	for file in $(HANDOFF)/kiviuq_amc*; do ln -s "$$(realpath $$file)" $(HANDOFF)/damaged/; done
+	rm $(HANDOFF)/damaged/kiviuq_amc.lef
+	head -n 400 $(HANDOFF)/kiviuq_amc.lef > $(HANDOFF)/damaged/kiviuq_amc.lef
+	if HANDOFF_DIR=$(HANDOFF)/damaged openroad -no_init -no_splash -threads 1 -exit scripts/handoff_load.tcl \
+	    > $(HANDOFF)/logs/load_damaged.log 2>&1; then \
+	  echo "handoff-load-rejects: the damaged views passed"; exit 1; \
+	fi
+	grep -F "FAIL lef_read" $(HANDOFF)/logs/load_damaged.log
+
+# Whole sign-off from a clean checkout: the flow to GDS and its timing ECO, the command, then the
+# project's own checks on the command's extraction, each to its verdict, then the hand-off views
 signoff: flow-eco
 	status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(CONFIG) -j $(CORES) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks MEASURE_SPEF=$(CURDIR)/build/signoff/kiviuq_amc/parasitics/CORNER.spef || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

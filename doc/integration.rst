@@ -1,16 +1,19 @@
 Kiviuq-AMC integration notes
 ============================
 
-Kiviuq-AMC is delivered to the chip as one hard block, ``kiviuq_amc``, with its GDS, LEF, Liberty at the
-derated slow and fast corners, final netlist, SPEF and SDC. It sits between the channelizer and the
-demodulator's acquisition buffer with its long side running west to east. Samples enter on the west edge
-and leave on the east edge at the same height, and everything else (clocks, resets, the register ring and
-scan) is on the south edge, mostly in the south-east corner. The die is a rectangle of 1.6:1, sized from
-the synthesized area. Run ``place-04`` made it 2,310.24 x 1,443.96 um, and the LEF of the final run gives
-the exact size.
+Kiviuq-AMC is delivered to the chip as one hard block, ``kiviuq_amc``, with its GDS, abstract LEF,
+Liberty views at the derated slow and fast corners, final netlist, SPEF and SDC. It sits between the
+channelizer and the demodulator's acquisition buffer with its long side running west to east. Samples
+enter on the west edge and leave on the east edge at the same height, and everything else (clocks,
+resets, the register ring and scan) is on the south edge. The die is a rectangle of 1.6:1, sized from the
+synthesized area, and measures 2,412.96 x 1,508.22 um in run ``signoff-03``.
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its power grid. The chip may
 route over the block only on TopMetal2, which is also where its supply straps cross the block.
+
+The block is not signed off. The views are built from the best routed database, which in run
+``signoff-03`` misses setup by 0.141 ns inside the block (*Kiviuq-AMC specification* and the README list
+every open miss). Every figure below names the run that gave it.
 
 Pins and edges
 --------------
@@ -48,20 +51,21 @@ Pins and edges
      - south
      - ``rst_n``, ``ring_rst_n``
      - async
-     - Bounded to 7.3 ns inside the block
+     - 7.3 ns inside the block
    * - Test
      - south
      - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - both
      - 2.0 ns each way in ``shift``
 
-The sample pins are on Metal3, 8.4 um apart, centred on the height of the main band, so the west and east
-buses face each other across the block. The south pins are on Metal2, 4.8 um apart. ``clk`` and
-``rst_n`` sit at the foot of the clock spine (x = 833.34 um on the die in ``place-04``), and the ring,
-``ring_clk``, ``ring_rst_n`` and the test pins start 40 um east of the south macros. The LEF gives every
+The sample pins are 0.8 x 0.3 um on Metal3, 8.4 um apart, so the west and east buses face each other
+across the block. In run ``signoff-03`` the 26 west pins span y = 611.52 to 821.52 um and the 27 east pins
+y = 607.32 to 825.72 um. The 40 south pins are 0.3 x 0.8 um on Metal2, 4.8 um apart. ``rst_n`` and
+``clk`` sit at the foot of the clock spine (x = 828.48 and 833.28 um), and the row from ``ring_rst_n``
+(x = 1,596.48 um) to ``scan_out[0]`` (x = 1,774.08 um) lies east of the south macros. The LEF gives every
 position.
 
-What the ports do is specified in *Kiviuq-AMC interface*. The block's timing assumes that every input is
+What the ports do is specified in *Kiviuq-AMC interface*. The block's budgets assume that every input is
 driven by a cell no weaker than ``sg13g2_buf_4`` and that every output drives at most 10 fF. A chip with
 heavier loads or weaker drivers must time the boundary with the block's Liberty rather than rely on the
 budgets.
@@ -69,9 +73,9 @@ budgets.
 Port budgets
 ~~~~~~~~~~~~
 
-The budgets count from the mean arrival of the clock at the block's port registers, so the block's clock
-insertion delay, which its Liberty states, must be added on the chip side. The block keeps the rest of the
-cycle for itself.
+The budgets count from the mean arrival of the clock at the block's port registers, not from the clock
+pin, so the chip must add the block's clock insertion delay (next section) when it checks them. The
+block keeps the rest of the cycle for itself.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +96,46 @@ cycle for itself.
    * - Scan
      - Deliver ``scan_in`` within 2.0 ns and capture ``scan_out`` within 2.0 ns of the shift clock
      - Shift at 25 MHz on both clock ports
+
+The hand-off reports (``reports/MODE_CORNER_ports.rpt``) give the slack of every port against these
+budgets with the grade applied. On the database of run ``signoff-03`` with its sign-off extraction the
+worst ports were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Interface
+     - Mode
+     - Setup slack, slow corner
+     - Hold slack, fast corner
+   * - West samples
+     - ``func``
+     - 2.321 ns (``in_i[4]``)
+     - 0.055 ns (``in_valid``)
+   * - East samples
+     - ``func``
+     - 2.770 ns (``out_valid``)
+     - 0.293 ns (``out_i[6]``)
+   * - Ring input
+     - ``func``
+     - 20.693 ns (``ring_in_data[2]``)
+     - 0.121 ns (``ring_in_valid``)
+   * - Ring output
+     - ``func``
+     - 26.659 ns (``ring_out_data[1]``)
+     - 0.246 ns (``ring_out_data[7]``)
+   * - Scan input
+     - ``shift``
+     - 35.362 ns (``scan_in[3]``)
+     - 0.134 ns (``scan_in[5]``)
+   * - Scan output
+     - ``shift``
+     - 36.126 ns (``scan_out[3]``)
+     - 0.023 ns (``scan_out[4]``)
+
+The hold margins are small because the budgets allow the chip a minimum delay of zero. A chip path that
+arrives early by more than these margins breaks hold in the block.
 
 The east outputs copy the west inputs exactly 3 ``clk`` cycles later, whether the block is classifying,
 idle or in reset, and ``out_valid`` is low during a core reset and the 3 cycles after it. The demodulator
@@ -120,8 +164,57 @@ pin with a transition of at most 0.4 ns, as the grade requires of every clock ne
 while either reset is asserted.
 
 In ``shift`` the tester's 25 MHz clock must reach both clock ports. The block times the two ports as one
-clock, and scan chains cross from one clock tree to the other only through lockup latches, so the chip's
-skew between the two pins in shift needs only stay well inside half the shift period (20 ns).
+clock, and scan chains cross from one clock tree to the other only through a lockup latch, so the chip's
+skew between the two pins in shift need only stay well inside half the shift period (20 ns).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The chip's clock tree must balance the block's insertion delay, which is the arrival of the rising edge at
+the block's register and SRAM clock pins after the edge at its clock pin. The block's own measurement
+(``scripts/clock_measure.tcl``, run ``signoff-03``, with the placement estimate of parasitics and the
+grade's derates) gave these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 22 14
+
+   * - Clock
+     - Corner
+     - Insertion, min to max
+     - Mean
+     - Skew
+   * - ``clk``
+     - slow
+     - 2.418 to 3.470 ns
+     - 2.964 ns
+     - 1.051 ns
+   * - ``clk``
+     - fast
+     - 1.271 to 1.834 ns
+     - 1.524 ns
+     - 0.563 ns
+   * - ``ring_clk``
+     - slow
+     - 1.116 to 1.194 ns
+     - 1.161 ns
+     - 0.078 ns
+   * - ``ring_clk``
+     - fast
+     - 0.591 to 0.676 ns
+     - 0.638 ns
+     - 0.086 ns
+
+With sign-off's extraction in place of the estimate, the hand-off reports (``reports/MODE_CORNER_clocks.rpt``,
+database of run ``signoff-03``) read 2.043 to 3.257 ns for ``clk`` and 0.994 to 1.090 ns for ``ring_clk``
+at the slow corner, and 0.926 to 1.544 ns and 0.419 to 0.479 ns at the fast corner, with the ports driven
+by ``sg13g2_buf_4``. The Liberty views carry the insertion as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` of each clock pin, from an ideal edge at the pin: 1.690 and 3.197 ns for ``clk``
+and 0.619 and 0.821 ns for ``ring_clk`` at the slow corner, and 0.774 and 1.523 ns and 0.297 and 0.406 ns
+at the fast corner. The chip's tool should take the insertion from the views, which use the extraction.
+Note that the insertion halves from the slow to the fast corner. A chip tree balanced at one corner with
+cells that scale differently can therefore lose hold at the other, and the small hold margins of the
+west samples (0.055 ns) leave little room for that.
 
 Resets
 ------
@@ -157,31 +250,42 @@ Power
 The block has one supply domain with the nets ``VDD`` and ``VSS``, at 1.20 V nominal and 1.08 V at the slow
 corner. The SRAM macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to them inside the block. The
 supply pins are the block's TopMetal1 stripes, which run north-south over the whole height of the block
-in ``VDD`` and ``VSS`` pairs, 4.0 um wide, every 75.6 um. Each stripe is a pin over its whole length, and
-the final LEF gives the exact positions.
+in ``VDD`` and ``VSS`` pairs, 4.0 um wide, every 75.6 um. Each stripe is a pin over its whole length,
+except the pair at the clock spine (x = 836 um), which is cut into segments. The LEF gives the exact
+shapes.
 
 We assume that the chip's TopMetal2 straps run east-west across the block, with a ``VDD`` strap and a
-``VSS`` strap, each about 10 um wide, in every 151.2 um of height (twice the TopMetal1 pitch) or closer.
-The chip connects each strap through a TopVia2 array to every TopMetal1 pin of the same net that it
-crosses. These crossings are the block's feed points, about nine on each stripe.
+``VSS`` strap, each about 10 um wide, in every 151.2 um of height (twice the TopMetal1 pitch) or closer,
+the ``VSS`` strap half a pitch above the ``VDD`` one. The chip connects each strap through a TopVia2 array
+to every TopMetal1 pin of the same net that it crosses. These crossings are the block's feed points. On
+the database of run ``signoff-03`` they are 323 points on each net, where its 10 straps cross its
+stripes, and ``scripts/power_sources.tcl`` writes them into the sign-off configuration.
 
 The static IR-drop limit of 3% on each rail is this level's share and is measured from the TopMetal1 pins
-down to the cell rails and the macro pins. At 1.20 V that is 36 mV. The chip's own drop, from its pads
-through its straps to these pins, is the chip's budget and adds to ours, so the chip's total limit must
-allow for both. The sign-off ir check feeds each net over the whole length of its TopMetal1 pins, which is
-slightly kinder than feeding only at the crossings. With straps 151.2 um apart the difference is the
-drop along a TopMetal1 stripe between two straps, under 0.1 mV, which we neglect. The estimated supply
-current is about 125 mA on each rail, with the drop estimated at about 4 mV (*Kiviuq-AMC specification*,
-section IR-drop budget). Both figures are estimates until the sign-off power and ir checks run on the
-routed block.
+down to the cell rails and the macro pins. At 1.20 V that is 36 mV. Fed at those points, the block
+dropped 0.064% on ``VDD`` and 0.080% on ``VSS`` at 84.9 mW in run ``signoff-03`` (sign-off's power and ir
+checks alone, on that run's database). The chip's drop from its pads through its straps to these pins
+adds to the block's, so the chip's total limit must cover both. For example, a chip that holds the total
+to 3% per rail has 2.936% on ``VDD`` and 2.920% on ``VSS`` left for its own grid while the block stays at
+this run's drop, and nothing at all if the block uses its whole share. The chip should therefore budget
+the block's share explicitly, and the 84.9 mW rests on sign-off's activity estimate, not on a measured
+workload.
+
+TopMetal2 carries no shape of the block. The load check of ``make handoff`` fails on any pin or
+obstruction of the LEF on TopMetal2.
 
 Scan and test
 -------------
 
-The block has full scan in 8 chains of equal length (within one flop), on ``scan_in[7:0]`` and
-``scan_out[7:0]``. In ``shift`` the tester drives ``scan_en`` and ``scan_mode`` at 1 and the 25 MHz shift
-clock on both clock ports. ``scan_mode`` also bypasses both reset synchronizers, so the tester drives
-``rst_n`` and ``ring_rst_n`` directly. In mission mode the chip must hold ``scan_en`` and ``scan_mode`` at 0.
+The block has full scan in 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. In the listing of run
+``signoff-03`` chains 0 to 4 hold 1,525 flops and chains 5 to 7 hold 1,524. Chain 3 starts with the
+``ring_clk`` flops and passes to ``clk`` through the one lockup latch, ``scan_lockup_3_732``, a
+``sg13g2_dllrq_1`` clocked by the ``ring_clk`` tree. The latch adds no shift cycle, so every chain ends on a
+``clk`` flop. *Kiviuq-AMC scan* describes the order and the checks.
+
+In ``shift`` the tester drives ``scan_en`` and ``scan_mode`` at 1 and the 25 MHz shift clock on both clock
+ports. ``scan_mode`` also bypasses both reset synchronizers, so the tester drives ``rst_n`` and
+``ring_rst_n`` directly. In mission mode the chip must hold ``scan_en`` and ``scan_mode`` at 0.
 
 The block is timed in two modes only, ``func`` and ``shift``. In ``shift`` every flop takes its scan
 input, so the paths from ``ring_clk`` registers into the core link's functional inputs carry no hold check
@@ -193,17 +297,130 @@ memory BIST from this block. While ``scan_en`` is 1 every macro is disabled, so 
 tree table. The tree table can be written and read back over the ring, and the four analysis memories can
 be read back after a classification, through the memory window that *Kiviuq-AMC interface* describes.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the ECO's final database and from the
+extraction and constraints of the sign-off run in ``build/signoff/kiviuq_amc``. Each Liberty view is
+written in a session of its own, with only that corner's libraries loaded, because with several corners
+in one session the fast view gets the slow corner's clock-to-output. The make variables ``HANDOFF``,
+``HANDOFF_ODB``, ``HANDOFF_GDS`` and ``HANDOFF_SIGNOFF`` point the step at other folders. The sizes below
+are from the views built on the database of run ``signoff-03`` with its sign-off outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - File
+     - Content
+     - Size
+   * - ``kiviuq_amc.gds``
+     - Layout, with the SRAMs and cells merged
+     - 117.0 MB
+   * - ``kiviuq_amc.lef``
+     - Abstract: outline, pins, obstructions
+     - 23 kB
+   * - ``kiviuq_amc_func_slow.lib``, ``kiviuq_amc_func_fast.lib``
+     - Timing views of ``func``, slow and fast corners
+     - 74 kB each
+   * - ``kiviuq_amc_shift_slow.lib``, ``kiviuq_amc_shift_fast.lib``
+     - Timing views of ``shift``
+     - 75 kB each
+   * - ``kiviuq_amc.v``
+     - Final netlist without supply pins
+     - 11.6 MB
+   * - ``kiviuq_amc_pg.v``
+     - Final netlist with ``VDD`` and ``VSS`` on every cell
+     - 14.2 MB
+   * - ``kiviuq_amc_slow_1p08V_125C.spef`` and the fast and typical files
+     - Sign-off's extraction, one file per corner
+     - 97.2 MB each
+   * - ``kiviuq_amc_func_slow.sdc`` and the other three
+     - Each mode's constraints at each corner as sign-off applied them
+     - 39 to 76 kB
+   * - ``reports/``
+     - Setup at the slow corner, hold at the fast corner, port budgets, transitions and clocks, by mode
+     -
+
+The netlists leave out the fill cells, which have no signal pins. The kit's DRC deck has not run on the
+GDS of run ``signoff-03``. It last ran on the GDS of run ``signoff-02``, which was clean. The ``shift`` views differ from the
+``func`` views in the reset ports, which ``func`` bounds as asynchronous inputs and ``shift`` times on the
+tester's clock (142 timing groups against 136).
+
+``make handoff`` ends by reading every view together in a fresh session (``scripts/handoff_load.tcl``):
+the kit's LEFs and the block's LEF, the kit's and the block's Liberty in four scenes (each mode at each
+corner), the netlist linked against the kit's cells and the SRAM models, each corner's SPEF on it, and the
+``func`` constraints. It fails when a file is missing or cannot be read, when the GDS does not run from
+its header to its end record, when the LEF's pins, the Liberty ports and the netlist's ports differ, when
+the LEF has a shape on TopMetal2, or when a driven net has no parasitics. ``make handoff-load-rejects``
+cuts the LEF off after 400 lines, and the check then stops with::
+
+   [ERROR ODB-0292] LEF data from build/handoff/damaged/kiviuq_amc.lef is discarded due to errors
+   FAIL lef_read ODB-0292
+
+Using the Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Load the views of one mode, the slow view for setup and the fast view for hold, each in its own corner
+or scene. The grade's derates are already in the views: 1.1235 on late and 0.95 on early cell delays,
+1.05 and 0.95 on wires, and at the fast corner 1.05 on late data cells with 1.1235 on late clock cells.
+The chip must therefore exclude the block's cell from its own derates (in OpenSTA
+``set_timing_derate -late -cell_delay 1.0 [get_cells BLOCK_INSTANCE]`` and the same for ``-early``), or
+the aging would be counted twice.
+
+The views were written with ideal inputs, without the ``sg13g2_buf_4`` drivers of the block's own
+constraints, because the view generator counts a port's driving cell into every arc from that port.
+Each input's capacitance includes the block's wire to its first cell, so the chip's tool adds the delay
+of the chip's real driver. Outputs carry clock-to-output tables over loads from 1 fF to 300 fF. At 10 fF,
+for example, ``out_*`` switch 3.485 to 3.615 ns after the ``clk`` edge at the pin at the slow corner and
+1.581 to 1.619 ns at the fast corner. Inputs carry setup and hold constraints against the clock pin, in
+which the block's insertion delay is included. The hold constraint of the west samples is 1.824 ns at the
+slow corner, which is the block's clock insertion showing through.
+
+Using the LEF
+~~~~~~~~~~~~~
+
+The LEF obstructs the whole outline on Metal1 to Metal5 and on TopMetal1, and nothing on TopMetal2. Signal
+pins are reached only at the block's edge, on their own layer. ``VDD`` and ``VSS`` are pins of class power
+and ground made of the TopMetal1 stripes, and the chip's TopMetal2 straps land on them with TopVia2.
+
+Using the SDC and SPEF
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC files are for the block's netlist, not for the Liberty views. Their port budgets are input and
+output delays with a ``-reference_pin`` on the block register whose clock arrival is nearest the mean,
+which differs between corners, so each corner has its own file. Sign-off writes capacitances in fF, which
+the first line (``set_units -time ns -capacitance fF``) states. OpenSTA and OpenROAD only check
+``set_units``, so there ``set_cmd_units -capacitance fF`` must come before ``read_sdc``, or the 10 fF port
+loads become 10 pF. The SPEF files are sign-off's extraction of the final database with the kit's rules,
+and they annotate every driven net of the netlist.
+
+What the views do not model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Paths inside the block. The Liberty views hold only the port arcs, so the block's own miss (setup
+  -0.141 ns in ``func``, run ``signoff-03``) and its transition misses stand only in its reports.
+* Slew dependence of the checks. Setup and hold are single values, taken at the ideal input edge, and the
+  clock tree path is taken from an ideal edge at the clock pin.
+* The grade on the load dependence of the output tables. The derates are in every delay at the extracted
+  load, but the change of the last stage with the chip's load comes from the kit's tables without them, a
+  few ps at the loads of the budgets.
+* Power and noise. The views carry no leakage, internal power or noise data.
+* Antennas. The LEF has no antenna values, so the chip must protect the nets that cross the block's edge
+  itself.
+* The typical corner, which has a SPEF but no Liberty view, and any capture mode of the scan test.
+
 What the chip provides
 ----------------------
 
 * ``clk`` at 137 MHz and ``ring_clk`` at 20 MHz, each with a transition of at most 0.4 ns at the pin and
-  running through every reset.
+  running through every reset, from a tree that balances the block's insertion delay.
 * ``rst_n`` and ``ring_rst_n`` held low for at least 400 ns, in any order.
 * The west samples within their 2.9 ns budget and an east capture within 3.3 ns, with drivers no weaker
   than ``sg13g2_buf_4`` and loads of at most 10 fF.
 * Ring neighbours that meet the 22 ns budgets, give this block a node number of its own (node 1) and
   leave at least one idle cycle between packets.
 * ``VDD`` and ``VSS`` straps on TopMetal2 crossing the block's TopMetal1 pins at the assumed pitch, with
-  the chip's own drop budgeted above the block's 3%.
+  the chip's own drop budgeted above the block's share.
 * No routing over the block below TopMetal2.
 * ``scan_en`` and ``scan_mode`` at 0 in mission mode, and tester access to the scan ports.
