@@ -68,9 +68,12 @@ own-fourstate:
 own-grade:
 	GRADE_ODB=$(FINAL_ODB) GRADE_WORK=build/check/grade KIVIUQ_ROOT=$(CURDIR) MODE=func $(OPENROAD) scripts/grade_check.tcl
 
-# The clock measurement must also reject a copy with the farthest register hung on the head's net.
+# The clock measurement reads the routed wires where MEASURE_SPEF names an extraction (CORNER stands
+# for the kit's corner name), else placement estimates, which read about half the routed clock slew. It
+# must also reject a copy with the farthest register hung on the head's net.
+MEASURE_SPEF ?=
 own-clocks:
-	MEASURE_ODB=$(FINAL_ODB) KIVIUQ_ROOT=$(CURDIR) MODE=func $(OPENROAD) scripts/clock_measure.tcl
+	MEASURE_ODB=$(FINAL_ODB) MEASURE_SPEF=$(MEASURE_SPEF) KIVIUQ_ROOT=$(CURDIR) MODE=func $(OPENROAD) scripts/clock_measure.tcl
 	MEASURE_ODB=$(FINAL_ODB) BAD_DIR=build/check/clocks_bad $(OPENROAD) scripts/clock_measure_bad.tcl
 	if MEASURE_ODB=build/check/clocks_bad/clock_bad.odb KIVIUQ_ROOT=$(CURDIR) MODE=func \
 	    $(OPENROAD) scripts/clock_measure.tcl > build/check/clocks_bad/clock_measure.log 2>&1; then \
