@@ -653,20 +653,32 @@ carry and ``word_high`` (4,096 random assignments of its 25 unknown inputs all g
 not a proof), so ``DONE`` was still not seen.
 
 The script's option ``--fill-seed N`` therefore starts those registers at random known values drawn from
-the seed: every flop under ``u_fft`` whose reset is tied off, ``u_spectral.total``, ``word_high`` and
-``total_carry`` (3,922 flops on the netlist of commit ``89e73ac``), and the 512 words of the two FFT
-delay memories. Every other flop and word still starts unknown, so a real dependence on power-up contents
-would still show, and the run is made with two seeds whose results must agree. The values are held until
-100 ns, because a gated clock whose enable is still unknown at the first edges would make the flops
-unknown again. With ``+classify`` and seeds 1 and 2 on that netlist (28 minutes each), ``DONE`` came
-after about 36,740 cycles and ``CLASS`` read 0x000080FF, the tree error, on both. The 17 result
-registers read the same on both seeds, but one of them, ``FEATURE1`` (0x0013, the band centre), read
-unknown, and ``ring_out_data`` was unknown in the 4 cycles of that read. ``FEATURE1`` comes from
-``moment`` through the estimator's divider, whose unreset registers the option does not fill, and the
-cause has not been traced. With ``--fill-seed 1`` the short run still passes every item, and with
-``--drop-reset`` as above it still fails in the same way. The four-state walk on an unloaded table (R16)
-therefore stays an open miss, with the band centre the only unknown result. The run needs ``FOURSTATE_TIMEOUT`` above
-its 26 minutes.
+the seed: every flop under ``u_fft`` whose reset is tied off, ``u_spectral.total``, ``word_high``,
+``total_carry`` and ``moment`` (3,971 flops on the routed netlist of run ``signoff-03``), and the 512 words
+of the two FFT delay memories. Scan flops are filled too, through a fill model that keeps the scan mux,
+since the routed netlist has no plain flops left. Every other flop and word still starts unknown, so a
+real dependence on power-up contents would still show. The values are held until 100 ns, because a gated
+clock whose enable is still unknown at the first edges would make the flops unknown again.
+
+``moment`` joined the fill after a trace of ``FEATURE1`` (0x0013, the band centre), which had read
+unknown after a classification. When the estimator leaves IDLE every bit of ``moment`` clears except
+``moment[42]``, whose flop feeds itself through a nand2, an o21ai and a nand2 that give D = 0 whatever the
+flop holds. The models give X while the flop is still unknown from power-up. A simulation of that flop's
+649-cell input cone alone, with its other inputs at their traced values, gave D = 0 with the flop at 0 and
+at 1, and X only with the flop at X. The X then spread along the moment path alone, through the divider's
+centre division into ``centre``. No other estimator flop went from known to unknown.
+
+The bench prints four running signatures at the end (east outputs, ring outputs, control and data). The
+short run gives the same four signatures without the fill and with seeds 1 and 2, so the filled storage
+reaches no output, and a different sample seed changes the east signatures, so the signatures do see the
+outputs. With ``+classify`` on the routed netlist of run ``signoff-03`` and seeds 1 and 2 (about 26
+minutes each, so the run needs ``FOURSTATE_TIMEOUT`` above that), ``DONE`` came after about 36,740 cycles,
+``CLASS`` read 0x000080FF (the tree error) and all 17 result registers were known (``FEATURE1`` read
+0xFFFFFFFA) on both seeds, and the two outputs agreed line for line. The four-state walk on an unloaded
+table (R16) passes there. ``FEATURE1`` has not been compared with the RTL's value in Icarus. The
+``+classify`` run is not part of ``make own-checks``, so a whole ``make signoff`` does not repeat it, and it
+has not run on a later netlist. With ``--drop-reset`` as above the short run still fails with
+``out_frame`` unknown in 69 of 1,056 cycles.
 
 The PDK's SRAM model writes only when ``MEN`` and ``WEN`` are exactly 1, so an unknown enable or address
 never makes the array unknown in this simulation.
@@ -782,7 +794,7 @@ The following are not checked by the top-level bench, or only in part:
 * The cases are generated for 256 points. The bench fails at once if ``FFT_POINTS`` is 128.
 * Impulses through the delay lines (R2) and a noise-only ring fit (R17) are left to the unit benches. The
   four-state walk on an unloaded table (R16) is the ``+classify`` run of the four-state simulation, which
-  fails (see Four-state simulation and layout checks) and is listed as open.
+  passes on the routed netlist of run ``signoff-03`` but is not repeated by ``make signoff``.
 * Mutants 0, 6, 90, 97, 106 and 107 survive, for the reasons given under Mutants. No test at the ports
   can catch them. Of the pipelined units' draw, mutant 13 (the divider) is caught only by the divider's
   unit testbench, and mutant 106 (the spectral estimator's carry) is equivalent.

@@ -8,7 +8,7 @@ limit=${FOURSTATE_TIMEOUT:-900}
 netlist=$root/build/flow/results/ihp-sg13g2/kiviuq_amc/base/1_2_yosys.v
 
 # A netlist or a database, plusargs for the testbench, --drop-reset to tie one flop's reset high in a
-# copy, which the check must reject, and --fill-seed to start the FFT's unreset storage at known values
+# copy, which the check must reject, and --fill-seed to start some unreset storage at known values
 drop=""
 fill_seed=""
 plusargs=()
@@ -89,10 +89,11 @@ if [ -n "$drop" ]; then
   echo "netlist: reset of $drop tied high in $source_netlist"
 fi
 
-# Known start of the FFT
+# Known start of the FFT and the estimator's sums
 # The gate models keep an unknown where a reconvergent cone of the FFT, or the first clear of the
-# spectral total, is known in the RTL, so with --fill-seed the unreset flops there and the words of both
-# FFT delay memories start at random known values drawn from the seed. Every other flop and word stays
+# spectral total or moment, is known in the RTL, so with --fill-seed the unreset flops there and the words
+# of both FFT delay memories start at random known values drawn from the seed. A flop's hold path and its
+# clear meet as x and !x on one cell, which the models cannot resolve. Every other flop and word stays
 # unknown. The flops are held at their values by the set or clear of the kit's own flop primitive until
 # 100 ns, and the memory words are written then. An edge of a gated clock whose enable is still unknown
 # would make a flop unknown again, and the last gated clock is known about 50 ns after time zero. The
@@ -103,10 +104,11 @@ if [ -n "$fill_seed" ]; then
       net = ""
       if (match(instance, /\.RESET_B\([^)]*\)/)) net = substr(instance, RSTART + 9, RLENGTH - 10)
       gsub(/[ \t]/, "", net)
-      if ((net in tie_high) && (name ~ /^u_fft\./ || name ~ /^u_spectral\.(total|word_high)\[/ ||
+      if ((net in tie_high) && (name ~ /^u_fft\./ || name ~ /^u_spectral\.(total|word_high|moment)\[/ ||
           name ~ /^u_spectral\.total_carry(\$|$)/)) {
         value = rand() < 0.5 ? 0 : 1
         sub(/sg13g2_dfrbpq_[0-9]+/, "fill_dfrbpq #(.START(1'"'"'b" value "))", instance)
+        sub(/sg13g2_sdfrbpq_[0-9]+/, "fill_sdfrbpq #(.START(1'"'"'b" value "))", instance)
         flops++
       }
       print instance
@@ -123,7 +125,7 @@ if [ -n "$fill_seed" ]; then
       next
     }
 
-    cell == "" && $1 ~ /^sg13g2_dfrbpq_[0-9]+$/ {
+    cell == "" && $1 ~ /^sg13g2_s?dfrbpq_[0-9]+$/ {
       cell = $1
       name = $2
       sub(/^\\/, "", name)
@@ -176,11 +178,20 @@ if [ -n "$fill_seed" ]; then
       print "  else ihp_dff_r clear_start (state, notifier, CLK, D, start, 1'"'"'b0);"
       print "  buf #0.1 (Q, state);"
       print "endmodule"
+      print ""
+      print "module fill_sdfrbpq (Q, CLK, D, RESET_B, SCD, SCE);"
+      print "  parameter START = 1'"'"'b0;"
+      print "  output Q;"
+      print "  input CLK, D, RESET_B, SCD, SCE;"
+      print "  wire data;"
+      print "  ihp_mux2 scan_select (data, D, SCD, SCE);"
+      print "  fill_dfrbpq #(.START(START)) state (Q, CLK, data, RESET_B);"
+      print "endmodule"
       printf "%d %d\n", flops, words > "/dev/stderr"
       exit (flops > 0 && memories == 2 && pending == 2) ? 0 : 1
     }
   ' "$source_netlist" "$source_netlist" > "$work/netlist_filled.v" 2> "$work/fill.log" \
-    || fail fill_seed "the FFT flops or its two delay memories were not found (see $work/fill.log)"
+    || fail fill_seed "the flops to fill or the two FFT delay memories were not found (see $work/fill.log)"
   read -r filled_flops filled_words < "$work/fill.log"
   source_netlist=$work/netlist_filled.v
   echo "netlist: $filled_flops unreset flops and $filled_words memory words start known (seed $fill_seed) in $source_netlist"
@@ -198,7 +209,7 @@ timeout "$limit" vvp -n "$work/fourstate.vvp" "${plusargs[@]}" > "$work/run.log"
 status=$?
 set -e
 finished=$SECONDS
-grep -E '^(PASS|FAIL|latency|first unknown|result register)' "$work/run.log" || true
+grep -E '^(PASS|FAIL|latency|first unknown|result register|signature)' "$work/run.log" || true
 echo "time: build $((built - start)) s, simulation $((finished - built)) s"
 
 [ $status -eq 0 ] || fail run "vvp ended with status $status (124 is the time limit; see $work/run.log)"

@@ -141,6 +141,30 @@ module kiviuq_amc_fourstate_tb;
     end
   end
 
+  // Output signatures
+  // Each domain folds its control outputs in every cycle, and its data wherever the valid is high, into
+  // running hashes. Runs that differ only in the start values of storage without a reset must print the
+  // same four.
+  localparam [63:0] PRIME = 64'd1099511628211;
+  reg [63:0] east_control_signature = 64'd0;
+  reg [63:0] east_data_signature = 64'd0;
+  reg [63:0] ring_control_signature = 64'd0;
+  reg [63:0] ring_data_signature = 64'd0;
+
+  always @(negedge clk) begin
+    if (released) begin
+      east_control_signature = (east_control_signature * PRIME) ^ {61'd0, out_valid, out_sync, out_frame};
+      if (out_valid === 1'b1) east_data_signature = (east_data_signature * PRIME) ^ {40'd0, out_i, out_q};
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (released) begin
+      ring_control_signature = (ring_control_signature * PRIME) ^ {63'd0, ring_out_valid};
+      if (ring_out_valid === 1'b1) ring_data_signature = (ring_data_signature * PRIME) ^ {56'd0, ring_out_data};
+    end
+  end
+
   // Once the chains are stitched, scan_out carries the last register of each chain, which holds data in
   // functional mode and may be unknown until data reaches it. It is counted, not judged.
   always @(out_valid or out_sync or out_frame or ring_out_valid) begin
@@ -389,6 +413,8 @@ module kiviuq_amc_fourstate_tb;
       $sformatf("unknown in %0d of %0d ring cycles with ring_out_valid high (%0d with it low)",
         unknown_ring_data, ring_valid_high, masked_ring_data));
 
+    $display("signature east control %h data %h, ring control %h data %h", east_control_signature,
+      east_data_signature, ring_control_signature, ring_data_signature);
     $display("fourstate: %0d clk cycles after the release, %0d failed", core_edges - start_edges, failures);
     $finish;
   end
