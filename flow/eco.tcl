@@ -78,6 +78,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Every clock net is routed again too. With their wires kept, the ECO's detailed route left 150 clock
+# nets open and 295 minimum-area faults on Metal4 and Metal5 (run signoff-04), because the incremental
+# global route gives the clock nets new guides away from their wires. The leaf nets then take the
+# signal layers again: a leaf pass below Metal4 in this session made antenna repair crash (signal 11 in
+# addDirtyNet, run eco-04).
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+    dict set touched [$net getName] $net
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
