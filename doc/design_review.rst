@@ -146,8 +146,9 @@ so.
      - minor
      - Saturation, error class 0xF with the tree error bit, ``TABLE_LOADED``, SRAM enables that change only
        on clock edges
-     - ``test=tree_errors`` and ``test=reset_core`` with the table compared (pass), and the tree unit
-       testbench. Planned: walk before loading in the four-state simulation
+     - ``test=tree_errors`` and ``test=reset_core`` with the table compared (pass), the tree unit
+       testbench, and the four-state walk on an unloaded table, which ends with every result known and
+       equal on two fill seeds on the routed netlist of ``signoff-03``
    * - R17
      - A node leaving reset took the tail of a cut packet as a command, 400 ns spans 54 core edges and not
        55, delays at 128 points are 64 and 32, ``CORE_IN_RESET`` can be missed by polling, a window read
@@ -244,8 +245,10 @@ Open rows
 ---------
 
 * For the SRAM read paths of R17, every SRAM clock leads its read registers in ``signoff-01`` (own clock
-  measurement). Whether any of that run's 85 setup misses is a read path has not been looked at. The four-state walk on an unloaded table of R16 fails in the
-  four-state simulation, which is listed as open.
+  measurement). Whether any of that run's 85 setup misses is a read path has not been looked at. R16 is closed: the
+  four-state walk on an unloaded table passes since the fill of the four-state simulation covers the
+  estimator's ``moment``, whose unknown was cell-model pessimism (see *Kiviuq-AMC verification*,
+  Four-state simulation and layout checks). It is not repeated by ``make signoff``.
 * F1 is open in part. The line search sees about half of the measured lines, and the tree should treat a
   rate with a strength below about 2 as unknown.
 * F3 is open: at roll-off 0.2 the fourth-power envelope shows no line that the search can find, and
