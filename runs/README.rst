@@ -217,6 +217,67 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      -
      -
 
+   * - grt-01
+     - base
+     - global route
+     - -0.007
+     -
+     - -0.058
+     - 0
+     -
+     -
+     - 85,724
+   * - cts-06 to cts-09
+     - hclock
+     - clock tree and repair
+     - 0.016
+     -
+     - 0.030
+     -
+     -
+     -
+     -
+   * - grade-01
+     - hgrade
+     - global route, leaf pass
+     - -0.07
+     - -0.24
+     - -0.16
+     - 0
+     -
+     -
+     -
+   * - signoff-04
+     - base_eco
+     - clean ``make signoff``
+     - -0.334
+     -
+     - -0.189
+     - 0
+     - 297
+     - 1,648,747
+     - 88,129
+   * - eco-04
+     - c2b_eco
+     - ECO with clock nets rerouted
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - signoff-05
+     - c2b_eco
+     - sign-off without DRC
+     - -0.286
+     - -1.17
+     - -0.024
+     - 0
+     - 0
+     - 1,648,747
+     - 88,129
+
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
 so the rows compare flows only roughly. The records:
@@ -240,6 +301,12 @@ so the rows compare flows only roughly. The records:
 - ``signoff-02.rst``: the first ``make signoff`` from a clean checkout
 - ``signoff-03.rst``: flops keep their RTL names, scan ports buffered, antennas repaired after the ECO
 - ``eco-03.rst``: a second ECO round, not adopted
+- ``grt-01.rst``: the tree walk's register stage at global route
+- ``cts-06.rst``: registers kept off the tree's upper levels (cts-06 to cts-09)
+- ``grade-01.rst``: the clock leaf nets routed again below Metal4
+- ``signoff-04.rst``: a clean ``make signoff`` whose ECO opened 150 clock nets
+- ``eco-04.rst``: the ECO routes every clock net again
+- ``signoff-05.rst``: the ECO of eco-04, judged without DRC
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its row is that of
 ``signoff-02``.

@@ -37,6 +37,10 @@ every trunk net again and was clean. The fix routes every clock net again in the
        power, corners, constrained, exceptions, sdc
    * - parasitics, routing, lvs
      - 150 open clock nets, 295 minimum-area faults, 2 Metal4 spacing faults on clock nets
+   * - drc
+     - the PDK's deck (89 minutes) found the same faults and no others: M4.b 2, M4.d 91, M5.d 204
+   * - ir
+     - two committed feed points lay on no wire, since the straps at the spine are cut in other places
    * - slack
      - setup -0.334 ns (15 endpoints) from ``u_hist.u_hist_amp.b_rdata[3]`` to
        ``u_hist.u_amp_update.wr_data[8]``; hold -0.230 ns at slow and -0.189 ns at fast in ``func``,
@@ -45,3 +49,9 @@ every trunk net again and was clean. The fix routes every clock net again in the
      - 71.4 fF on ``u_tree.u_table.u_macro/A_DOUT[27]`` against 64 fF
    * - clocks
      - port skew of ``clk`` 0.540 ns against 0.5 ns
+
+The project's own checks ran after the command: chains, scan shift and four-state passed, and grade,
+clocks and the feed-point list failed. The hand-off step built every view and then stopped, as it
+should, on the SPEF of the open nets (``handoff_load: 4 failed``, 150 nets partially annotated). The
+command recorded its figures in the clone's ``runs/signoff.csv``, which is not committed, since the
+database was broken.
