@@ -301,7 +301,7 @@ From ``signoff run signoff/kiviuq_amc.toml --only lock,design,bench`` on the RTL
      - Limit
      - Unit
    * - ``classify_cycles``
-     - 36,677
+     - 36,682
      - 40,000
      - cycles
    * - ``frame_interval_cycles``
@@ -317,7 +317,9 @@ From ``signoff run signoff/kiviuq_amc.toml --only lock,design,bench`` on the RTL
      - 4
      - cycles
 
-The bench saw DONE between 36,651 and 36,713 cycles after ``START``, which brackets the ``CYCLES`` value.
+The figures are those of runs ``signoff-04`` and ``signoff-05``, with the tree walk at four cycles a node.
+Before that change ``classify_cycles`` read 36,677, and the bench saw DONE between 36,651 and 36,713
+cycles after ``START``, which bracketed the ``CYCLES`` value.
 All ten runs took 10.4 s of simulation together in one run and 11.9 s in the next, on a shared machine
 (``results_copy`` 2.2 to 3.6 s, ``phase`` 1.3 to 1.6 s, the others 0.3 to 1.3 s). The bench check took 28 to
 32 s with the build. After the packet one edge early was added to ``test=reset_ring``, the same check passed
@@ -381,7 +383,7 @@ Open misses
 ~~~~~~~~~~~
 
 The ring node as first integrated fails ``test=reset_ring`` against *Kiviuq-AMC interface* (sections Resets
-and Requests that can meet). The miss stays open until that ring node is replaced.
+and Requests that can meet). The ring node has been replaced since, and ``test=reset_ring`` passes in runs ``signoff-04`` and ``signoff-05``.
 
 * In the sweep of ring resets across the start transfer, a reset asserted 12 or more core cycles after
   byte 6 of the ``START`` write is driven leaves ``STATUS`` with ``BUSY`` 0, yet the next ``START`` is
@@ -728,6 +730,11 @@ applied ratio of 1.0500 against 1.1235, and the four clock transition items.
 several corners mixes their clock latencies. The insertion delay is the late arrival of the rising clock
 at every register, latch and SRAM clock pin, with the corner's derates and SPEF parasitics where
 ``MEASURE_SPEF`` names them (else placement parasitics). The traced sinks must equal the timer's registers.
+It also runs a typical session and reports the worst sink slew of each clock at each corner, and it
+fails on a sink over the grade's 0.4 ns at any corner or on a register clock pin over sign-off's 150 ps
+at typical. ``make own-clocks`` requires it to fail on a copy with the farthest register hung on the
+head buffer's net, which read 1,172.6 ps at typical on the tree of ``cts-09``. ``make signoff`` gives it
+sign-off's extraction, because placement parasitics read about half the routed clock slew.
 The same script gives the outline and the utilization of the database. The specification sets no limit on
 insertion delay or skew, so these are figures. It does set one rule, that no SRAM's clock arrives later
 than the registers that take its read data, and that rule failed on all seven macros in both runs.
