@@ -64,3 +64,9 @@ placement of the read registers, not to the ECO.
 The grade check on this database passes the trunk rule but fails trunk layers (5,660 um of trunk wire
 below Metal4 on 38 nets) and leaf layers (6 of 1,639 leaf nets on Metal4 or above, against 88 of 1,623
 in ``signoff-03``).
+
+The hand-off views were built from this database and sign-off's extraction and constraints of it
+(``make handoff-views handoff-load`` with ``HANDOFF_SIGNOFF=build/signoff/c2b``): GDS, abstract LEF,
+both netlists, Liberty for both modes at slow and fast, SPEF at three corners and the SDC of each view.
+The load in a fresh session passed all 31 items (``handoff_load: 0 failed``) and read setup -0.286 ns
+from the netlist and its SPEF, as sign-off did.
