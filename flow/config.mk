@@ -52,7 +52,10 @@ export PDN_TCL = $(KIVIUQ_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(KIVIUQ_ROOT)/flow/pdn_check.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+# The plan holds every region between the macro rows to 60% after scan and repair growth. At a target
+# of 0.62 the south tier west of the tree table reached 61.1% once the tree walk took its second decode
+# stage, so the target stays below the ceiling.
+export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1

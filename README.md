@@ -75,6 +75,8 @@ Open, each listed with its figure in `signoff/pending` where sign-off or an own 
 - Hold -0.024 ns on two SRAM address inputs and -0.023 ns on one scan input.
 - Trunk wire below Metal4 (5,660 um on 38 nets) and 6 leaf clock nets on Metal4 or above, since the ECO
   routes every clock net again on its own guides.
+- The placement density target fell from 0.62 to 0.58 after `signoff-05`, because the floorplan check of
+  CI found the south tier at 61.1% against the plan's 60%. No routed run has used the new target.
 - No whole `make signoff` on the flow of commit `6aac0f4`, so DRC has not run on its database, and
   `runs/signoff.csv` still holds the row of `signoff-02`.
 - The four-state walk on an unloaded table passes on the netlist of `signoff-03` but is not part of
