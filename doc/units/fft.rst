@@ -128,7 +128,12 @@ rows and inverted for the imaginary rows, so that no select bit drives more than
 the second cycle the digits select 16 partial products for each output, 31 bits wide. A digit never sets
 both its single and double bits, so each row bit is an AND-OR of the two multiples. A sign is applied by
 negating every digit, so it costs no adder. The +1 of each inverted row and the rounding constant make
-two more rows, and a carry-save tree reduces the 18 rows to two. The last two cycles add those two rows,
+two more rows, and a carry-save tree reduces the 18 rows to two. The cosine and sine rows of one digit
+share a weight, so their two +1s go into the correction row as their XOR at that weight and their AND one
+bit above. A row is inverted when the top bit of its digit's triple differs from the sign of its term,
+which is the table's sign, or its opposite for the sine term of the imaginary output. The table's sign
+follows the quadrant, so a zero value in the second quadrant (the cosine at m = 64, the sine at m = 128)
+inverts all its rows, and the correction row adds the +1s back. The last two cycles add the tree's two rows,
 bits 15:0 first, then 30:16 with the carry, and bits 30:15 are the result. The same tree and sliced
 adder (``amc_fft_csa``, ``amc_fft_adder``) serve the window unit.
 
@@ -281,6 +286,13 @@ a full-scale alternating sign.
        two may leave after the reset
      - pass
      - pass
+
+The twiddle multipliers have a testbench of their own, ``tb/unit/twiddle_tb.sv``, run by
+``tests/unit/run_twiddle.sh``. It instantiates ``amc_fft_twiddle`` for each of the six sizes that the FFT
+uses (after butterflies 1, 3 and 5, at 256 and at 128 points), gives each every position of a frame with
+the next tag a cycle ahead, and compares every product, ``out_tag`` and ``out_early_tag`` with vectors that
+``tests/unit/twiddle_vectors.py`` computes from the twiddle product above. *Kiviuq-AMC verification*
+(section Mutants) gives its inputs and its figures.
 
 The script was seen to fail on a copy of the vectors with one expected bin changed. The steering
 assertions were seen to stop all 12 runs of ``fft_tb``, once with the early tag of the flop butterflies
