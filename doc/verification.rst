@@ -568,6 +568,101 @@ them:
   address 78 in one cycle`` and ``test=workload`` on address 82. On silicon the collision costs power and
   leaves the read undefined, which no simulation at the ports shows.
 
+The draw of run ``signoff-06`` (``make signoff`` of commit ``158698a``) passes both bars with 26 of 30
+over all modules and 15 of 20 in control logic. Its survivors 0, 5, 12, 90, 96, 103, 105 and 106 are the
+third draw's under the same numbers. Mutant 4 is new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 20 20
+
+   * - Mutant
+     - Change
+     - Top-level bench
+     - Unit testbench
+   * - 4
+     - ``u_fft.u_twiddle1``, ``re_negative[2]`` stuck at 1 in the AND term of ``re_correction[3]``
+     - survived
+     - caught
+
+In the twiddle multiplier after butterfly 1, ``re_correction[3]`` then follows the sine row of Booth
+digit 1 alone, so it is also set where that row is inverted and the cosine row is not. That happens at 39
+of the multiplier's 127 angles, and there the real sum gains 8, which is 1/4096 of an output LSB. The
+product moves up by one LSB only where the sum lies at most 8 below the rounding point. The
+multiplier's inputs are even (a sample enters as 8 times its value and has been halved twice), so that
+is 4 of the 16,384 fractions that the sum can have.
+
+We played every case of ``tests/cases`` through the whole-datapath model with this change in that
+multiplier, started on an even and on an odd frame (36 collections, with a scratch script in
+``build/survivors``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Changed
+     - Collections
+     - Extent
+   * - Products of the multiplier
+     - 20 of 36
+     - 2 to 8 of 32,768
+   * - FFT bins
+     - 10 of 36
+     - 4 to 20 of 32,768
+   * - Spectrum words
+     - 8 of 36
+     - 1 to 4 of 512, by 2 to 10
+   * - Result registers
+     - 1 of 36
+     - ``LINE_STRENGTH`` of ``qpsk_r160`` started on an odd frame, 0x595 instead of 0x591
+
+Six more butterflies follow, each halving with truncation, so in half of those collections the moved
+products leave every bin as it was. The bench reads spectrum words only after the workload (addresses 3,
+67, 131 and 195 of each memory, in ``qpsk_r32``, where no bin moves at either start) and in ``constant``
+(every nonzero word, where no product moves), and none of the changed words is read. The one result
+register that moves belongs to ``qpsk_r160`` started on an odd frame. ``test=rates`` pauses the stream
+before every case, so that case always starts on an even frame, where ``LINE_STRENGTH`` stays at 0x3F0.
+The mutant therefore reaches the ports, but in no run of the bench.
+
+The twiddle multiplier now has a unit testbench of its own (``tb/unit/twiddle_tb.sv``, run by
+``tests/unit/run_twiddle.sh`` within ``make unit``). It drives the six multipliers that the FFT
+instantiates at 256 and 128 points with every position of a frame. ``tests/unit/twiddle_vectors.py``
+computes each expected product from the cosine table and the twiddle product on the FFT unit page, and
+checks it against the FFT model too. At every position it sends zero, one LSB, full scale in both signs,
+four random inputs, and for each output inputs whose 31-bit sum lies exactly at the rounding point, 1 or
+2 below it or 1 above it. An input whose product does not fit in 16 bits is left out, since the FFT never
+gives one. That makes 28,408 vectors, which the generator writes in about 4 s and the bench simulates in
+0.1 s after a build of about 15 s.
+
+The generator also sums each product from its Booth rows and the packed correction row, and stops unless
+every fault of the correction row changes at least one expected product of a multiplier, wherever that
+multiplier's angles let the fault change a product at all. The faults are each correction bit of both
+outputs stuck at 0 and at 1, and each input of each XOR and AND term stuck at 0 and at 1 in that term
+alone, as in mutant 4. Five of the six multipliers see all 64 correction-bit faults. After butterfly 5
+at 128 points the sine is never negative, so ``re_correction[15]`` stuck at 0 cannot change a product
+and the other 63 are seen. Where both table values are even, as at m = 32, the sum is even too and a
+fault that adds 1 cannot reach the rounding point, so such a fault counts only at the other angles. With
+the vectors at the rounding point taken out, the generator stopped with 24 of the 64 correction-bit
+faults unseen after butterfly 1 at 256 points, and none of the 4,368 vectors left there caught mutant 4.
+
+The mutated copies were built in ``build/survivors`` and run with ``tests/unit/run_twiddle.sh``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Twiddle multiplier
+     - Mismatches in 28,408 products
+   * - As in ``rtl/``
+     - none
+   * - Mutant 4, in ``u_twiddle1`` at 256 points only
+     - 87, all among the 6,168 products after butterfly 1 at 256 points
+   * - The same change in every multiplier
+     - 87, 72, 32, 32, 33 and 0 after butterflies 1, 3 and 5 at 256 and then at 128 points
+
+Each of the 87 products is one LSB high, with its sum 1 or 2 below the rounding point, and the
+generator's fault model predicts exactly these 87.
+
 Four-state simulation and layout checks
 ---------------------------------------
 
@@ -802,14 +897,13 @@ The following are not checked by the top-level bench, or only in part:
 * Impulses through the delay lines (R2) and a noise-only ring fit (R17) are left to the unit benches. The
   four-state walk on an unloaded table (R16) is the ``+classify`` run of the four-state simulation, which
   passes on the routed netlist of run ``signoff-03`` but is not repeated by ``make signoff``.
-* In run ``signoff-06`` mutants 0, 4, 5, 12, 90, 96, 103, 105 and 106 survive (26 of 30 and 15 of 20
-  control caught, above both bars). Mutants 4, 5, 12, 96, 103 and 105 are not among those that the
-  Mutants section describes, and no test has been added for them yet: a twiddle
-  correction bit, the ring fitter's clock-gate enable, a divider result bit, the ring node's window
-  command, the histogram's read enable and the spectral estimator's scan state. Earlier, mutants 0, 6,
-  90, 97, 106 and 107 survived, for the reasons given under Mutants. No test at the ports
-  can catch them. Of the pipelined units' draw, mutant 13 (the divider) is caught only by the divider's
-  unit testbench, and mutant 106 (the spectral estimator's carry) is equivalent.
+* In run ``signoff-06`` mutants 0, 4, 5, 12, 90, 96, 103, 105 and 106 survive the top-level bench (26 of
+  30 and 15 of 20 control caught, above both bars). Only mutant 4, a twiddle correction bit, is new. It
+  changes a result register only in ``qpsk_r160`` started on an odd frame, which no run plays, and the
+  twiddle multiplier's unit testbench catches it. The others are the third draw's survivors under the
+  same numbers, which the Mutants section explains. Mutant 12 (the divider) is caught only by the
+  divider's unit testbench, mutant 106 (the spectral estimator's carry) is equivalent, and no test at the
+  ports can catch the other six.
 * Two probes of the model found rate misses that no case covers: BPSK at 56 bins gives ``RATE_BIN`` 4,
   and QPSK at 20 bins with roll-off 0.25 gives bin 7 or no line at all. The first rate cases were chosen
   among signals whose line the line search finds (roll-off 0.35 and above, not BPSK). Even at 0.35 it
