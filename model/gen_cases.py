@@ -187,22 +187,27 @@ def generate(out_dir, only=None):
             write_words(os.path.join(out_dir, f"{name}.stim.hex"),
                         [(a & 0xFFF) << 12 | (b & 0xFFF) for a, b in zip(i, q)] + [END_MARK], 6)
 
-        # Does the model itself classify the signal as its truth?
-        class_word = results[0][0]
-        rate_bin = results[0][1 + RATE_BIN]
-        line = f"{name}: CLASS 0x{class_word:04x} RATE_BIN {rate_bin} FLAGS 0x{results[0][16]:x}"
-        if true_format is not None and (class_word & 0xF) != true_format:
-            problems.append(f"{name}: model gives format {class_word & 0xF}, the signal is {true_format}")
+        # Does the model itself classify the signal as its truth, at both starts?
+        line = name + ":"
+        for start, result in zip(("even", "odd"), results):
+            class_word = result[0]
+            rate_bin = result[1 + RATE_BIN]
+            where = f"{name}, {start} start"
+            line += f" {start} CLASS 0x{class_word:04x} RATE_BIN {rate_bin} FLAGS 0x{result[16]:x},"
+            if true_format is not None and (class_word & 0xF) != true_format:
+                problems.append(f"{where}: model gives format {class_word & 0xF}, the signal is {true_format}")
+            if rate_missed:
+                if nominal_rate is not None and abs(rate_bin - nominal_rate) <= 1:
+                    problems.append(f"{where}: listed as a rate miss, but the model gives RATE_BIN {rate_bin}")
+            else:
+                if rate_judged and (class_word >> 4 & 0xF) != rate_class(nominal_rate):
+                    problems.append(f"{where}: model gives rate class {class_word >> 4 & 0xF}, "
+                                    f"expected {rate_class(nominal_rate)}")
+                if nominal_rate is not None and abs(rate_bin - nominal_rate) > 1:
+                    problems.append(f"{where}: model gives RATE_BIN {rate_bin}, the symbol rate is {nominal_rate}")
+        line = line.rstrip(",")
         if rate_missed:
             line += " (listed rate miss)"
-            if nominal_rate is not None and abs(rate_bin - nominal_rate) <= 1:
-                problems.append(f"{name}: listed as a rate miss, but the model gives RATE_BIN {rate_bin}")
-        else:
-            if rate_judged and (class_word >> 4 & 0xF) != rate_class(nominal_rate):
-                problems.append(f"{name}: model gives rate class {class_word >> 4 & 0xF}, "
-                                f"expected {rate_class(nominal_rate)}")
-            if nominal_rate is not None and abs(rate_bin - nominal_rate) > 1:
-                problems.append(f"{name}: model gives RATE_BIN {rate_bin}, the symbol rate is {nominal_rate}")
         print(line)
 
     for problem in problems:
