@@ -72,6 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=rates",
+      "+test=rates_odd",
       "+test=levels",
       "+test=phase",
       "+test=stream",

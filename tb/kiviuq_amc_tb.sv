@@ -186,6 +186,7 @@ module kiviuq_amc_tb;
   logic [23:0] stim[STIM_LENGTH + 1];
   bit stream_on = 0;
   int stream_index = 0;
+  int stream_first = 0;
   int stream_stop = 0;
   int gap_percent = 0;
   int gap_at = NONE;
@@ -287,7 +288,7 @@ module kiviuq_amc_tb;
       valid = 1'b1;
       sync = (stream_index % FFT_POINTS == 0) || (stream_index == sync_extra_at);
       taken = core_domain_n === 1'b1;
-      if (taken && sync && (!grid_known || grid_count == 0 || sync_restarts || stream_index == 0)) begin
+      if (taken && sync && (!grid_known || grid_count == 0 || sync_restarts || stream_index == stream_first)) begin
         grid_known = 1;
         grid_count = 0;
       end
@@ -323,11 +324,12 @@ module kiviuq_amc_tb;
     repeat (cycles) @(negedge ring_clk);
   endtask
 
-  // Starts the stimulus at index 0 on a grid restart and plays `length` samples.
-  task automatic stream_start(int length, int gaps);
+  // Starts the stimulus at index `first` on a grid restart and plays `length` samples.
+  task automatic stream_start(int length, int gaps, int first = 0);
     @(negedge clk);
-    stream_index = 0;
-    stream_stop = length;
+    stream_index = first;
+    stream_first = first;
+    stream_stop = first + length;
     gap_percent = gaps;
     stream_on = 1;
   endtask
@@ -712,6 +714,10 @@ module kiviuq_amc_tb;
   longint done_cycle_high;
   logic [31:0] last_status;
 
+  // Stimulus frame that classify_begin plays first after the pause. The collection must begin on it,
+  // and its parity selects the expected result set.
+  int start_frame = 0;
+
   task automatic read_results();
     for (int k = 0; k < result_count; k++) reg_read(result_address(k), results[k]);
   endtask
@@ -767,12 +773,12 @@ module kiviuq_amc_tb;
   endfunction
 
   // Checks the results against the model, and the classes and rate bin against the signal's truth.
-  // Parity 0 means the collection began on the first sample after the pause; with continuous
-  // streaming either parity is a legal start.
+  // After a pause the collection must begin on start_frame; with continuous streaming either parity
+  // is a legal start.
   task automatic check_case_body(string name, bit either_parity, output int parity, input logic [31:0] flags_extra = 0);
-    int even;
-    int odd;
-    parity = 0;
+    int wanted;
+    int other;
+    parity = start_frame;
     if (!case_loaded) begin
       fail({"no expected results for ", name});
       return;
@@ -783,16 +789,16 @@ module kiviuq_amc_tb;
       return;
     end
     read_results();
-    even = compare_results(0, 0, flags_extra);
-    odd = compare_results(1, 0, flags_extra);
-    if (even == 0) parity = 0;
-    else if (odd == 0 && either_parity) parity = 1;
-    else if (odd == 0) begin
+    wanted = compare_results(start_frame, 0, flags_extra);
+    other = compare_results(1 - start_frame, 0, flags_extra);
+    if (wanted == 0) parity = start_frame;
+    else if (other == 0 && either_parity) parity = 1 - start_frame;
+    else if (other == 0) begin
       fail({name, ": results match a collection that began one frame late"});
-      parity = 1;
+      parity = 1 - start_frame;
     end else begin
-      parity = (either_parity && odd < even) ? 1 : 0;
-      fail($sformatf("%s: %0d result registers differ from the model", name, parity ? odd : even));
+      parity = (either_parity && other < wanted) ? 1 - start_frame : start_frame;
+      fail($sformatf("%s: %0d result registers differ from the model", name, parity == start_frame ? wanted : other));
       void'(compare_results(parity, 1, flags_extra));
     end
 
@@ -857,7 +863,7 @@ module kiviuq_amc_tb;
       fail($sformatf("%s: STATUS 0x%02h after START", name, status));
     while (cycle < start_cycle + 600) @(negedge clk);
     sync_extra_at = sync_extra;
-    stream_start(stop_after, gaps);
+    stream_start(stop_after, gaps, start_frame * FFT_POINTS);
   endtask
 
   task automatic classify_finish_body(string name, int watch = NONE);
@@ -1147,6 +1153,14 @@ module kiviuq_amc_tb;
     classify("qpsk_r64_a20", parity);
     classify("qpsk_r160", parity);
     classify("qpsk_r160_a20", parity);
+  endtask
+
+  // The same cases with every collection beginning on stimulus frame 1. Some rounding faults in the
+  // FFT reach a result register at one start parity only, such as a twiddle correction bit after
+  // butterfly 1 that moves LINE_STRENGTH of qpsk_r160 at an odd start alone.
+  task automatic run_rates_odd();
+    start_frame = 1;
+    run_rates();
   endtask
 
   // R3 and R5: one-bin input with exact histogram counts, a full-scale tone, a weak signal
@@ -1782,6 +1796,7 @@ module kiviuq_amc_tb;
     case (name)
       "workload": run_workload();
       "rates": run_rates();
+      "rates_odd": run_rates_odd();
       "levels": run_levels();
       "phase": run_phase();
       "stream": run_stream();
