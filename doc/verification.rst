@@ -63,6 +63,11 @@ first frame changes the spectra. The generator therefore writes the expected res
 and the workload run accepts either. The phase ramps in the cases are whole multiples of 256, which keeps
 the phase histogram independent of the start as well.
 
+``test=rates_odd`` pauses in the same way but resumes at the first sample of stimulus frame 1, with
+``in_sync``. Each of its collections must therefore begin on an odd frame and give the odd-start result
+set, and a set that matches the even start is reported as a late start. A rounding fault in the FFT can
+move a result register at one parity only (mutant 4 under Mutants is one).
+
 Model and cases
 ---------------
 
@@ -81,7 +86,11 @@ model.
 
    python3 model/gen_cases.py
 
-The generator is deterministic, so a second run must leave ``tests/cases`` unchanged.
+The generator is deterministic, so a second run must leave ``tests/cases`` unchanged. It also holds the
+model's own classes and rate bin to each signal's truth, for a start on an even and on an odd frame, and
+prints every miss. With ``qpsk_r64_a20`` taken off the list of rate misses by a scratch script in
+``build/survivors``, it printed the rate class and the ``RATE_BIN`` as misses for both starts (bin 41 at
+the even start and 0 at the odd one).
 
 Each case has a stimulus file (``NAME.stim.hex``, I and Q in 24 bits) and an expected file
 (``NAME.expect.hex``). The expected file holds, in 32-bit words:
@@ -220,6 +229,10 @@ Sign-off runs the bench once for each entry of ``bench.plusargs`` in ``design.js
        the matching ramp, then QPSK at 64 bins and roll-off 0.2 (listed miss), at 160 bins and roll-off
        0.35 (bin 160 through the fold) and at 160 bins and roll-off 0.2 (listed miss)
      - R1, F3, F5
+   * - ``test=rates_odd``
+     - The six classifications of ``test=rates``, each collection beginning on stimulus frame 1, against
+       the odd-start results
+     - R1, F3, F5
    * - ``test=levels``
      - The constant input with every nonzero histogram and spectrum word read back exactly, the full-scale
        tone with its saturation flag, and the -20 dBFS signal without one
@@ -330,6 +343,10 @@ With the reset synchronizers asserting on their clock (F6), the ring node's chan
 reset sweeps, the check passed every run in two runs, with 17.6 and 16.5 s of simulation together
 (``results_copy`` 3.8 and 2.9 s, ``phase`` 2.8 and 2.6 s, ``reset_core`` 2.0 and 1.4 s, ``reset_ring`` 1.6
 and 1.8 s), and took 22 and 20 s.
+With ``test=rates_odd`` added, the same command with ``-j 2`` (run ``bench-odd``, made twice) passed all
+eleven runs both times, with 20.0 and 15.3 s of simulation together (``rates_odd`` 2.3 and 2.0 s,
+``results_copy`` 3.0 and 2.8 s), and took 35 and 29 s with the build. It gave the four figures above
+unchanged.
 
 The reset runs were also built from the present bench on the RTL as it stood before F6, with both reset
 synchronizers asserting at once, in the same way as the sign-off bench check builds them. The other eight
@@ -582,7 +599,7 @@ third draw's under the same numbers. Mutant 4 is new:
      - Unit testbench
    * - 4
      - ``u_fft.u_twiddle1``, ``re_negative[2]`` stuck at 1 in the AND term of ``re_correction[3]``
-     - survived
+     - survived in ``signoff-06``, caught by ``test=rates_odd``
      - caught
 
 In the twiddle multiplier after butterfly 1, ``re_correction[3]`` then follows the sine row of Booth
@@ -622,7 +639,40 @@ products leave every bin as it was. The bench reads spectrum words only after th
 (every nonzero word, where no product moves), and none of the changed words is read. The one result
 register that moves belongs to ``qpsk_r160`` started on an odd frame. ``test=rates`` pauses the stream
 before every case, so that case always starts on an even frame, where ``LINE_STRENGTH`` stays at 0x3F0.
-The mutant therefore reaches the ports, but in no run of the bench.
+The mutant therefore reached the ports, but in no run of the bench of ``signoff-06``.
+
+``test=rates_odd`` now plays the six rate cases from stimulus frame 1 against the odd-start results, which
+the generator already wrote. We built the top-level bench with Verilator (``--binary --timing``, as
+sign-off's bench check does), once on ``rtl/`` and once on a copy of it in ``build/survivors`` with mutant
+4's change, and ran it directly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Run
+     - ``rtl/``
+     - Mutant 4
+   * - ``test=rates_odd``
+     - PASS, ``LINE_STRENGTH`` of ``qpsk_r160`` 0x591, every case at start parity 1
+     - FAIL, 2 errors, both on ``qpsk_r160``, whose ``LINE_STRENGTH`` reads 0x595
+   * - ``test=rates``
+     - PASS
+     - PASS
+
+.. code-block:: text
+
+   ERROR 1490403.7 ns [rates_odd] qpsk_r160: 1 result registers differ from the model
+   ERROR 1490403.7 ns [rates_odd] FEATURE6: expected 0x00000591, got 0x00000595
+
+This is the one change that the model predicted, and the other five cases of the run pass on the mutated
+copy. Each run took 2.0 to 3.0 s of simulation. To see the start check itself fail, we swapped the two
+result sets of ``qpsk_r160`` in a copy of the cases, and ``test=rates_odd`` on ``rtl/`` ended in BENCH FAIL
+with ``qpsk_r160: results match a collection that began one frame late``.
+
+The mutants check has not been run through sign-off since the run was added, so the figures of
+``signoff-06`` above (26 of 30 and 15 of 20 in control logic) are still the latest, and coverage has not
+been run again either.
 
 The twiddle multiplier now has a unit testbench of its own (``tb/unit/twiddle_tb.sv``, run by
 ``tests/unit/run_twiddle.sh`` within ``make unit``). It drives the six multipliers that the FFT
@@ -899,8 +949,9 @@ The following are not checked by the top-level bench, or only in part:
   passes on the routed netlist of run ``signoff-03`` but is not repeated by ``make signoff``.
 * In run ``signoff-06`` mutants 0, 4, 5, 12, 90, 96, 103, 105 and 106 survive the top-level bench (26 of
   30 and 15 of 20 control caught, above both bars). Only mutant 4, a twiddle correction bit, is new. It
-  changes a result register only in ``qpsk_r160`` started on an odd frame, which no run plays, and the
-  twiddle multiplier's unit testbench catches it. The others are the third draw's survivors under the
+  changes a result register only in ``qpsk_r160`` started on an odd frame. ``test=rates_odd``, added
+  since, plays that case and catches it, and so does the twiddle multiplier's unit testbench. The mutants
+  check has not been repeated with the new run. The others are the third draw's survivors under the
   same numbers, which the Mutants section explains. Mutant 12 (the divider) is caught only by the
   divider's unit testbench, mutant 106 (the spectral estimator's carry) is equivalent, and no test at the
   ports can catch the other six.
