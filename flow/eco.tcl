@@ -20,6 +20,121 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
+# Register tree delay chain
+# The tree builder pads the free-running register tree with a chain of delay buffers at its root to
+# match the gated branches, which it judges with placement estimates. Routed and extracted, that tree
+# came 0.46 ns after the gated registers' mean (run eco-06), and the west port registers on it 0.501 ns
+# after the mean of all registers against the 0.5 ns port skew limit (run signoff-06). Buffers come out of the
+# chain's head end, the fewest that bring every port register of clk within 0.35 ns of the mean at
+# the slow corner. The other 0.15 ns is left for the clock nets' new routes and for sign-off's
+# undivided arrivals. Each buffer taken out costs fast-corner hold on paths from the register tree into
+# the gated branches, which the hold repair below makes up.
+set head_net [$block findNet clk_trunk_band]
+set regs_net [$block findNet clk_trunk_band_regs]
+if {$head_net eq "NULL" || $regs_net eq "NULL"} {
+  error "ECO: clock nets clk_trunk_band and clk_trunk_band_regs not found"
+}
+set chain {}
+set net [[[$regs_net getFirstOutput] getInst] findITerm A]
+set net [$net getNet]
+while {$net ne $head_net} {
+  set driver [[$net getFirstOutput] getInst]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    error "ECO: the register tree's root chain has a branch at [$net getName]"
+  }
+  set chain [linsert $chain 0 $driver]
+  set net [[$driver findITerm A] getNet]
+}
+
+proc ::amc::pin_arrival {inst pin} {
+  get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise
+}
+
+# Registers of clk, the free-running ones among them, and those on port paths
+set free [dict create]
+set frontier [list $regs_net]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend next $out
+        }
+      } else {
+        dict set free [$inst getName] 1
+      }
+    }
+  }
+  set frontier $next
+}
+proc ::amc::db_name {pin} {
+  [[sta::sta_to_db_pin $pin] getInst] getName
+}
+set registers [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin is_register_clock] && "clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    dict set registers [::amc::db_name $pin] [get_property $pin arrival_max_rise]
+  }
+}
+# The resets are asynchronous and reach only their synchronizers.
+set inputs [lmap port [all_inputs -no_clocks] {expr {[get_name $port] in {rst_n ring_rst_n} ? [continue] : $port}}]
+set port_registers [dict create]
+foreach path [sta::find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [::amc::db_name [get_property $path endpoint]] 1
+}
+foreach path [sta::find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 100] {
+  dict set port_registers [::amc::db_name [get_property $path startpoint]] 1
+}
+set port_registers [lmap name [dict keys $port_registers] {expr {[dict exists $registers $name] ? $name : [continue]}}]
+set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+set share [expr {double([llength [lmap name [dict keys $registers] {expr {[dict exists $free $name] ? 1 : [continue]}}]]) \
+  / [dict size $registers]}]
+
+# Port skew for each number of buffers taken out
+set removed 0
+set shift 0.0
+set best ""
+for {set count 0} {$count <= [llength $chain]} {incr count} {
+  set skew 0.0
+  foreach name $port_registers {
+    set early [expr {[dict exists $free $name] ? $shift : 0.0}]
+    set skew [expr {max($skew, abs([dict get $registers $name] - $early - ($mean - $share * $shift)))}]
+  }
+  utl::report [format "ECO: %d chain buffers out, port skew %.3f ns" $count $skew]
+  if {$best eq "" || $skew < $best} {
+    set best $skew
+    set removed $count
+  }
+  if {$skew <= 0.35 || $count == [llength $chain]} {
+    break
+  }
+  set buffer [lindex $chain $count]
+  set shift [expr {$shift + [::amc::pin_arrival $buffer X] - [::amc::pin_arrival $buffer A]}]
+}
+if {$removed} {
+  set keep [lindex $chain $removed]
+  set input [$keep findITerm A]
+  $input disconnect
+  foreach buffer [lrange $chain 0 [expr {$removed - 1}]] {
+    set out [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+  }
+  $input connect $head_net
+}
+utl::report [format "ECO: %d of %d delay buffers taken out of the register tree's root chain, %d port registers,\
+  %.1f%% of the registers free-running" $removed [llength $chain] [llength $port_registers] [expr {100 * $share}]]
+report_worst_slack -max
+report_worst_slack -min
+
 # Cells as they stand, so that the touched nets can be found afterwards
 set before [dict create]
 foreach inst [$block getInsts] {
