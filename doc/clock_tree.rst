@@ -106,9 +106,19 @@ register tree, whose latency is mostly the delay chain and its own cells, only 0
 chain at its root came out too long (run ``chains-01``). The tree is now built with clock wires estimated
 as Metal4 (``flow/trunk.tcl``). On the same placement that took the builder from 48 to 41 delay buffers
 and the root chain from 12 to 10, and the register tree's lead over the gated branches at global route
-from about 1.07 ns to 0.55 to 0.70 ns (``chains-01``, T3 and T4). The rest of the lead is still there; a
-chain trimmed to the arrivals at global route has not been tried, since the tree's buffers cannot be
-removed in that session.
+from about 1.07 ns to 0.55 to 0.70 ns (``chains-01``, T3 and T4). The rest of the lead is still there
+after routing. On the extracted database of ``eco-06`` the 1,190 free-running registers came 0.46 ns
+after the mean of the 10,330 gated ones, and the west port registers 0.501 ns after the mean of all
+registers, against the port skew limit of 0.5 ns.
+
+The timing ECO therefore trims the root chain to the extracted arrivals (``flow/eco.tcl``). It takes out
+the fewest buffers from the chain's head end that bring every port register of ``clk`` within 0.35 ns
+of the mean at slow, or the number that gives the least skew. Each buffer is worth about 0.1 ns. On the
+routed database of ``signoff-06`` it took out 3 of the 12, which brought the port skew to 0.359 ns, now
+set by the early gated port registers of ``u_hist`` (run ``eco-07``). Taking out more would only move
+the skew to the early side and cost hold at fast on the paths from the register tree into the gated
+branches: with 4 buffers zeroed, 102 endpoints missed hold by up to 0.10 ns before repair. The tree step
+cannot do this itself, since its placement estimates misjudge the gated branches' wires.
 
 .. list-table:: ``clk`` arrival by branch, slow corner, ``signoff-03`` database with sign-off's extraction
    :header-rows: 1
@@ -169,8 +179,8 @@ worst hold path, from the gated ``u_ring_fit.radii[8]`` to the free-running ``u_
 whose capture clock is 0.25 ns later at fast. Hold repair pads it to +0.019 ns. It also sets the recovery
 paths from the reset register ``u_core_reset.held`` on the late free-running tree to the earlier
 ``u_ring_fit`` registers, with 0.23 ns of slack, and at the tree step the enable path of the ``u_hist``
-gate. A chain trimmed to the measured arrivals after the tree is complete would narrow the
-spread, but it moves hold and setup in opposite directions on these crossings and has not been tried.
+gate. The ECO's trim of the root chain (above) narrows this spread by about 0.3 ns and moves hold and
+setup in opposite directions on these crossings, which the ECO's hold repair then makes up.
 
 SRAM clocks
 -----------
