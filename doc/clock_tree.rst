@@ -179,7 +179,7 @@ worst hold path, from the gated ``u_ring_fit.radii[8]`` to the free-running ``u_
 whose capture clock is 0.25 ns later at fast. Hold repair pads it to +0.019 ns. It also sets the recovery
 paths from the reset register ``u_core_reset.held`` on the late free-running tree to the earlier
 ``u_ring_fit`` registers, with 0.23 ns of slack, and at the tree step the enable path of the ``u_hist``
-gate. The ECO's trim of the root chain (above) narrows this spread by about 0.3 ns and moves hold and
+gate. The ECO's trim of the root chain (above) brings the register tree about 0.3 ns closer to the gated branches. It moves hold and
 setup in opposite directions on these crossings, which the ECO's hold repair then makes up.
 
 SRAM clocks

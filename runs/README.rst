@@ -337,6 +337,16 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      - 0
      -
      -
+   * - signoff-07
+     - base_eco
+     - clean ``make signoff``, SIGNOFF PASS
+     - 0.054
+     - 0
+     - 0.023
+     - 0
+     - 0
+     - 1,651,919
+     - 88,255
 
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
@@ -372,8 +382,9 @@ so the rows compare flows only roughly. The records:
 - ``signoff-06.rst``: a clean ``make signoff``, SIGNOFF OPEN on one setup path and the port skew; the release 1.0 run
 - ``eco-06.rst``: the global-route step's rebuffer chains removed in the ECO
 - ``eco-07.rst``: the register tree's root delay chain trimmed in the ECO to the extracted arrivals
+- ``signoff-07.rst``: a clean ``make signoff`` with that ECO, SIGNOFF PASS
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its row is that of
-``signoff-06``.
+``signoff-07``.
 
 Pictures (``place-NN.png``) are made by ``make flow-picture`` from each run's placed database.

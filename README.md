@@ -9,14 +9,14 @@ loaded over the register ring to a format class and a rate class. It is one flat
 IHP SG13G2 at 137 MHz under a long-life grade (7% aging derate, 1.0 ns and 0.4 ns transition limits,
 double-width clock trunks), with seven SRAM macros.
 
-![Routed design, run signoff-06](runs/signoff-06.png)
+![Routed design, run signoff-07](runs/signoff-07.png)
 
-The design is **not signed off**. Release 1.0 is the database of run `signoff-06`, a `make signoff` from a
-clean checkout of commit `158698a` (`FLOW_CORES=12 CORES=12`), judged at commit `9c85982`, which only
-adds the pending rows of that run (see the run record). Sign-off gives **SIGNOFF OPEN**: 27 checks pass,
-DRC and LVS among them, and two are open with their rows in `signoff/pending`. One setup path misses by
-0.113 ns and the clock's port skew is 1.4 ps over its 0.5 ns. The project's own grade check still finds
-clock wire on the wrong layers. The release note is `runs/release-1.0.rst`.
+The design is **signed off**: run `signoff-07`, a `make signoff` in a clean clone at commit `69ed882`
+(`FLOW_CORES=12 CORES=12`), gives **SIGNOFF PASS** with 29 checks passed, DRC and LVS among them. The
+clone's stages before the ECO were built from commit `31d6ac5`. At `69ed882` synthesis ran again and
+wrote the same netlist, so the later stages up to the ECO were up to date (see the run record). The project's own grade check still finds clock wire on the wrong layers, which stands in
+`signoff/pending` as the project's own rows (see below). The run record is `runs/signoff-07.rst`.
+Release 1.0 (`runs/release-1.0.rst`, tag `v1.0`) was the earlier, open database of `signoff-06`.
 
 The RTL was frozen at commit `d4c89df`. Its synthesis gives 1,218,170 um² of cells, which at 52%
 utilization with the macros gives a die of 2,412.96 x 1,508.22 um (1.6:1) and a core of 2,392.80 x
@@ -26,34 +26,35 @@ a constant are written as constants for the rtl check. The outline is as it was.
 
 ## Targets and results
 
-Every figure is from run `signoff-06` (flow of commit `158698a`, sign-off at `9c85982`).
+Every figure is from run `signoff-07` (commit `69ed882`).
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, setup, slow corner, derated | 7.30 ns, WNS >= 0 | -0.113 ns, 1 of 24,878 endpoints (FFT delay memory's read register to the first butterfly) |
-| Hold, every corner, both modes | >= 0 | met, worst +0.055 ns (fast) |
-| Transition and load | 1.0 ns data, 0.4 ns clock, Liberty's loads | met |
-| Clock pin slew at typical | 150 ps | met, worst 38.3 ps |
-| Port skew at port registers, `clk` | 0.5 ns | 0.501 ns at slow in `func` (4 of 68 port registers over); met at typical and fast |
+| Core clock, setup, slow corner, derated | 7.30 ns, WNS >= 0 | met, worst +0.054 ns (spectral estimator's `total` to `moment`) |
+| Hold, every corner, both modes | >= 0 | met, worst +0.023 ns (fast) |
+| SRAM read paths, slow | met | worst +0.086 ns (tree table `A_DOUT[29]`) |
+| Transition and load | 1.0 ns data, 0.4 ns clock, Liberty's loads | met, worst 0.877 ns and 51.0 fF |
+| Clock pin slew at typical | 150 ps | met, worst 38.0 ps |
+| Port skew at port registers, `clk` | 0.5 ns | met, 0.359 ns at slow (0 of 68 port registers over) |
 | Register ring clock | 50 ns | met |
 | Classification from 64 + 64 frames | <= 40,000 cycles | 36,682 (bench `test=workload`) |
 | Frame interval | <= 256 cycles | 256 |
 | Samples per 1,000 cycles | >= 1,000 | 1,000 |
 | West-in to east-out latency | fixed, <= 4 cycles | 3 |
-| Placed standard cells | about 86,700 planned (first estimate 31,000; 64,621 after synthesis in synth-01) | 88,425 and 7 macros |
-| Utilization | 52% at the floorplan | 64.2% routed |
+| Placed standard cells | about 86,700 planned (first estimate 31,000; 64,621 after synthesis in synth-01) | 88,255 and 7 macros |
+| Utilization | 52% at the floorplan | 64.1% routed |
 | Die outline | 1.6:1, at most 3,640,000 um² | 2,412.96 x 1,508.22 um (3,639,275 um²) |
-| Clock trunks on Metal4 and Metal5, double width; leaves below | all trunk and leaf nets | rule on all 604 trunk nets; 5,459 um of trunk wire below Metal4 on 37 nets; 17 of 1,636 leaf nets on Metal4 or above (own grade check) |
+| Clock trunks on Metal4 and Metal5, double width; leaves below | all trunk and leaf nets | rule on all 601 trunk nets; 6,015 um of trunk wire below Metal4 on 41 nets; 13 of 1,636 leaf nets on Metal4 or above (own grade check, pending) |
 | Full scan, 8 balanced chains | within one flop | 8 x 1,530 flops; chain check, shift simulation and four-state simulation pass |
-| Clock measurement (own) | every sink within the grade, SRAM clocks ahead of their read registers | passes on the database; its rejection of a damaged copy failed in the run (see `runs/signoff-06.rst`) |
+| Clock measurement (own) | every sink within the grade, SRAM clocks ahead of their read registers | passes, and rejects the damaged copy |
 | Hand-off views | build and load together | 31 of 31 items, truncated LEF rejected |
 | Routing, antennas, LVS | clean | clean, LVS 11 of 11 |
 | DRC | no violation | none |
-| Static IR drop | 3% per rail | 0.051% at 85.1 mW |
-| rtl and equiv checks | every register proved or on random cycles | pass, 38 of 40,105 points on random cycles |
-| Bench on RTL and netlist | every run passes | 14 of 14, gate-level 20 of 20 |
+| Static IR drop | 3% per rail | 0.051% at 85.0 mW |
+| rtl and equiv checks | every register proved or on random cycles | pass, 38 of 13,101 registers' next states on random cycles |
+| Bench on RTL and netlist | every run passes | 15 of 15 (11 runs), gate-level 22 of 22 |
 | Coverage | 90% lines and branches | 99.2% lines, 97.3% branches |
-| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 15 of 20 control |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 15 of 20 control |
 
 The run records in `runs/` give each run's reports and pictures.
 
@@ -65,20 +66,21 @@ and `shift`, and the flow from synthesis to GDS on the designed floorplan: scan 
 the clock trunk and tree, routing with antenna repair, fill, and a timing ECO stage on the routed
 database that reads sign-off's own extraction (`flow/`). `make handoff` builds the views for chip
 integration (GDS, abstract LEF, Liberty per mode and corner, netlists, SPEF and SDC) and reads them back
-together. `doc/integration.rst` gives their use and the figures of `signoff-06`.
+together. `doc/integration.rst` gives their use and the figures of `signoff-07`.
 
-Open, each listed with its figure in `signoff/pending`:
+Closed since release 1.0, in `signoff-07`: setup, after the ECO removes the rebuffer chains of the
+global-route step (`eco-06`), and the port skew, after the ECO trims the register tree's root delay
+chain to the extracted arrivals (`eco-07`).
 
-- Setup -0.113 ns in the release, on one path through a chain of 30 rebuffer cells that the global-route
-  step's repair leaves, with 1.1 ns of clock skew against it. Since the release the ECO removes those
-  chains, and on the release's routed database setup is then met at +0.063 ns with hold at +0.052 ns
-  (run `eco-06`, timing and electrical only). No whole `make signoff` has used that ECO yet, and its
-  pending row is gone, since nothing fails under it there.
-- Port skew 0.501 ns at slow on the west port registers, for the same clock reason.
-- Trunk wire below Metal4 (5,459 um on 37 nets) and 17 leaf clock nets on Metal4 or above, since the ECO
-  routes every clock net again on its own guides.
-- The four-state walk on an unloaded table passes on the netlist of `signoff-03` but is not part of
-  `make signoff`.
+Open:
+
+- Trunk wire below Metal4 (6,015 um on 41 nets) and 13 leaf clock nets on Metal4 or above, since the ECO
+  routes every clock net again on its own guides. These are the project's own rows in `signoff/pending`.
+  Three ways of holding the layers through the ECO were tried (`grade-01`, `signoff-04`, `eco-04`), and
+  the installed router kept none of them.
+- The four-state walk on an unloaded table (`+classify`) passed on the netlist of `signoff-03` but fails
+  on that of `signoff-07`, with every result unknown. It is not part of `make signoff`. The verification
+  page gives what is known of the cause.
 - The line search at roll-offs of 0.25 and below, and rates from 128 to about 140 bins (design review F1,
   F3, F5).
 
