@@ -670,9 +670,9 @@ copy. Each run took 2.0 to 3.0 s of simulation. To see the start check itself fa
 result sets of ``qpsk_r160`` in a copy of the cases, and ``test=rates_odd`` on ``rtl/`` ended in BENCH FAIL
 with ``qpsk_r160: results match a collection that began one frame late``.
 
-The mutants check has not been run through sign-off since the run was added, so the figures of
-``signoff-06`` above (26 of 30 and 15 of 20 in control logic) are still the latest, and coverage has not
-been run again either.
+In the draw of run ``signoff-07``, the first with ``test=rates_odd``, sign-off caught mutant 4, and the
+benches then catch 27 of 30 mutants over all modules and 15 of 20 in control logic. Lines stay at 99.2%
+and branches at 97.3% there. The survivors are 0, 5, 12, 90, 96, 103, 105 and 106, as above.
 
 The twiddle multiplier now has a unit testbench of its own (``tb/unit/twiddle_tb.sv``, run by
 ``tests/unit/run_twiddle.sh`` within ``make unit``). It drives the six multipliers that the FFT
@@ -947,12 +947,11 @@ The following are not checked by the top-level bench, or only in part:
 * Impulses through the delay lines (R2) and a noise-only ring fit (R17) are left to the unit benches. The
   four-state walk on an unloaded table (R16) is the ``+classify`` run of the four-state simulation, which
   passes on the routed netlist of run ``signoff-03`` but is not repeated by ``make signoff``.
-* In run ``signoff-06`` mutants 0, 4, 5, 12, 90, 96, 103, 105 and 106 survive the top-level bench (26 of
-  30 and 15 of 20 control caught, above both bars). Only mutant 4, a twiddle correction bit, is new. It
-  changes a result register only in ``qpsk_r160`` started on an odd frame. ``test=rates_odd``, added
-  since, plays that case and catches it, and so does the twiddle multiplier's unit testbench. The mutants
-  check has not been repeated with the new run. The others are the third draw's survivors under the
-  same numbers, which the Mutants section explains. Mutant 12 (the divider) is caught only by the
+* In run ``signoff-07`` mutants 0, 5, 12, 90, 96, 103, 105 and 106 survive the top-level bench (27 of
+  30 and 15 of 20 control caught, above both bars). They are the third draw's survivors under the same
+  numbers, which the Mutants section explains. Mutant 4, a twiddle correction bit, survived in
+  ``signoff-06`` and is caught since by ``test=rates_odd`` and by the twiddle multiplier's unit
+  testbench. Mutant 12 (the divider) is caught only by the
   divider's unit testbench, mutant 106 (the spectral estimator's carry) is equivalent, and no test at the
   ports can catch the other six.
 * Two probes of the model found rate misses that no case covers: BPSK at 56 bins gives ``RATE_BIN`` 4,
