@@ -330,7 +330,7 @@ From ``signoff run signoff/kiviuq_amc.toml --only lock,design,bench`` on the RTL
      - 4
      - cycles
 
-The figures are those of runs ``signoff-04``, ``signoff-05`` and ``signoff-06``, with the tree walk at four cycles a node.
+The figures are those of runs ``signoff-04`` to ``signoff-07``, with the tree walk at four cycles a node.
 Before that change ``classify_cycles`` read 36,677, and the bench saw DONE between 36,651 and 36,713
 cycles after ``START``, which bracketed the ``CYCLES`` value.
 All ten runs took 10.4 s of simulation together in one run and 11.9 s in the next, on a shared machine
