@@ -6,15 +6,17 @@ Liberty views at the derated slow and fast corners, final netlist, SPEF and SDC.
 channelizer and the demodulator's acquisition buffer with its long side running west to east. Samples
 enter on the west edge and leave on the east edge at the same height, and everything else (clocks,
 resets, the register ring and scan) is on the south edge. The die is a rectangle of 1.6:1, sized from the
-synthesized area, and measures 2,412.96 x 1,508.22 um in run ``signoff-06``.
+synthesized area, and measures 2,412.96 x 1,508.22 um in run ``signoff-07``.
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its power grid. The chip may
 route over the block only on TopMetal2, which is also where its supply straps cross the block.
 
-The block is not signed off. The views are built from the best routed database, which in run
-``signoff-06`` misses setup by 0.113 ns on one path inside the block and the port skew limit by 1.4 ps
-(*Kiviuq-AMC specification* and the README list every open miss). Every figure below names the run that
-gave it.
+The views are built from the final database of run ``signoff-07``, on which the sign-off command passes
+every check. Setup is met at +0.054 ns, and the port skew is 0.359 ns against its limit of 0.5 ns. The
+block is still not signed off, because the project's grade check finds clock wire on the wrong layers in
+that run (6,015 um of trunk wire below Metal4 on 41 nets, and 13 of 1,636 leaf nets on Metal4 or above).
+That miss lies inside the block's obstructions and changes none of the views. *Kiviuq-AMC
+specification* and the README list every open miss. Every figure below names the run that gave it.
 
 Pins and edges
 --------------
@@ -60,7 +62,7 @@ Pins and edges
      - 2.0 ns each way in ``shift``
 
 The sample pins are 0.8 x 0.3 um on Metal3, 8.4 um apart, so the west and east buses face each other
-across the block. In run ``signoff-06`` the 26 west pins span y = 611.52 to 821.52 um and the 27 east pins
+across the block. In run ``signoff-07`` the 26 west pins span y = 611.52 to 821.52 um and the 27 east pins
 y = 607.32 to 825.72 um. The 40 south pins are 0.3 x 0.8 um on Metal2, 4.8 um apart. ``rst_n`` and
 ``clk`` sit at the foot of the clock spine (x = 828.48 and 833.28 um), and the row from ``ring_rst_n``
 (x = 1,596.48 um) to ``scan_out[0]`` (x = 1,774.08 um) lies east of the south macros. The LEF gives every
@@ -74,13 +76,17 @@ budgets.
 Port budgets
 ~~~~~~~~~~~~
 
-The budgets count from the mean arrival of the clock at the block's port registers, not from the clock
-pin, so the chip must add the block's clock insertion delay (next section) when it checks them. The
-block keeps the rest of the cycle for itself. In run ``signoff-06`` the mean is 2.298 ns after the edge
-at the ``clk`` pin at the slow corner and 1.048 ns at the fast corner. The specification holds every
-port register's clock to within 0.5 ns of the mean. At the slow corner in ``func`` four of the 68 lie
-beyond that, the worst being ``u_ingress.west_valid`` at 2.799 ns (0.501 ns after the mean). This miss is
-open, but the budgets still hold, since the port slacks below count each register's own arrival.
+The budgets count from the mean arrival of the clock at the block's registers, not from the clock pin,
+so the chip must add the block's clock insertion delay (next section) when it checks them. The block
+keeps the rest of the cycle for itself. In run ``signoff-07`` the mean over the 11,508 ``clk`` registers
+is 2.270 ns after the edge at the ``clk`` pin at the slow corner and 1.036 ns at the fast corner. The
+specification holds every port register's clock to within 0.5 ns of the mean, and all 68 are within it
+at every corner. At the slow corner the latest is ``u_hist.u_amp_update.next_6[8]``, the last flop of
+scan chain 0, at 2.629 ns (0.359 ns after the mean), and the earliest is ``u_phase_stat.part_high_0[6]``,
+the first flop of chain 5, at 1.928 ns (0.342 ns before it). At the fast corner the early side sets the
+figure, with ``part_high_0[6]`` 0.161 ns before the mean. The sample registers lie well inside these
+ends, from 2.336 to 2.491 ns at the slow corner. The port slacks below count each register's own
+arrival.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +109,7 @@ open, but the budgets still hold, since the port slacks below count each registe
      - Shift at 25 MHz on both clock ports
 
 The hand-off reports (``reports/MODE_CORNER_ports.rpt``) give the slack of every port against these
-budgets with the grade applied. On the database of run ``signoff-06`` with its sign-off extraction the
+budgets with the grade applied. On the database of run ``signoff-07`` with its sign-off extraction the
 worst ports were these.
 
 .. list-table::
@@ -116,28 +122,28 @@ worst ports were these.
      - Hold slack, fast corner
    * - West samples
      - ``func``
-     - 1.841 ns (``in_q[9]``)
-     - 0.087 ns (``in_i[10]``)
+     - 1.587 ns (``in_q[9]``)
+     - 0.217 ns (``in_sync``)
    * - East samples
      - ``func``
-     - 2.249 ns (``out_frame``)
-     - 0.326 ns (``out_q[10]``)
+     - 2.552 ns (``out_frame``)
+     - 0.208 ns (``out_q[10]``)
    * - Ring input
      - ``func``
-     - 20.905 ns (``ring_in_data[2]``)
-     - 0.125 ns (``ring_in_valid``)
+     - 20.818 ns (``ring_in_data[2]``)
+     - 0.135 ns (``ring_in_valid``)
    * - Ring output
      - ``func``
-     - 26.746 ns (``ring_out_data[7]``)
-     - 0.239 ns (``ring_out_data[1]``)
+     - 26.756 ns (``ring_out_data[7]``)
+     - 0.230 ns (``ring_out_data[1]``)
    * - Scan input
      - ``shift``
-     - 35.300 ns (``scan_in[3]``)
-     - 0.099 ns (``scan_in[2]``)
+     - 35.324 ns (``scan_in[3]``)
+     - 0.074 ns (``scan_in[2]``)
    * - Scan output
      - ``shift``
-     - 36.035 ns (``scan_out[1]``)
-     - 0.083 ns (``scan_out[5]``)
+     - 36.107 ns (``scan_out[0]``)
+     - 0.094 ns (``scan_out[5]``)
 
 The hold margins are small because the budgets allow the chip a minimum delay of zero. A chip path that
 arrives early by more than these margins breaks hold in the block.
@@ -177,7 +183,7 @@ Insertion delay
 
 The chip's clock tree must balance the block's insertion delay, which is the arrival of the rising edge at
 the block's register and SRAM clock pins after the edge at its clock pin. The block's own measurement
-(``scripts/clock_measure.tcl`` on the database of run ``signoff-06``, with that run's sign-off extraction
+(``scripts/clock_measure.tcl`` on the database of run ``signoff-07``, with that run's sign-off extraction
 and the grade's derates) gave these figures.
 
 .. list-table::
@@ -191,35 +197,35 @@ and the grade's derates) gave these figures.
      - Skew
    * - ``clk``
      - slow
-     - 2.056 to 3.094 ns
-     - 2.484 ns
-     - 1.038 ns
+     - 2.060 to 2.845 ns
+     - 2.453 ns
+     - 0.786 ns
    * - ``clk``
      - fast
-     - 0.934 to 1.449 ns
-     - 1.130 ns
-     - 0.516 ns
+     - 0.935 to 1.300 ns
+     - 1.117 ns
+     - 0.364 ns
    * - ``ring_clk``
      - slow
-     - 1.040 to 1.089 ns
-     - 1.064 ns
-     - 0.048 ns
+     - 1.017 to 1.075 ns
+     - 1.048 ns
+     - 0.058 ns
    * - ``ring_clk``
      - fast
-     - 0.452 to 0.488 ns
-     - 0.469 ns
-     - 0.036 ns
+     - 0.436 to 0.486 ns
+     - 0.460 ns
+     - 0.050 ns
 
 The hand-off reports (``reports/MODE_CORNER_clocks.rpt``, same database and extraction, ports driven by
-``sg13g2_buf_4``) give the same late arrivals and add the early ones: 1.750 to 2.631 ns for ``clk`` and
-0.897 to 0.939 ns for ``ring_clk`` at the slow corner, and 0.799 to 1.241 ns and 0.391 to 0.423 ns at the
+``sg13g2_buf_4``) give the same late arrivals and add the early ones: 1.753 to 2.419 ns for ``clk`` and
+0.876 to 0.928 ns for ``ring_clk`` at the slow corner, and 0.800 to 1.114 ns and 0.377 to 0.421 ns at the
 fast corner. The Liberty views carry the insertion as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` of each clock pin, from an ideal edge at the pin: 1.698 and 3.034 ns for ``clk``
-and 0.660 and 0.821 ns for ``ring_clk`` at the slow corner, and 0.781 and 1.429 ns and 0.330 and 0.419 ns
-at the fast corner (run ``signoff-06``). The chip's tool should take the insertion from the views, which
-use the extraction. Note that the insertion falls by more than half from the slow to the fast corner. A
-chip tree balanced at one corner with cells that scale differently can therefore lose hold at the other,
-and the small hold margins of the west samples (0.087 ns) leave little room for that.
+``max_clock_tree_path`` of each clock pin, from an ideal rising edge at the pin: 1.701 and 2.785 ns for
+``clk`` and 0.644 and 0.814 ns for ``ring_clk`` at the slow corner, and 0.782 and 1.279 ns and 0.316 and
+0.418 ns at the fast corner (run ``signoff-07``). The chip's tool should take the insertion from the
+views, which use the extraction. Note that the insertion falls by more than half from the slow to the
+fast corner. A chip tree balanced at one corner with cells that scale differently can therefore lose hold
+at the other, and the small hold margins of the west samples (0.217 ns) leave little room for that.
 
 Resets
 ------
@@ -257,24 +263,24 @@ corner. The SRAM macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to them
 supply pins are the block's TopMetal1 stripes, which run north-south over the whole height of the block
 in ``VDD`` and ``VSS`` pairs, 4.0 um wide, every 75.6 um. Each stripe is a pin over its whole length,
 except the pair at the clock spine (``VSS`` at x = 829.1 um and ``VDD`` at x = 838.2 um in run
-``signoff-06``), which is cut into three segments. The LEF gives the exact shapes.
+``signoff-07``), which is cut into three segments. The LEF gives the exact shapes.
 
 We assume that the chip's TopMetal2 straps run east-west across the block, with a ``VDD`` strap and a
 ``VSS`` strap, each about 10 um wide, in every 151.2 um of height (twice the TopMetal1 pitch) or closer,
 the ``VSS`` strap half a pitch above the ``VDD`` one. The chip connects each strap through a TopVia2 array
 to every TopMetal1 pin of the same net that it crosses. These crossings are the block's feed points. On
-the database of run ``signoff-06`` they are 323 points on each net, where its 10 straps cross its
+the database of run ``signoff-07`` they are 323 points on each net, where its 10 straps cross its
 stripes, and ``scripts/power_sources.tcl`` writes them into the sign-off configuration.
 
 The static IR-drop limit of 3% on each rail is this level's share and is measured from the TopMetal1 pins
 down to the cell rails and the macro pins. At 1.20 V that is 36 mV. Fed at those points, the block
-dropped 0.61 mV (0.051%) on ``VDD`` and 0.58 mV (0.049%) on ``VSS`` at 85.1 mW in run ``signoff-06``.
+dropped 0.606 mV (0.0505%) on ``VDD`` and 0.582 mV (0.0485%) on ``VSS`` at 85.0 mW in run ``signoff-07``.
 The chip's drop from its pads through its straps to these pins adds to the block's, so the chip's total
-limit must cover both. For example, a chip that holds the total to 3% per rail has 2.949% on ``VDD`` and
-2.951% on ``VSS`` left for its own grid while the block stays at this run's drop, and nothing at all if
-the block uses its whole share. The chip should therefore budget the block's share explicitly. Note that
-the 85.1 mW rests on sign-off's simulation of the testbench without cell delays, which leaves out glitch
-power.
+limit must cover both. For example, a chip that holds the total to 3% per rail has 2.9495% on ``VDD``
+and 2.9515% on ``VSS`` left for its own grid while the block stays at this run's drop, and nothing at all
+if the block uses its whole share. The chip should therefore budget the block's share explicitly. Note
+that the 85.0 mW rests on sign-off's simulation of the testbench without cell delays, which leaves out
+glitch power.
 
 TopMetal2 carries no shape of the block. The load check of ``make handoff`` fails on any pin or
 obstruction of the LEF on TopMetal2.
@@ -283,7 +289,7 @@ Scan and test
 -------------
 
 The block has full scan in 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. In the listing of run
-``signoff-06`` every chain holds 1,530 flops, and the chain check reads the same lengths on that run's
+``signoff-07`` every chain holds 1,530 flops, and the chain check reads the same lengths on that run's
 final database. Chain 3 starts with the 732 ``ring_clk`` flops and passes to ``clk`` through the one
 lockup latch, ``scan_lockup_3_732``, a ``sg13g2_dllrq_1`` clocked by the ``ring_clk`` tree. The latch adds no shift cycle, so every chain ends on a
 ``clk`` flop. *Kiviuq-AMC scan* describes the order and the checks.
@@ -310,7 +316,7 @@ extraction and constraints of the sign-off run in ``build/signoff/kiviuq_amc``. 
 written in a session of its own, with only that corner's libraries loaded, because with several corners
 in one session the fast view gets the slow corner's clock-to-output. The make variables ``HANDOFF``,
 ``HANDOFF_ODB``, ``HANDOFF_GDS`` and ``HANDOFF_SIGNOFF`` point the step at other folders. The sizes below
-are from the views built on the database of run ``signoff-06`` with its sign-off outputs.
+are from the views built on the database of run ``signoff-07`` with its sign-off outputs.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +327,7 @@ are from the views built on the database of run ``signoff-06`` with its sign-off
      - Size
    * - ``kiviuq_amc.gds``
      - Layout, with the SRAMs and cells merged
-     - 118.6 MB
+     - 118.5 MB
    * - ``kiviuq_amc.lef``
      - Abstract: outline, pins, obstructions
      - 23 kB
@@ -339,16 +345,16 @@ are from the views built on the database of run ``signoff-06`` with its sign-off
      - 14.4 MB
    * - ``kiviuq_amc_slow_1p08V_125C.spef`` and the fast and typical files
      - Sign-off's extraction, one file per corner
-     - 98.9 MB each
+     - 98.8 MB each
    * - ``kiviuq_amc_func_slow.sdc`` and the other three
      - Each mode's constraints at each corner as sign-off applied them
-     - 38 to 75 kB
+     - 41 to 78 kB
    * - ``reports/``
      - Setup at the slow corner, hold at the fast corner, port budgets, transitions and clocks, by mode
      -
 
 The netlists leave out the fill cells, which have no signal pins. The kit's DRC deck found no violation
-on the GDS of run ``signoff-06``, though its density rules were not checked. The ``shift`` views differ
+on the GDS of run ``signoff-07``, though its density rules were not checked. The ``shift`` views differ
 from the ``func`` views in the reset ports, which ``func`` bounds as asynchronous inputs and ``shift``
 times on the tester's clock (142 timing groups against 136).
 
@@ -377,10 +383,10 @@ The views were written with ideal inputs, without the ``sg13g2_buf_4`` drivers o
 constraints, because the view generator counts a port's driving cell into every arc from that port.
 Each input's capacitance includes the block's wire to its first cell, so the chip's tool adds the delay
 of the chip's real driver. Outputs carry clock-to-output tables over loads from 1 fF to 300 fF, or to
-600 fF or 1.2 pF where the output's driver is stronger. At 10 fF, for example, ``out_*`` switch 3.372 to
-3.965 ns after the ``clk`` edge at the pin at the slow corner and 1.506 to 1.703 ns at the fast corner
-(run ``signoff-06``). Inputs carry setup and hold constraints against the clock pin, in which the block's
-insertion delay is included. The hold constraint of the west samples is at most 1.651 ns at the slow
+600 fF or 1.2 pF where the output's driver is stronger. At 10 fF, for example, ``out_*`` switch 3.042 to
+3.641 ns after the ``clk`` edge at the pin at the slow corner and 1.357 to 1.556 ns at the fast corner
+(run ``signoff-07``). Inputs carry setup and hold constraints against the clock pin, in which the block's
+insertion delay is included. The hold constraint of the west samples is at most 1.368 ns at the slow
 corner, which is the block's clock insertion showing through.
 
 Using the LEF
@@ -404,8 +410,9 @@ and they annotate every driven net of the netlist.
 What the views do not model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Paths inside the block. The Liberty views hold only the port arcs, so the block's own miss (setup
-  -0.113 ns in ``func``, run ``signoff-06``) stands only in its reports.
+* Paths inside the block. The Liberty views hold only the port arcs, so the block's own margins (setup
+  +0.054 ns at the slow corner and hold +0.023 ns at the fast corner, run ``signoff-07``) stand only in
+  its reports.
 * Slew dependence of the checks. Setup and hold are single values, taken at the ideal input edge, and the
   clock tree path is taken from an ideal edge at the clock pin.
 * The grade on the load dependence of the output tables. The derates are in every delay at the extracted
