@@ -115,9 +115,9 @@ The timing ECO therefore trims the root chain to the extracted arrivals (``flow/
 the fewest buffers from the chain's head end that bring every port register of ``clk`` within 0.35 ns
 of the mean at slow, or the number that gives the least skew. Each buffer is worth about 0.1 ns. On the
 routed database of ``signoff-06`` it took out 3 of the 12, which brought the port skew to 0.359 ns, now
-set by the early gated port registers of ``u_hist`` (run ``eco-07``). Taking out more would only move
-the skew to the early side and cost hold at fast on the paths from the register tree into the gated
-branches: with 4 buffers zeroed, 102 endpoints missed hold by up to 0.10 ns before repair. The tree step
+set by the late gated port registers of ``u_hist`` (run ``eco-07``). Taking out more would lower the
+mean and move those registers further from it, and it would cost hold at fast on the paths from the
+register tree into the gated branches: with 4 buffers zeroed, 102 endpoints missed hold by up to 0.10 ns before repair. The tree step
 cannot do this itself, since its placement estimates misjudge the gated branches' wires.
 
 .. list-table:: ``clk`` arrival by branch, slow corner, ``signoff-03`` database with sign-off's extraction

@@ -47,8 +47,10 @@ cost is hold at fast on paths from the register tree into the gated branches.
 buffer's delay and every ``clk`` register's arrival from sign-off's extraction, finds the port
 registers as the ends of paths from the data inputs and the starts of paths to the outputs (68, as
 sign-off counts them), and takes out the fewest buffers that bring every port register within 0.35 ns
-of the mean, or else the number that gives the least skew. The early side binds at about 0.36 ns, on the
-gated ``u_phase_stat`` and ``u_hist`` port registers, so it took three. The hold repair that follows
+of the mean, or else the number that gives the least skew. From three buffers on, the late gated port
+registers of ``u_hist``, which the trim does not move, bind at about 0.36 ns, since each buffer taken
+out also lowers the mean, so it took three. The early gated ones of ``u_phase_stat`` lie about 0.34 ns
+before the mean there. The hold repair that follows
 mends the crossings that lose hold, and every clock net is routed again as before.
 
 The run took this ECO on the routed database of ``signoff-06`` (its ``base`` variant) with that run's
@@ -78,7 +80,7 @@ extraction, at 3 threads, then ``do-6_report do-gds`` as variant ``pt_eco``, and
      - eco-07
    * - Port skew ``clk``, slow, func
      - 0.501 ns (``u_ingress.west_valid``)
-     - 0.359 ns (``u_hist.u_amp_update.next_6[8]``, early side)
+     - 0.359 ns (``u_hist.u_amp_update.next_6[8]``, late, on a gated branch)
    * - Mean ``clk`` register arrival, slow
      - 2.298 ns
      - 2.270 ns
