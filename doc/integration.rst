@@ -15,9 +15,8 @@ The views are built from the final database of run ``signoff-07``, which is sign
 command passes every check. Setup is met at +0.054 ns, and the port skew is 0.359 ns against its limit
 of 0.5 ns. The project's own grade check still finds clock wire on the wrong layers in that run (6,015
 um of trunk wire below Metal4 on 41 nets, and 13 of 1,636 leaf nets on Metal4 or above), which stays
-open.
-That miss lies inside the block's obstructions and changes none of the views. *Kiviuq-AMC
-specification* and the README list every open miss. Every figure below names the run that gave it.
+open. That miss lies inside the block's obstructions and changes none of the views. The README lists
+every open miss. Every figure below names the run that gave it.
 
 Pins and edges
 --------------
