@@ -9,9 +9,8 @@ the plan, are added below the review's own rows.
 
 A top-level testbench run is named by its argument (``test=NAME``), a unit testbench by the script that
 runs it, and a flow run by its record in the runs folder. The top-level verdicts are from a ``signoff``
-bench check (``--only lock,design,bench``) on the RTL with the FFT's drain fix, the ring node's reset
-change and the reset synchronizers of F6, in which all ten runs pass. *Kiviuq-AMC verification*, section
-Results, gives the runs and the failures that came before these fixes. A unit testbench result is the one
+bench check of run ``signoff-07``, in which all 11 runs pass. *Kiviuq-AMC verification*, section
+Results, gives the runs and the failures that came before the fixes below. A unit testbench result is the one
 its unit page reports. A row that says planned has no such test or run yet, and a row whose run fails says
 so.
 
@@ -160,7 +159,8 @@ so.
        with the macro clock no later
      - ``test=regs`` (start behind a window read) and ``test=reset_ring`` (pass), FFT unit testbench at 128
        points, ring fitter unit testbench (noise-only histograms), and sign-off's setup at the slow corner:
-       every SRAM read path meets it in ``signoff-06`` (worst +0.063 ns, tree table ``A_DOUT[29]``)
+       every SRAM read path meets it in ``signoff-06`` (worst +0.063 ns) and ``signoff-07`` (worst +0.086
+       ns, tree table ``A_DOUT[29]``)
    * - F1
      - Found since the review. The continuous part of the envelope of pulse-shaped PSK is a hump near Rs/2
        that rises above the symbol-rate line, so the largest bin of the range misses it (QPSK, Rs 32,
