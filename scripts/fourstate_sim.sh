@@ -89,10 +89,11 @@ if [ -n "$drop" ]; then
   echo "netlist: reset of $drop tied high in $source_netlist"
 fi
 
-# Known start of the FFT and the estimator's sums
-# The gate models keep an unknown where a reconvergent cone of the FFT, or the first clear of the
-# spectral total or moment, is known in the RTL, so with --fill-seed the unreset flops there and the words
-# of both FFT delay memories start at random known values drawn from the seed. A flop's hold path and its
+# Known start of the FFT, the estimator's sums and the ring fitter's placement
+# The gate models keep an unknown where a reconvergent cone of the FFT, the first clear of the spectral
+# total or moment, or the ring fitter's first load of place_radius, is known in the RTL, so with
+# --fill-seed the unreset flops there and the words of both FFT delay memories start at random known
+# values drawn from the seed. A flop's hold path and its
 # clear meet as x and !x on one cell, which the models cannot resolve. Every other flop and word stays
 # unknown. The flops are held at their values by the set or clear of the kit's own flop primitive until
 # 100 ns, and the memory words are written then. An edge of a gated clock whose enable is still unknown
@@ -105,7 +106,7 @@ if [ -n "$fill_seed" ]; then
       if (match(instance, /\.RESET_B\([^)]*\)/)) net = substr(instance, RSTART + 9, RLENGTH - 10)
       gsub(/[ \t]/, "", net)
       if ((net in tie_high) && (name ~ /^u_fft\./ || name ~ /^u_spectral\.(total|word_high|moment)\[/ ||
-          name ~ /^u_spectral\.total_carry(\$|$)/)) {
+          name ~ /^u_spectral\.total_carry(\$|$)/ || name ~ /^u_ring_fit\.(half_step|place_radius)\[/)) {
         value = rand() < 0.5 ? 0 : 1
         sub(/sg13g2_dfrbpq_[0-9]+/, "fill_dfrbpq #(.START(1'"'"'b" value "))", instance)
         sub(/sg13g2_sdfrbpq_[0-9]+/, "fill_sdfrbpq #(.START(1'"'"'b" value "))", instance)
