@@ -147,7 +147,9 @@ so.
        on clock edges
      - ``test=tree_errors`` and ``test=reset_core`` with the table compared (pass), the tree unit
        testbench, and the four-state walk on an unloaded table, which ends with every result known and
-       equal on two fill seeds on the routed netlist of ``signoff-03``
+       equal on two fill seeds on the routed netlist of ``signoff-03``. On the ECO database of
+       ``signoff-07`` it ends with ``DONE`` and the tree error on both seeds, but ``HARM_2`` to ``HARM_8``
+       stay unknown (fails)
    * - R17
      - A node leaving reset took the tail of a cut packet as a command, 400 ns spans 54 core edges and not
        55, delays at 128 points are 64 and 32, ``CORE_IN_RESET`` can be missed by polling, a window read
@@ -247,10 +249,14 @@ Open rows
 * R17 is closed. Every SRAM read path, from the macro's clock through its read data to the read
   register, meets setup at the slow corner in ``signoff-06`` (worst +0.063 ns, ``u_tree.u_table``
   ``A_DOUT[29]``). The one setup miss of that run starts at a read register and ends in the first FFT
-  stage. R16 is closed: the
-  four-state walk on an unloaded table passes since the fill of the four-state simulation covers the
-  estimator's ``moment``, whose unknown was cell-model pessimism (see *Kiviuq-AMC verification*,
-  Four-state simulation and layout checks). It is not repeated by ``make signoff``.
+  stage.
+* R16 is open on the ECO database of ``signoff-07``. The four-state walk on an unloaded table passed on
+  ``signoff-03`` once the fill covered the estimator's ``moment``. On ``signoff-07`` it stopped in the ring
+  fitter, where ``place_radius`` read unknown through cell-model pessimism (its cone gives 0 for all 65,536
+  values of its unknown inputs). With that register and ``half_step`` in the fill, ``DONE`` and the tree
+  error come, but ``HARM_2`` to ``HARM_8`` stay unknown from the phase statistics divider's unreset
+  remainder, which has not yet been shown to be pessimism (see *Kiviuq-AMC verification*, Four-state
+  simulation and layout checks). The walk is not repeated by ``make signoff``.
 * F1 is open in part. The line search sees about half of the measured lines, and the tree should treat a
   rate with a strength below about 2 as unknown.
 * F3 is open: at roll-off 0.2 the fourth-power envelope shows no line that the search can find, and

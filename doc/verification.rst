@@ -801,8 +801,9 @@ not a proof), so ``DONE`` was still not seen.
 
 The script's option ``--fill-seed N`` therefore starts those registers at random known values drawn from
 the seed: every flop under ``u_fft`` whose reset is tied off, ``u_spectral.total``, ``word_high``,
-``total_carry`` and ``moment`` (3,971 flops on the routed netlist of run ``signoff-03``), and the 512 words
-of the two FFT delay memories. Scan flops are filled too, through a fill model that keeps the scan mux,
+``total_carry`` and ``moment``, the ring fitter's ``half_step`` and ``place_radius`` (3,971 flops on the
+routed netlist of run ``signoff-03`` before the ring fitter joined, 3,994 on the ECO database of run
+``signoff-07``), and the 512 words of the two FFT delay memories. Scan flops are filled too, through a fill model that keeps the scan mux,
 since the routed netlist has no plain flops left. Every other flop and word still starts unknown, so a
 real dependence on power-up contents would still show. The values are held until 100 ns, because a gated
 clock whose enable is still unknown at the first edges would make the flops unknown again.
@@ -815,6 +816,57 @@ flop holds. The models give X while the flop is still unknown from power-up. A s
 at 1, and X only with the flop at X. The X then spread along the moment path alone, through the divider's
 centre division into ``centre``. No other estimator flop went from known to unknown.
 
+The ring fitter's ``half_step`` and ``place_radius`` joined the fill after the ``+classify`` run on the ECO
+database of run ``signoff-07`` failed on seeds 1 and 2 with the fill as it stood. ``DONE`` was not seen
+within 42,000 cycles, ``CLASS`` read 0x0000xxxx, all 17 result registers read unknown, and
+``ring_out_data`` was unknown in 160 of 4,942 ring cycles with ``ring_out_valid`` high. We traced it on
+seed 1 with a monitor added to a scratch copy of the netlist. It reports the first change from known to
+unknown of each of the 12,258 flop, latch and clock gate outputs after the release, and every SRAM access
+with an unknown enable, address or write data. The FFT carries unknown tags and data from 6,669 ns,
+because its input tag register took the window's unknown kind on pipeline clock edges before the first
+sample, but none of it left the FFT. No spectrum or histogram word was written unknown during the collection.
+
+The unknown that stops the run starts in the ring fitter at the end of its ``HALF_STEP`` state, about
+250,000 ns into the run. There ``place_radius`` loads the low bin plus the division's quotient (0 and
+0x200) and should read 0x200, as it does on the RTL, but it read 001x00000x00 in binary. ``PLACE`` copied
+bits 8 and 2 into all four radii and ``BOUNDS`` made bits 8 and 9 of the three bounds unknown. The
+assignment pass then made the ring weights and moments unknown from 250,532 ns. The fitter's state and
+divider followed at 251,978 ns, its ``done`` at 251,985 ns and the sequencer's ``fit_seen`` at
+251,992 ns, and from there the walk, ``STATUS`` and every result register. The table below gives the
+cones of the two bits at that edge, each simulated alone with its known inputs at their traced values and
+its unknown inputs through every combination of 0 and 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - Flop
+     - Cone
+     - Unknown inputs
+     - D
+   * - ``place_radius[8]``
+     - 68 cells, 31 inputs
+     - 16 (``half_step[7:0]``, ``place_radius[8:1]``)
+     - 0 in all 65,536 combinations, X with them at X
+   * - ``place_radius[2]``
+     - 35 cells, 10 inputs
+     - 4 (``half_step[1:0]``, ``place_radius[2:1]``)
+     - 0 in all 16 combinations, X with them at X
+
+The load path is selected and known, and only the hold path and the ``PLACE`` increment read the old
+``half_step`` and ``place_radius``, which have no reset. Where these paths reconverge the cell models give
+X, so this is pessimism and not a use of unwritten storage. Both registers are loaded in ``HALF_STEP``
+before anything reads them. The ring fitter and the divider have not changed since ``signoff-03``, so the
+difference lies in the synthesized logic. The netlist of ``signoff-03`` was not traced again.
+
+The same bench on the present RTL in Icarus, with the same SRAM models, passed every item. ``DONE`` came
+after about 36,740 cycles, ``CLASS`` read 0x000080FF, and the 17 result registers were known, with
+``FEATURE1`` at 0xFFFFFFFA as on the netlist of ``signoff-03``. Icarus does not accept six of the RTL files
+as written (continuous assignments to elements of unpacked arrays, and conditional expressions that give
+an enum), so that run used a scratch copy with those lines written as procedural assignments and
+``if``-``else``. The 2-port wrapper's same-address assertion reported an unknown address 18 times on the
+first two ``clk`` edges, before the synchronous reset had acted.
+
 The bench prints four running signatures at the end (east outputs, ring outputs, control and data). The
 short run gives the same four signatures without the fill and with seeds 1 and 2, so the filled storage
 reaches no output, and a different sample seed changes the east signatures, so the signatures do see the
@@ -823,8 +875,18 @@ minutes each, so the run needs ``FOURSTATE_TIMEOUT`` above that), ``DONE`` came 
 ``CLASS`` read 0x000080FF (the tree error) and all 17 result registers were known (``FEATURE1`` read
 0xFFFFFFFA) on both seeds, and the two outputs agreed line for line. The four-state walk on an unloaded
 table (R16) passes there. ``FEATURE1`` has not been compared with the RTL's value in Icarus. The
-``+classify`` run is not part of ``make own-checks``, so a whole ``make signoff`` does not repeat it, and it
-has not run on a later netlist. With ``--drop-reset`` as above the short run still fails with
+``+classify`` run is not part of ``make own-checks``, so a whole ``make signoff`` does not repeat it.
+
+On the ECO database of run ``signoff-07``, with the ring fitter in the fill, seeds 1 and 2 gave outputs
+that agreed line for line (24 minutes each). ``DONE`` came after about 36,740 cycles and ``CLASS`` read
+0x000080FF, and 14 of the 17 result registers were known and equal to the RTL's. ``HARM_2``, ``HARM_4`` and
+``HARM_8`` (0x001C to 0x001E) read 000Xxxxx, so ``results`` fails, and ``ring_out_data`` is unknown in the 9
+of 4,340 ring cycles that carry them. The east signatures and the ring control signature equal the RTL's.
+The phase statistics unit is the only other unit whose flops went from known to unknown in the trace,
+from 248,036 ns, where ``div_difference`` reads the divider's unreset ``div_remainder``. That cone has not
+been simulated alone, so it is not yet shown to be pessimism, and R16 stays open on this netlist. The
+short run on that database gives the same four signatures without the fill, with the fill as it stood
+and with the ring fitter added, on seeds 1 and 2. With ``--drop-reset`` as above the short run still fails with
 ``out_frame`` unknown in 69 of 1,056 cycles.
 
 The PDK's SRAM model writes only when ``MEN`` and ``WEN`` are exactly 1, so an unknown enable or address
@@ -946,7 +1008,9 @@ The following are not checked by the top-level bench, or only in part:
 * The cases are generated for 256 points. The bench fails at once if ``FFT_POINTS`` is 128.
 * Impulses through the delay lines (R2) and a noise-only ring fit (R17) are left to the unit benches. The
   four-state walk on an unloaded table (R16) is the ``+classify`` run of the four-state simulation, which
-  passes on the routed netlist of run ``signoff-03`` but is not repeated by ``make signoff``.
+  is not repeated by ``make signoff``. It passes on the routed netlist of run ``signoff-03``. On the ECO
+  database of run ``signoff-07`` it ends with ``DONE`` and the tree error, but ``HARM_2`` to ``HARM_8``
+  stay unknown.
 * In run ``signoff-07`` mutants 0, 5, 12, 90, 96, 103, 105 and 106 survive the top-level bench (27 of
   30 and 15 of 20 control caught, above both bars). They are the third draw's survivors under the same
   numbers, which the Mutants section explains. Mutant 4, a twiddle correction bit, survived in
