@@ -78,9 +78,12 @@ Open:
   routes every clock net again on its own guides. These are the project's own rows in `signoff/pending`.
   Three ways of holding the layers through the ECO were tried (`grade-01`, `signoff-04`, `eco-04`), and
   the installed router kept none of them.
-- The four-state walk on an unloaded table (`+classify`) passed on the netlist of `signoff-03` but fails
-  on that of `signoff-07`, with every result unknown. It is not part of `make signoff`. The verification
-  page gives what is known of the cause.
+- The four-state walk on an unloaded table (`+classify`, not part of `make signoff`) passed on the
+  netlist of `signoff-03`. On that of `signoff-07` it first ended with every result unknown. The unknown
+  starts in the ring fitter's `place_radius`, whose cones give 0 for every value of their unreset
+  inputs, so it is pessimism of the cell models. With that storage filled, the walk ends in the tree
+  error on both fill seeds, but `HARM_2` to `HARM_8` stay unknown, and the cause of that is still being
+  traced (verification page, Four-state simulation). The RTL in Icarus gives all 17 results known.
 - The line search at roll-offs of 0.25 and below, and rates from 128 to about 140 bins (design review F1,
   F3, F5).
 
