@@ -117,7 +117,10 @@ with both fill seeds, where it had passed on the routed netlist of ``signoff-03`
    FAIL ring_out_data unknown in 160 of 4942 ring cycles with ring_out_valid high (0 with it low)
 
 The short four-state run of the own checks passed on the same database. The verification page gives
-what is known of the cause.
+what is known of the cause. After the run the fill of ``--fill-seed`` was extended to the ring fitter's
+``place_radius`` and ``half_step`` (``scripts/fourstate_sim.sh``), which the short run does not use.
+``make own-fourstate`` at commit ``ea7928a`` on this run's database passed again (``fourstate_sim:
+passed``) and rejected its damaged copy (``out_frame`` unknown in 69 of 1,056 cycles).
 
 Hand-off views
 --------------
