@@ -254,9 +254,11 @@ Open rows
   ``signoff-03`` once the fill covered the estimator's ``moment``. On ``signoff-07`` it stopped in the ring
   fitter, where ``place_radius`` read unknown through cell-model pessimism (its cone gives 0 for all 65,536
   values of its unknown inputs). With that register and ``half_step`` in the fill, ``DONE`` and the tree
-  error come, but ``HARM_2`` to ``HARM_8`` stay unknown from the phase statistics divider's unreset
-  remainder, which has not yet been shown to be pessimism (see *Kiviuq-AMC verification*, Four-state
-  simulation and layout checks). The walk is not repeated by ``make signoff``.
+  error come, but ``HARM_2`` to ``HARM_8`` stay unknown. In the phase statistics unit the divider's
+  difference does read the unwritten remainder (its cone gives a borrow for 105 of 33,554,432 values), as
+  in the RTL, which never uses it before the load. The sums go unknown through the low-half carry
+  ``high_carry`` instead, and why that carry is unknown has not been traced (see *Kiviuq-AMC
+  verification*, Four-state simulation and layout checks). The walk is not repeated by ``make signoff``.
 * F1 is open in part. The line search sees about half of the measured lines, and the tree should treat a
   rate with a strength below about 2 as unknown.
 * F3 is open: at roll-off 0.2 the fourth-power envelope shows no line that the search can find, and

@@ -882,10 +882,47 @@ that agreed line for line (24 minutes each). ``DONE`` came after about 36,740 cy
 0x000080FF, and 14 of the 17 result registers were known and equal to the RTL's. ``HARM_2``, ``HARM_4`` and
 ``HARM_8`` (0x001C to 0x001E) read 000Xxxxx, so ``results`` fails, and ``ring_out_data`` is unknown in the 9
 of 4,340 ring cycles that carry them. The east signatures and the ring control signature equal the RTL's.
-The phase statistics unit is the only other unit whose flops went from known to unknown in the trace,
-from 248,036 ns, where ``div_difference`` reads the divider's unreset ``div_remainder``. That cone has not
-been simulated alone, so it is not yet shown to be pessimism, and R16 stays open on this netlist. The
-short run on that database gives the same four signatures without the fill, with the fill as it stood
+The phase statistics unit is the only other unit whose flops went from known to unknown in the trace.
+The first was ``div_difference[25]`` at 248,036 ns, early in the unit's ``PASS`` state, and the next were
+``sum[0][20]`` and ``sum[0][21]`` at 248,072 ns. We simulated their cones alone on seed 1 of the ``signoff-07`` database, as above, with the
+leaf values traced just before those edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - Flop
+     - Cone
+     - Unknown inputs
+     - D
+   * - ``div_difference[25]``
+     - 100 cells, 49 inputs
+     - 25 (``div_remainder[23:0]``, ``div_shift[16]``)
+     - 1 in 105 of the 33,554,432 combinations and 0 in the rest, X with them at X
+   * - ``sum[0][21]``
+     - 39 cells, 10 inputs
+     - 1 (``high_carry``)
+     - 0 for one value and 1 for the other
+   * - ``sum[0][20]``
+     - 26 cells, 8 inputs
+     - 1 (``high_carry``)
+     - 0 for one value and 1 for the other
+
+The divider's difference is a real dependence on unwritten storage, not pessimism. It is registered on
+every edge of the unit's gated clock, but ``div_remainder`` and ``div_shift`` have no reset and are first
+loaded at step 1 of ``DIVIDE``. At 248,035 ns they were still unknown and ``total`` had just left zero
+(0x69), so the borrow is 1 exactly when the trial value is below 0x69, which is what the cone gives. The RTL
+holds the same unknown in ``div_difference`` and never uses it, because ``div_select`` comes only after
+``div_load``. The fill and the RTL were therefore left as they are, and ``+classify`` was not run again.
+
+The sums do not read the divider. With ``high_select[0]`` at 1 they take the high half of the
+accumulation, whose carry in ``high_carry`` was unknown, and an adder's sum bit must follow its carry.
+The cone of ``high_carry`` (88 cells) reads ``old_low``, ``product_low``, ``product_negative`` and the
+select logic, and nothing of the divider, so the unknown ``HARM_2`` to ``HARM_8`` come from the low-half
+carry and not from ``div_remainder``. Why ``high_carry`` is unknown there has not been traced, so these
+three results are still not explained and R16 stays open on this netlist. Seed 2 was not traced.
+
+The short run on that database gives the same four signatures without the fill, with the fill as it stood
 and with the ring fitter added, on seeds 1 and 2. With ``--drop-reset`` as above the short run still fails with
 ``out_frame`` unknown in 69 of 1,056 cycles.
 
