@@ -11,8 +11,9 @@ synthesized area, and measures 2,412.96 x 1,508.22 um in run ``signoff-07``.
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its power grid. The chip may
 route over the block only on TopMetal2, which is also where its supply straps cross the block.
 
-The views are built from the final database of run ``signoff-07``, which is signed off: the sign-off
-command passes every check. Setup is met at +0.054 ns, and the port skew is 0.359 ns against its limit
+The views are built from the final database of run ``signoff-07``. The sign-off command passes every
+check there, but the block is not signed off in full, because the project's own grade check fails on
+the clock layers (below). Setup is met at +0.054 ns, and the port skew is 0.359 ns against its limit
 of 0.5 ns. The project's own grade check still finds clock wire on the wrong layers in that run (6,015
 um of trunk wire below Metal4 on 41 nets, and 13 of 1,636 leaf nets on Metal4 or above), which stays
 open. That miss lies inside the block's obstructions and changes none of the views. The README lists

@@ -11,11 +11,14 @@ double-width clock trunks), with seven SRAM macros.
 
 ![Routed design, run signoff-07](runs/signoff-07.png)
 
-The design is **signed off**: run `signoff-07`, a `make signoff` in a clean clone at commit `69ed882`
-(`FLOW_CORES=12 CORES=12`), gives **SIGNOFF PASS** with 29 checks passed, DRC and LVS among them. The
-clone's stages before the ECO were built from commit `31d6ac5`. At `69ed882` synthesis ran again and
-wrote the same netlist, so the later stages up to the ECO were up to date (see the run record). The project's own grade check still finds clock wire on the wrong layers, which stands in
-`signoff/pending` as the project's own rows (see below). The run record is `runs/signoff-07.rst`.
+The sign-off command gives **SIGNOFF PASS**, but the block is **not signed off in full**: the
+project's own grade check fails on the clock layers, with 6,015 um of clock trunk wire below Metal4 on
+41 nets and 13 of 1,636 leaf clock nets on Metal4 or above (run `signoff-07`). These stand in
+`signoff/pending` as the project's own rows (see below). Run `signoff-07`, a `make signoff` in a clean
+clone at commit `69ed882` (`FLOW_CORES=12 CORES=12`), gives SIGNOFF PASS with 29 checks passed, DRC and
+LVS among them. The clone's stages before the ECO were built from commit `31d6ac5`. At `69ed882`
+synthesis ran again and wrote the same netlist, so the later stages up to the ECO were up to date (see
+the run record). The run record is `runs/signoff-07.rst`.
 Release 1.0 (`runs/release-1.0.rst`, tag `v1.0`) was the earlier, open database of `signoff-06`.
 
 The RTL was frozen at commit `d4c89df`. Its synthesis gives 1,218,170 um² of cells, which at 52%
