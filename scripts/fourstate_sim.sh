@@ -89,16 +89,21 @@ if [ -n "$drop" ]; then
   echo "netlist: reset of $drop tied high in $source_netlist"
 fi
 
-# Known start of the FFT, the estimator's sums and the ring fitter's placement
+# Known start of the FFT, the estimator's sums, the ring fitter's placement and the phase sums
 # The gate models keep an unknown where a reconvergent cone of the FFT, the first clear of the spectral
-# total or moment, or the ring fitter's first load of place_radius, is known in the RTL, so with
-# --fill-seed the unreset flops there and the words of both FFT delay memories start at random known
-# values drawn from the seed. A flop's hold path and its
-# clear meet as x and !x on one cell, which the models cannot resolve. Every other flop and word stays
-# unknown. The flops are held at their values by the set or clear of the kit's own flop primitive until
-# 100 ns, and the memory words are written then. An edge of a gated clock whose enable is still unknown
-# would make a flop unknown again, and the last gated clock is known about 50 ns after time zero. The
-# bench holds reset from 1 ns to 401 ns, so the flops that are cleared in reset still see 40 clk edges.
+# total or moment, the ring fitter's first load of place_radius, or the clear of bit 19 of the six phase
+# sums, is known in the RTL, so with --fill-seed the unreset flops there and the words of both FFT delay
+# memories start at random known values drawn from the seed. A flop's hold path and its clear meet as x
+# and !x on one cell, which the models cannot resolve. The phase sums clear at start through an adder cone
+# that still reads old_low and product_low, and a SAT proof in yosys gives D = 0 with the start at 1 for
+# every value of the other inputs, on all 240 sum bits. Those inputs are clocked through reset, so the
+# sums and their old halves, the multiplier pipeline with its read counters and the phase histogram's read
+# register are filled, and the divider is not. With them +classify on the ECO database of signoff-07 read
+# all 17 results known and equal to the RTL's on seeds 1 and 2. Every other flop and word stays unknown.
+# The flops are held at their values by the set or clear of the kit's own flop primitive until 100 ns, and
+# the memory words are written then. An edge of a gated clock whose enable is still unknown would make a
+# flop unknown again, and the last gated clock is known about 50 ns after time zero. The bench holds reset
+# from 1 ns to 401 ns, so the flops that are cleared in reset still see 40 clk edges.
 if [ -n "$fill_seed" ]; then
   SEED=$fill_seed awk '
     function emit(  net, value) {
@@ -106,7 +111,11 @@ if [ -n "$fill_seed" ]; then
       if (match(instance, /\.RESET_B\([^)]*\)/)) net = substr(instance, RSTART + 9, RLENGTH - 10)
       gsub(/[ \t]/, "", net)
       if ((net in tie_high) && (name ~ /^u_fft\./ || name ~ /^u_spectral\.(total|word_high|moment)\[/ ||
-          name ~ /^u_spectral\.total_carry(\$|$)/ || name ~ /^u_ring_fit\.(half_step|place_radius)\[/)) {
+          name ~ /^u_spectral\.total_carry(\$|$)/ || name ~ /^u_ring_fit\.(half_step|place_radius)\[/ ||
+          name ~ /^u_phase_stat\.(sum\[|old_low|old_high|high_carry|high_negative)/ ||
+          name ~ /^u_phase_stat\.(read_step|rd_addr|mac_(bin|step)_[12])/ ||
+          name ~ /^u_phase_stat\.(operand|part|row|pair|product)_(a|b|low|high|carry|top|negative|step|[0-3])/ ||
+          name ~ /^u_hist\.u_hist_phase\.b_rdata\[/)) {
         value = rand() < 0.5 ? 0 : 1
         sub(/sg13g2_dfrbpq_[0-9]+/, "fill_dfrbpq #(.START(1'"'"'b" value "))", instance)
         sub(/sg13g2_sdfrbpq_[0-9]+/, "fill_sdfrbpq #(.START(1'"'"'b" value "))", instance)
