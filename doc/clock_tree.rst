@@ -12,9 +12,11 @@ Layers and rules
 
 Every clock net that reaches no register or SRAM directly is trunk: the spine, the upper levels of the
 tree and the nets into the clock gates. Trunk nets get the rule ``clock_trunk``, twice the default width
-and spacing on Metal2 to Metal5, and the global router keeps them on Metal4 and Metal5. Leaf nets, which
-drive the registers, use the default rule and route with the signals. The grade check reads both back
-from the final database.
+and spacing on Metal4 and Metal5 and the default rule below. The floorplan step makes the rule
+(``flow/grade.tcl``), and the tree step assigns it. The global router keeps the trunk on Metal4 and
+Metal5. Leaf nets, which drive the registers, use the default rule, and after the signals have their
+global routes they are routed again on their own on Metal2 and Metal3. The grade check reads both back
+from the route step's database and from the final one.
 
 Clock gates
 -----------

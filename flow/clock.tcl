@@ -1,7 +1,6 @@
 # After the clock tree
 source $::env(KIVIUQ_ROOT)/flow/setup.tcl
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 # SRAM clock pins
 # The read path from an SRAM's clock to its read registers leaves about 1.1 ns of the period, so each
@@ -286,18 +285,11 @@ utl::report "Clock: $split buffers added where a clock net had more than 8 loads
 
 # Trunk rule
 # Every clock net that reaches no register or macro directly is trunk: the spine, the tree's upper
-# levels and the nets into the clock gates. The grade asks for double width and spacing there.
-set widths {}
-set spacings {}
-foreach name {Metal2 Metal3 Metal4 Metal5} {
-  set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / [$tech getDbUnitsPerMicron]}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / [$tech getDbUnitsPerMicron]}]
-}
+# levels and the nets into the clock gates. They take the grade's rule clock_trunk, which the floorplan
+# step makes (flow/grade.tcl).
 set rule [$block findNonDefaultRule clock_trunk]
 if {$rule eq "NULL"} {
-  create_ndr -name clock_trunk -width $widths -spacing $spacings
-  set rule [$block findNonDefaultRule clock_trunk]
+  utl::error FLW 3 "Clock: the trunk rule clock_trunk is missing from the floorplan's database"
 }
 
 set trunks 0
