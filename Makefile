@@ -35,7 +35,7 @@ test ci: unit function ci-flow early
 
 # The project's own checks on the final database. Each runs to its verdict and writes its log to
 # build/check/own, and the target fails if any of them failed.
-OWN_CHECKS := chains scan-shift fourstate grade clocks power-sources
+OWN_CHECKS := chains scan-shift fourstate fourstate-walk grade grade-routed clocks power-sources
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 OWN_LOGS := build/check/own
 
@@ -65,8 +65,28 @@ own-fourstate:
 	fi
 	grep "FAIL out_frame" build/check/fourstate_bad.log
 
+# The walk on an unloaded tree table, from reset to DONE, on both fill seeds side by side (about 30
+# minutes each on the ECO database of signoff-07). Every result must be known and the same on both.
+FOURSTATE_WALK_TIMEOUT ?= 3600
+own-fourstate-walk:
+	pids=""; for seed in 1 2; do \
+	  FOURSTATE_WORK=build/check/fourstate_walk_$$seed FOURSTATE_TIMEOUT=$(FOURSTATE_WALK_TIMEOUT) \
+	    scripts/fourstate_sim.sh $(FINAL_ODB) +classify --fill-seed $$seed \
+	    > build/check/fourstate_walk_$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 4 build/check/fourstate_walk_1.log build/check/fourstate_walk_2.log; exit $$status
+	for seed in 1 2; do grep -E '^(result register|signature)' build/check/fourstate_walk_$$seed/run.log \
+	  > build/check/fourstate_walk_$$seed.results; done
+	test $$(grep -c '^result register' build/check/fourstate_walk_1.results) -eq 17
+	cmp build/check/fourstate_walk_1.results build/check/fourstate_walk_2.results
+
 own-grade:
 	GRADE_ODB=$(FINAL_ODB) GRADE_WORK=build/check/grade KIVIUQ_ROOT=$(CURDIR) MODE=func $(OPENROAD) scripts/grade_check.tcl
+
+# The same grade on the route step's database, ahead of the ECO
+own-grade-routed:
+	GRADE_ODB=$(FLOW_RESULTS)/6_final.odb GRADE_WORK=build/check/grade_routed KIVIUQ_ROOT=$(CURDIR) MODE=func \
+	  $(OPENROAD) scripts/grade_check.tcl
 
 # The clock measurement reads the routed wires where MEASURE_SPEF names an extraction (CORNER stands
 # for the kit's corner name), else placement estimates, which read about half the routed clock slew. It
@@ -162,12 +182,18 @@ handoff-load-rejects:
 	fi
 	grep -F "FAIL lef_read" $(HANDOFF)/logs/load_damaged.log
 
-# Whole sign-off from a clean checkout: the flow to GDS and its timing ECO, the command, then the
-# project's own checks on the command's extraction, each to its verdict, then the hand-off views
+# Whole sign-off from a clean checkout: the flow to GDS and its timing ECO, then the command with the
+# project's own checks beside it, each to its verdict. The clock measurement reads the command's
+# extraction, so it runs after it, and the hand-off views come last.
 signoff: flow-eco
-	status=0; \
+	mkdir -p build/check; status=0; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(filter-out clocks,$(OWN_CHECKS))" \
+	  > build/check/own-checks.log 2>&1 & own=$$!; \
 	signoff run $(CONFIG) -j $(CORES) --record || status=1; \
-	$(MAKE) --no-print-directory own-checks MEASURE_SPEF=$(CURDIR)/build/signoff/kiviuq_amc/parasitics/CORNER.spef || status=1; \
+	wait $$own || status=1; \
+	cat build/check/own-checks.log; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS=clocks \
+	  MEASURE_SPEF=$(CURDIR)/build/signoff/kiviuq_amc/parasitics/CORNER.spef || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

@@ -119,21 +119,21 @@ for {set count 0} {$count <= [llength $chain]} {incr count} {
   set buffer [lindex $chain $count]
   set shift [expr {$shift + [::amc::pin_arrival $buffer X] - [::amc::pin_arrival $buffer A]}]
 }
+# The kept buffer joins the head net once the incremental global route has started, so that the
+# router routes that net again in the trunk's layers.
+set trim_input ""
 if {$removed} {
   set keep [lindex $chain $removed]
-  set input [$keep findITerm A]
-  $input disconnect
+  set trim_input [$keep findITerm A]
+  $trim_input disconnect
   foreach buffer [lrange $chain 0 [expr {$removed - 1}]] {
     set out [[$buffer findITerm X] getNet]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $out
   }
-  $input connect $head_net
 }
 utl::report [format "ECO: %d of %d delay buffers taken out of the register tree's root chain, %d port registers,\
   %.1f%% of the registers free-running" $removed [llength $chain] [llength $port_registers] [expr {100 * $share}]]
-report_worst_slack -max
-report_worst_slack -min
 
 # Cells as they stand, so that the touched nets can be found afterwards
 set before [dict create]
@@ -154,6 +154,36 @@ set chain_drivers [::amc::remove_rebuffer_chains]
 source $::env(KIVIUQ_ROOT)/flow/routing.tcl
 remove_fillers
 global_route -start_incremental
+if {$trim_input ne ""} {
+  $trim_input connect $head_net
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Clock network stays as built
+# Tree buffers and gates are never sized or buffered, and registers, latches and SRAMs keep their size
+# through the electrical and setup repair. Hold repair must buffer the registers' data pins, which it
+# skips on a dont_touch cell, so the sinks are released for it.
+set clock_drivers {}
+set clock_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend clock_drivers [[$iterm getInst] getName]
+    } else {
+      lappend clock_sinks [[$iterm getInst] getName]
+    }
+  }
+}
+set clock_drivers [lsort -unique $clock_drivers]
+set clock_sinks [lsort -unique [lmap name $clock_sinks {expr {$name in $clock_drivers ? [continue] : $name}}]]
+foreach name [concat $clock_drivers $clock_sinks] {
+  [$block findInst $name] setDoNotTouch 1
+}
+utl::report "ECO: [llength $clock_drivers] clock drivers and [llength $clock_sinks] clock sinks kept as built"
 
 # Transition and load against sign-off's parasitics
 report_check_types -max_slew -violators -no_line_splits
@@ -201,26 +231,24 @@ if {[regexp {VIOLATED} $text] && $pin_buffers == 0} {
 
 # Setup keeps 50 ps for the nets that are routed again after the repair.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
-# The clock nets are all routed again after the repair, which moved fast-corner hold by up to 54 ps on
-# SRAM address inputs (a repair to +0.030 ns read -0.024 ns at sign-off, run signoff-05), so hold keeps
-# a margin of its own here.
+# The hold margin was set when every clock net was routed again after the repair, which moved
+# fast-corner hold by up to 54 ps on SRAM address inputs (run signoff-05).
+foreach name $clock_sinks {
+  [$block findInst $name] setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Clock tree stays put
 # Legalization must not move a tree buffer or gate, or its nets are routed again and the clock
 # arrivals that the repair was based on are gone. In run eco-03 the tree's wires changed under the
 # round, and a hold check of +0.083 ns read -0.128 ns at the fast corner.
+# Every register, latch, SRAM and tree cell on a clock net is held.
 set frozen {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend frozen $inst
-    }
+foreach name [concat $clock_drivers $clock_sinks] {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend frozen $inst
   }
 }
 detailed_placement
@@ -247,26 +275,85 @@ foreach driver $chain_drivers {
   set net [[[$block findInst [lindex $driver 0]] findITerm [lindex $driver 1]] getNet]
   dict set touched [$net getName] $net
 }
-# Every clock net is routed again too. With their wires kept, the ECO's detailed route left 150 clock
-# nets open and 295 minimum-area faults on Metal4 and Metal5 (run signoff-04), because the incremental
-# global route gives the clock nets new guides away from their wires. The leaf nets then take the
-# signal layers again: a leaf pass below Metal4 in this session made antenna repair crash (signal 11 in
-# addDirtyNet, run eco-04).
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
-    dict set touched [$net getName] $net
-  }
+if {$trim_input ne ""} {
+  dict set touched [$head_net getName] $head_net
 }
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-set clock_nets [llength [lmap net [dict values $touched] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]]
-utl::report "ECO: [dict size $touched] nets to route again, $clock_nets of them clock nets"
 global_route -end_incremental -allow_congestion
 
+# Clock nets held as routed
+# A clock net whose pins are unchanged keeps its wires, held for the router as flow/hold.tcl does it.
+# Left as ordinary wires, 150 clock nets came out open in run signoff-04 (run eco-08 gives the cause).
+source $::env(KIVIUQ_ROOT)/flow/hold.tcl
+# A clock wire below Metal4 within 2 um of a new, resized or moved cell can block that cell's pins,
+# which the router cannot mend with the clock wire held (28 shorts on Metal2 left in run eco-08), so
+# such clock nets are routed again as well.
+# The changed cells are binned by 20 um squares for the search.
+set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set bin [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+set changed_boxes [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set box [$inst getBBox]
+    set near_box [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    lassign $near_box x0 y0 x1 y1
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        dict lappend changed_boxes $i,$j $near_box
+      }
+    }
+  }
+}
+set held_nets {}
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set near 0
+  foreach shape [::amc::wire_shapes $net] {
+    if {[lindex $shape 0] eq "via" || [[lindex $shape 1] getName] in {Metal4 Metal5}} {
+      continue
+    }
+    lassign $shape kind layer x0 y0 x1 y1
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin && !$near} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin && !$near} {incr j} {
+        if {![dict exists $changed_boxes $i,$j]} {
+          continue
+        }
+        foreach box [dict get $changed_boxes $i,$j] {
+          lassign $box bx0 by0 bx1 by1
+          if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {$near} {
+      break
+    }
+  }
+  if {$near} {
+    dict set touched [$net getName] $net
+    odb::dbWire_destroy [$net getWire]
+    incr crossing
+  } else {
+    lappend held_nets $net
+  }
+}
+utl::report "ECO: $crossing clock nets pass within 2 um of a changed cell below Metal4 and are routed again"
+set held [::amc::hold_nets $held_nets]
+set clock_nets [llength [lmap net [dict values $touched] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]]
+utl::report "ECO: [dict size $touched] nets to route again, $clock_nets of them clock nets, [dict size $held] clock nets held"
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
 
 # Antenna repair on the nets routed again, in the rounds of the route step. Without it sign-off found
@@ -279,6 +366,11 @@ while {[check_antennas] && $round < 5} {
   repair_antennas
   detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
   incr round
+}
+
+::amc::restore_nets $held $::env(ECO_START_ODB)
+foreach name $clock_drivers {
+  [$block findInst $name] setDoNotTouch 0
 }
 check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
 

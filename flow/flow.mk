@@ -37,7 +37,7 @@ endef
 .PHONY: flow-synth flow-floorplan flow-global-place flow-detail-place flow-place flow-stitch flow-cts flow-grt \
   flow-extract \
   flow-route flow-final flow-gds flow-eco flow-report flow-early ci-flow check-floorplan check-floorplan-rejects check-chains-rejects scan-shift \
-  scan-shift-rejects flow-picture \
+  scan-shift-rejects flow-picture flow-picture-units \
   flow-clean
 
 flow-synth:
@@ -112,9 +112,17 @@ flow-grt: flow-cts
 	  $(FLOW_ROOT)/flow/config.mk,\
 	  $(ORFS) do-5_1_grt)
 
+# Detailed route, then the clock nets that it left on the wrong layers routed again, leaves first
+CLOCK_LAYERS = KIVIUQ_ROOT=$(FLOW_ROOT) LAYERS_ODB=$(1) LAYERS_PASS=$(2) LAYERS_REPORTS=$(3) \
+  $(OPENROAD) $(FLOW_ROOT)/flow/clock_layers.tcl 2>&1 | tee $(3)/clock_layers_$(2).log
+FLOW_ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/clock_layers.tcl \
+  $(FLOW_ROOT)/flow/hold.tcl
+
 flow-route: flow-grt
-	$(call flow_stage,route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/config.mk,\
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(ORFS) do-5_2_route && \
+	  $(call CLOCK_LAYERS,$(FLOW_RESULTS)/5_2_route.odb,leaf,$(FLOW_REPORTS)) && \
+	  $(call CLOCK_LAYERS,$(FLOW_RESULTS)/5_2_route.odb,trunk,$(FLOW_REPORTS)) && \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Metal fill, extraction, the final report and the netlist, then the merged GDS
 flow-final: flow-route
@@ -141,13 +149,16 @@ flow-extract: flow-gds
 
 flow-eco: flow-extract
 	$(call flow_stage,eco,$(FLOW_RESULTS)/6_final.odb $(FLOW_EXTRACT)/parasitics/slow_1p08V_125C.spef \
-	  $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/routing.tcl $(FLOW_ROOT)/flow/chains.tcl \
+	  $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/hold.tcl $(FLOW_ROOT)/flow/clock_layers.tcl \
+	  $(FLOW_ROOT)/flow/routing.tcl $(FLOW_ROOT)/flow/chains.tcl \
 	  $(FLOW_ROOT)/flow/config.mk,mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \
 	  cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
 	  MODE=func SCAN_PINS_FREE=1 KIVIUQ_ROOT=$(FLOW_ROOT) ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb ECO_RESULTS=$(ECO_RESULTS) \
 	  ECO_REPORTS=$(ECO_REPORTS) ECO_SPEF_DIR=$(FLOW_EXTRACT)/parasitics \
 	  HOLD_SLACK_MARGIN=0.03 ECO_HOLD_MARGIN=0.08 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  $(OPENROAD) $(FLOW_ROOT)/flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/6_eco.log && \
+	  $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,leaf,$(ECO_REPORTS)) && \
+	  $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,trunk,$(ECO_REPORTS)) && \
 	  $(ORFS_ECO) do-6_report do-gds)
 
 # Timing at the slow and fast corners of the placed design, with the committed SDC
@@ -193,3 +204,11 @@ flow-picture:
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(FLOW_WORK)/pictures/full.png \
 	  openroad -no_init -no_splash -gui -exit $(FLOW_ROOT)/flow/picture.tcl
 	convert $(FLOW_WORK)/pictures/full.png -colors 16 -strip png8:$(FLOW_PICTURE)
+
+# Picture of a routed database with cells by unit and the clock trunk, FLOW_ODB (the ECO result unless
+# given) and FLOW_PICTURE
+flow-picture-units: FLOW_ODB ?= $(ECO_RESULTS)/6_final.odb
+flow-picture-units:
+	$(if $(FLOW_PICTURE),,$(error flow-picture-units needs FLOW_PICTURE))
+	FLOW_ODB=$(FLOW_ODB) FLOW_PICTURE=$(FLOW_PICTURE) openroad -python -no_init -no_splash \
+	  $(FLOW_ROOT)/flow/picture_units.py

@@ -1,0 +1,155 @@
+# Clock layers on the routed database in LAYERS_ODB, rewritten in place
+# The grade puts clock trunks on Metal4 and Metal5 and the leaves below. The detailed router leaves its
+# guides where they are crowded, so a few clock nets end up on the wrong layers (20 trunk and 13 leaf
+# nets on the routed database of run signoff-07). LAYERS_PASS picks the kind. Leaf nets with wire on
+# Metal4 or above are routed again up to Metal3. Trunk nets with wire below Metal4 more than 5 um from
+# their pins are routed again with Metal1 to Metal3 blocked outside 3 um of their pins. Every other net
+# is held meanwhile. Each kind needs a session of its own, because the router keeps its layer range and
+# its view of the nets from the first run in a session.
+read_db $::env(LAYERS_ODB)
+source $::env(KIVIUQ_ROOT)/flow/hold.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$tech getDbUnitsPerMicron]
+set pass $::env(LAYERS_PASS)
+set reports $::env(LAYERS_REPORTS)
+file mkdir $reports
+
+proc ::amc::near_pin {box pins reach} {
+  lassign $box x0 y0 x1 y1
+  foreach pin $pins {
+    lassign $pin px0 py0 px1 py1
+    if {$x0 <= $px1 + $reach && $px0 - $reach <= $x1 && $y0 <= $py1 + $reach && $py0 - $reach <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clock nets on the wrong layers
+# Trunk nets carry the trunk rule and leaf nets none, as the clock tree step assigns them.
+proc ::amc::layer_misses {pass} {
+  set reach [expr {round(5.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set trunk [expr {[$net getNonDefaultRule] ne "NULL"}]
+    if {$trunk != ($pass eq "trunk")} {
+      continue
+    }
+    set pins [::amc::pin_boxes $net]
+    foreach shape [::amc::wire_shapes $net] {
+      if {[lindex $shape 0] eq "via"} {
+        set layer [[[lindex $shape 1] getTopLayer] getName]
+        if {!$trunk && $layer in {Metal4 Metal5 TopMetal1 TopMetal2}} {
+          lappend misses $net
+          break
+        }
+        continue
+      }
+      set layer [[lindex $shape 1] getName]
+      if {$trunk ? ($layer ni {Metal4 Metal5} && ![::amc::near_pin [lrange $shape 2 5] $pins $reach]) : \
+          ($layer in {Metal4 Metal5 TopMetal1 TopMetal2})} {
+        lappend misses $net
+        break
+      }
+    }
+  }
+  return $misses
+}
+
+set targets [::amc::layer_misses $pass]
+puts "Clock layers: [llength $targets] $pass nets on the wrong layers: [join [lrange [lmap net $targets {$net getName}] 0 19]]"
+if {![llength $targets]} {
+  exit
+}
+
+# Everything else held, the misses unrouted
+set others {}
+set names [dict create {*}[concat {*}[lmap net $targets {list [$net getName] 1}]]]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $names [$net getName]]} {
+    lappend others $net
+  }
+}
+set held [::amc::hold_nets $others]
+foreach net $targets {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::report "Clock layers: [dict size $held] nets held"
+
+# Lower layers blocked for the trunk outside windows of 3 um round its pins, in bands across the die
+set blockages {}
+if {$pass eq "trunk"} {
+  set margin [expr {round(3.0 * $units)}]
+  set die [$block getDieArea]
+  set windows {}
+  foreach net $targets {
+    foreach pin [::amc::pin_boxes $net] {
+      lassign $pin x0 y0 x1 y1
+      lappend windows [list [expr {max([$die xMin], $x0 - $margin)}] [expr {max([$die yMin], $y0 - $margin)}] \
+        [expr {min([$die xMax], $x1 + $margin)}] [expr {min([$die yMax], $y1 + $margin)}]]
+    }
+  }
+  set edges [list [$die yMin] [$die yMax]]
+  foreach window $windows {
+    lappend edges [lindex $window 1] [lindex $window 3]
+  }
+  set edges [lsort -integer -unique $edges]
+  set bands {}
+  foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+    set gaps {}
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {$y0 < $top && $y1 > $bottom} {
+        lappend gaps [list $x0 $x1]
+      }
+    }
+    set x [$die xMin]
+    foreach gap [lsort -integer -index 0 $gaps] {
+      lassign $gap x0 x1
+      if {$x0 > $x} {
+        lappend bands [list $x $bottom $x0 $top]
+      }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < [$die xMax]} {
+      lappend bands [list $x $bottom [$die xMax] $top]
+    }
+  }
+  foreach name {Metal1 Metal2 Metal3} {
+    set layer [$tech findLayer $name]
+    foreach band $bands {
+      lappend blockages [odb::dbObstruction_create $block $layer {*}$band]
+    }
+  }
+  utl::report "Clock layers: Metal1 to Metal3 blocked in [llength $bands] bands round [llength $windows] pin windows"
+} else {
+  set_routing_layers -signal Metal2-Metal3 -clock Metal2-Metal3
+}
+# The router's own pin access, in a session where most nets are special, wrote access points that it
+# then could not find (DRT-0300), so the route step's access points are used as stored.
+detailed_route -no_pin_access -output_drc $reports/clock_layers_$pass.rpt -verbose 1
+
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+source $::env(KIVIUQ_ROOT)/flow/routing.tcl
+::amc::restore_nets $held $::env(LAYERS_ODB)
+
+# The result must be routed, clean and on the grade's layers, else the database stays as it was.
+set open [lmap net $targets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+set stream [open $reports/clock_layers_$pass.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+set antennas [check_antennas -report_file $reports/clock_layers_${pass}_antennas.log]
+set left [::amc::layer_misses $pass]
+puts "Clock layers: [llength $targets] $pass nets routed again, [llength $open] open, $violations router violations,\
+  $antennas antenna violations, [llength $left] still on the wrong layers[expr {[llength $left] ? ": [join [lmap net $left {$net getName}]]" : ""}]"
+if {[llength $open] || $violations || $antennas} {
+  puts "Clock layers: the $pass pass is not kept"
+  exit
+}
+write_db $::env(LAYERS_ODB)
