@@ -1,11 +1,12 @@
 # Clock layers on the routed database in LAYERS_ODB, rewritten in place
 # The grade puts clock trunks on Metal4 and Metal5 and the leaves below. The detailed router leaves its
 # guides where they are crowded, so a few clock nets end up on the wrong layers (20 trunk and 13 leaf
-# nets on the routed database of run signoff-07). LAYERS_PASS picks the kind. Leaf nets with wire on
-# Metal4 or above are routed again up to Metal3. Trunk nets with wire below Metal4 more than 5 um from
-# their pins are routed again with Metal1 to Metal3 blocked outside 3 um of their pins. Every other net
-# is held meanwhile. Each kind needs a session of its own, because the router keeps its layer range and
-# its view of the nets from the first run in a session.
+# nets on the routed database of run signoff-07, 41 and 13 after its ECO). LAYERS_PASS picks the kind.
+# Leaf nets with wire on Metal4 or above are routed again up to Metal3. Trunk nets with wire below
+# Metal4 more than 5 um from their pins are routed again with Metal1 to Metal3 blocked outside 3 um of
+# their pins. Every other net is held meanwhile. Each pass needs a session of its own, because the
+# router keeps its layer range and its view of the nets from its first run in a session, so a pass that
+# leaves misses starts the next one, up to three of a kind.
 read_db $::env(LAYERS_ODB)
 source $::env(KIVIUQ_ROOT)/flow/hold.tcl
 set block [ord::get_db_block]
@@ -60,8 +61,35 @@ proc ::amc::layer_misses {pass} {
   return $misses
 }
 
-set targets [::amc::layer_misses $pass]
-puts "Clock layers: [llength $targets] $pass nets on the wrong layers: [join [lrange [lmap net $targets {$net getName}] 0 19]]"
+# A pass that is not kept lists the nets of its faults, and the next pass of the kind leaves them out.
+set skip_file $reports/clock_layers_${pass}_skip.txt
+set round [expr {[info exists ::env(LAYERS_ROUND)] ? $::env(LAYERS_ROUND) : 1}]
+if {$round == 1} {
+  file delete $skip_file
+}
+set skip {}
+if {[file exists $skip_file]} {
+  set stream [open $skip_file]
+  set skip [split [string trim [read $stream]] "\n"]
+  close $stream
+}
+set ::amc::layers_script [info script]
+proc ::amc::next_pass {round left} {
+  if {$left && $round < 3} {
+    set ::env(LAYERS_ROUND) [expr {$round + 1}]
+    exec -ignorestderr openroad -no_init -threads [thread_count] -exit $::amc::layers_script >@ stdout 2>@ stderr
+  }
+  exit
+}
+set misses [::amc::layer_misses $pass]
+set targets [lmap net $misses {expr {[$net getName] in $skip ? [continue] : $net}}]
+# Once only left-out nets remain, they are tried again by themselves.
+if {![llength $targets] && [llength $misses]} {
+  file delete $skip_file
+  set targets $misses
+}
+puts "Clock layers: pass $round, [llength $misses] $pass nets on the wrong layers, [llength $targets] to route again:\
+  [join [lrange [lmap net $targets {$net getName}] 0 19]]"
 if {![llength $targets]} {
   exit
 }
@@ -127,7 +155,22 @@ if {$pass eq "trunk"} {
   }
   utl::report "Clock layers: Metal1 to Metal3 blocked in [llength $bands] bands round [llength $windows] pin windows"
 } else {
+  # Leaf nets that the ECO routed again can have guides up to Metal5, which the router refuses above
+  # its top layer (DRT-0155). Then the global router routes the misses alone on Metal2 and Metal3, and
+  # it sees the held nets as blockages.
   set_routing_layers -signal Metal2-Metal3 -clock Metal2-Metal3
+  set high_guides 0
+  foreach net $targets {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > 3} {
+        incr high_guides
+      }
+    }
+  }
+  if {$high_guides} {
+    utl::report "Clock layers: $high_guides guides above Metal3, so the misses are routed globally again"
+    global_route -allow_congestion
+  }
 }
 # The router's own pin access, in a session where most nets are special, wrote access points that it
 # then could not find (DRT-0300), so the route step's access points are used as stored.
@@ -142,14 +185,25 @@ source $::env(KIVIUQ_ROOT)/flow/routing.tcl
 # The result must be routed, clean and on the grade's layers, else the database stays as it was.
 set open [lmap net $targets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
 set stream [open $reports/clock_layers_$pass.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+set text [read $stream]
 close $stream
+set violations [regexp -all -line {^\s*violation type:} $text]
 set antennas [check_antennas -report_file $reports/clock_layers_${pass}_antennas.log]
 set left [::amc::layer_misses $pass]
 puts "Clock layers: [llength $targets] $pass nets routed again, [llength $open] open, $violations router violations,\
   $antennas antenna violations, [llength $left] still on the wrong layers[expr {[llength $left] ? ": [join [lmap net $left {$net getName}]]" : ""}]"
 if {[llength $open] || $violations || $antennas} {
-  puts "Clock layers: the $pass pass is not kept"
-  exit
+  set faulty $open
+  foreach net $targets {
+    if {[string first "net:[$net getName]" $text] >= 0} {
+      lappend faulty [$net getName]
+    }
+  }
+  set stream [open $skip_file a]
+  puts $stream [join [lsort -unique $faulty] "\n"]
+  close $stream
+  puts "Clock layers: the $pass pass is not kept, and [llength [lsort -unique $faulty]] nets are left out of the next"
+  ::amc::next_pass $round 1
 }
 write_db $::env(LAYERS_ODB)
+::amc::next_pass $round [llength $left]

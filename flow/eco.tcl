@@ -279,81 +279,26 @@ if {$trim_input ne ""} {
   dict set touched [$head_net getName] $head_net
 }
 
+# Every clock net is routed again too. Kept as ordinary wires, the router changed 200 of them near its
+# work and left 151 open and 329 minimum-area faults on Metal4 and Metal5, as in run signoff-04. Held as
+# special nets, the router crashed writing back its pin access or could not reach the new cells' pins
+# under them (run eco-08). The clock layer passes after the ECO route again the clock nets that end on
+# the wrong layers (flow/clock_layers.tcl).
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+    dict set touched [$net getName] $net
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+set clock_nets [llength [lmap net [dict values $touched] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]]
+utl::report "ECO: [dict size $touched] nets to route again, $clock_nets of them clock nets"
 global_route -end_incremental -allow_congestion
 
-# Clock nets held as routed
-# A clock net whose pins are unchanged keeps its wires, held for the router as flow/hold.tcl does it.
-# Left as ordinary wires, 150 clock nets came out open in run signoff-04 (run eco-08 gives the cause).
-source $::env(KIVIUQ_ROOT)/flow/hold.tcl
-# A clock wire below Metal4 within 2 um of a new, resized or moved cell can block that cell's pins,
-# which the router cannot mend with the clock wire held (28 shorts on Metal2 left in run eco-08), so
-# such clock nets are routed again as well.
-# The changed cells are binned by 20 um squares for the search.
-set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-set bin [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
-set changed_boxes [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    set box [$inst getBBox]
-    set near_box [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    lassign $near_box x0 y0 x1 y1
-    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
-      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
-        dict lappend changed_boxes $i,$j $near_box
-      }
-    }
-  }
-}
-set held_nets {}
-set crossing 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  set near 0
-  foreach shape [::amc::wire_shapes $net] {
-    if {[lindex $shape 0] eq "via" || [[lindex $shape 1] getName] in {Metal4 Metal5}} {
-      continue
-    }
-    lassign $shape kind layer x0 y0 x1 y1
-    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin && !$near} {incr i} {
-      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin && !$near} {incr j} {
-        if {![dict exists $changed_boxes $i,$j]} {
-          continue
-        }
-        foreach box [dict get $changed_boxes $i,$j] {
-          lassign $box bx0 by0 bx1 by1
-          if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
-            set near 1
-            break
-          }
-        }
-      }
-    }
-    if {$near} {
-      break
-    }
-  }
-  if {$near} {
-    dict set touched [$net getName] $net
-    odb::dbWire_destroy [$net getWire]
-    incr crossing
-  } else {
-    lappend held_nets $net
-  }
-}
-utl::report "ECO: $crossing clock nets pass within 2 um of a changed cell below Metal4 and are routed again"
-set held [::amc::hold_nets $held_nets]
-set clock_nets [llength [lmap net [dict values $touched] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]]
-utl::report "ECO: [dict size $touched] nets to route again, $clock_nets of them clock nets, [dict size $held] clock nets held"
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
 
 # Antenna repair on the nets routed again, in the rounds of the route step. Without it sign-off found
@@ -367,8 +312,6 @@ while {[check_antennas] && $round < 5} {
   detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
   incr round
 }
-
-::amc::restore_nets $held $::env(ECO_START_ODB)
 foreach name $clock_drivers {
   [$block findInst $name] setDoNotTouch 0
 }

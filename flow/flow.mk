@@ -112,7 +112,7 @@ flow-grt: flow-cts
 	  $(FLOW_ROOT)/flow/config.mk,\
 	  $(ORFS) do-5_1_grt)
 
-# Detailed route, then the clock nets that it left on the wrong layers routed again, leaves first
+# Clock nets left on the wrong layers routed again, leaves first, on a database with its reports
 CLOCK_LAYERS = KIVIUQ_ROOT=$(FLOW_ROOT) LAYERS_ODB=$(1) LAYERS_PASS=$(2) LAYERS_REPORTS=$(3) \
   $(OPENROAD) $(FLOW_ROOT)/flow/clock_layers.tcl 2>&1 | tee $(3)/clock_layers_$(2).log
 FLOW_ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/clock_layers.tcl \
