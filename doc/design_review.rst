@@ -146,10 +146,9 @@ so.
      - Saturation, error class 0xF with the tree error bit, ``TABLE_LOADED``, SRAM enables that change only
        on clock edges
      - ``test=tree_errors`` and ``test=reset_core`` with the table compared (pass), the tree unit
-       testbench, and the four-state walk on an unloaded table, which ends with every result known and
-       equal on two fill seeds on the routed netlist of ``signoff-03``. On the ECO database of
-       ``signoff-07`` it ends with ``DONE`` and the tree error on both seeds, but ``HARM_2`` to ``HARM_8``
-       stay unknown (fails)
+       testbench, and the four-state walk on an unloaded table (``make own-fourstate-walk``), which ends
+       with every result known and equal on two fill seeds on the routed netlist of ``signoff-03`` and on
+       the ECO database of ``signoff-07`` (pass)
    * - R17
      - A node leaving reset took the tail of a cut packet as a command, 400 ns spans 54 core edges and not
        55, delays at 128 points are 64 and 32, ``CORE_IN_RESET`` can be missed by polling, a window read
@@ -250,15 +249,13 @@ Open rows
   register, meets setup at the slow corner in ``signoff-06`` (worst +0.063 ns, ``u_tree.u_table``
   ``A_DOUT[29]``). The one setup miss of that run starts at a read register and ends in the first FFT
   stage.
-* R16 is open on the ECO database of ``signoff-07``. The four-state walk on an unloaded table passed on
-  ``signoff-03`` once the fill covered the estimator's ``moment``. On ``signoff-07`` it stopped in the ring
-  fitter, where ``place_radius`` read unknown through cell-model pessimism (its cone gives 0 for all 65,536
-  values of its unknown inputs). With that register and ``half_step`` in the fill, ``DONE`` and the tree
-  error come, but ``HARM_2`` to ``HARM_8`` stay unknown. In the phase statistics unit the divider's
-  difference does read the unwritten remainder (its cone gives a borrow for 105 of 33,554,432 values), as
-  in the RTL, which never uses it before the load. The sums go unknown through the low-half carry
-  ``high_carry`` instead, and why that carry is unknown has not been traced (see *Kiviuq-AMC
-  verification*, Four-state simulation and layout checks). The walk is not repeated by ``make signoff``.
+* R16 is closed on the ECO database of ``signoff-07``. The four-state walk on an unloaded table stopped
+  there first in the ring fitter's ``place_radius`` and then in bit 19 of the phase sums, and both are
+  pessimism of the cell models: the cones give 0 for all 65,536 values of their unknown inputs and, by a
+  SAT proof, for every value of the other inputs once the start is high. With both in the fill the walk
+  ends with ``DONE``, the tree error and all 17 results known and equal to the RTL's on seeds 1 and 2 (see
+  *Kiviuq-AMC verification*, Four-state simulation and layout checks). It is now one of the own checks of
+  ``make signoff``.
 * F1 is open in part. The line search sees about half of the measured lines, and the tree should treat a
   rate with a strength below about 2 as unknown.
 * F3 is open: at roll-off 0.2 the fourth-power envelope shows no line that the search can find, and

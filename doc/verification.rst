@@ -874,8 +874,7 @@ outputs. With ``+classify`` on the routed netlist of run ``signoff-03`` and seed
 minutes each, so the run needs ``FOURSTATE_TIMEOUT`` above that), ``DONE`` came after about 36,740 cycles,
 ``CLASS`` read 0x000080FF (the tree error) and all 17 result registers were known (``FEATURE1`` read
 0xFFFFFFFA) on both seeds, and the two outputs agreed line for line. The four-state walk on an unloaded
-table (R16) passes there. ``FEATURE1`` has not been compared with the RTL's value in Icarus. The
-``+classify`` run is not part of ``make own-checks``, so a whole ``make signoff`` does not repeat it.
+table (R16) passes there.
 
 On the ECO database of run ``signoff-07``, with the ring fitter in the fill, seeds 1 and 2 gave outputs
 that agreed line for line (24 minutes each). ``DONE`` came after about 36,740 cycles and ``CLASS`` read
@@ -919,8 +918,36 @@ The sums do not read the divider. With ``high_select[0]`` at 1 they take the hig
 accumulation, whose carry in ``high_carry`` was unknown, and an adder's sum bit must follow its carry.
 The cone of ``high_carry`` (88 cells) reads ``old_low``, ``product_low``, ``product_negative`` and the
 select logic, and nothing of the divider, so the unknown ``HARM_2`` to ``HARM_8`` come from the low-half
-carry and not from ``div_remainder``. Why ``high_carry`` is unknown there has not been traced, so these
-three results are still not explained and R16 stays open on this netlist. Seed 2 was not traced.
+carry and not from ``div_remainder``.
+
+A dump of every net in the unit's flop input cones from 247.7 to 248.5 us on seed 1 found the cause. The
+unit's first gated-clock edge with ``phase_start`` high came at 248,006.55 ns, and on it 234 of the 240 sum
+bits cleared. Bit 19 of each of the six sums kept the unknown that it has held since power-up, since it
+has no reset. There the clear path and the adder's carry into bit 19 meet on one ``nor2b``, which sees
+P and its inverse (P is ``old_low[17]`` and the carry from bits 0 to 16), so the models give X where the
+value is 0. ``old_low[19]`` then loads that X from ``sum[pair_step][19]``, ``high_carry`` takes it, and
+from 248,072 ns the high half of every sum and with it ``HARM_2`` to ``HARM_8``. The divider takes no part.
+The D input of each ``sum[k][19]`` is a cone of 129 cells with 46 inputs (49 for ``sum[5]``), and 43 of
+those inputs were unknown at that edge. A SAT proof in yosys (``sat -prove``, cell functions from the
+PDK's typical Liberty) gives D = 0 on all six cones with the known inputs at their traced values, and on
+all 240 sum bits with only ``phase_start`` fixed at 1 and every other input free (7 minutes). With
+``phase_start`` at 0 the same proof finds a counterexample. This is pessimism of the cell models, not a
+use of unwritten storage.
+
+The fill therefore also takes the unit's ``sum``, ``old_low``, ``old_high``, ``high_carry`` and
+``high_negative``, the read counters and the operand, product and pair stages that feed the clear's
+cone, since they are clocked through the reset, and the phase histogram's read register ``b_rdata``
+(4,685 flops in all on the ECO database of ``signoff-07``). The divider and the unit's other registers
+stay unknown, so the known ``div_remainder`` dependence still shows, and we did not look for a smaller
+set. With that fill ``+classify`` on the ECO database of ``signoff-07`` gave, on seeds 1 and 2 alike,
+``DONE`` after about 36,740 cycles, ``CLASS`` 0x000080FF and all 17 result registers known and equal to
+the RTL's (``HARM_2`` to ``HARM_8`` 0x00000064, 0x000023E1 and 0x00000DB0), with ``ring_out_data`` known in
+all 4,340 ring cycles and the four signatures equal to the RTL's (about 30 minutes each). The short run
+still passes without the fill and on both seeds with the same signatures, and still fails with
+``--drop-reset``. The walk on both seeds is now one of the own checks (``make own-fourstate-walk``), which
+requires every result known and both seeds' results and signatures equal, so a whole ``make signoff``
+repeats it. Before this fill the same walk failed on that database (``results`` with ``HARM_2`` to
+``HARM_8`` unknown), which is the check's failing case.
 
 The short run on that database gives the same four signatures without the fill, with the fill as it stood
 and with the ring fitter added, on seeds 1 and 2. With ``--drop-reset`` as above the short run still fails with
@@ -937,7 +964,9 @@ of nets, with the derates and again without them. It checks the transition limit
 SRAM among its loads is a leaf and every other clock net is trunk, as the flow assigns the rule. Trunk
 nets must carry a rule of twice the width and spacing on Metal4 and Metal5, and below Metal4 may only reach
 their pins (within 5 um). Leaf nets must have the default rule and no wire on Metal4 or above. Before
-detailed routing the layer rules are applied to the global-route guides, and the routed items fail.
+detailed routing the layer rules are applied to the global-route guides, and the routed items fail. The
+own checks run it on the ECO's database and on the route step's database before the ECO
+(``own-grade-routed``).
 
 .. list-table::
    :header-rows: 1
@@ -1044,10 +1073,9 @@ The following are not checked by the top-level bench, or only in part:
   registers without reset.
 * The cases are generated for 256 points. The bench fails at once if ``FFT_POINTS`` is 128.
 * Impulses through the delay lines (R2) and a noise-only ring fit (R17) are left to the unit benches. The
-  four-state walk on an unloaded table (R16) is the ``+classify`` run of the four-state simulation, which
-  is not repeated by ``make signoff``. It passes on the routed netlist of run ``signoff-03``. On the ECO
-  database of run ``signoff-07`` it ends with ``DONE`` and the tree error, but ``HARM_2`` to ``HARM_8``
-  stay unknown.
+  four-state walk on an unloaded table (R16) is the ``+classify`` run of the four-state simulation, one of
+  the own checks of ``make signoff``. It passes on the routed netlist of run ``signoff-03`` and, with the
+  phase sums in the fill, on the ECO database of run ``signoff-07``.
 * In run ``signoff-07`` mutants 0, 5, 12, 90, 96, 103, 105 and 106 survive the top-level bench (27 of
   30 and 15 of 20 control caught, above both bars). They are the third draw's survivors under the same
   numbers, which the Mutants section explains. Mutant 4, a twiddle correction bit, survived in

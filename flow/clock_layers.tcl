@@ -6,7 +6,7 @@
 # Metal4 more than 5 um from their pins are routed again with Metal1 to Metal3 blocked outside 3 um of
 # their pins. Every other net is held meanwhile. Each pass needs a session of its own, because the
 # router keeps its layer range and its view of the nets from its first run in a session, so a pass that
-# leaves misses starts the next one, up to three of a kind.
+# leaves misses starts the next one, up to five of a kind.
 read_db $::env(LAYERS_ODB)
 source $::env(KIVIUQ_ROOT)/flow/hold.tcl
 set block [ord::get_db_block]
@@ -75,7 +75,7 @@ if {[file exists $skip_file]} {
 }
 set ::amc::layers_script [info script]
 proc ::amc::next_pass {round left} {
-  if {$left && $round < 3} {
+  if {$left && $round < 5} {
     set ::env(LAYERS_ROUND) [expr {$round + 1}]
     exec -ignorestderr openroad -no_init -threads [thread_count] -exit $::amc::layers_script >@ stdout 2>@ stderr
   }
