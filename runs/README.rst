@@ -347,6 +347,26 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      - 0
      - 1,651,919
      - 88,255
+   * - layers-01
+     - base
+     - clock layer passes on signoff-07's routed database, own grade check only
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - eco-08
+     - e08k_eco to e12_eco
+     - the ECO with the clock network kept or held, on signoff-07's routed database
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
@@ -383,6 +403,8 @@ so the rows compare flows only roughly. The records:
 - ``eco-06.rst``: the global-route step's rebuffer chains removed in the ECO
 - ``eco-07.rst``: the register tree's root delay chain trimmed in the ECO to the extracted arrivals
 - ``signoff-07.rst``: a clean ``make signoff`` with that ECO, SIGNOFF PASS
+- ``layers-01.rst``: clock nets on the wrong layers routed again by themselves after the route step
+- ``eco-08.rst``: why kept clock wires came out open, and the ECO with the clock nets held
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its row is that of
 ``signoff-07``.

@@ -75,18 +75,26 @@ Closed since release 1.0, in `signoff-07`: setup, after the ECO removes the rebu
 global-route step (`eco-06`), and the port skew, after the ECO trims the register tree's root delay
 chain to the extracted arrivals (`eco-07`).
 
+Closed since `signoff-07`: the four-state walk on an unloaded table (design review R16). Its last
+unknowns, in the ring fitter's `place_radius` and in bit 19 of the phase sums, are pessimism of the cell
+models (the cones give 0 for every value of their unreset inputs, by enumeration and by a SAT proof),
+and with that storage in the fill the walk ends with all 17 results known and equal to the RTL's on two
+fill seeds on the ECO database of `signoff-07`. It is now one of the own checks of `make signoff`
+(`own-fourstate-walk`).
+
 Open:
 
-- Trunk wire below Metal4 (6,015 um on 41 nets) and 13 leaf clock nets on Metal4 or above, since the ECO
-  routes every clock net again on its own guides. These are the project's own rows in `signoff/pending`.
-  Three ways of holding the layers through the ECO were tried (`grade-01`, `signoff-04`, `eco-04`), and
-  the installed router kept none of them.
-- The four-state walk on an unloaded table (`+classify`, not part of `make signoff`) passed on the
-  netlist of `signoff-03`. On that of `signoff-07` it first ended with every result unknown. The unknown
-  starts in the ring fitter's `place_radius`, whose cones give 0 for every value of their unreset
-  inputs, so it is pessimism of the cell models. With that storage filled, the walk ends in the tree
-  error on both fill seeds, but `HARM_2` to `HARM_8` stay unknown, and the cause of that is still being
-  traced (verification page, Four-state simulation). The RTL in Icarus gives all 17 results known.
+- Clock layers (the project's own rows in `signoff/pending`). After the detailed route and again after
+  the ECO, the clock nets that end on the wrong layers are now routed again by themselves, with every
+  other net held (`flow/clock_layers.tcl`, runs `layers-01` and `eco-08`). On the route step's database
+  of `signoff-07` that leaves none: 13 leaf nets and 20 trunk nets routed again, and the own grade check
+  passes. The ECO still routes every clock net again, because every way of keeping the routed clock
+  network through it failed in the router (`eco-08`): kept as ordinary wires it left 151 clock nets open,
+  and held as special nets it crashed writing back its pin access. On the ECO database of `signoff-07`
+  the passes leave 2 trunk nets with Metal3 away from their pins (from 41) and no leaf net on Metal4 or
+  above (from 13). Both trunk nets meet a short `VSS` shape on Metal5 at one place, where the router
+  cannot fit the double-width trunk beside it. These are the best figures of the four attempts. The
+  whole flow with the passes is run `signoff-08`.
 - The line search at roll-offs of 0.25 and below, and rates from 128 to about 140 bins (design review F1,
   F3, F5).
 
@@ -107,7 +115,8 @@ The project needs the installed tools of this machine and nothing else:
     make cases       # regenerate tests/cases from the model
     make flow-place  # synthesis, floorplan, placement and setup repair
     make flow-gds    # on to the stitched chains, clock tree, routing, fill and GDS
-    make own-checks  # the project's own checks on the final database
+    make own-checks  # the project's own checks on the final database (and the grade on the routed one)
+    make flow-picture-units FLOW_PICTURE=x.png  # layout picture with cells by unit and the clock trunk
     make signoff     # the flow to GDS and the ECO, the sign-off command, the own checks, the hand-off views
 
 The test command is `make test`, which `.ci/run` calls. `build/` holds every result and is never
