@@ -147,6 +147,11 @@ flow-extract: flow-gds
 	  cd $(FLOW_ROOT) && signoff run signoff/kiviuq_amc.toml --only parasitics -D variant=$(FLOW_VARIANT) \
 	  -j $(FLOW_CORES) --out $(FLOW_EXTRACT) && test -s $(FLOW_EXTRACT)/parasitics/slow_1p08V_125C.spef)
 
+# The clock layer passes after the ECO are off by default: in run signoff-08 they left no clock net on
+# the wrong layers, but the router did not keep its spacing to the held nets in 6 places, which the
+# routing check of sign-off found and the router did not report. ECO_CLOCK_LAYERS=1 runs them.
+ECO_CLOCK_LAYERS ?= 0
+
 flow-eco: flow-extract
 	$(call flow_stage,eco,$(FLOW_RESULTS)/6_final.odb $(FLOW_EXTRACT)/parasitics/slow_1p08V_125C.spef \
 	  $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/hold.tcl $(FLOW_ROOT)/flow/clock_layers.tcl \
@@ -157,8 +162,9 @@ flow-eco: flow-extract
 	  ECO_REPORTS=$(ECO_REPORTS) ECO_SPEF_DIR=$(FLOW_EXTRACT)/parasitics \
 	  HOLD_SLACK_MARGIN=0.03 ECO_HOLD_MARGIN=0.08 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  $(OPENROAD) $(FLOW_ROOT)/flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/6_eco.log && \
-	  $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,leaf,$(ECO_REPORTS)) && \
-	  $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,trunk,$(ECO_REPORTS)) && \
+	  $(if $(filter 1,$(ECO_CLOCK_LAYERS)),\
+	    $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,leaf,$(ECO_REPORTS)) && \
+	    $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,trunk,$(ECO_REPORTS)) &&) \
 	  $(ORFS_ECO) do-6_report do-gds)
 
 # Timing at the slow and fast corners of the placed design, with the committed SDC
