@@ -102,7 +102,11 @@ foreach net [$block getNets] {
     lappend others $net
   }
 }
-set held [::amc::hold_nets $others]
+# The wires' patches come from a DEF of the database, since the path walk does not return them.
+write_def $reports/clock_layers_$pass.def
+set patches [::amc::def_patches $reports/clock_layers_$pass.def]
+file delete $reports/clock_layers_$pass.def
+set held [::amc::hold_nets $others $patches]
 foreach net $targets {
   odb::dbWire_destroy [$net getWire]
 }
@@ -182,21 +186,39 @@ foreach blockage $blockages {
 source $::env(KIVIUQ_ROOT)/flow/routing.tcl
 ::amc::restore_nets $held $::env(LAYERS_ODB)
 
-# The result must be routed, clean and on the grade's layers, else the database stays as it was.
+# The result must be routed, clean (by the router, the antenna check and the spacing check of
+# flow/spacing.tcl) and on the grade's layers, else the database stays as it was.
 set open [lmap net $targets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
 set stream [open $reports/clock_layers_$pass.rpt]
 set text [read $stream]
 close $stream
 set violations [regexp -all -line {^\s*violation type:} $text]
 set antennas [check_antennas -report_file $reports/clock_layers_${pass}_antennas.log]
+# Held nets without their patches let the router pass too close to them (6 spacing faults in run
+# signoff-08, which it did not report); the gaps are measured, patches included, as a guard.
+source $::env(KIVIUQ_ROOT)/flow/spacing.tcl
+write_def $reports/clock_layers_$pass.def
+set spacing [::amc::spacing_faults $targets [::amc::def_patches $reports/clock_layers_$pass.def]]
+file delete $reports/clock_layers_$pass.def
+foreach fault $spacing {
+  puts [format "Clock layers: spacing fault %s %s %s gap %.3f um, needs %.3f um, at (%.3f, %.3f)" {*}$fault]
+}
 set left [::amc::layer_misses $pass]
 puts "Clock layers: [llength $targets] $pass nets routed again, [llength $open] open, $violations router violations,\
-  $antennas antenna violations, [llength $left] still on the wrong layers[expr {[llength $left] ? ": [join [lmap net $left {$net getName}]]" : ""}]"
-if {[llength $open] || $violations || $antennas} {
+  $antennas antenna violations, [llength $spacing] spacing faults, [llength $left] still on the wrong layers[expr {[llength $left] ? ": [join [lmap net $left {$net getName}]]" : ""}]"
+if {[llength $open] || $violations || $antennas || [llength $spacing]} {
   set faulty $open
+  set target_names [lmap net $targets {$net getName}]
   foreach net $targets {
     if {[string first "net:[$net getName]" $text] >= 0} {
       lappend faulty [$net getName]
+    }
+  }
+  foreach fault $spacing {
+    foreach name [lrange $fault 0 1] {
+      if {$name in $target_names} {
+        lappend faulty $name
+      }
     }
   }
   set stream [open $skip_file a]

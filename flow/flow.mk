@@ -116,7 +116,7 @@ flow-grt: flow-cts
 CLOCK_LAYERS = KIVIUQ_ROOT=$(FLOW_ROOT) LAYERS_ODB=$(1) LAYERS_PASS=$(2) LAYERS_REPORTS=$(3) \
   $(OPENROAD) $(FLOW_ROOT)/flow/clock_layers.tcl 2>&1 | tee $(3)/clock_layers_$(2).log
 FLOW_ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/clock_layers.tcl \
-  $(FLOW_ROOT)/flow/hold.tcl
+  $(FLOW_ROOT)/flow/hold.tcl $(FLOW_ROOT)/flow/spacing.tcl
 
 flow-route: flow-grt
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(ORFS) do-5_2_route && \
@@ -154,7 +154,7 @@ ECO_CLOCK_LAYERS ?= 0
 
 flow-eco: flow-extract
 	$(call flow_stage,eco,$(FLOW_RESULTS)/6_final.odb $(FLOW_EXTRACT)/parasitics/slow_1p08V_125C.spef \
-	  $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/hold.tcl $(FLOW_ROOT)/flow/clock_layers.tcl \
+	  $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/hold.tcl $(FLOW_ROOT)/flow/clock_layers.tcl $(FLOW_ROOT)/flow/spacing.tcl \
 	  $(FLOW_ROOT)/flow/routing.tcl $(FLOW_ROOT)/flow/chains.tcl \
 	  $(FLOW_ROOT)/flow/config.mk,mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \
 	  cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \

@@ -1,7 +1,9 @@
 # Routed nets held while the detailed router works on others
 # The detailed router rips up and routes again ordinary nets near its work (200 of 2,236 kept clock nets
 # in run eco-08). It reads a special net as fixed shapes, so each held net is made special for the time,
-# with its wires copied as special wires.
+# with its wires, vias and wire patches copied as special wires. Without the patches (the short
+# rectangles that mend minimum area at via pads) the router routed beside them as if they were not
+# there: the 6 spacing faults of run signoff-08 (run layers-02).
 namespace eval ::amc {}
 
 proc ::amc::wire_shapes {net} {
@@ -29,6 +31,47 @@ proc ::amc::wire_shapes {net} {
   return $shapes
 }
 
+# Patches of the routed wires: the detailed router mends short via pads (minimum area) with rectangles
+# that it stores in the wire, and Tcl has no reader for those, so they are read from a DEF of the same
+# database. Returns a dict of net name to {layer x0 y0 x1 y1} boxes. Every RECT line must parse.
+proc ::amc::def_patches {def} {
+  set tech [ord::get_db_tech]
+  set patches [dict create]
+  set stream [open $def]
+  set in_nets 0
+  set name ""
+  set count 0
+  while {[gets $stream line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> net_name]} {
+      set name $net_name
+    }
+    if {[string first RECT $line] < 0} {
+      continue
+    }
+    if {![regexp {^\s*(?:NEW|ROUTED|FIXED|COVER)\s+(\S+)\s+(?:TAPER\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+        $line -> layer_name x y dx0 dy0 dx1 dy1]} {
+      close $stream
+      utl::error FLW 22 "Patches: cannot read this line of $def: $line"
+    }
+    set layer [$tech findLayer $layer_name]
+    dict lappend patches $name [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    incr count
+  }
+  close $stream
+  if {!$in_nets} {
+    utl::error FLW 23 "Patches: $def has no NETS section"
+  }
+  utl::report "Patches: $count wire patches on [dict size $patches] nets read from $def"
+  return $patches
+}
+
 proc ::amc::pin_boxes {net} {
   set boxes {}
   foreach iterm [$net getITerms] {
@@ -44,7 +87,7 @@ proc ::amc::pin_boxes {net} {
 
 # Returns the held nets with their pins, shapes and guides, for ::amc::restore_nets. The router stops on
 # a special net's guides (DRT-0218, since it gives special nets no pins to reach), so they are kept aside.
-proc ::amc::hold_nets {nets} {
+proc ::amc::hold_nets {nets {patches {}}} {
   set held [dict create]
   foreach net $nets {
     set shapes [::amc::wire_shapes $net]
@@ -63,6 +106,13 @@ proc ::amc::hold_nets {nets} {
       } else {
         lassign $shape kind layer x0 y0 x1 y1
         # Direction 1 is horizontal and 2 vertical, so that the router reads the box as drawn.
+        odb::dbSBox_create $copy $layer $x0 $y0 $x1 $y1 COREWIRE [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+      }
+    }
+    # The wire's patches, which the path walk above does not return (run layers-02)
+    if {[dict exists $patches [$net getName]]} {
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x0 y0 x1 y1
         odb::dbSBox_create $copy $layer $x0 $y0 $x1 $y1 COREWIRE [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
       }
     }
