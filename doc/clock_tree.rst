@@ -18,6 +18,24 @@ Metal5. Leaf nets, which drive the registers, use the default rule, and after th
 global routes they are routed again on their own on Metal2 and Metal3. The grade check reads both back
 from the route step's database and from the final one.
 
+The detailed router still leaves a few clock nets off their guides where the layers are crowded: on the
+routed database of ``signoff-07`` 13 leaf nets had wire on Metal4 and 20 trunk nets had Metal3 pieces
+away from their pins. After the detailed route, and again after the ECO, which routes every clock net
+again, ``flow/clock_layers.tcl`` routes those nets again by themselves with every other net held. Leaf
+nets may then use Metal3 at most, and trunk nets may use Metal1 to Metal3 only within 3 um of their own
+pins. A pass is kept only if it leaves no open net and no router or antenna fault, and a pass that is not
+kept leaves its faulty nets out of the next (runs ``layers-01`` and ``eco-08``). In ``signoff-08`` the
+passes mended 13 leaf and 20 trunk nets after the route step and 13 and 44 after the ECO, each in one
+pass. The router reads the held nets as
+special wiring, and the first passes copied their wires and vias but not the patches that the router
+adds at via pads to meet the minimum area. In ``signoff-08`` it then routed beside 6 of those patches
+too closely, which the sign-off command's routing check found and the router did not report. The
+passes now hold the patches too (read from a DEF of the database), and a pass is kept only if
+``flow/spacing.tcl`` finds no gap below the layer's spacing, or below the trunk rule's double spacing
+where a trunk net is involved, between the pass's nets and any other wire (run ``layers-02``). Run
+``signoff-09`` was made without the passes after the ECO, so its final database keeps the ECO's clock
+routing, with the grade failures of the pending list.
+
 Clock gates
 -----------
 

@@ -147,10 +147,11 @@ flow-extract: flow-gds
 	  cd $(FLOW_ROOT) && signoff run signoff/kiviuq_amc.toml --only parasitics -D variant=$(FLOW_VARIANT) \
 	  -j $(FLOW_CORES) --out $(FLOW_EXTRACT) && test -s $(FLOW_EXTRACT)/parasitics/slow_1p08V_125C.spef)
 
-# The clock layer passes after the ECO are off by default: in run signoff-08 they left no clock net on
-# the wrong layers, but the router did not keep its spacing to the held nets in 6 places, which the
-# routing check of sign-off found and the router did not report. ECO_CLOCK_LAYERS=1 runs them.
-ECO_CLOCK_LAYERS ?= 0
+# The clock layer passes after the ECO. In run signoff-08 they left 6 spacing faults beside held nets
+# whose wire patches had not been held; with the patches held, on the ECO database of signoff-09, both
+# passes are kept and sign-off's routing check passes (run layers-02). ECO_CLOCK_LAYERS=0 leaves them
+# out, as in signoff-09; the stage's stamp does not follow this setting, so remove it to change it.
+ECO_CLOCK_LAYERS ?= 1
 
 flow-eco: flow-extract
 	$(call flow_stage,eco,$(FLOW_RESULTS)/6_final.odb $(FLOW_EXTRACT)/parasitics/slow_1p08V_125C.spef \
