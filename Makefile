@@ -66,8 +66,9 @@ own-fourstate:
 	grep "FAIL out_frame" build/check/fourstate_bad.log
 
 # The walk on an unloaded tree table, from reset to DONE, on both fill seeds side by side (about 30
-# minutes each on the ECO database of signoff-07). Every result must be known and the same on both.
-FOURSTATE_WALK_TIMEOUT ?= 3600
+# minutes each on the ECO database of signoff-07, 48 minutes on that of signoff-09 beside the DRC, where
+# the first try ran over the one-hour limit). Every result must be known and the same on both.
+FOURSTATE_WALK_TIMEOUT ?= 7200
 own-fourstate-walk:
 	pids=""; for seed in 1 2; do \
 	  FOURSTATE_WORK=build/check/fourstate_walk_$$seed FOURSTATE_TIMEOUT=$(FOURSTATE_WALK_TIMEOUT) \

@@ -54,7 +54,9 @@ step's passes of ``signoff-07`` (``layers-01``, variants l01 and l02: one Metal2
 Since the ECO routes every clock net again, the route step's passes leave nothing behind in the final
 database; only the passes after the ECO can leave such faults there. They are therefore off by default
 from commit ``970cd09`` (``ECO_CLOCK_LAYERS=1`` turns them on), and the release run that follows,
-``signoff-09``, runs without them.
+``signoff-09``, runs without them. Run ``layers-02`` then reproduced the 6 faults on the ECO database of
+``signoff-09`` and traced them to the held nets' wire patches, which the passes did not hold; from
+commit ``33cbd3f`` they do, and the passes after the ECO are on again.
 
 Clock layers
 ------------
