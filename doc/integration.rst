@@ -19,6 +19,15 @@ um of trunk wire below Metal4 on 41 nets, and 13 of 1,636 leaf nets on Metal4 or
 open. That miss lies inside the block's obstructions and changes none of the views. The README lists
 every open miss. Every figure below names the run that gave it.
 
+Release 1.1 is the database of run ``signoff-09``, built by the same floorplan, placement, scan and
+clock tree scripts as ``signoff-07``, with the same outline and placed cell count (88,255); its pin and
+chain figures were not compared one by one. Its views come from that run, and the
+figures on this page, which are from ``signoff-07``, differ there by a few picoseconds: setup +0.051 ns,
+hold +0.014 ns, port skew 0.364 ns, and a mean ``clk`` register arrival of 2.286 ns at the slow corner
+and 1.052 ns at the fast corner (2.270 and 1.036 ns in ``signoff-07``). Its own grade check fails the
+same way (6,190 um of trunk wire below Metal4 on 44 nets, 13 leaf nets). The release note gives the
+figures of its views.
+
 Pins and edges
 --------------
 

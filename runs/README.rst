@@ -367,6 +367,36 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      -
      -
      -
+   * - signoff-08
+     - base_eco
+     - clean ``make signoff`` with the clock layer passes after the ECO, cut off in its DRC; routing FAIL (6 spacing faults)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-09
+     - base_eco
+     - clean ``make signoff`` at ``970cd09``, SIGNOFF PASS; release 1.1
+     - 0.051
+     - 0
+     - 0.014
+     - 0
+     - 0
+     - 1,651,886
+     - 88,255
+   * - layers-02
+     - x1 to x4
+     - the clock layer passes with the held nets' wire patches, on signoff-09's databases (x4)
+     - 0.051
+     - 0
+     - 0.017
+     -
+     - 0
+     - 1,651,886
+     - 88,255
 
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
@@ -405,8 +435,11 @@ so the rows compare flows only roughly. The records:
 - ``signoff-07.rst``: a clean ``make signoff`` with that ECO, SIGNOFF PASS
 - ``layers-01.rst``: clock nets on the wrong layers routed again by themselves after the route step
 - ``eco-08.rst``: why kept clock wires came out open, and the ECO with the clock nets held
+- ``signoff-08.rst``: a clean ``make signoff`` with the clock layer passes after the ECO, cut off; 6 spacing faults
+- ``signoff-09.rst``: a clean ``make signoff`` without the passes after the ECO; the release 1.1 run
+- ``layers-02.rst``: the passes' spacing faults traced to the held nets' missing wire patches, and the fix
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its row is that of
-``signoff-07``.
+``signoff-09``.
 
 Pictures (``place-NN.png``) are made by ``make flow-picture`` from each run's placed database.

@@ -9,17 +9,27 @@ loaded over the register ring to a format class and a rate class. It is one flat
 IHP SG13G2 at 137 MHz under a long-life grade (7% aging derate, 1.0 ns and 0.4 ns transition limits,
 double-width clock trunks), with seven SRAM macros.
 
-![Routed design, run signoff-07](runs/signoff-07.png)
+![Final database of run signoff-09, cells coloured by top-level unit, clock trunk in black](runs/signoff-09.png)
 
-The sign-off command gives **SIGNOFF PASS**, but the block is **not signed off in full**: the
-project's own grade check fails on the clock layers, with 6,015 um of clock trunk wire below Metal4 on
-41 nets and 13 of 1,636 leaf clock nets on Metal4 or above (run `signoff-07`). These stand in
-`signoff/pending` as the project's own rows (see below). Run `signoff-07`, a `make signoff` in a clean
-clone at commit `69ed882` (`FLOW_CORES=12 CORES=12`), gives SIGNOFF PASS with 29 checks passed, DRC and
-LVS among them. The clone's stages before the ECO were built from commit `31d6ac5`. At `69ed882`
-synthesis ran again and wrote the same netlist, so the later stages up to the ECO were up to date (see
-the run record). The run record is `runs/signoff-07.rst`.
-Release 1.0 (`runs/release-1.0.rst`, tag `v1.0`) was the earlier, open database of `signoff-06`.
+Run `signoff-09`, a `make signoff` in a clean clone at commit `970cd09` (`FLOW_CORES=12 CORES=12`),
+gives **SIGNOFF PASS** with 29 checks, DRC and LVS among them. It is release 1.1 (`runs/release-1.1.rst`, tag `v1.1`). The block is
+**not signed off in full**: the project's own grade check fails on the clock layers there, with
+6,190 um of trunk wire below Metal4 on 44 of 601 trunk nets and 13 of 1,636 leaf clock nets on Metal4
+or above. Those stand in `signoff/pending` as the project's own rows (see *Open* below). Its
+four-state walk on an unloaded table ran over its one-hour limit beside the command's DRC; run again on
+the same database afterwards it passed (see the run record).
+
+At `970cd09` the clock nets left on the wrong layers are routed again by themselves after the route
+step, but not after the ECO, which routes every clock net again. In run `signoff-08` the passes after
+the ECO left no clock net on the wrong layers, but the command's routing check found 6 spacing faults
+beside them and the run did not finish (the machine was shut down during its DRC). Run `layers-02` found
+the cause: the held neighbours were copied without the patches that the router adds at via pads. From
+commit `52322b7` the passes hold the patches and check every gap; on the ECO database of `signoff-09`
+the command's routing check then passes and so does the own grade check. From commit `33cbd3f` the passes
+after the ECO are on by default. No whole run has been made at that commit yet.
+
+Release 1.0 (`runs/release-1.0.rst`, tag `v1.0`) was the earlier, open database of `signoff-06`; run
+`signoff-07` (commit `69ed882`) gave SIGNOFF PASS with the same grade failure.
 
 The RTL was frozen at commit `d4c89df`. Its synthesis gives 1,218,170 um² of cells, which at 52%
 utilization with the macros gives a die of 2,412.96 x 1,508.22 um (1.6:1) and a core of 2,392.80 x
@@ -29,16 +39,15 @@ a constant are written as constants for the rtl check. The outline is as it was.
 
 ## Targets and results
 
-Every figure is from run `signoff-07` (commit `69ed882`).
+Every figure is from run `signoff-09` (commit `970cd09`), the release 1.1 run.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, setup, slow corner, derated | 7.30 ns, WNS >= 0 | met, worst +0.054 ns (spectral estimator's `total` to `moment`) |
-| Hold, every corner, both modes | >= 0 | met, worst +0.023 ns (fast) |
-| SRAM read paths, slow | met | worst +0.086 ns (tree table `A_DOUT[29]`) |
+| Core clock, setup, slow corner, derated | 7.30 ns, WNS >= 0 | met, worst +0.051 ns (spectral estimator's `total` to `moment`) |
+| Hold, every corner, both modes | >= 0 | met, worst +0.014 ns (fast, spectral envelope SRAM read register to a scan data pin) |
 | Transition and load | 1.0 ns data, 0.4 ns clock, Liberty's loads | met, worst 0.877 ns and 51.0 fF |
 | Clock pin slew at typical | 150 ps | met, worst 38.0 ps |
-| Port skew at port registers, `clk` | 0.5 ns | met, 0.359 ns at slow (0 of 68 port registers over) |
+| Port skew at port registers, `clk` | 0.5 ns | met, 0.364 ns at slow (0 of 68 port registers over) |
 | Register ring clock | 50 ns | met |
 | Classification from 64 + 64 frames | <= 40,000 cycles | 36,682 (bench `test=workload`) |
 | Frame interval | <= 256 cycles | 256 |
@@ -47,12 +56,13 @@ Every figure is from run `signoff-07` (commit `69ed882`).
 | Placed standard cells | about 86,700 planned (first estimate 31,000; 64,621 after synthesis in synth-01) | 88,255 and 7 macros |
 | Utilization | 52% at the floorplan | 64.1% routed |
 | Die outline | 1.6:1, at most 3,640,000 um² | 2,412.96 x 1,508.22 um (3,639,275 um²) |
-| Clock trunks on Metal4 and Metal5, double width; leaves below | all trunk and leaf nets | rule on all 601 trunk nets; 6,015 um of trunk wire below Metal4 on 41 nets; 13 of 1,636 leaf nets on Metal4 or above (own grade check, pending) |
+| Clock trunks on Metal4 and Metal5, double width; leaves below | all trunk and leaf nets | rule on all 601 trunk nets; 6,190 um of trunk wire below Metal4 on 44 nets; 13 of 1,636 leaf nets on Metal4 or above (own grade check, pending); 3 places of trunk spacing below the rule's 0.42 um (own spacing check) |
 | Full scan, 8 balanced chains | within one flop | 8 x 1,530 flops; chain check, shift simulation and four-state simulation pass |
-| Clock measurement (own) | every sink within the grade, SRAM clocks ahead of their read registers | passes, and rejects the damaged copy |
+| Four-state walk on an unloaded table (own) | all 17 results known on two fill seeds | over its time limit in the run; passes when run again on the same database |
+| Clock measurement (own) | every sink within the grade, SRAM clocks ahead of their read registers | passes (SRAM clocks 0.11 to 0.31 ns ahead of their read registers), and rejects the damaged copy |
 | Hand-off views | build and load together | 31 of 31 items, truncated LEF rejected |
 | Routing, antennas, LVS | clean | clean, LVS 11 of 11 |
-| DRC | no violation | none |
+| DRC | no violation | none (density not checked) |
 | Static IR drop | 3% per rail | 0.051% at 85.0 mW |
 | rtl and equiv checks | every register proved or on random cycles | pass, 38 of 13,101 registers' next states on random cycles |
 | Bench on RTL and netlist | every run passes | 15 of 15 (11 runs), gate-level 22 of 22 |
@@ -69,13 +79,16 @@ and `shift`, and the flow from synthesis to GDS on the designed floorplan: scan 
 the clock trunk and tree, routing with antenna repair, fill, and a timing ECO stage on the routed
 database that reads sign-off's own extraction (`flow/`). `make handoff` builds the views for chip
 integration (GDS, abstract LEF, Liberty per mode and corner, netlists, SPEF and SDC) and reads them back
-together. `doc/integration.rst` gives their use and the figures of `signoff-07`.
+together. `doc/integration.rst` gives their use, with the figures of `signoff-07`; those of the release
+run `signoff-09` are in its record and the release note.
 
 Closed since release 1.0, in `signoff-07`: setup, after the ECO removes the rebuffer chains of the
 global-route step (`eco-06`), and the port skew, after the ECO trims the register tree's root delay
 chain to the extracted arrivals (`eco-07`).
 
-Closed since `signoff-07`: the four-state walk on an unloaded table (design review R16). Its last
+Closed since `signoff-07`: the four-state walk on an unloaded table (design review R16), in
+`signoff-09` passing when run again after the command (its first try ran over the time limit, now two
+hours). Its last
 unknowns, in the ring fitter's `place_radius` and in bit 19 of the phase sums, are pessimism of the cell
 models (the cones give 0 for every value of their unreset inputs, by enumeration and by a SAT proof),
 and with that storage in the fill the walk ends with all 17 results known and equal to the RTL's on two
@@ -84,17 +97,19 @@ fill seeds on the ECO database of `signoff-07`. It is now one of the own checks 
 
 Open:
 
-- Clock layers (the project's own rows in `signoff/pending`). After the detailed route and again after
-  the ECO, the clock nets that end on the wrong layers are now routed again by themselves, with every
-  other net held (`flow/clock_layers.tcl`, runs `layers-01` and `eco-08`). On the route step's database
-  of `signoff-07` that leaves none: 13 leaf nets and 20 trunk nets routed again, and the own grade check
-  passes. The ECO still routes every clock net again, because every way of keeping the routed clock
-  network through it failed in the router (`eco-08`): kept as ordinary wires it left 151 clock nets open,
-  and held as special nets it crashed writing back its pin access. On the ECO database of `signoff-07`
-  the passes leave 2 trunk nets with Metal3 away from their pins (from 41) and no leaf net on Metal4 or
-  above (from 13). Both trunk nets meet a short `VSS` shape on Metal5 at one place, where the router
-  cannot fit the double-width trunk beside it. These are the best figures of the four attempts. The
-  whole flow with the passes is run `signoff-08`.
+- Clock layers (the project's own rows in `signoff/pending`). On the final database of `signoff-09`
+  (passes after the ECO off) the own grade check fails with 6,190 um of trunk wire below Metal4 on 44
+  nets and 13 leaf nets on Metal4 or above. With the passes after the ECO
+  and the patches held (commit `52322b7`, run `layers-02`), the same ECO database gives no trunk net
+  below Metal4 away from its pins and no leaf net on Metal4 or above, and the command's routing check
+  passes; a whole run with them is still to be made. The ECO still routes every clock net again,
+  because every way of keeping the routed clock network through it failed in the router (`eco-08`), so
+  its hold margin of 0.08 ns stays.
+- Trunk spacing. The own spacing check (`flow/spacing_check.tcl`) finds 3 places on the final database
+  of `signoff-09` where a trunk net on Metal4 keeps the layer's spacing but not the trunk rule's double
+  spacing (0.328 um against 0.42 um), in the ECO's own routing (`layers-02`). The command holds nets
+  with a non-default rule to the layer's spacing, and the own grade check reads the rule's assignment
+  and the layers, not the spacing, so neither fails on them.
 - The line search at roll-offs of 0.25 and below, and rates from 128 to about 140 bins (design review F1,
   F3, F5).
 
