@@ -9,6 +9,19 @@
 namespace eval ::amc {}
 source [file join [file dirname [info script]] hold.tcl]
 
+# Routing-layer boxes of a via placed at x y: {layer x0 y0 x1 y1} each
+proc ::amc::via_boxes {via x y} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $boxes
+}
+
 # Routing-layer boxes of a net's wire and special wire: {layer x0 y0 x1 y1} each
 proc ::amc::net_boxes {net {patches {}}} {
   set boxes {}
@@ -18,13 +31,7 @@ proc ::amc::net_boxes {net {patches {}}} {
   foreach shape [::amc::wire_shapes $net] {
     if {[lindex $shape 0] eq "via"} {
       lassign $shape kind via x y
-      foreach box [$via getBoxes] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-          lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      }
+      lappend boxes {*}[::amc::via_boxes $via $x $y]
     } else {
       lappend boxes [lrange $shape 1 5]
     }
@@ -36,14 +43,7 @@ proc ::amc::net_boxes {net {patches {}}} {
         if {$via eq "NULL"} {
           set via [$box getBlockVia]
         }
-        lassign [$box getViaXY] x y
-        foreach via_box [$via getBoxes] {
-          set layer [$via_box getTechLayer]
-          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-            lappend boxes [list $layer [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
-              [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
-          }
-        }
+        lappend boxes {*}[::amc::via_boxes $via {*}[$box getViaXY]]
       } else {
         lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }

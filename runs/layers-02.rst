@@ -76,7 +76,8 @@ same ECO database:
    PASS  routing      6 of 6 items passed, 542 s
 
 The script of ``x4`` also had a trial option (``LAYERS_NEAR_UM``, off in ``x4``) that ``52322b7`` no
-longer has; the two run the same commands with it off.
+longer has; the two run the same commands with it off. A later commit moved the spacing check's via
+boxes into one procedure; on ``x2`` it gives the same 10 faults line for line.
 
 .. list-table:: The ECO database of ``signoff-09`` after the passes after the ECO
    :header-rows: 1
@@ -105,8 +106,11 @@ The grade line on ``x4`` (``make own-grade`` on its ``6_final.odb``, made by ``d
    PASS trunk_layers 601 of 601 trunk nets with wires, 140820 um on Metal4 and Metal5, 4743 um below, 0 nets below Metal4 away from their pins, 20 nets without Metal4 or Metal5
    PASS leaf_layers 1636 of 1636 leaf nets with wires, 0 on Metal4 or above
 
-The command's other layout and timing checks on ``x4``: X4_LAYOUT. DRC and the function checks were not
-run on ``x4``.
+The command's other layout and timing checks on ``x4`` (``--only`` structure, placement, macros, grid,
+routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and
+exceptions) all passed: setup +0.051 ns, hold +0.017 ns, port skew 0.360 ns, LVS 11 of 11, IR 0.0505%.
+Its DRC was started but stopped unfinished after an hour, to leave the machine to the DRC of
+``signoff-09``; DRC and the function checks were not run on ``x4``.
 
 Not kept
 --------
