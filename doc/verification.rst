@@ -1075,7 +1075,16 @@ The following are not checked by the top-level bench, or only in part:
 * Impulses through the delay lines (R2) and a noise-only ring fit (R17) are left to the unit benches. The
   four-state walk on an unloaded table (R16) is the ``+classify`` run of the four-state simulation, one of
   the own checks of ``make signoff``. It passes on the routed netlist of run ``signoff-03`` and, with the
-  phase sums in the fill, on the ECO database of run ``signoff-07``.
+  phase sums in the fill, on the ECO database of run ``signoff-07``. In ``signoff-08`` it passed as part
+  of the run. In ``signoff-09`` it ran over its one-hour limit beside the command's DRC on both seeds,
+  which is that run's result; run again on the same database it passed in 48 minutes (all 17 results
+  known and equal on both seeds), and its limit is now two hours.
+* The clock layer passes are guarded by an own spacing check (``flow/spacing.tcl``), which measures the
+  gaps between the nets that a pass routed and every other wire, including the router's wire patches. It
+  rejected a copy with one Metal3 box placed 0.1 um from another net's wire, and on the unmended passes
+  of run ``layers-02`` it found the 6 spacing faults of the command's routing check and 4 trunk-rule
+  spacing misses. It reads wires, patches, special wires and vias only, not pins, obstructions, cut
+  layers or end-of-line rules.
 * In run ``signoff-07`` mutants 0, 5, 12, 90, 96, 103, 105 and 106 survive the top-level bench (27 of
   30 and 15 of 20 control caught, above both bars). They are the third draw's survivors under the same
   numbers, which the Mutants section explains. Mutant 4, a twiddle correction bit, survived in
