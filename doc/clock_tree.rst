@@ -26,8 +26,7 @@ nets may then use Metal3 at most, and trunk nets may use Metal1 to Metal3 only w
 pins. A pass is kept only if it leaves no open net and no router or antenna fault, and a pass that is not
 kept leaves its faulty nets out of the next (runs ``layers-01`` and ``eco-08``). In ``signoff-08`` the
 passes mended 13 leaf and 20 trunk nets after the route step and 13 and 44 after the ECO, each in one
-pass. The router reads the held nets as
-special wiring, and the first passes copied their wires and vias but not the patches that the router
+pass. The router reads the held nets as special wiring, and the first passes copied their wires and vias but not the patches that the router
 adds at via pads to meet the minimum area. In ``signoff-08`` it then routed beside 6 of those patches
 too closely, which the sign-off command's routing check found and the router did not report. The
 passes now hold the patches too (read from a DEF of the database), and a pass is kept only if

@@ -132,6 +132,8 @@ The project needs the installed tools of this machine and nothing else:
     make flow-gds    # on to the stitched chains, clock tree, routing, fill and GDS
     make own-checks  # the project's own checks on the final database (and the grade on the routed one)
     make flow-picture-units FLOW_PICTURE=x.png  # layout picture with cells by unit and the clock trunk
+    SPACING_ODB=x.odb SPACING_NETS=clock KIVIUQ_ROOT=$PWD openroad -exit flow/spacing_check.tcl
+                     # own spacing check of the clock nets, wire patches and the trunk rule included
     make signoff     # the flow to GDS and the ECO, the sign-off command, the own checks, the hand-off views
 
 The test command is `make test`, which `.ci/run` calls. `build/` holds every result and is never
