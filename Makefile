@@ -29,13 +29,54 @@ include flow/flow.mk
 early: flow-detail-place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_5_place_dp.odb -j $(CORES) --out build/check/early
 
-# What CI runs on every landing; each prerequisite stops the run on its first failure
-test ci: unit function ci-flow early
-	@echo "ci: 4 passed, 0 failed"
+# What CI runs on every landing, in three parts side by side, with thread counts that add up to the
+# machine's 15 cores: the unit benches (Verilator at 2 threads), the function checks (CI_FUNCTION_CORES)
+# and the flow to the stitched placement with its checks (CI_FLOW_CORES). The early sign-off needs only
+# the legal placement, so it runs beside the setup repair, on the function part's share, which is done
+# by then. Each part writes its log and its time to build/ci; a failing part shows the end of its log,
+# the other parts run to their end, and the run fails.
+CI_FLOW_CORES ?= 8
+CI_FUNCTION_CORES ?= 5
+CI_LOGS := build/ci
+CI_TARGET_unit := unit
+CI_TARGET_function := function CORES=$(CI_FUNCTION_CORES)
+CI_TARGET_flow := -j 2 ci-flow ci-early FLOW_CORES=$(CI_FLOW_CORES)
+
+test ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j 3 ci-part-unit ci-part-function ci-part-flow || status=1; \
+	echo "ci: the parts took $$(( $$(date +%s) - start )) s side by side"; \
+	passed=$$(cat $(CI_LOGS)/times.txt 2>/dev/null | grep -c " passed in " || true); \
+	echo "ci: $$passed passed, $$(( 4 - passed )) failed"; \
+	test $$status -eq 0 && test $$passed -eq 4
+
+.PHONY: ci-early
+ci-part-%:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(CI_TARGET_$*) > $(CI_LOGS)/$*.log 2>&1; then \
+	  echo "ci: $* passed in $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOGS)/times.txt; \
+	else \
+	  tail -n 60 $(CI_LOGS)/$*.log; \
+	  echo "ci: $* FAILED after $$(( $$(date +%s) - start )) s, see $(CI_LOGS)/$*.log" | tee -a $(CI_LOGS)/times.txt; \
+	  exit 1; \
+	fi
+
+# The early sign-off inside the flow part, timed by itself
+ci-early: flow-detail-place
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory early CORES=$(CI_FUNCTION_CORES) > $(CI_LOGS)/early.log 2>&1; then \
+	  echo "ci: early passed in $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOGS)/times.txt; \
+	else \
+	  tail -n 40 $(CI_LOGS)/early.log; \
+	  echo "ci: early FAILED after $$(( $$(date +%s) - start )) s, see $(CI_LOGS)/early.log" | tee -a $(CI_LOGS)/times.txt; \
+	  exit 1; \
+	fi
 
 # The project's own checks on the final database. Each runs to its verdict and writes its log to
 # build/check/own, and the target fails if any of them failed.
-OWN_CHECKS := chains scan-shift fourstate fourstate-walk grade grade-routed clocks power-sources
+OWN_CHECKS := chains scan-shift fourstate fourstate-walk grade grade-routed trunk-spacing trunk-spacing-routed clocks \
+  power-sources
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 OWN_LOGS := build/check/own
 
@@ -88,6 +129,23 @@ own-grade:
 own-grade-routed:
 	GRADE_ODB=$(FLOW_RESULTS)/6_final.odb GRADE_WORK=build/check/grade_routed KIVIUQ_ROOT=$(CURDIR) MODE=func \
 	  $(OPENROAD) scripts/grade_check.tcl
+
+# Every gap between a net with the trunk rule and any other net's wires, at the rule's spacing on Metal4
+# and Metal5 (flow/spacing.tcl), on the final database and on the route step's. The check must also
+# report a box put 0.1 um from another net's wire on a copy.
+SPACING_CHECK = SPACING_ODB=$(1) SPACING_NETS=trunk SPACING_DEF=$(2)/spacing.def KIVIUQ_ROOT=$(CURDIR) \
+  $(OPENROAD) flow/spacing_check.tcl
+own-trunk-spacing:
+	$(call SPACING_CHECK,$(FINAL_ODB),build/check/trunk_spacing)
+	if SPACING_DAMAGE=1 $(call SPACING_CHECK,$(FINAL_ODB),build/check/trunk_spacing_bad) \
+	    > build/check/trunk_spacing_bad.log 2>&1; then \
+	  echo "own-trunk-spacing: the damaged copy passed"; exit 1; \
+	fi
+	grep -F "Spacing: damaged copy" build/check/trunk_spacing_bad.log
+	grep -E "^Spacing: FAIL .* Metal3 gap 0.100 um" build/check/trunk_spacing_bad.log
+
+own-trunk-spacing-routed:
+	$(call SPACING_CHECK,$(FLOW_RESULTS)/6_final.odb,build/check/trunk_spacing_routed)
 
 # The clock measurement reads the routed wires where MEASURE_SPEF names an extraction (CORNER stands
 # for the kit's corner name), else placement estimates, which read about half the routed clock slew. It

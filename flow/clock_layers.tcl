@@ -7,6 +7,13 @@
 # their pins. Every other net is held meanwhile. Each pass needs a session of its own, because the
 # router keeps its layer range and its view of the nets from its first run in a session, so a pass that
 # leaves misses starts the next one, up to five of a kind.
+# The spacing pass mends gaps below the trunk rule's spacing. The detailed router draws a trunk net's
+# via stack and wire patches at a pin under the default rule (DEF TAPER): its checker exempts tapered
+# shapes from a non-default rule's spacing, and detailed_route has no setting to stop the tapering in
+# this build. The ordinary neighbour of each such gap is routed again, with the trunk net held and a
+# routing obstruction round the shapes of every trunk net nearby, wider than them by the rule's spacing
+# less the layer's, so that the router keeps the layer's spacing from the obstruction and the rule's
+# from the trunk net.
 read_db $::env(LAYERS_ODB)
 source $::env(KIVIUQ_ROOT)/flow/hold.tcl
 set block [ord::get_db_block]
@@ -81,15 +88,79 @@ proc ::amc::next_pass {round left} {
   }
   exit
 }
-set misses [::amc::layer_misses $pass]
+# Spacing pass: the nets facing a trunk net below its rule's spacing, and the shapes to keep away from
+set keepouts {}
+set patches ""
+if {$pass eq "spacing"} {
+  source $::env(KIVIUQ_ROOT)/flow/spacing.tcl
+  write_def $reports/clock_layers_$pass.def
+  set patches [::amc::def_patches $reports/clock_layers_$pass.def]
+  file delete $reports/clock_layers_$pass.def
+  set trunks [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial] ? $net : [continue]}}]
+  set misses {}
+  set reach [expr {round(1.0 * $units)}]
+  foreach fault [::amc::spacing_faults $trunks $patches] {
+    lassign $fault trunk_name other_name layer_name gap required x y
+    puts [format "Clock layers: trunk spacing fault %s %s %s gap %.3f um, needs %.3f um, at (%.3f, %.3f)" {*}$fault]
+    set trunk [$block findNet $trunk_name]
+    set other [$block findNet $other_name]
+    if {$trunk eq "NULL" || $other eq "NULL"} {
+      utl::error FLW 24 "Clock layers: nets $trunk_name and $other_name of a spacing fault not found"
+    }
+    # A supply strap is never routed again: the fault stays, and the gate below does not see it.
+    if {[$other isSpecial]} {
+      puts "Clock layers: $other_name is a special net, so this gap is left as it is"
+      continue
+    }
+    if {$other ni $misses} {
+      lappend misses $other
+    }
+  }
+  # Held, a trunk net is fixed shapes to the router, which then keeps only the layer's spacing from any
+  # of them (in a first try, obstructions round the shapes at the gaps alone moved one gap 5 um along
+  # the same trunk net). So every shape of a trunk net within 2 um of the area of a net to be routed
+  # again gets its obstruction, on each layer where the rule's spacing exceeds the layer's.
+  set areas {}
+  foreach net $misses {
+    set boxes [concat [lmap guide [$net getGuides] {set box [$guide getBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}] \
+      [::amc::pin_boxes $net]]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    set margin [expr {2 * $reach}]
+    lappend areas [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+  foreach trunk $trunks {
+    if {$trunk in $misses} {
+      continue
+    }
+    foreach box [::amc::net_boxes $trunk $patches] {
+      lassign $box layer x0 y0 x1 y1
+      set bloat [expr {[::amc::rule_spacing $trunk $layer] - [$layer getSpacing]}]
+      if {$bloat <= 0} {
+        continue
+      }
+      foreach area $areas {
+        lassign $area ax0 ay0 ax1 ay1
+        if {$x0 <= $ax1 && $ax0 <= $x1 && $y0 <= $ay1 && $ay0 <= $y1} {
+          lappend keepouts [list $layer [expr {$x0 - $bloat}] [expr {$y0 - $bloat}] [expr {$x1 + $bloat}] [expr {$y1 + $bloat}]]
+          break
+        }
+      }
+    }
+  }
+} else {
+  set misses [::amc::layer_misses $pass]
+}
 set targets [lmap net $misses {expr {[$net getName] in $skip ? [continue] : $net}}]
 # Once only left-out nets remain, they are tried again by themselves.
 if {![llength $targets] && [llength $misses]} {
   file delete $skip_file
   set targets $misses
 }
-puts "Clock layers: pass $round, [llength $misses] $pass nets on the wrong layers, [llength $targets] to route again:\
-  [join [lrange [lmap net $targets {$net getName}] 0 19]]"
+puts "Clock layers: pass $round, [llength $misses] $pass nets [expr {$pass eq "spacing" ? "facing a trunk net too closely" : "on the wrong layers"}],\
+  [llength $targets] to route again: [join [lrange [lmap net $targets {$net getName}] 0 19]]"
 if {![llength $targets]} {
   exit
 }
@@ -103,9 +174,11 @@ foreach net [$block getNets] {
   }
 }
 # The wires' patches come from a DEF of the database, since the path walk does not return them.
-write_def $reports/clock_layers_$pass.def
-set patches [::amc::def_patches $reports/clock_layers_$pass.def]
-file delete $reports/clock_layers_$pass.def
+if {$patches eq ""} {
+  write_def $reports/clock_layers_$pass.def
+  set patches [::amc::def_patches $reports/clock_layers_$pass.def]
+  file delete $reports/clock_layers_$pass.def
+}
 set held [::amc::hold_nets $others $patches]
 foreach net $targets {
   odb::dbWire_destroy [$net getWire]
@@ -158,6 +231,11 @@ if {$pass eq "trunk"} {
     }
   }
   utl::report "Clock layers: Metal1 to Metal3 blocked in [llength $bands] bands round [llength $windows] pin windows"
+} elseif {$pass eq "spacing"} {
+  foreach keepout $keepouts {
+    lappend blockages [odb::dbObstruction_create $block {*}$keepout]
+  }
+  utl::report "Clock layers: [llength $blockages] obstructions round trunk shapes near the gaps"
 } else {
   # Leaf nets that the ECO routed again can have guides up to Metal5, which the router refuses above
   # its top layer (DRT-0155). Then the global router routes the misses alone on Metal2 and Metal3, and
@@ -203,9 +281,10 @@ file delete $reports/clock_layers_$pass.def
 foreach fault $spacing {
   puts [format "Clock layers: spacing fault %s %s %s gap %.3f um, needs %.3f um, at (%.3f, %.3f)" {*}$fault]
 }
-set left [::amc::layer_misses $pass]
+# The spacing pass's gaps are all measured above, between its nets and every other net.
+set left [expr {$pass eq "spacing" ? [lmap fault $spacing {$block findNet [lindex $fault 0]}] : [::amc::layer_misses $pass]}]
 puts "Clock layers: [llength $targets] $pass nets routed again, [llength $open] open, $violations router violations,\
-  $antennas antenna violations, [llength $spacing] spacing faults, [llength $left] still on the wrong layers[expr {[llength $left] ? ": [join [lmap net $left {$net getName}]]" : ""}]"
+  $antennas antenna violations, [llength $spacing] spacing faults, [llength $left] [expr {$pass eq "spacing" ? "with gaps left" : "still on the wrong layers"}][expr {[llength $left] ? ": [join [lmap net $left {$net getName}]]" : ""}]"
 if {[llength $open] || $violations || $antennas || [llength $spacing]} {
   set faulty $open
   set target_names [lmap net $targets {$net getName}]
@@ -225,7 +304,8 @@ if {[llength $open] || $violations || $antennas || [llength $spacing]} {
   puts $stream [join [lsort -unique $faulty] "\n"]
   close $stream
   puts "Clock layers: the $pass pass is not kept, and [llength [lsort -unique $faulty]] nets are left out of the next"
-  ::amc::next_pass $round 1
+  # The router repeats itself on the same nets, so a spacing pass that is not kept is not tried again.
+  ::amc::next_pass $round [expr {$pass ne "spacing"}]
 }
 write_db $::env(LAYERS_ODB)
 ::amc::next_pass $round [llength $left]

@@ -8,7 +8,8 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/kiviuq_amc/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/kiviuq_amc/$(FLOW_VARIANT)
 # The platform limits resizing to cells of the same footprint, which keeps every fanout buffer at
 # sg13g2_buf_1, and it sets that after the design's own settings, so the override goes here.
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+# The stock flow's steps run one after another even where this make runs jobs side by side (make test).
+ORFS := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=$(FLOW_VARIANT) MATCH_CELL_FOOTPRINT=0
 OPENROAD := openroad -no_init -threads $(FLOW_CORES) -exit
 
@@ -112,7 +113,8 @@ flow-grt: flow-cts
 	  $(FLOW_ROOT)/flow/config.mk,\
 	  $(ORFS) do-5_1_grt)
 
-# Clock nets left on the wrong layers routed again, leaves first, on a database with its reports
+# Clock nets left on the wrong layers routed again, leaves first, on a database with its reports; then
+# the ordinary nets that face a trunk net closer than its rule's spacing (flow/clock_layers.tcl)
 CLOCK_LAYERS = KIVIUQ_ROOT=$(FLOW_ROOT) LAYERS_ODB=$(1) LAYERS_PASS=$(2) LAYERS_REPORTS=$(3) \
   $(OPENROAD) $(FLOW_ROOT)/flow/clock_layers.tcl 2>&1 | tee $(3)/clock_layers_$(2).log
 FLOW_ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/clock_layers.tcl \
@@ -122,6 +124,7 @@ flow-route: flow-grt
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(ORFS) do-5_2_route && \
 	  $(call CLOCK_LAYERS,$(FLOW_RESULTS)/5_2_route.odb,leaf,$(FLOW_REPORTS)) && \
 	  $(call CLOCK_LAYERS,$(FLOW_RESULTS)/5_2_route.odb,trunk,$(FLOW_REPORTS)) && \
+	  $(call CLOCK_LAYERS,$(FLOW_RESULTS)/5_2_route.odb,spacing,$(FLOW_REPORTS)) && \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Metal fill, extraction, the final report and the netlist, then the merged GDS
@@ -136,7 +139,7 @@ flow-gds: flow-final
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/kiviuq_amc/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/kiviuq_amc/$(ECO_VARIANT)
-ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+ORFS_ECO := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=$(ECO_VARIANT) MATCH_CELL_FOOTPRINT=0
 
 # Sign-off's extraction of the routed database, for the ECO's timing
@@ -165,7 +168,8 @@ flow-eco: flow-extract
 	  $(OPENROAD) $(FLOW_ROOT)/flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/6_eco.log && \
 	  $(if $(filter 1,$(ECO_CLOCK_LAYERS)),\
 	    $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,leaf,$(ECO_REPORTS)) && \
-	    $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,trunk,$(ECO_REPORTS)) &&) \
+	    $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,trunk,$(ECO_REPORTS)) && \
+	    $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,spacing,$(ECO_REPORTS)) &&) \
 	  $(ORFS_ECO) do-6_report do-gds)
 
 # Timing at the slow and fast corners of the placed design, with the committed SDC
@@ -180,7 +184,7 @@ ci-flow: flow-stitch
 	  MODE=$$mode KIVIUQ_ROOT=$(FLOW_ROOT) FLOW_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb \
 	    $(OPENROAD) $(FLOW_ROOT)/flow/ci_checks.tcl 2>&1 | tee $(FLOW_REPORTS)/ci_checks_$$mode.log; \
 	done
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-rejects check-chains-rejects PLACED_STAGE=3_place
+	$(MAKE) --no-print-directory -j 1 check-floorplan check-floorplan-rejects check-chains-rejects PLACED_STAGE=3_place
 
 # Early sign-off on the legal placement; setup repair changes nothing that it judges.
 flow-early: flow-detail-place

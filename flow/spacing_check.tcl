@@ -1,10 +1,17 @@
 # Spacing check of chosen nets on a routed database (flow/spacing.tcl): SPACING_ODB is the database and
-# SPACING_NETS a file of net names, or "clock" for every clock net. Exits 1 on any fault.
+# SPACING_NETS a file of net names, "clock" for every clock net or "trunk" for every net with the trunk
+# rule. The DEF that gives the wire patches goes to SPACING_DEF, else beside the database. Exits 1 on any
+# fault.
 read_db $::env(SPACING_ODB)
 source $::env(KIVIUQ_ROOT)/flow/spacing.tcl
 set block [ord::get_db_block]
 if {$::env(SPACING_NETS) eq "clock"} {
   set targets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" && ![$net isSpecial] ? $net : [continue]}}]
+} elseif {$::env(SPACING_NETS) eq "trunk"} {
+  set targets [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial] ? $net : [continue]}}]
+  if {![llength $targets]} {
+    utl::error FLW 25 "Spacing: no net carries a non-default rule in $::env(SPACING_ODB)"
+  }
 } else {
   set stream [open $::env(SPACING_NETS)]
   set targets {}
@@ -43,7 +50,8 @@ if {[info exists ::env(SPACING_DAMAGE)] && $::env(SPACING_DAMAGE)} {
   odb::dbSBox_create $copy $layer $x0 [expr {$y0 - $gap - $height}] $x1 [expr {$y0 - $gap}] COREWIRE 1
   puts "Spacing: damaged copy, a box of [[lindex $targets 0] getName] 0.1 um below [$net getName] on Metal3"
 }
-set def [file rootname $::env(SPACING_ODB)]_spacing.def
+set def [expr {[info exists ::env(SPACING_DEF)] ? $::env(SPACING_DEF) : "[file rootname $::env(SPACING_ODB)]_spacing.def"}]
+file mkdir [file dirname $def]
 write_def $def
 set faults [::amc::spacing_faults $targets [::amc::def_patches $def]]
 file delete $def
