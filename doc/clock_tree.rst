@@ -35,6 +35,30 @@ where a trunk net is involved, between the pass's nets and any other wire (run `
 ``signoff-09`` was made without the passes after the ECO, so its final database keeps the ECO's clock
 routing, with the grade failures of the pending list.
 
+Trunk spacing
+-------------
+
+On the final database of ``signoff-09`` the spacing check found 3 gaps of 0.328 um on Metal4 between a
+trunk net and an ordinary net, against the rule's 0.42 um, and 2 of them on the route step's database
+too (run ``layers-03``). All three are at a buffer pin of the trunk net (two drivers, one load), where the
+trunk comes down from Metal5 to the buffer's Metal1 pin through a stack of vias, and the Metal4 patch that the router adds below that
+stack for minimum area faces the end of the other net's Metal4 wire corner to corner. The DEF writes
+every shape of such a stack with ``TAPER``: within a few tracks of a pin, the detailed router draws a
+net with a non-default rule under the default rule, and its checker then holds those shapes to the
+layer's spacing only. ``detailed_route`` has no setting in this build to stop the tapering.
+
+After the clock layer passes, at the route step and after the ECO, a spacing pass
+(``flow/clock_layers.tcl``) routes again every ordinary net that faces a trunk net closer than the rule
+allows. The trunk nets are held as fixed shapes, from which the router keeps only the layer's spacing,
+so each trunk shape on Metal4 or Metal5 within 2 um of the area of a net to be routed gets a routing
+obstruction that is wider than it by the rule's spacing less the layer's (0.21 um). With obstructions
+only at the gaps, one of the three nets was routed past the same trunk 5 um further on at 0.280 um;
+with them round every nearby trunk shape (430 on that database) the three nets were routed with no
+gap, no router violation and no antenna violation (``layers-03``). The pass is kept only then, like the
+others, and is not tried again if not kept, since the router repeats itself. The own check
+``own-trunk-spacing`` measures every trunk net on the final database, and ``own-trunk-spacing-routed``
+on the route step's.
+
 Clock gates
 -----------
 
@@ -61,7 +85,7 @@ After the tree is built, every register or latch clock pin on a net that also dr
 to a leaf net. It joins the nearest sibling leaf net that has fewer than 8 loads and a driver within
 100 um, or else it gets a leaf buffer of its own on the same upper net. That buffer stands on the way from
 the upper net's driver to the pin, at most 100 um from the pin, as in a cluster of the builder. The flow
-prints each pin that it moves. We tried the two obvious places first. A buffer at the pin left the long
+prints each pin that it moves. The two obvious places were tried first. A buffer at the pin left the long
 wire on the upper net, and that register became the latest of the tree (run ``cts-07``). A buffer at the
 driver left 149.6 ps at typical on the pin before routing (run ``cts-08``), where routing adds about as
 much again.

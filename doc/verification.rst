@@ -1049,6 +1049,41 @@ and a core of 2,375.04 x 1,474.20 um. Its cells and macros cover 62.71% of the c
 54.56% of the core less the macros (1,567,711 um² of cells without fill and decap, 628,089 um² of
 macros). The 52% target applies at the floorplan and is held there by the floorplan check.
 
+Continuous integration
+----------------------
+
+``make test``, which ``.ci/run`` calls on every landing, runs three parts side by side, with thread
+counts that add up to the machine's 15 cores: the unit benches (Verilator at 2 threads), the function
+checks of the sign-off command (``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` at
+``-j 5``), and the flow from synthesis to the stitched placement at 8 threads with its checks (the
+constraint, macro and supply checks in both modes, the floorplan and chain checks and their rejection of
+damaged copies). The early sign-off needs only the legal placement, so it runs beside the setup repair,
+at 5 threads, once the function part is done. Only the stages that read another's result wait for it.
+Each part writes its log and its time to ``build/ci``; a failing part prints the end of its log and the
+run fails, with every other part run to its end. No check was dropped or thinned: the parts run the
+same targets as before, in the same order within each part.
+
+A rehearsal from a clean clone of commit ``93d2eb8`` with an empty ``HOME`` (``.ci/run``, run
+``ci-18``) passed in 2,060 s (34 minutes), beside the first 40 minutes of the whole run
+``signoff-10`` (12 threads), whose synthesis, placement and repair use one to three cores most of that
+time, and more in its global placement and tree step, about 6 minutes together:
+
+.. code-block:: text
+
+   ci: function passed in 472 s
+   ci: unit passed in 494 s
+   ci: early passed in 71 s
+   ci: flow passed in 2059 s
+   ci: the parts took 2059 s side by side
+   ci: 4 passed, 0 failed
+
+Within the flow part: synthesis 4 min 10 s, floorplan 44 s, global placement 4 min 9 s, design repair
+and legalization 21 min, setup repair and stitching 1 min 17 s, the checks 3 min. The earlier sequence
+took about 44 minutes at 4 threads on an idle machine. The flow part is now the whole time, and one stock
+step in it, the design repair of the placement (``3_4_place_resized``, 19 min 44 s at 137% of one core),
+is more than half of it. It is the flow's own repair of the design and its settings make the database
+that sign-off judges, so CI cannot change them for speed; the 20 minutes are not reached.
+
 Not covered
 -----------
 

@@ -397,6 +397,16 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      - 0
      - 1,651,886
      - 88,255
+   * - layers-03
+     - t1, t2
+     - the trunk spacing pass on signoff-09's final database (t2: 0 gaps, 0 router violations)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
@@ -438,6 +448,7 @@ so the rows compare flows only roughly. The records:
 - ``signoff-08.rst``: a clean ``make signoff`` with the clock layer passes after the ECO, cut off; 6 spacing faults
 - ``signoff-09.rst``: a clean ``make signoff`` without the passes after the ECO; the release 1.1 run
 - ``layers-02.rst``: the passes' spacing faults traced to the held nets' missing wire patches, and the fix
+- ``layers-03.rst``: trunk nets closer than their rule's spacing at tapered via stacks, and the spacing pass
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its row is that of
 ``signoff-09``.
