@@ -100,8 +100,11 @@ The own check on ``t2``'s database, and on a copy with a box put 0.1 um from ano
    Spacing: FAIL clknet_split_4 _000088_ Metal3 gap 0.100 um, needs 0.210 um, at (631.680, 1057.410)
    Spacing: 601 nets checked, 1 faults
 
-The pass took about 4 minutes on the whole database. The sign-off command was not run on ``t2``: the
-whole run ``signoff-10`` judges the pass at both steps.
+The pass took about 4 minutes on the whole database. The sign-off command's routing check on ``t2``'s
+database (``signoff run --only routing`` with an ``--out`` of its own, 2 threads) passed, 6 of 6 items in
+629 s, with its note
+that nets with a non-default rule are held to the LEF's spacing. Its other checks were not run on
+``t2``: the whole run ``signoff-10`` judges the pass at both steps.
 
 Also seen
 ---------
