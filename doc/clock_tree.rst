@@ -32,8 +32,8 @@ too closely, which the sign-off command's routing check found and the router did
 passes now hold the patches too (read from a DEF of the database), and a pass is kept only if
 ``flow/spacing.tcl`` finds no gap below the layer's spacing, or below the trunk rule's double spacing
 where a trunk net is involved, between the pass's nets and any other wire (run ``layers-02``). Run
-``signoff-09`` was made without the passes after the ECO, so its final database keeps the ECO's clock
-routing, with the grade failures of the pending list.
+``signoff-09`` was made without the passes after the ECO, so its final database kept the ECO's clock
+routing and failed the grade check; ``signoff-10`` was made with them.
 
 Trunk spacing
 -------------
@@ -57,7 +57,9 @@ with them round every nearby trunk shape (430 on that database) the three nets w
 gap, no router violation and no antenna violation (``layers-03``). The pass is kept only then, like the
 others, and is not tried again if not kept, since the router repeats itself. The own check
 ``own-trunk-spacing`` measures every trunk net on the final database, and ``own-trunk-spacing-routed``
-on the route step's.
+on the route step's. In ``signoff-10`` the pass routed 2 nets again after the route step and 1 after the ECO,
+each kept at its first try, and both checks found no gap; the passes after the ECO routed 13 leaf and 44
+trunk nets again, and the grade check passes on both databases.
 
 Clock gates
 -----------

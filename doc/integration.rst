@@ -28,6 +28,13 @@ and 1.052 ns at the fast corner (2.270 and 1.036 ns in ``signoff-07``). Its own 
 same way (6,190 um of trunk wire below Metal4 on 44 nets, 13 leaf nets). The release note gives the
 figures of its views.
 
+Release 1.2 is the database of run ``signoff-10``, built by the same scripts with the clock layer and
+spacing passes after the ECO too, with the same outline and placed cell count; its pin and chain
+figures were not compared one by one. It is signed off in full: the command gives SIGNOFF PASS and
+every own check passes, the grade check on the clock layers included. Its figures: setup +0.051 ns,
+hold +0.017 ns, port skew 0.359 ns, and a mean ``clk`` register arrival of 2.279 ns at the slow corner
+and 1.047 ns at the fast corner. The release note gives the figures of its views.
+
 Pins and edges
 --------------
 

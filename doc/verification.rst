@@ -1113,13 +1113,17 @@ The following are not checked by the top-level bench, or only in part:
   phase sums in the fill, on the ECO database of run ``signoff-07``. In ``signoff-08`` it passed as part
   of the run. In ``signoff-09`` it ran over its one-hour limit beside the command's DRC on both seeds,
   which is that run's result; run again on the same database it passed in 48 minutes (all 17 results
-  known and equal on both seeds), and its limit is now two hours.
+  known and equal on both seeds), and its limit is now two hours. In ``signoff-10`` it passed as part of
+  the run, beside the DRC (simulation 1,872 and 1,863 s).
 * The clock layer passes are guarded by an own spacing check (``flow/spacing.tcl``), which measures the
   gaps between the nets that a pass routed and every other wire, including the router's wire patches. It
   rejected a copy with one Metal3 box placed 0.1 um from another net's wire, and on the unmended passes
   of run ``layers-02`` it found the 6 spacing faults of the command's routing check and 4 trunk-rule
   spacing misses. It reads wires, patches, special wires and vias only, not pins, obstructions, cut
-  layers or end-of-line rules.
+  layers or end-of-line rules. Since ``93d2eb8`` it is also the own check ``trunk-spacing`` of every
+  trunk net on the final database, which must report the same damaged box (seen in ``layers-03`` and
+  ``signoff-10``), and ``trunk-spacing-routed`` on the route step's database, which has no damaged
+  copy of its own.
 * In run ``signoff-07`` mutants 0, 5, 12, 90, 96, 103, 105 and 106 survive the top-level bench (27 of
   30 and 15 of 20 control caught, above both bars). They are the third draw's survivors under the same
   numbers, which the Mutants section explains. Mutant 4, a twiddle correction bit, survived in

@@ -407,6 +407,16 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      - 0
      -
      -
+   * - signoff-10
+     - base_eco
+     - clean ``make signoff`` at ``93d2eb8`` with the clock layer and spacing passes, SIGNOFF PASS and every own check; release 1.2
+     - 0.051
+     - 0
+     - 0.017
+     - 0
+     - 0
+     - 1,651,886
+     - 88,255
 
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
@@ -449,8 +459,9 @@ so the rows compare flows only roughly. The records:
 - ``signoff-09.rst``: a clean ``make signoff`` without the passes after the ECO; the release 1.1 run
 - ``layers-02.rst``: the passes' spacing faults traced to the held nets' missing wire patches, and the fix
 - ``layers-03.rst``: trunk nets closer than their rule's spacing at tapered via stacks, and the spacing pass
+- ``signoff-10.rst``: a clean ``make signoff`` with the passes after the ECO and the spacing pass, signed off in full; the release 1.2 run
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its row is that of
-``signoff-09``.
+``signoff-10``. The release notes (``release-1.0.rst`` to ``release-1.2.rst``) name each release's run.
 
 Pictures (``place-NN.png``) are made by ``make flow-picture`` from each run's placed database.

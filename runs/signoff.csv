@@ -8,11 +8,11 @@ kiviuq_amc,core_area_um2,3.5546e+06
 kiviuq_amc,die_area_um2,3.63927e+06
 kiviuq_amc,excepted_endpoints,1261
 kiviuq_amc,exceptions,9
-kiviuq_amc,hold_slack_ns,0.014373
+kiviuq_amc,hold_slack_ns,0.016818
 kiviuq_amc,max_delays_ns,7.3
 kiviuq_amc,period_ns,7.3
-kiviuq_amc,power_mw,85.0172
+kiviuq_amc,power_mw,85.0067
 kiviuq_amc,setup_slack_ns,0.051059
 kiviuq_amc,synth_cells,143069
 kiviuq_amc,timed_endpoints,51434
-kiviuq_amc,wire_length_um,4.3844e+06
+kiviuq_amc,wire_length_um,4.38449e+06

@@ -9,25 +9,23 @@ loaded over the register ring to a format class and a rate class. It is one flat
 IHP SG13G2 at 137 MHz under a long-life grade (7% aging derate, 1.0 ns and 0.4 ns transition limits,
 double-width clock trunks), with seven SRAM macros.
 
-![Final database of run signoff-09, cells coloured by top-level unit, clock trunk in black](runs/signoff-09.png)
+![Final database of run signoff-10, cells coloured by top-level unit, clock trunk in black](runs/signoff-10.png)
 
-Run `signoff-09`, a `make signoff` in a clean clone at commit `970cd09` (`FLOW_CORES=12 CORES=12`),
-gives **SIGNOFF PASS** with 29 checks, DRC and LVS among them. It is release 1.1 (`runs/release-1.1.rst`, tag `v1.1`). The block is
-**not signed off in full**: the project's own grade check fails on the clock layers there, with
-6,190 um of trunk wire below Metal4 on 44 of 601 trunk nets and 13 of 1,636 leaf clock nets on Metal4
-or above. Those stand in `signoff/pending` as the project's own rows (see *Open* below). Its
-four-state walk on an unloaded table ran over its one-hour limit beside the command's DRC; run again on
-the same database afterwards it passed (see the run record).
+Run `signoff-10`, a `make signoff` in a clean clone at commit `93d2eb8` (`FLOW_CORES=12 CORES=12`, empty
+build folder), gives **SIGNOFF PASS** with 29 checks, DRC and LVS among them, and every own check of
+`make signoff` passes on the same run: chains, scan-shift, fourstate, fourstate-walk, grade,
+grade-routed, trunk-spacing, trunk-spacing-routed, clocks and power-sources. The block is **signed off
+in full**, and `signoff/pending` holds no row. It is release 1.2 (`runs/release-1.2.rst`, tag `v1.2`).
 
-At `970cd09` the clock nets left on the wrong layers are routed again by themselves after the route
-step, but not after the ECO, which routes every clock net again. In run `signoff-08` the passes after
-the ECO left no clock net on the wrong layers, but the command's routing check found 6 spacing faults
-beside them and the run did not finish (the machine was shut down during its DRC). Run `layers-02` found
-the cause: the held neighbours were copied without the patches that the router adds at via pads. From
-commit `52322b7` the passes hold the patches and check every gap; on the ECO database of `signoff-09`
-the command's routing check then passes and so does the own grade check. From commit `33cbd3f` the passes
-after the ECO are on by default. No whole run has been made at that commit yet.
+In that run the clock nets left on the wrong layers were routed again by themselves after the route
+step (13 leaf, 20 trunk nets) and after the ECO (13 leaf, 44 trunk nets), and a spacing pass routed
+again the ordinary nets that faced a trunk net closer than the trunk rule's 0.42 um (2 after the route
+step, 1 after the ECO). Those gaps come from the router, which draws a trunk net's via stack at a pin
+under the default rule and holds it to the layer's spacing only (run `layers-03`). Hold went from
++0.014 to +0.017 ns through the passes after the ECO, and setup stayed +0.051 ns.
 
+Release 1.1 (`runs/release-1.1.rst`, tag `v1.1`, run `signoff-09`) gave SIGNOFF PASS with the own grade
+check failing on the clock layers, since the passes after the ECO were off at its commit.
 Release 1.0 (`runs/release-1.0.rst`, tag `v1.0`) was the earlier, open database of `signoff-06`; run
 `signoff-07` (commit `69ed882`) gave SIGNOFF PASS with the same grade failure.
 
@@ -39,26 +37,27 @@ a constant are written as constants for the rtl check. The outline is as it was.
 
 ## Targets and results
 
-Every figure is from run `signoff-09` (commit `970cd09`), the release 1.1 run.
+Every figure is from run `signoff-10` (commit `93d2eb8`), the release 1.2 run.
 
 | Target | Limit | Result |
 |---|---|---|
 | Core clock, setup, slow corner, derated | 7.30 ns, WNS >= 0 | met, worst +0.051 ns (spectral estimator's `total` to `moment`) |
-| Hold, every corner, both modes | >= 0 | met, worst +0.014 ns (fast, spectral envelope SRAM read register to a scan data pin) |
+| Hold, every corner, both modes | >= 0 | met, worst +0.017 ns (fast, ingress `out_sync` to a scan data pin in the line search) |
 | Transition and load | 1.0 ns data, 0.4 ns clock, Liberty's loads | met, worst 0.877 ns and 51.0 fF |
 | Clock pin slew at typical | 150 ps | met, worst 38.0 ps |
-| Port skew at port registers, `clk` | 0.5 ns | met, 0.364 ns at slow (0 of 68 port registers over) |
+| Port skew at port registers, `clk` | 0.5 ns | met, 0.359 ns at slow (0 of 68 port registers over) |
 | Register ring clock | 50 ns | met |
 | Classification from 64 + 64 frames | <= 40,000 cycles | 36,682 (bench `test=workload`) |
 | Frame interval | <= 256 cycles | 256 |
 | Samples per 1,000 cycles | >= 1,000 | 1,000 |
 | West-in to east-out latency | fixed, <= 4 cycles | 3 |
 | Placed standard cells | about 86,700 planned (first estimate 31,000; 64,621 after synthesis in synth-01) | 88,255 and 7 macros |
-| Utilization | 52% at the floorplan | 64.1% routed |
+| Utilization | 52% at the floorplan | 64.1% routed (cell area 1,651,886 um², as in `signoff-09`) |
 | Die outline | 1.6:1, at most 3,640,000 um² | 2,412.96 x 1,508.22 um (3,639,275 um²) |
-| Clock trunks on Metal4 and Metal5, double width; leaves below | all trunk and leaf nets | rule on all 601 trunk nets; 6,190 um of trunk wire below Metal4 on 44 nets; 13 of 1,636 leaf nets on Metal4 or above (own grade check, pending); 3 places of trunk spacing below the rule's 0.42 um (own spacing check) |
+| Clock trunks on Metal4 and Metal5, double width; leaves below | all trunk and leaf nets | rule on all 601 trunk nets; no trunk wire below Metal4 away from its pins (4,748 um within 5 um of them); no leaf net on Metal4 or above (own grade check, final and route step) |
+| Trunk rule spacing, 0.42 um on Metal4 and Metal5 (own) | no gap below it | 0 gaps on 601 trunk nets (final) and 604 (route step) |
 | Full scan, 8 balanced chains | within one flop | 8 x 1,530 flops; chain check, shift simulation and four-state simulation pass |
-| Four-state walk on an unloaded table (own) | all 17 results known on two fill seeds | over its time limit in the run; passes when run again on the same database |
+| Four-state walk on an unloaded table (own) | all 17 results known on two fill seeds | passes, 17 of 17 known and equal on both seeds (about 31 minutes a seed) |
 | Clock measurement (own) | every sink within the grade, SRAM clocks ahead of their read registers | passes (SRAM clocks 0.11 to 0.31 ns ahead of their read registers), and rejects the damaged copy |
 | Hand-off views | build and load together | 31 of 31 items, truncated LEF rejected |
 | Routing, antennas, LVS | clean | clean, LVS 11 of 11 |
@@ -80,38 +79,38 @@ the clock trunk and tree, routing with antenna repair, fill, and a timing ECO st
 database that reads sign-off's own extraction (`flow/`). `make handoff` builds the views for chip
 integration (GDS, abstract LEF, Liberty per mode and corner, netlists, SPEF and SDC) and reads them back
 together. `doc/integration.rst` gives their use, with the figures of `signoff-07`; those of the release
-run `signoff-09` are in its record and the release note.
+run `signoff-10` are in its record and the release note.
 
 Closed since release 1.0, in `signoff-07`: setup, after the ECO removes the rebuffer chains of the
 global-route step (`eco-06`), and the port skew, after the ECO trims the register tree's root delay
 chain to the extracted arrivals (`eco-07`).
 
-Closed since `signoff-07`: the four-state walk on an unloaded table (design review R16), in
-`signoff-09` passing when run again after the command (its first try ran over the time limit, now two
-hours). Its last
+Closed since `signoff-07`: the four-state walk on an unloaded table (design review R16). Its last
 unknowns, in the ring fitter's `place_radius` and in bit 19 of the phase sums, are pessimism of the cell
 models (the cones give 0 for every value of their unreset inputs, by enumeration and by a SAT proof),
 and with that storage in the fill the walk ends with all 17 results known and equal to the RTL's on two
-fill seeds on the ECO database of `signoff-07`. It is now one of the own checks of `make signoff`
-(`own-fourstate-walk`).
+fill seeds. It is one of the own checks of `make signoff` (`own-fourstate-walk`), and passes in
+`signoff-10`.
+
+Closed since release 1.1, in `signoff-10`: the clock layers after the ECO (the passes after the ECO,
+holding the other nets' wire patches, `layers-02`), and the trunk rule's spacing (the spacing pass and
+its own check, `layers-03`). The ECO still routes every clock net again, because every way of keeping
+the routed clock network through it failed in the router (`eco-08`), so its hold margin of 0.08 ns
+stays.
 
 Open:
 
-- Clock layers (the project's own rows in `signoff/pending`). On the final database of `signoff-09`
-  (passes after the ECO off) the own grade check fails with 6,190 um of trunk wire below Metal4 on 44
-  nets and 13 leaf nets on Metal4 or above. With the passes after the ECO
-  and the patches held (commit `52322b7`, run `layers-02`), the same ECO database gives no trunk net
-  below Metal4 away from its pins and no leaf net on Metal4 or above, and the command's routing check
-  passes; a whole run with them is still to be made. The ECO still routes every clock net again,
-  because every way of keeping the routed clock network through it failed in the router (`eco-08`), so
-  its hold margin of 0.08 ns stays.
-- Trunk spacing. The own spacing check (`flow/spacing_check.tcl`) finds 3 places on the final database
-  of `signoff-09` where a trunk net on Metal4 keeps the layer's spacing but not the trunk rule's double
-  spacing (0.328 um against 0.42 um), in the ECO's own routing (`layers-02`). The command holds nets
-  with a non-default rule to the layer's spacing, and the own grade check reads the rule's assignment
-  and the layers, not the spacing, so neither fails on them.
 - The line search at roll-offs of 0.25 and below, and rates from 128 to about 140 bins (design review F1,
   F3, F5).
+- CI (`make test`) takes 34 minutes in rehearsal `ci-18`, not the 20 aimed at: its flow part's design
+  repair of the placement alone takes 20 minutes (*Kiviuq-AMC verification*, Continuous integration).
+- The grade check's 5 um reach round a trunk net's pins passes 20 trunk nets with no Metal4 or Metal5,
+  among them links of the root delay chain and a tree level whose pins span up to 32 um; the record of
+  `signoff-10` lists them.
+- The own checks on the route step's database measure trunk nets only; run `layers-03` saw one leaf-net
+  gap of 0.17 um on Metal2 there, which the ECO removes by routing the clock net again. The command's
+  routing check notes that it holds nets with a non-default rule to the layer's spacing, so the trunk
+  rule's spacing rests on the own check.
 
 ## Tools
 
@@ -124,16 +123,16 @@ The project needs the installed tools of this machine and nothing else:
 
 ## Use
 
-    make test        # what CI runs: unit benches, function checks, flow to placement, early sign-off
+    make test        # what CI runs, side by side: unit benches, function checks, flow to placement, early sign-off
     make unit        # unit testbenches against the unit models
     make function    # signoff: lock, design, bench, coverage, mutants
     make cases       # regenerate tests/cases from the model
     make flow-place  # synthesis, floorplan, placement and setup repair
     make flow-gds    # on to the stitched chains, clock tree, routing, fill and GDS
-    make own-checks  # the project's own checks on the final database (and the grade on the routed one)
+    make own-checks  # the project's own checks on the final database (grade and trunk spacing also on the routed one)
     make flow-picture-units FLOW_PICTURE=x.png  # layout picture with cells by unit and the clock trunk
-    SPACING_ODB=x.odb SPACING_NETS=clock KIVIUQ_ROOT=$PWD openroad -exit flow/spacing_check.tcl
-                     # own spacing check of the clock nets, wire patches and the trunk rule included
+    SPACING_ODB=x.odb SPACING_NETS=trunk KIVIUQ_ROOT=$PWD openroad -exit flow/spacing_check.tcl
+                     # own spacing check of the trunk nets (or clock: every clock net), wire patches included
     make signoff     # the flow to GDS and the ECO, the sign-off command, the own checks, the hand-off views
 
 The test command is `make test`, which `.ci/run` calls. `build/` holds every result and is never
