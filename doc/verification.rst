@@ -1077,11 +1077,15 @@ time, and more in its global placement and tree step, about 6 minutes together:
    ci: the parts took 2059 s side by side
    ci: 4 passed, 0 failed
 
-Within the flow part: synthesis 4 min 10 s, floorplan 44 s, global placement 4 min 9 s, design repair
+A second rehearsal, ``ci-19``, from a clean clone of commit ``0a2884f`` with an empty ``HOME`` on an
+otherwise idle machine, passed in 2,054 s: unit 469 s, function 442 s, early 70 s, flow 2,053 s, with
+global placement 131 s and the design repair of the placement 1,280 s.
+
+Within the flow part of ``ci-18``: synthesis 4 min 10 s, floorplan 44 s, global placement 4 min 9 s, design repair
 and legalization 21 min, setup repair and stitching 1 min 17 s, the checks 3 min. The earlier sequence
 took about 44 minutes at 4 threads on an idle machine. The flow part is now the whole time, and one stock
 step in it, the design repair of the placement (``3_4_place_resized``, 19 min 44 s at 137% of one core),
-is more than half of it. It is the flow's own repair of the design and its settings make the database
+is more than half of it (21 min 20 s in ``ci-19``). It is the flow's own repair of the design and its settings make the database
 that sign-off judges, so CI cannot change them for speed; the 20 minutes are not reached.
 
 Not covered
