@@ -145,6 +145,106 @@ The frame kind and a first-sample flag travel with the data through every stage,
 count frames on its own. ``FFT_POINTS`` is the one sizing parameter. It sits in the package at 256, and
 the RTL also accepts 128, with frame time and delays following it.
 
+Line search fold
+~~~~~~~~~~~~~~~~
+
+The line search has one number to tell a rate above half the sample rate from its alias, the -3 dB width
+from the spectral estimator. Release 1.2 folds when the width is above ``FFT_POINTS``/2, that is 129
+bins or more. The fold ECO folds from a width of 128 bins (above ``FOLD_WIDTH`` =
+``FFT_POINTS``/2 - 1) and changes nothing else.
+
+In theory the half-power width of a raised-cosine band equals Rs. The estimator measures it against the
+largest bin, though, and after 64 frames the flat top of the averaged spectrum still ripples, so that
+bin stands above the band's mean. The half-peak level then cuts the roll-off inside ±Rs/2, and more so
+at large roll-offs. Near half the sample rate the width reads up to 22 bins below Rs, and a rate a few
+bins above 128 is reported at its alias.
+
+We measured the width and the reported rate with the bit-exact window, FFT, accumulator, spectral and
+line search models (run ``fold-01``). The grid holds 4,896 cases: QPSK, 8PSK, BPSK and 16APSK, rates
+from 112 to 176 bins (every bin from 124 to 136, every 4 bins elsewhere), roll-offs of 0.2, 0.25, 0.35
+and 0.5 wherever Rs(1 + α) stays below 256, carrier offsets of 0, 6 and -17 bins, and SNRs of 25, 15 and
+10 dB and noiseless. A case is found when the reported rate is within one bin of Rs. The table gives the
+width and the cases found at some of the rates, out of 192 at each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rs (bins)
+     - -3 dB width (bins)
+     - Found, fold above 128
+     - Found, fold above 127
+   * - 112
+     - 98 to 108
+     - 154
+     - 154
+   * - 120
+     - 107 to 122
+     - 148
+     - 148
+   * - 124
+     - 110 to 120
+     - 144
+     - 144
+   * - 126
+     - 116 to 127
+     - 140
+     - 140
+   * - 127
+     - 114 to 129
+     - 87
+     - 87
+   * - 128
+     - 117 to 127
+     - 87
+     - 87
+   * - 130
+     - 119 to 128
+     - 0
+     - 0
+   * - 132
+     - 113 to 133
+     - 17
+     - 18
+   * - 134
+     - 122 to 134
+     - 4
+     - 14
+   * - 136
+     - 125 to 135
+     - 72
+     - 95
+   * - 140
+     - 121 to 136
+     - 92
+     - 94
+   * - 160
+     - 148 to 167
+     - 109
+     - 109
+
+The two width ranges overlap, so no threshold separates them. A case whose line is found only without
+the fold has a width of 98 to 129 bins, and where release 1.2 reports it right the width reaches 127
+(QPSK at Rs = 126, α = 0.25, 15 dB). A case found only with the fold has a width of 109 to 177 bins, the
+lowest at 8PSK, Rs = 131, α = 0.5 and 10 dB. We therefore took the lowest threshold that keeps every
+case that release 1.2 finds. A threshold of 127 loses none of those 2,223 cases and gains 74, all at a
+width of exactly 128, for 2,297 in all. A threshold of 126 already loses 47 cases, all at Rs = 126 with
+a width of 127, and one of 120, near the middle of the bias, would gain 746 but lose 155. The margin is
+therefore zero on the unfolded side, and the threshold lies 19 bins inside the folded range.
+
+The rest of the overlap stays missed. In 793 cases of the grid the line is found but the width is on the
+wrong side of the threshold. They lie at rates from 129 to 144 bins with widths of 109 to 127, except
+one at Rs = 127 with a width of 129 that folds although it should not. The run counts them by rate, and
+``eco/fold_grid.py --list`` prints each case with its width. The rate check of the unit tests
+(``line_rate_check.py --high``) finds 32 of its 36 cases and lists the other four, all at Rs = 136
+and α = 0.5 with widths of 125 and 126.
+
+Two top-level cases show both sides in ``test=rates`` and ``test=rates_odd``. ``8psk_r136`` (8PSK,
+Rs = 136, α = 0.35) has a width of exactly 128 from an even start and 129 from an odd one, so the fold
+ECO reports 136 from both, where release 1.2 reported 120 from the even start. ``qpsk_r136_a50`` (QPSK,
+Rs = 136, α = 0.5) has widths of 121 and 127, so it is still reported at its alias 120 and stays a
+listed rate miss.
+
 Word widths
 ~~~~~~~~~~~
 
