@@ -1,117 +1,0 @@
-# Port drivers and budgets, macros, modes, crossings and scan, shared by the sign-off configurations
-
-# Clocks and resets come from the chip's buffers. In shift the tester drives the resets on its clock.
-[[timing.port]]
-name = "*clk"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "*rst_n"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "*rst_n"
-modes = ["func"]
-driver = "sg13g2_buf_4"
-
-# Scan ports, on the tester's 25 MHz clock in shift.
-[[timing.port]]
-name = "scan_in*"
-input_ns = [0.0, 2.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "scan_out*"
-output_ns = [0.0, 2.0]
-load_ff = 10
-
-# The functional ports keep their budgets in shift, where the specification sets none of its own.
-[[timing.port]]
-name = "in_*"
-modes = ["shift"]
-input_ns = [0.0, 2.9]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "out_*"
-modes = ["shift"]
-output_ns = [0.0, 3.3]
-load_ff = 10
-
-[[timing.port]]
-name = "ring_in_*"
-modes = ["shift"]
-input_ns = [0.0, 22.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "ring_out_*"
-modes = ["shift"]
-output_ns = [0.0, 22.0]
-load_ff = 10
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/kiviuq_amc.sdc"]
-vars = { MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kiviuq_amc.sdc"]
-vars = { MODE = "shift" }
-
-# Clock-domain crossings
-# Every crossing is a four-phase request and acknowledge through a two-flop synchronizer, and the data
-# that goes with it (configuration snapshot, window command and data, results) is held still from
-# before the request rises until the acknowledge falls (Kiviuq-AMC specification, section Clocks and
-# resets).
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset pin enters its own domain through a two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset.held", "u_ring_reset.held"]
-modes = ["func"]
-reason = "each domain takes the other's synchronized reset through a synchronizer of its own"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_link.discard_busy", "u_core_link.res_req", "u_core_link.start_ack", "u_core_link.win_ack",
-  "u_ring_node.res_ack", "u_ring_node.start_req", "u_ring_node.win_req"]
-reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.snap_*", "u_ring_node.win_req_write", "u_ring_node.win_req_wdata", "u_ring_node.win_req_mem",
-  "u_ring_node.win_req_addr"]
-reason = "start snapshot and window command, loaded only while their request is low and held until acknowledged"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_link.res_class", "u_core_link.res_cycles", "u_core_link.res_features", "u_core_link.res_radii",
-  "u_core_link.res_flags", "u_core_link.res_discard", "u_core_link.win_ack_rdata", "u_core_link.win_ack_error"]
-reason = "results and window read data, loaded only while their request is low and held until acknowledged"
-
-# Scan
-# The chains and lockup latches are stitched after placement; in functional mode scan_en is low.
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes between ring_clk and clk"
