@@ -3,10 +3,11 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
 CONFIG := signoff/kiviuq_amc.toml
+FOLD_CONFIG := signoff/kiviuq_amc_fold.toml
 CORES ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all test ci cases unit function early signoff own-checks handoff clean
+.PHONY: all test ci ci-flow cases unit function early signoff own-checks handoff clean
 
 all: signoff
 
@@ -19,42 +20,67 @@ unit:
 	for script in tests/unit/run_*.sh; do bash "$$script"; done
 	python3 tests/unit/line_rate_check.py
 
-# Function checks on the RTL: design, bench, coverage and mutants
-function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CORES) --out build/check/function
+# Function checks on the RTL of every sign-off configuration (signoff/NAME.toml): lock, design, bench,
+# coverage and mutants, one configuration after another. A configuration that needs a step first takes
+# it as a prerequisite of its own target, as in "function-NAME: step".
+FUNCTION_CONFIGS ?= kiviuq_amc kiviuq_amc_fold
+
+function: $(addprefix function-,$(FUNCTION_CONFIGS))
+
+function-%: signoff/%.toml
+	signoff run $< --only lock,design,bench,coverage,mutants -j $(CORES) --out build/check/function/$*
 
 include flow/flow.mk
+include eco/fold.mk
+include eco/fold_flow.mk
 
-# Constraints and taps of the legal placement, in every mode and corner
-early: flow-detail-place
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_5_place_dp.odb -j $(CORES) --out build/check/early
+function-kiviuq_amc_fold: fold-source
 
-# What CI runs on every landing, in three parts side by side, with thread counts that add up to the
-# machine's 15 cores: the unit benches (Verilator at 2 threads), the function checks (CI_FUNCTION_CORES)
-# and the flow to the stitched placement with its checks (CI_FLOW_CORES). The early sign-off needs only
-# the legal placement, so it runs beside the setup repair, on the function part's share, which is done
-# by then. Each part writes its log and its time to build/ci; a failing part shows the end of its log,
-# the other parts run to their end, and the run fails.
-CI_FLOW_CORES ?= 8
+# Constraints and taps of the global placement, in every mode and corner
+early: flow-global-place
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(CORES) --out build/check/early
+
+# What CI runs on every landing: the unit benches, the function checks and the flow to global placement
+# with its checks, side by side. The thread counts add up to the machine's 15 cores. The unit benches
+# build at 2, the function checks take CI_FUNCTION_CORES and the flow CI_FLOW_CORES. Once the placement
+# is done, the flow's share goes to its checks, four sessions at one thread and the early sign-off at
+# CI_EARLY_CORES. Each step writes its log to build/ci and its time to build/ci/times.txt. A failing
+# step prints the end of its log, the others run to their end, and the run fails.
 CI_FUNCTION_CORES ?= 5
+CI_FLOW_CORES ?= 8
+CI_EARLY_CORES ?= 4
 CI_LOGS := build/ci
-CI_TARGET_unit := unit
-CI_TARGET_function := function CORES=$(CI_FUNCTION_CORES)
-CI_TARGET_flow := -j 2 ci-flow ci-early FLOW_CORES=$(CI_FLOW_CORES)
+CI_FLOW_CHECKS := constraints-func constraints-shift floorplan chain-plan early
+CI_STEPS := unit function flow global-place $(CI_FLOW_CHECKS)
+
+CI_unit := -j 1 unit fold-unit
+CI_function := -k -j 1 function CORES=$(CI_FUNCTION_CORES)
+CI_flow := ci-flow
+CI_global-place := -j 1 flow-global-place FLOW_CORES=$(CI_FLOW_CORES)
+CI_constraints-func := -j 1 ci-constraints-func ci-constraints-rejects FLOW_CORES=1
+CI_constraints-shift := ci-constraints-shift FLOW_CORES=1
+CI_floorplan := -j 1 check-floorplan check-floorplan-rejects PLACED_STAGE=3_3_place_gp FLOW_CORES=1
+CI_chain-plan := -j 1 check-chain-plan-rejects FLOW_CORES=1
+CI_early := early CORES=$(CI_EARLY_CORES)
 
 test ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory fold-source > $(CI_LOGS)/fold-source.log 2>&1 || { cat $(CI_LOGS)/fold-source.log; exit 1; }
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -k -j 3 ci-part-unit ci-part-function ci-part-flow || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 ci-step-unit ci-step-function ci-step-flow || status=1; \
 	echo "ci: the parts took $$(( $$(date +%s) - start )) s side by side"; \
-	passed=$$(cat $(CI_LOGS)/times.txt 2>/dev/null | grep -c " passed in " || true); \
-	echo "ci: $$passed passed, $$(( 4 - passed )) failed"; \
-	test $$status -eq 0 && test $$passed -eq 4
+	passed=$$(grep -c " passed in " $(CI_LOGS)/times.txt || true); \
+	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed"; \
+	test $$status -eq 0 && test $$passed -eq $(words $(CI_STEPS))
 
-.PHONY: ci-early
-ci-part-%:
+ci-flow:
+	$(MAKE) --no-print-directory ci-step-global-place
+	$(MAKE) --no-print-directory -k -j $(words $(CI_FLOW_CHECKS)) $(addprefix ci-step-,$(CI_FLOW_CHECKS))
+
+ci-step-%:
+	$(if $(CI_$*),,$(error no CI step $*))
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory $(CI_TARGET_$*) > $(CI_LOGS)/$*.log 2>&1; then \
+	if $(MAKE) --no-print-directory $(CI_$*) > $(CI_LOGS)/$*.log 2>&1; then \
 	  echo "ci: $* passed in $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOGS)/times.txt; \
 	else \
 	  tail -n 60 $(CI_LOGS)/$*.log; \
@@ -62,22 +88,11 @@ ci-part-%:
 	  exit 1; \
 	fi
 
-# The early sign-off inside the flow part, timed by itself
-ci-early: flow-detail-place
-	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory early CORES=$(CI_FUNCTION_CORES) > $(CI_LOGS)/early.log 2>&1; then \
-	  echo "ci: early passed in $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOGS)/times.txt; \
-	else \
-	  tail -n 40 $(CI_LOGS)/early.log; \
-	  echo "ci: early FAILED after $$(( $$(date +%s) - start )) s, see $(CI_LOGS)/early.log" | tee -a $(CI_LOGS)/times.txt; \
-	  exit 1; \
-	fi
-
-# The project's own checks on the final database. Each runs to its verdict and writes its log to
+# The project's own checks on the fold ECO's final database. Each runs to its verdict and writes its log to
 # build/check/own, and the target fails if any of them failed.
-OWN_CHECKS := chains scan-shift fourstate fourstate-walk grade grade-routed trunk-spacing trunk-spacing-routed clocks \
-  power-sources
-FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+OWN_CHECKS := floorplan chains scan-shift fourstate fourstate-walk grade grade-routed trunk-spacing trunk-spacing-routed \
+  clocks power-sources fold-unit
+FINAL_ODB = $(FOLD_RESULTS)/6_final.odb
 OWN_LOGS := build/check/own
 
 own-checks:
@@ -90,6 +105,14 @@ own-checks:
 	  fi; \
 	done; \
 	exit $$failed
+
+# The floorplan check on the stitched placement, with the chains and the repair's growth in it
+own-floorplan:
+	$(MAKE) --no-print-directory check-floorplan PLACED_STAGE=3_place
+
+# The unit benches and the line search's rate checks of the patched copy, --high among them
+own-fold-unit:
+	$(MAKE) --no-print-directory fold-unit
 
 own-chains:
 	CHAINS_ODB=$(FINAL_ODB) STITCH_CHAINS=$(SCAN_CHAINS) $(OPENROAD) scripts/check_chains.tcl
@@ -173,9 +196,9 @@ own-power-sources:
 # constraints, and then read back together in a fresh session. HANDOFF_SIGNOFF may point at another
 # sign-off folder that holds parasitics/ and timing/.
 HANDOFF ?= build/handoff
-HANDOFF_ODB ?= $(ECO_RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
-HANDOFF_SIGNOFF ?= build/signoff/kiviuq_amc
+HANDOFF_ODB ?= $(FOLD_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(FOLD_RESULTS)/6_final.gds
+HANDOFF_SIGNOFF ?= build/signoff/kiviuq_amc_fold
 HANDOFF_JOBS ?= 2
 HANDOFF_VIEWS := func_slow func_fast shift_slow shift_fast
 HANDOFF_SESSION = KIVIUQ_ROOT=$(CURDIR) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
@@ -184,7 +207,7 @@ handoff_corner = $(if $(filter %_slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 
 .PHONY: handoff-views handoff-copy handoff-abstract handoff-load handoff-load-rejects
 
-handoff: flow-eco
+handoff: flow-fold
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 	$(MAKE) --no-print-directory handoff-load handoff-load-rejects
 
@@ -241,18 +264,23 @@ handoff-load-rejects:
 	fi
 	grep -F "FAIL lef_read" $(HANDOFF)/logs/load_damaged.log
 
-# Whole sign-off from a clean checkout: the flow to GDS and its timing ECO, then the command with the
-# project's own checks beside it, each to its verdict. The clock measurement reads the command's
-# extraction, so it runs after it, and the hand-off views come last.
-signoff: flow-eco
+# Whole sign-off from a clean checkout: release 1.2's flow to GDS and its timing ECO, the fold ECO on
+# its final database, then the command on both, side by side, with the project's own checks on the fold
+# ECO's database beside them, each to its verdict. Release 1.2's figures stand recorded, so only the ECO
+# records its own. The clock measurement reads the ECO's extraction, so it runs after the command, and
+# the hand-off views come last.
+signoff: flow-eco flow-fold
 	mkdir -p build/check; status=0; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(filter-out clocks,$(OWN_CHECKS))" \
 	  > build/check/own-checks.log 2>&1 & own=$$!; \
-	signoff run $(CONFIG) -j $(CORES) --record || status=1; \
+	signoff run $(CONFIG) -j $(CORES) > build/check/signoff-release.log 2>&1 & release=$$!; \
+	signoff run $(FOLD_CONFIG) -j $(CORES) --record || status=1; \
+	wait $$release || status=1; \
+	tail -n 45 build/check/signoff-release.log; \
 	wait $$own || status=1; \
 	cat build/check/own-checks.log; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS=clocks \
-	  MEASURE_SPEF=$(CURDIR)/build/signoff/kiviuq_amc/parasitics/CORNER.spef || status=1; \
+	  MEASURE_SPEF=$(CURDIR)/build/signoff/kiviuq_amc_fold/parasitics/CORNER.spef || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

@@ -1052,41 +1052,163 @@ macros). The 52% target applies at the floorplan and is held there by the floorp
 Continuous integration
 ----------------------
 
-``make test``, which ``.ci/run`` calls on every landing, runs three parts side by side, with thread
-counts that add up to the machine's 15 cores: the unit benches (Verilator at 2 threads), the function
-checks of the sign-off command (``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` at
-``-j 5``), and the flow from synthesis to the stitched placement at 8 threads with its checks (the
-constraint, macro and supply checks in both modes, the floorplan and chain checks and their rejection of
-damaged copies). The early sign-off needs only the legal placement, so it runs beside the setup repair,
-at 5 threads, once the function part is done. Only the stages that read another's result wait for it.
-Each part writes its log and its time to ``build/ci``; a failing part prints the end of its log and the
-run fails, with every other part run to its end. No check was dropped or thinned: the parts run the
-same targets as before, in the same order within each part.
+``make test``, which ``.ci/run`` calls on every landing, runs three parts side by side: the unit benches,
+the function checks of every sign-off configuration, and the flow from synthesis to global placement
+(``3_3_place_gp.odb``) with its checks. Design repair, legalization, setup repair and stitching are left
+to ``make signoff``, which builds them from the same placement and judges the stitched chains there. The
+thread counts add up to the machine's 15 cores.
 
-A rehearsal from a clean clone of commit ``93d2eb8`` with an empty ``HOME`` (``.ci/run``, run
-``ci-18``) passed in 2,060 s (34 minutes), beside the first 40 minutes of the whole run
-``signoff-10`` (12 threads), whose synthesis, placement and repair use one to three cores most of that
-time, and more in its global placement and tree step, about 6 minutes together:
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Part
+     - Threads
+     - What runs
+   * - Unit
+     - 2
+     - The unit benches, each built by Verilator at ``-j 2`` and run in one thread, then those of the
+       fold ECO's patched copy (``fold-unit``, with ``line_rate_check.py --high``)
+   * - Function
+     - 5
+     - ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 5`` for each
+       configuration in ``FUNCTION_CONFIGS``, one after another
+   * - Flow
+     - 8
+     - Synthesis, floorplan and global placement at 8 threads, then five checks side by side, four
+       OpenROAD sessions at one thread each and the early sign-off at ``-j 4``
+
+``FUNCTION_CONFIGS`` names each configuration as in ``signoff/NAME.toml``, and holds ``kiviuq_amc`` and
+``kiviuq_amc_fold``. A configuration that needs a step before its checks takes that step as a
+prerequisite of its own target (``function-NAME: step`` in the Makefile); the fold ECO's needs its
+patched copy (``fold-source``), which ``make test`` makes once before the parts start, since the unit and
+function parts both read it. Each configuration writes to ``build/check/function/NAME``.
+
+Every step writes its log to ``build/ci`` and its time to ``build/ci/times.txt``. A failing step prints
+the end of its log, the other steps run to their end, and the run fails unless all nine steps passed
+(the three parts, the global placement and the five checks).
+
+Where each check runs
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Check
+     - CI, on the global placement
+     - ``make signoff``
+   * - Constraints (``flow/ci_checks.tcl``)
+     - In ``func`` and ``shift``, every warning while the SDC is read (a name that matches nothing) and
+       every warning of ``check_setup`` (unconstrained endpoints, missing clocks, loops)
+     - The command's ``sdc``, ``constrained`` and ``exceptions`` checks in every mode and corner
+   * - Macros
+     - Seven, fixed, inside the core, on the manufacturing grid and clear of each other
+     - The command's ``macros`` and ``placement`` checks
+   * - Cell placement
+     - The centre of every cell in the core
+     - Legality, in the stitch step's ``check_placement`` and the command's ``placement`` check
+   * - Supplies
+     - Every supply pin on a net once the database's connection rules are applied, and each grid net
+       connected without the cells that are not fixed
+     - The command's ``grid``, ``ir`` and ``lvs`` checks
+   * - Early sign-off
+     - ``signoff run --early`` on ``3_3_place_gp.odb`` (lock, sdc, constrained and exceptions, with the
+       tap rule not applicable to this kit)
+     - The whole run
+   * - Floorplan (``scripts/check_floorplan.tcl``)
+     - Utilization at the floorplan, outline, macro positions and orientations, spine, keep-outs along
+       every pin edge, pin sides, layers, the trunk rule, scan flops, region density and the grade in
+       the SDC
+     - The same on the stitched placement ``3_place.odb`` (``own-floorplan``), where cells in a
+       keep-out, the region density after repair and the stitched chains are judged as well
+   * - Chains
+     - The stitcher's plan on the global placement (``check-chain-plan``)
+     - The stitch step's chain check on ``3_place.odb``, ``own-chains`` on the final database, the scan
+       shift simulation, and the chain check's rejection (``check-chains-rejects``, which
+       ``scan-shift-rejects`` runs first)
+
+A global placement is not legal yet, and three things follow from that. The cells overlap and sit off
+their rows, so ``check_placement`` would fail on every one, and CI asks only that each cell's centre lies
+in the core (in ``ci-20`` six flops at the east edge overhang it by up to 0.84 um). The 150 supply pins of the port
+buffers that the stock placement step adds are connected only after detailed placement, by the
+database's own rules (``flow/place.tcl``), so the CI check applies those rules in its own session first,
+and it checks the grid with ``check_power_grid -floorplanning``, because a cell off its row reaches no
+rail. The floorplan check counts the cells over a macro or a keep-out (721 in ``ci-20``) and judges them
+only on a legal placement. Its regions read up to 5 points lower than after repair (main band 52.7% in
+``ci-20`` against 57.2% on the stitched placement of ``ci-19``), so the 60% ceiling after growth is held
+by ``make signoff``. The chains are not stitched yet, and the floorplan check reports them as not judged.
+
+The chain plan comes from ``flow/stitch.tcl`` itself, run on the global placement into a scratch
+database that nothing else reads. ``scripts/check_chain_plan.tcl`` then holds its listing to the
+netlist of the global placement. There must be 8 chains on 8 scan port pairs, every scan flop on exactly
+one chain, chain lengths within one flop, each flop on the clock that its pin traces to, a lockup latch
+at every change of clock and nowhere else, every synchronizer's first stage followed at once by its
+second, and each chain ending on a ``clk`` flop. The plan on the global placement of ``ci-20`` has 8
+chains of 1,530 flops, with the 732 ``ring_clk`` flops and the one lockup latch in chain 3, as the stitched placement of
+``ci-19`` has.
+
+Failing cases
+~~~~~~~~~~~~~
+
+The constraint, floorplan and chain plan checks each have a rejection case that runs in every CI, and
+all three failed as they must in ``ci-20``. A copy of the SDC without the output delays of ``out_frame``
+(``ci-constraints-rejects``) gives::
+
+   Warning: There is 1 unconstrained endpoint.
+     out_frame
+   ci_checks: mode func, 1 failures
+     setup: Warning: There is 1 unconstrained endpoint. out_frame
+
+A copy of the global placement with the power spectrum macro flipped and ``in_valid`` moved to the south
+edge (``check-floorplan-rejects``) gives::
+
+   check_floorplan: 407 passed, 4 failed
+     FAIL macro u_accum.u_spec_power.u_macro is MX, the plan has R0
+     FAIL macro u_accum.u_spec_power.u_macro at (100.32, 974.35) in the core, the plan has (100.32, 1111.32)
+     FAIL macro *u_accum*u_spec_power* has no keep-out along its pin edge
+     FAIL pin in_valid is not on the west edge at the main band
+
+A plan with the last flop of chain 3 moved to the end of chain 4 (``check-chain-plan-rejects``) gives::
+
+   check_chain_plan: lengths 1530 1530 1530 1529 1531 1530 1530 1530
+   check_chain_plan: 24503 passed, 1 failed
+     FAIL chain lengths 1530 1530 1530 1529 1531 1530 1530 1530 differ by more than one flop
+
+The placement and supply items of ``flow/ci_checks.tcl`` were also shown failing, once, on a scratch copy
+of the global placement with one flop moved to the die's corner, the envelope spectrum macro moved onto
+the power spectrum macro and the database's connection rules removed. It reported the macro overlap,
+the flop's centre outside the core, and every port buffer's supply pins on no net.
+
+Rehearsal
+~~~~~~~~~
+
+A rehearsal from a clean clone of commit ``2fd239a`` with this arrangement in its work tree and an empty
+``HOME`` (``.ci/run``, run ``ci-20``) passed in 515 s, on a machine shared with other runs:
 
 .. code-block:: text
 
-   ci: function passed in 472 s
-   ci: unit passed in 494 s
-   ci: early passed in 71 s
-   ci: flow passed in 2059 s
-   ci: the parts took 2059 s side by side
-   ci: 4 passed, 0 failed
+   ci: function passed in 439 s
+   ci: global-place passed in 447 s
+   ci: chain-plan passed in 9 s
+   ci: constraints-shift passed in 14 s
+   ci: unit passed in 467 s
+   ci: floorplan passed in 25 s
+   ci: constraints-func passed in 34 s
+   ci: early passed in 66 s
+   ci: flow passed in 514 s
+   ci: the parts took 514 s side by side
+   ci: 9 of 9 steps passed
 
-A second rehearsal, ``ci-19``, from a clean clone of commit ``0a2884f`` with an empty ``HOME`` on an
-otherwise idle machine, passed in 2,054 s: unit 469 s, function 442 s, early 70 s, flow 2,053 s, with
-global placement 131 s and the design repair of the placement 1,280 s.
+The global placement step took 4 min 8 s in synthesis, most of it in ABC's mapping on one thread, 26 s in
+the floorplan and 2 min 24 s in global placement. The flow part is the longest by 47 s, and the early
+sign-off is the slowest of its checks. A rehearsal of this arrangement on an otherwise idle machine has
+not been run yet, and its figures belong here.
 
-Within the flow part of ``ci-18``: synthesis 4 min 10 s, floorplan 44 s, global placement 4 min 9 s, design repair
-and legalization 21 min, setup repair and stitching 1 min 17 s, the checks 3 min. The earlier sequence
-took about 44 minutes at 4 threads on an idle machine. The flow part is now the whole time, and one stock
-step in it, the design repair of the placement (``3_4_place_resized``, 19 min 44 s at 137% of one core),
-is more than half of it (21 min 20 s in ``ci-19``). It is the flow's own repair of the design and its settings make the database
-that sign-off judges, so CI cannot change them for speed; the 20 minutes are not reached.
+Before CI stopped at global placement, its flow part ran on through design repair, legalization, setup
+repair and stitching, and CI took 2,060 s in rehearsal ``ci-18`` and 2,054 s in ``ci-19``. The design
+repair (``3_4_place_resized``) alone took 1,184 s and 1,280 s of that, at the settings that the
+sign-off database is built with.
 
 Not covered
 -----------

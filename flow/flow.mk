@@ -37,7 +37,8 @@ endef
 
 .PHONY: flow-synth flow-floorplan flow-global-place flow-detail-place flow-place flow-stitch flow-cts flow-grt \
   flow-extract \
-  flow-route flow-final flow-gds flow-eco flow-report flow-early ci-flow check-floorplan check-floorplan-rejects check-chains-rejects scan-shift \
+  flow-route flow-final flow-gds flow-eco flow-report flow-early ci-constraints-rejects check-chain-plan check-chain-plan-rejects \
+  check-floorplan check-floorplan-rejects check-chains-rejects scan-shift \
   scan-shift-rejects flow-picture flow-picture-units \
   flow-clean
 
@@ -177,30 +178,62 @@ flow-report: flow-place
 	MODE=func KIVIUQ_ROOT=$(FLOW_ROOT) FLOW_ODB=$(FLOW_RESULTS)/3_place.odb \
 	  $(OPENROAD) $(FLOW_ROOT)/flow/report.tcl 2>&1 | tee $(FLOW_REPORTS)/kiviuq_timing.rpt
 
-# Constraint, macro and supply checks of the CI on the legal placement, in both modes, then the
-# floorplan and chain checks on the stitched placement, and their rejection of damaged copies
-ci-flow: flow-stitch
-	for mode in func shift; do \
-	  MODE=$$mode KIVIUQ_ROOT=$(FLOW_ROOT) FLOW_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb \
-	    $(OPENROAD) $(FLOW_ROOT)/flow/ci_checks.tcl 2>&1 | tee $(FLOW_REPORTS)/ci_checks_$$mode.log; \
-	done
-	$(MAKE) --no-print-directory -j 1 check-floorplan check-floorplan-rejects check-chains-rejects PLACED_STAGE=3_place
+# CI checks on the global placement
+# ci-constraints-MODE runs the constraint, macro and supply checks in one mode. Their rejection reads a
+# copy of the SDC in which out_frame has no output delay, and must report it as an unconstrained endpoint.
+CI_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+CI_WORK := $(FLOW_WORK)/ci
+
+ci-constraints-%: flow-global-place
+	MODE=$* KIVIUQ_ROOT=$(FLOW_ROOT) FLOW_ODB=$(CI_ODB) \
+	  $(OPENROAD) $(FLOW_ROOT)/flow/ci_checks.tcl 2>&1 | tee $(FLOW_REPORTS)/ci_checks_$*.log
+
+ci-constraints-rejects: flow-global-place
+	mkdir -p $(CI_WORK)/bad
+	sed 's/^\(set_output_delay .*\)\[get_ports out_\*\]$$/\1[get_ports {out_valid out_i* out_q* out_sync}]/' \
+	  $(FLOW_ROOT)/constraints/kiviuq_amc.sdc > $(CI_WORK)/bad/kiviuq_amc.sdc
+	test $$(grep -c 'out_valid out_i\* out_q\* out_sync' $(CI_WORK)/bad/kiviuq_amc.sdc) -eq 2
+	if MODE=func KIVIUQ_ROOT=$(FLOW_ROOT) FLOW_ODB=$(CI_ODB) CI_SDC=$(CI_WORK)/bad/kiviuq_amc.sdc \
+	    $(OPENROAD) $(FLOW_ROOT)/flow/ci_checks.tcl > $(CI_WORK)/bad/ci_checks.log 2>&1; then \
+	  echo "ci-constraints-rejects: the damaged SDC passed"; exit 1; \
+	fi
+	grep -F "setup: Warning: There is 1 unconstrained endpoint. out_frame" $(CI_WORK)/bad/ci_checks.log
+
+# The stitcher's chain plan on the global placement, from its listing; the stitched copy is not used.
+# The plan check must reject a plan with one flop moved between chains.
+CI_PLAN := $(CI_WORK)/plan/scan_chains.txt
+
+check-chain-plan: flow-global-place
+	mkdir -p $(CI_WORK)/plan
+	KIVIUQ_ROOT=$(FLOW_ROOT) STITCH_IN=$(CI_ODB) STITCH_OUT=$(CI_WORK)/plan/stitched.odb STITCH_CHAINS=$(CI_PLAN) \
+	  $(OPENROAD) $(FLOW_ROOT)/flow/stitch.tcl 2>&1 | tee $(FLOW_REPORTS)/ci_stitch_plan.log
+	CHAINS_ODB=$(CI_ODB) STITCH_CHAINS=$(CI_PLAN) $(OPENROAD) $(FLOW_ROOT)/scripts/check_chain_plan.tcl 2>&1 \
+	  | tee $(FLOW_REPORTS)/ci_chain_plan.log
+
+check-chain-plan-rejects: check-chain-plan
+	STITCH_CHAINS=$(CI_PLAN) BAD_CHAINS=$(CI_WORK)/bad/scan_chains.txt $(OPENROAD) $(FLOW_ROOT)/scripts/check_chain_plan_bad.tcl
+	if CHAINS_ODB=$(CI_ODB) STITCH_CHAINS=$(CI_WORK)/bad/scan_chains.txt \
+	    $(OPENROAD) $(FLOW_ROOT)/scripts/check_chain_plan.tcl > $(CI_WORK)/bad/check_chain_plan.log 2>&1; then \
+	  echo "check-chain-plan-rejects: the damaged plan passed"; exit 1; \
+	fi
+	grep -E "FAIL chain lengths .* differ by more than one flop" $(CI_WORK)/bad/check_chain_plan.log
 
 # Early sign-off on the legal placement; setup repair changes nothing that it judges.
 flow-early: flow-detail-place
 	signoff run signoff/kiviuq_amc.toml --early $(FLOW_RESULTS)/3_5_place_dp.odb --out $(FLOW_WORK)/early
 
 PLACED_STAGE ?= 3_place
+PLACED_GLOBAL = $(if $(filter 3_3_place_gp,$(PLACED_STAGE)),1,0)
 check-floorplan:
 	KIVIUQ_ROOT=$(FLOW_ROOT) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/$(PLACED_STAGE).odb \
-	  $(OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+	  PLACED_GLOBAL=$(PLACED_GLOBAL) $(OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 # The check must reject a placed database with one macro flipped and one pin moved, for those reasons
 check-floorplan-rejects:
 	KIVIUQ_ROOT=$(FLOW_ROOT) PLACED_ODB=$(FLOW_RESULTS)/$(PLACED_STAGE).odb FLOW_WORK=$(FLOW_WORK) \
 	  $(OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan_bad.tcl
 	if KIVIUQ_ROOT=$(FLOW_ROOT) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(FLOW_WORK)/bad/3_place_bad.odb \
-	    $(OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(FLOW_WORK)/bad/check_floorplan.log 2>&1; then \
+	    PLACED_GLOBAL=$(PLACED_GLOBAL) $(OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(FLOW_WORK)/bad/check_floorplan.log 2>&1; then \
 	  echo "check-floorplan-rejects: the damaged database passed"; exit 1; \
 	fi
 	grep "FAIL macro u_accum.u_spec_power.u_macro is MX" $(FLOW_WORK)/bad/check_floorplan.log

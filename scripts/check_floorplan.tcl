@@ -1,5 +1,6 @@
 # Floorplan, grade and scan check of the placed design against the plan in flow/setup.tcl
-# Run by openroad with FLOORPLAN_ODB (the stock step's 2_1_floorplan.odb), PLACED_ODB and KIVIUQ_ROOT set.
+# Run by openroad with FLOORPLAN_ODB (the stock step's 2_1_floorplan.odb), PLACED_ODB and KIVIUQ_ROOT set,
+# and PLACED_GLOBAL=1 for a global placement.
 source $::env(KIVIUQ_ROOT)/flow/setup.tcl
 ::amc::load $::env(PLACED_ODB)
 
@@ -129,7 +130,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-check {$intruders == 0} "$intruders cells in a macro or a keep-out"
+# A global placement (PLACED_GLOBAL=1) still has cells over the macros' edges and keep-outs, which
+# legalization moves out, so there they are counted and not judged.
+if {[info exists ::env(PLACED_GLOBAL)] && $::env(PLACED_GLOBAL)} {
+  puts "keep-outs: $intruders cells in a macro or a keep-out before legalization, not judged"
+} else {
+  check {$intruders == 0} "$intruders cells in a macro or a keep-out"
+}
 
 # Pins
 # Samples at the main band on their own edges; clocks, resets, ring and test on the south edge, with the
