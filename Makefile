@@ -7,7 +7,7 @@ FOLD_CONFIG := signoff/kiviuq_amc_fold.toml
 CORES ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all test ci ci-flow cases unit function early signoff own-checks handoff clean
+.PHONY: all test ci ci-flow cases unit function early signoff own-checks handoff fold-picture clean
 
 all: signoff
 
@@ -283,6 +283,14 @@ signoff: flow-eco flow-fold
 	  MEASURE_SPEF=$(CURDIR)/build/signoff/kiviuq_amc_fold/parasitics/CORNER.spef || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# Picture of the fold ECO's cells on its final database, for a run record
+fold-picture:
+	$(if $(FOLD_PICTURE),,$(error fold-picture needs FOLD_PICTURE))
+	mkdir -p $(FLOW_WORK)/pictures
+	QT_QPA_PLATFORM=offscreen FOLD_ODB=$(FOLD_RESULTS)/6_final.odb FOLD_PICTURE=$(FLOW_WORK)/pictures/fold.png \
+	  FOLD_PICTURE_MARGIN_UM=12 openroad -no_init -no_splash -gui -exit scripts/fold_picture.tcl
+	convert $(FLOW_WORK)/pictures/fold.png -colors 16 -strip png8:$(FOLD_PICTURE)
 
 clean:
 	rm -rf build/*

@@ -81,7 +81,8 @@ so.
        the other rows
      - moderate
      - Positions stated as they are
-     - The floorplan check passes on the stitched placement in CI and in ``stitch-01`` (415 items)
+     - The floorplan check passes on the global placement in CI, and on the stitched placement in ``stitch-01``
+       (415 items) and in ``make signoff`` (``own-floorplan``)
    * - R9
      - Metal5 stripes must land on each macro's bands (the table's ``VDDARRAY!`` is 18.9 um tall), the die
        is held to 1.6:1, hold and tie cells count in the channels, placed utilization nears 60%, and the
@@ -217,10 +218,18 @@ so.
      - serious
      - When the -3 dB width is above ``FFT_POINTS``/2, the line search reports ``FFT_POINTS`` minus the
        bin that it found, which gives 160. The width comes out a few bins below Rs, so rates from 128 to
-       about 140 bins can still be reported at their alias
+       about 140 bins can still be reported at their alias. Release 1.3, the fold ECO, folds from a width
+       of 128 (above ``FFT_POINTS``/2 - 1). The widths of rates below and above 128 overlap by 19 bins
+       (run ``fold-01``), and that is the lowest threshold that loses no case of release 1.2, so it gains
+       only the cases at a width of exactly 128
      - ``test=rates`` (``qpsk_r160``, passes), the line search unit testbench (fold at widths 128, 129,
        256 and all ones) and ``tests/unit/line_rate_check.py --high`` (31 of 36 within one bin, the five
-       misses at Rs = 136)
+       misses at Rs = 136). With the fold ECO's patch: ``8psk_r136`` in ``test=rates`` and
+       ``test=rates_odd`` reports 136 (release 1.2's RTL reports 120 from the even start), ``qpsk_r136_a50``
+       stays a listed rate miss (widths 121 and 127), the unit bench folds at 127 and 128, ``--high``
+       finds 32 of 36 and lists the four misses with their widths, and the fault
+       ``fold_at_release_threshold`` of the ECO's configuration puts the old threshold back and fails
+       ``test=rates``
    * - F6
      - Found by the second review. Both resets were asserted at once through the clear pins, between clock
        edges. A core reset pin that falls 2 ns before the edge that ends a window write to node 20 reaches
@@ -260,4 +269,6 @@ Open rows
   rate with a strength below about 2 as unknown.
 * F3 is open: at roll-off 0.2 the fourth-power envelope shows no line that the search can find, and
   ``qpsk_r64_a20`` gives bin 41 for a rate of 64.
-* F5 is open in part, for rates from 128 to about 140 bins.
+* F5 is open in part. The fold ECO (release 1.3) gains the cases at a width of 128, and the 793 cases of
+  run ``fold-01`` whose width lies on the wrong side of any threshold that keeps release 1.2's cases, at
+  rates from 129 to 144 bins, stay missed.

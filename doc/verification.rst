@@ -189,6 +189,12 @@ index 15.
    * - ``qpsk_r160_a20``
      - The same at roll-off 0.2
      - QPSK, listed rate miss
+   * - ``8psk_r136``
+     - 8PSK, Rs 136 bins, roll-off 0.35 (fold ECO's patch only)
+     - 8PSK, bin 136
+   * - ``qpsk_r136_a50``
+     - QPSK, Rs 136 bins, roll-off 0.5 (fold ECO's patch only)
+     - QPSK, listed rate miss
    * - ``8psk_drift``
      - 8PSK, Rs 32, offset 0.3125 bin, no ramp
      - bin 32, format not judged
@@ -206,6 +212,22 @@ not to see (the line search unit page gives the reason). Its rate class is not j
 ``RATE_BIN`` must stay more than one bin away from the rate, so that the bench fails and the list is
 corrected if the case ever starts to pass. We saw that check fail once, on a copy of the cases with
 ``qpsk_r160`` marked as a listed miss.
+
+The two cases at Rs = 136 come with the fold ECO's patch (``eco/fold.patch``), and ``test=rates`` and
+``test=rates_odd`` of the patched copy play them after ``qpsk_r160_a20``. ``8psk_r136`` has a -3 dB
+width of 128 from an even start and 129 from an odd one, so the ECO's threshold (fold above 127) reports
+136 from both. With the patched cases and test list but release 1.2's line search, ``test=rates`` fails
+on it::
+
+   ERROR 2052053.7 ns [rates] 8psk_r136: 1 result registers differ from the model
+   ERROR 2052053.7 ns [rates] FEATURE5: expected 0x00000088, got 0x00000078
+   ERROR 2052053.7 ns [rates] 8psk_r136: RATE_BIN 120, the symbol rate is 136 bins
+   BENCH FAIL: 3 errors
+
+while ``test=rates_odd`` passes there, since its width of 129 folds at either threshold.
+``qpsk_r136_a50`` has widths of 121 and 127, stays at its alias 120 and is a listed rate miss. The fold
+ECO's configuration puts release 1.2's threshold back into the patched RTL as a fault
+(``fold_at_release_threshold``), which must fail ``test=rates``.
 
 Runs
 ----

@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 of ``kiviuq_amc`` is the database of run ``signoff-06``: the flow of commit ``158698a``
 built from a clean checkout, judged by sign-off at commit ``9c85982``, which differs from ``158698a`` in
-``signoff/pending`` alone. The tag ``v1.0`` stands on ``9c85982``.
+``signoff/pending`` alone. The release is commit ``9c85982``.
 
 The block is **not signed off**. Sign-off gives SIGNOFF OPEN with two open checks:
 

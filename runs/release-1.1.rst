@@ -3,7 +3,7 @@ Release 1.1
 
 Release 1.1 of ``kiviuq_amc`` is the database of run ``signoff-09``: the flow of commit ``970cd09``
 built from a clean checkout in an empty build folder and judged by the sign-off command at the same
-commit. The tag ``v1.1`` stands on ``970cd09``.
+commit. The release is commit ``970cd09``.
 
 Verdict
 -------

@@ -3,7 +3,9 @@ Release 1.2
 
 Release 1.2 of ``kiviuq_amc`` is the database of run ``signoff-10``: the flow of commit ``93d2eb8``
 built from a clean checkout in an empty build folder at 12 threads and judged by the sign-off command at
-the same commit. The tag ``v1.2`` stands on ``93d2eb8``; later commits change only documents and run records.
+the same commit. The release is commit ``93d2eb8``. Later commits leave every input of its database's
+stages unchanged, so make still builds the same database from them: run ``signoff-11`` found every
+stage of release 1.2 up to date in the build folder of ``signoff-10``.
 
 Verdict
 -------

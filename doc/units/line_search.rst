@@ -229,3 +229,9 @@ report a rate within one bin. The other five are at Rs = 136, where the width st
 report the alias 120. A rate between 128 and about 140 bins can therefore still be reported up to
 2 Rs - 256 bins too low. A rate of exactly 128 bins sits at the edge of the searched half and is
 reported as 127.
+
+The fold ECO of release 1.3 (``eco/fold.patch``) folds from a width of 128, one bin lower, and changes
+nothing else in the unit. The specification's line search fold section gives the reason: the widths of
+rates on either side of 128 bins overlap by 19 bins (run ``fold-01``), and no lower threshold keeps every
+case that release 1.2 finds. With the patch, ``--high`` finds 32 of its 36 cases, and the four misses,
+at Rs = 136 and α = 0.5 with widths of 125 and 126, are listed with their widths.
