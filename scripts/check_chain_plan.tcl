@@ -1,5 +1,6 @@
 # Stitcher's chain plan against the unstitched database that it was made on
-# Run by openroad with CHAINS_ODB and STITCH_CHAINS set.
+# Run by openroad with CHAINS_ODB and STITCH_CHAINS set. The check and clock_root procedures repeat those
+# of scripts/check_chains.tcl, which the stitch stage of release 1.2 reads and so stays as it was.
 read_db $::env(CHAINS_ODB)
 set block [ord::get_db_block]
 
