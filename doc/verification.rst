@@ -1224,8 +1224,30 @@ A rehearsal from a clean clone of commit ``2fd239a`` with this arrangement in it
 
 The global placement step took 4 min 8 s in synthesis, most of it in ABC's mapping on one thread, 26 s in
 the floorplan and 2 min 24 s in global placement. The flow part is the longest by 47 s, and the early
-sign-off is the slowest of its checks. A rehearsal of this arrangement on an otherwise idle machine has
-not been run yet, and its figures belong here.
+sign-off is the slowest of its checks.
+
+Rehearsal ``ci-21`` (clean clone of commit ``15aaaa9``, empty ``HOME``) is the first with the fold ECO's
+configuration in the function part and the patched copy's unit benches in the unit part. It passed in
+982 s, beside the first 25 minutes of the whole run ``signoff-11`` (its synthesis of the patched copy,
+the ECO and the final report, at up to 8 threads):
+
+.. code-block:: text
+
+   ci: global-place passed in 656 s
+   ci: unit passed in 665 s
+   ci: chain-plan passed in 10 s
+   ci: constraints-shift passed in 19 s
+   ci: floorplan passed in 28 s
+   ci: constraints-func passed in 31 s
+   ci: early passed in 74 s
+   ci: flow passed in 731 s
+   ci: function passed in 980 s
+   ci: the parts took 981 s side by side
+   ci: 9 of 9 steps passed
+
+The function part now sets the floor: the release's configuration took about 485 s and the fold
+ECO's about 495 s after it, by their reports' times, the mutants being the longest check of each (485 s
+and 494 s). A rehearsal on an otherwise idle machine has not been run with this arrangement.
 
 Before CI stopped at global placement, its flow part ran on through design repair, legalization, setup
 repair and stitching, and CI took 2,060 s in rehearsal ``ci-18`` and 2,054 s in ``ci-19``. The design
