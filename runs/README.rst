@@ -417,6 +417,26 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      - 0
      - 1,651,886
      - 88,255
+   * - fold-01
+     - model
+     - the line search's -3 dB width over 4,896 model cases at Rs 112 to 176 bins; fold threshold 127
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - fold-02
+     - t1 to t5
+     - the fold ECO on signoff-10's final database (t5: 0 router violations, frozen check passes)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
@@ -460,6 +480,8 @@ so the rows compare flows only roughly. The records:
 - ``layers-02.rst``: the passes' spacing faults traced to the held nets' missing wire patches, and the fix
 - ``layers-03.rst``: trunk nets closer than their rule's spacing at tapered via stacks, and the spacing pass
 - ``signoff-10.rst``: a clean ``make signoff`` with the passes after the ECO and the spacing pass, signed off in full; the release 1.2 run
+- ``fold-01.rst``: the -3 dB width near half the sample rate, and the fold ECO's threshold
+- ``fold-02.rst``: the fold ECO on release 1.2's final database, with every other net held
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its row is that of
 ``signoff-10``. The release notes (``release-1.0.rst`` to ``release-1.2.rst``) name each release's run.
