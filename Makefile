@@ -265,18 +265,18 @@ handoff-load-rejects:
 	grep -F "FAIL lef_read" $(HANDOFF)/logs/load_damaged.log
 
 # Whole sign-off from a clean checkout: release 1.2's flow to GDS and its timing ECO, the fold ECO on
-# its final database, then the command on both, side by side, with the project's own checks on the fold
-# ECO's database beside them, each to its verdict. Release 1.2's figures stand recorded, so only the ECO
-# records its own. The clock measurement reads the ECO's extraction, so it runs after the command, and
-# the hand-off views come last.
+# its final database, then the command on each, one after the other, with the project's own checks on
+# the fold ECO's database beside them, each to its verdict. Side by side at 6 threads each (run
+# signoff-11), the two runs' DRC decks and sign-off processes took the machine's 47 GB, and the kernel
+# killed the fold ECO's run. Release 1.2's figures stand recorded, so only the ECO records its own. The
+# clock measurement reads the ECO's extraction, so it runs after the command, and the hand-off views
+# come last.
 signoff: flow-eco flow-fold
 	mkdir -p build/check; status=0; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(filter-out clocks,$(OWN_CHECKS))" \
 	  > build/check/own-checks.log 2>&1 & own=$$!; \
-	signoff run $(CONFIG) -j $(CORES) > build/check/signoff-release.log 2>&1 & release=$$!; \
 	signoff run $(FOLD_CONFIG) -j $(CORES) --record || status=1; \
-	wait $$release || status=1; \
-	tail -n 45 build/check/signoff-release.log; \
+	signoff run $(CONFIG) -j $(CORES) || status=1; \
 	wait $$own || status=1; \
 	cat build/check/own-checks.log; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS=clocks \

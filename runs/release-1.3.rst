@@ -1,0 +1,46 @@
+Release 1.3
+===========
+
+Release 1.3 of ``kiviuq_amc`` is the fold ECO of release 1.2 (design review F5), the variant
+``base_eco_fold`` of run ``signoff-11``: release 1.2's final database with the line search's fold
+register fed by four new cells in place of five, built by ``make signoff`` from a clean checkout of
+commit ``15aaaa9``. Release 1.2's RTL, scripts and constraints are unchanged at that commit, and the run
+found every stage of release 1.2's database up to date.
+
+Verdict
+-------
+
+The block is **not signed off**. The fold ECO's configuration (``signoff/kiviuq_amc_fold.toml``) passed
+30 checks, with DRC not run: the run of both configurations side by side was stopped by the kernel for
+memory, and the rerun left DRC out to end within the session. Setup is +0.051 ns and hold +0.017 ns, port
+skew 0.359 ns, LVS 11 of 11, 85.0 mW with 0.051% static drop, 88,254 placed cells. ``frozen`` passes
+(ports, pins, pin order, outline, clock tree and placement unchanged but for the five cells of the old
+cone), and so do the ECO's goals: 4 cells added, 5 removed, 0 moved or resized, 24 nets routed again.
+``equiv`` proves the result against the patched RTL's synthesis and ``rtl`` against the patched RTL,
+and the fault that puts release 1.2's threshold back fails ``test=rates``. Release 1.2's configuration
+on its own database gave SIGNOFF PASS with 30 checks in the same run. Every own check of ``make signoff``
+passes on the ECO's database: floorplan, chains, scan-shift, fourstate, fourstate-walk, grade,
+grade-routed, trunk-spacing, trunk-spacing-routed, clocks, power-sources and fold-unit (the patched
+copy's unit benches and ``line_rate_check.py --high``, 32 of 36 with 4 listed misses). The run record is
+``signoff-11.rst``.
+
+What changed since 1.2
+----------------------
+
+- The line search folds from a -3 dB width of 128 bins, one bin lower (``eco/fold.patch``; the
+  specification's line search fold section and run ``fold-01`` give the reason). Rates whose width is
+  exactly 128 are now reported as themselves, and no case that release 1.2 reported right is lost.
+- In the layout, the five cells that drove only the fold register's D pin are gone and four new cells
+  stand at (781.9 to 790.1, 597.2) um; 24 nets changed their wires, and no other cell or wire moved
+  (run ``fold-02``).
+- ``make test`` stops its flow at global placement and runs the function checks of both configurations.
+
+What is open
+------------
+
+- DRC of the ECO's GDS.
+- Rates from 129 to about 144 bins whose width lies at or below 127 are still reported at their alias
+  (793 of the 4,896 cases of ``fold-01``; ``qpsk_r136_a50``), and the line search at roll-offs of 0.25
+  and below (F1, F3).
+- The open items of release 1.2 that the ECO does not touch (grade check's reach, route-step spacing
+  of leaf nets), as the README lists them.

@@ -9,25 +9,31 @@ loaded over the register ring to a format class and a rate class. It is one flat
 IHP SG13G2 at 137 MHz under a long-life grade (7% aging derate, 1.0 ns and 0.4 ns transition limits,
 double-width clock trunks), with seven SRAM macros.
 
-![Final database of run signoff-10, cells coloured by top-level unit, clock trunk in black](runs/signoff-10.png)
+![Final database of run signoff-11, cells coloured by top-level unit, clock trunk in black](runs/signoff-11.png)
 
-Run `signoff-10`, a `make signoff` in a clean clone at commit `93d2eb8` (`FLOW_CORES=12 CORES=12`, empty
-build folder), gives **SIGNOFF PASS** with 29 checks, DRC and LVS among them, and every own check of
-`make signoff` passes on the same run: chains, scan-shift, fourstate, fourstate-walk, grade,
-grade-routed, trunk-spacing, trunk-spacing-routed, clocks and power-sources. The block is **signed off
-in full**, and `signoff/pending` holds no row. It is release 1.2 (`runs/release-1.2.rst`, tag `v1.2`).
+Release 1.3 (`runs/release-1.3.rst`) is a functional ECO of release 1.2, made on release 1.2's routed
+database: the line search now reports a symbol rate above half the sample rate as itself from a -3 dB
+width of 128 bins, where release 1.2 needed 129 (design review F5). The RTL, model and test change is
+`eco/fold.patch`, which make applies to a copy of the project; `flow/eco_fold.tcl` and
+`flow/eco_fold_route.tcl` swap the fold register's five input cells for four and route their nets again
+with every other net held; `signoff/kiviuq_amc_fold.toml` judges the result with the same limits and a
+`[frozen]` table. Release 1.2's RTL, scripts and constraints are unchanged, so make still builds its
+database, and the whole run found every stage of it up to date.
 
-In that run the clock nets left on the wrong layers were routed again by themselves after the route
-step (13 leaf, 20 trunk nets) and after the ECO (13 leaf, 44 trunk nets), and a spacing pass routed
-again the ordinary nets that faced a trunk net closer than the trunk rule's 0.42 um (2 after the route
-step, 1 after the ECO). Those gaps come from the router, which draws a trunk net's via stack at a pin
-under the default rule and holds it to the layer's spacing only (run `layers-03`). Hold went from
-+0.014 to +0.017 ns through the passes after the ECO, and setup stayed +0.051 ns.
+Run `signoff-11`, a `make signoff` in a clean clone at commit `15aaaa9` (`FLOW_CORES=8 CORES=6`, with
+release 1.2's build folder), gives release 1.2's configuration **SIGNOFF PASS** with 30 checks again.
+The fold ECO's configuration passed every check but DRC, `frozen` among them (4 cells added, 5 removed,
+none moved, 24 nets routed again), and every own check of `make signoff` passes on the ECO's database.
+DRC of the ECO's GDS has **not run**: with both configurations side by side, the kernel killed the ECO's
+sign-off run for memory, and its rerun left DRC out to finish within the session. Release 1.3 is
+therefore **not signed off**; `make signoff` now runs the two configurations one after the other.
 
-Release 1.1 (`runs/release-1.1.rst`, tag `v1.1`, run `signoff-09`) gave SIGNOFF PASS with the own grade
-check failing on the clock layers, since the passes after the ECO were off at its commit.
-Release 1.0 (`runs/release-1.0.rst`, tag `v1.0`) was the earlier, open database of `signoff-06`; run
-`signoff-07` (commit `69ed882`) gave SIGNOFF PASS with the same grade failure.
+Release 1.2 (`runs/release-1.2.rst`, commit `93d2eb8`, run `signoff-10`) is signed off in full: SIGNOFF
+PASS with 29 checks, DRC and LVS among them, and every own check passing. Release 1.1
+(`runs/release-1.1.rst`, commit `970cd09`, run `signoff-09`) gave SIGNOFF PASS with the own grade check
+failing on the clock layers. Release 1.0 (`runs/release-1.0.rst`, commit `9c85982`) was the earlier,
+open database of `signoff-06`; run `signoff-07` (commit `69ed882`) gave SIGNOFF PASS with the same
+grade failure.
 
 The RTL was frozen at commit `d4c89df`. Its synthesis gives 1,218,170 um² of cells, which at 52%
 utilization with the macros gives a die of 2,412.96 x 1,508.22 um (1.6:1) and a core of 2,392.80 x
@@ -37,12 +43,13 @@ a constant are written as constants for the rtl check. The outline is as it was.
 
 ## Targets and results
 
-Every figure is from run `signoff-10` (commit `93d2eb8`), the release 1.2 run.
+Every figure is from run `signoff-11` (commit `15aaaa9`), the release 1.3 run, on the fold ECO's database
+with its configuration; DRC is release 1.2's, since it did not run on the ECO's GDS.
 
 | Target | Limit | Result |
 |---|---|---|
 | Core clock, setup, slow corner, derated | 7.30 ns, WNS >= 0 | met, worst +0.051 ns (spectral estimator's `total` to `moment`) |
-| Hold, every corner, both modes | >= 0 | met, worst +0.017 ns (fast, ingress `out_sync` to a scan data pin in the line search) |
+| Hold, every corner, both modes | >= 0 | met, worst +0.017 ns (+0.016803, fast, ingress `out_sync` to a scan data pin in the line search) |
 | Transition and load | 1.0 ns data, 0.4 ns clock, Liberty's loads | met, worst 0.877 ns and 51.0 fF |
 | Clock pin slew at typical | 150 ps | met, worst 38.0 ps |
 | Port skew at port registers, `clk` | 0.5 ns | met, 0.359 ns at slow (0 of 68 port registers over) |
@@ -51,22 +58,24 @@ Every figure is from run `signoff-10` (commit `93d2eb8`), the release 1.2 run.
 | Frame interval | <= 256 cycles | 256 |
 | Samples per 1,000 cycles | >= 1,000 | 1,000 |
 | West-in to east-out latency | fixed, <= 4 cycles | 3 |
-| Placed standard cells | about 86,700 planned (first estimate 31,000; 64,621 after synthesis in synth-01) | 88,255 and 7 macros |
-| Utilization | 52% at the floorplan | 64.1% routed (cell area 1,651,886 um², as in `signoff-09`) |
+| Placed standard cells | about 86,700 planned (first estimate 31,000; 64,621 after synthesis in synth-01) | 88,254 and 7 macros (release 1.2: 88,255) |
+| Utilization | 52% at the floorplan | 64.1% routed (cell area 1,651,873 um²) |
 | Die outline | 1.6:1, at most 3,640,000 um² | 2,412.96 x 1,508.22 um (3,639,275 um²) |
 | Clock trunks on Metal4 and Metal5, double width; leaves below | all trunk and leaf nets | rule on all 601 trunk nets; no trunk wire below Metal4 away from its pins (4,748 um within 5 um of them); no leaf net on Metal4 or above (own grade check, final and route step) |
 | Trunk rule spacing, 0.42 um on Metal4 and Metal5 (own) | no gap below it | 0 gaps on 601 trunk nets (final) and 604 (route step) |
 | Full scan, 8 balanced chains | within one flop | 8 x 1,530 flops; chain check, shift simulation and four-state simulation pass |
-| Four-state walk on an unloaded table (own) | all 17 results known on two fill seeds | passes, 17 of 17 known and equal on both seeds (about 31 minutes a seed) |
+| Four-state walk on an unloaded table (own) | all 17 results known on two fill seeds | passes, 17 of 17 known and equal on both seeds (49 minutes a seed beside the sign-off runs) |
 | Clock measurement (own) | every sink within the grade, SRAM clocks ahead of their read registers | passes (SRAM clocks 0.11 to 0.31 ns ahead of their read registers), and rejects the damaged copy |
 | Hand-off views | build and load together | 31 of 31 items, truncated LEF rejected |
 | Routing, antennas, LVS | clean | clean, LVS 11 of 11 |
-| DRC | no violation | none (density not checked) |
+| DRC | no violation | not run on the ECO's GDS; none on release 1.2's (`signoff-10`, and again in `signoff-11`; density not checked) |
 | Static IR drop | 3% per rail | 0.051% at 85.0 mW |
-| rtl and equiv checks | every register proved or on random cycles | pass, 38 of 13,101 registers' next states on random cycles |
-| Bench on RTL and netlist | every run passes | 15 of 15 (11 runs), gate-level 22 of 22 |
+| rtl and equiv checks | every register proved or on random cycles | pass against the patched RTL and its synthesis, 38 of 13,101 registers' next states on random cycles |
+| Bench on RTL and netlist | every run passes | 15 of 15 (11 runs, with the two cases at Rs 136), gate-level 22 of 22 |
 | Coverage | 90% lines and branches | 99.2% lines, 97.3% branches |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 15 of 20 control |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 15 of 20 control; the ECO's fault (release threshold) caught by `test=rates` |
+| ECO's frozen figures (own targets) | ports, pins, pin order, outline, clock tree and placement unchanged; at most 4 cells added, 5 removed, 0 moved or resized, 30 nets routed again | pass: 4 added, 5 removed, 0 moved, 0 resized, 24 nets |
+| Line search above half the sample rate (ECO target) | every `--high` case within one bin, or listed with its width | 32 of 36, the 4 at Rs 136 and α 0.5 listed (widths 125 and 126) |
 
 The run records in `runs/` give each run's reports and pictures.
 
@@ -98,12 +107,21 @@ its own check, `layers-03`). The ECO still routes every clock net again, because
 the routed clock network through it failed in the router (`eco-08`), so its hold margin of 0.08 ns
 stays.
 
+Closed since release 1.2: CI stops at global placement, as the specification's CI says, and runs the
+function checks of both configurations (rehearsal `ci-21`: 982 s beside the start of `signoff-11`,
+against 34 minutes before; *Kiviuq-AMC verification*, Continuous integration). The fold ECO (release
+1.3) gains the rates whose -3 dB width is exactly 128 bins (74 of the 4,896 model cases of run
+`fold-01`, and the directed case `8psk_r136`).
+
 Open:
 
-- The line search at roll-offs of 0.25 and below, and rates from 128 to about 140 bins (design review F1,
-  F3, F5).
-- CI (`make test`) takes 34 minutes in rehearsal `ci-18`, not the 20 aimed at: its flow part's design
-  repair of the placement alone takes 20 minutes (*Kiviuq-AMC verification*, Continuous integration).
+- DRC of the fold ECO's GDS has not run, so release 1.3 is not signed off (run `signoff-11`). The next
+  `make signoff` runs it, now with the two configurations one after the other.
+- The line search at roll-offs of 0.25 and below (design review F1, F3), and rates from 129 to about 144
+  bins whose -3 dB width lies at or below 127 (F5: 793 of the 4,896 cases of `fold-01`, among them
+  `qpsk_r136_a50`, a listed rate miss). No fold threshold separates them from rates below 128.
+- No CI rehearsal has run on an otherwise idle machine since CI stopped at global placement; the
+  function part, two configurations one after the other, sets its floor.
 - The grade check's 5 um reach round a trunk net's pins passes 20 trunk nets with no Metal4 or Metal5,
   among them links of the root delay chain and a tree level whose pins span up to 32 um; the record of
   `signoff-10` lists them.
@@ -111,6 +129,8 @@ Open:
   gap of 0.17 um on Metal2 there, which the ECO removes by routing the clock net again. The command's
   routing check notes that it holds nets with a non-default rule to the layer's spacing, so the trunk
   rule's spacing rests on the own check.
+- The chain plan check of CI repeats two procedures of the stitch stage's chain check, which release
+  1.2's database build reads and which therefore stays as it was.
 
 ## Tools
 
@@ -123,7 +143,7 @@ The project needs the installed tools of this machine and nothing else:
 
 ## Use
 
-    make test        # what CI runs, side by side: unit benches, function checks, flow to placement, early sign-off
+    make test        # what CI runs, side by side: unit benches, function checks, flow to global placement with its checks
     make unit        # unit testbenches against the unit models
     make function    # signoff: lock, design, bench, coverage, mutants
     make cases       # regenerate tests/cases from the model
@@ -133,7 +153,9 @@ The project needs the installed tools of this machine and nothing else:
     make flow-picture-units FLOW_PICTURE=x.png  # layout picture with cells by unit and the clock trunk
     SPACING_ODB=x.odb SPACING_NETS=trunk KIVIUQ_ROOT=$PWD openroad -exit flow/spacing_check.tcl
                      # own spacing check of the trunk nets (or clock: every clock net), wire patches included
-    make signoff     # the flow to GDS and the ECO, the sign-off command, the own checks, the hand-off views
+    make fold-source # the patched copy of the fold ECO in build/fold/src
+    make flow-fold   # the fold ECO on release 1.2's final database
+    make signoff     # the flow to GDS, the timing and fold ECOs, the sign-off command on both, the own checks, the hand-off views
 
 The test command is `make test`, which `.ci/run` calls. `build/` holds every result and is never
 committed. It may be a link to a cache folder, and `make` rebuilds all of it from the committed files.
@@ -147,8 +169,9 @@ committed. It may be a link to a cache folder, and `make` rebuilds all of it fro
 | `model/` | Python reference model and stimulus and case generators |
 | `tests/` | generated cases (`cases/`) and unit test scripts (`unit/`) |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | flow scripts: setup, grade, floorplan, pins, macros, power grid, scan, placement, repair, stitch, clock trunk and tree, routing, ECO |
+| `flow/` | flow scripts: setup, grade, floorplan, pins, macros, power grid, scan, placement, repair, stitch, clock trunk and tree, routing, ECO, fold ECO |
+| `eco/` | the fold ECO's patch to release 1.2, the make fragments that apply it and run the ECO, and its grid script |
 | `scripts/` | the project's own checks: floorplan, chains, scan shift, four-state simulation, grade, clock measurement, feed points |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.2 and of the fold ECO, locked limits and the pending list |
 | `doc/` | specification, interface, unit pages, verification, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
