@@ -170,3 +170,16 @@ known and equal on both seeds. ``fold-unit`` ran the patched copy's unit benches
 ``line search high rates: 32 of 36 cases found, 4 listed misses, 0 unexpected results``. The clock
 measurement read the fold ECO's extraction and found the SRAM clocks 0.111 to 0.308 ns ahead of their
 read registers.
+
+Hand-off views and the end of the run
+-------------------------------------
+
+``make handoff`` built the views from the fold ECO's database and the extraction and constraints of its
+first sign-off run, which had finished before the run was stopped, and read them back together:
+``handoff_load: 0 failed`` (31 of 31 items, setup 0.051 ns from the netlist and SPEF), and the copy with a
+truncated LEF stopped with ``FAIL lef_read ODB-0292``. The abstract LEF is equal to ``signoff-10``'s. The
+Liberty views differ from ``signoff-10``'s by at most 0.13 ps on an arc in ``func`` (0.07 ps at the fast
+corner), 1.6 ps in ``shift`` at the slow corner, and 0.75 um² in area.
+
+``make signoff`` ended at 07:48 with status 2 after 10,914 s, from the stopped run of the fold ECO's
+configuration; every other step of it passed.
