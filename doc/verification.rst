@@ -1247,7 +1247,27 @@ the ECO and the final report, at up to 8 threads):
 
 The function part now sets the floor: the release's configuration took about 485 s and the fold
 ECO's about 495 s after it, by their reports' times, the mutants being the longest check of each (485 s
-and 494 s). A rehearsal on an otherwise idle machine has not been run with this arrangement.
+and 494 s).
+
+Rehearsal ``ci-22`` (clean clone of commit ``dcf6db9``, empty ``HOME``, on an otherwise idle machine)
+passed in 836 s, within the 20 minutes:
+
+.. code-block:: text
+
+   ci: global-place passed in 400 s
+   ci: chain-plan passed in 8 s
+   ci: constraints-shift passed in 19 s
+   ci: floorplan passed in 23 s
+   ci: constraints-func passed in 28 s
+   ci: early passed in 65 s
+   ci: flow passed in 465 s
+   ci: unit passed in 530 s
+   ci: function passed in 835 s
+   ci: the parts took 835 s side by side
+   ci: 9 of 9 steps passed
+
+The function part sets the floor there too: the release's configuration about 400 s and the fold
+ECO's about 437 s, by their reports' times.
 
 Before CI stopped at global placement, its flow part ran on through design repair, legalization, setup
 repair and stitching, and CI took 2,060 s in rehearsal ``ci-18`` and 2,054 s in ``ci-19``. The design

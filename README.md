@@ -108,8 +108,8 @@ the routed clock network through it failed in the router (`eco-08`), so its hold
 stays.
 
 Closed since release 1.2: CI stops at global placement, as the specification's CI says, and runs the
-function checks of both configurations (rehearsal `ci-21`: 982 s beside the start of `signoff-11`,
-against 34 minutes before; *Kiviuq-AMC verification*, Continuous integration). The fold ECO (release
+function checks of both configurations (rehearsal `ci-22` on an idle machine: 836 s, against 34 minutes
+before; *Kiviuq-AMC verification*, Continuous integration). The fold ECO (release
 1.3) gains the rates whose -3 dB width is exactly 128 bins (74 of the 4,896 model cases of run
 `fold-01`, and the directed case `8psk_r136`).
 
@@ -120,8 +120,6 @@ Open:
 - The line search at roll-offs of 0.25 and below (design review F1, F3), and rates from 129 to about 144
   bins whose -3 dB width lies at or below 127 (F5: 793 of the 4,896 cases of `fold-01`, among them
   `qpsk_r136_a50`, a listed rate miss). No fold threshold separates them from rates below 128.
-- No CI rehearsal has run on an otherwise idle machine since CI stopped at global placement; the
-  function part, two configurations one after the other, sets its floor.
 - The grade check's 5 um reach round a trunk net's pins passes 20 trunk nets with no Metal4 or Metal5,
   among them links of the root delay chain and a tree level whose pins span up to 32 um; the record of
   `signoff-10` lists them.
