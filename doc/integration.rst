@@ -35,17 +35,18 @@ every own check passes, the grade check on the clock layers included. Its figure
 hold +0.017 ns, port skew 0.359 ns, and a mean ``clk`` register arrival of 2.279 ns at the slow corner
 and 1.047 ns at the fast corner. The release note gives the figures of its views.
 
-Release 1.3 is the fold ECO of release 1.2, the database of run ``signoff-11``, and it is not signed
-off, because DRC of its GDS has not run yet. It changes the line search's fold rule only: a symbol rate
-whose -3 dB width is exactly 128 bins is now reported as itself rather than as its alias. In the layout,
-four cells replace the five that fed the fold register, and 24 nets have new wires. Ports, pins, pin
-order, outline and the clock tree are unchanged (sign-off's frozen check), and so are the timing figures
-above: setup +0.051 ns, hold +0.017 ns, port skew 0.359 ns and the same mean arrivals. The chip takes
-the new GDS, netlists and SPEF. The abstract LEF is equal to release 1.2's byte for byte. The Liberty
-views differ from release 1.2's by at most 0.13 ps on an arc in ``func`` and 1.6 ps in ``shift`` at the
-slow corner, and by 0.75 um² in area; the chip's own sign-off should still read the new views. ``make handoff`` built release 1.3's views from the first fold ECO sign-off run's
-extraction and constraints of ``signoff-11``, which had finished before that run was stopped, and read
-them back together (31 of 31 items).
+Release 1.3 is the fold ECO of release 1.2, the database that run ``signoff-11`` built, and it is
+signed off in full in run ``signoff-12``: the command gives SIGNOFF PASS on it with DRC, and every own
+check passes. It changes the line search's fold rule only: a symbol rate whose -3 dB width is exactly
+128 bins is now reported as itself rather than as its alias. In the layout, four cells replace the five
+that fed the fold register, and 24 nets have new wires. Ports, pins, pin order, outline and the clock
+tree are unchanged (sign-off's frozen check), and so are the timing figures above: setup +0.051 ns, hold
++0.017 ns, port skew 0.359 ns and the same mean arrivals. The chip takes the new GDS, netlists and SPEF.
+The abstract LEF is equal to release 1.2's byte for byte. The Liberty views differ from release 1.2's
+by at most 0.13 ps on an arc in ``func`` and 1.6 ps in ``shift`` at the slow corner, and by 0.75 um² in
+area (run ``signoff-11``); the chip's own sign-off should still read the new views. ``make handoff`` built release 1.3's views from
+the extraction and constraints of ``signoff-12`` and read them back together (31 of 31 items); they are
+equal to those of ``signoff-11`` but for the SPEF files' date line.
 
 Pins and edges
 --------------

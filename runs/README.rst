@@ -439,7 +439,17 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      -
    * - signoff-11
      - base_eco_fold
-     - ``make signoff`` at ``15aaaa9`` from release 1.2's build; release 1.2 SIGNOFF PASS again; the ECO 30 checks passed, DRC not run; release 1.3
+     - ``make signoff`` at ``15aaaa9`` from release 1.2's build; release 1.2 SIGNOFF PASS again; the ECO 30 checks passed, DRC not run; built release 1.3
+     - 0.051
+     - 0
+     - 0.017
+     - 0
+     - 0
+     - 1,651,873
+     - 88,254
+   * - signoff-12
+     - base_eco_fold
+     - ``make signoff`` at ``f8adc97``, the configurations one after the other; the ECO SIGNOFF PASS with DRC; release 1.2 SIGNOFF PASS; own checks pass; the release 1.3 run
      - 0.051
      - 0
      - 0.017
@@ -492,9 +502,10 @@ so the rows compare flows only roughly. The records:
 - ``signoff-10.rst``: a clean ``make signoff`` with the passes after the ECO and the spacing pass, signed off in full; the release 1.2 run
 - ``fold-01.rst``: the -3 dB width near half the sample rate, and the fold ECO's threshold
 - ``fold-02.rst``: the fold ECO on release 1.2's final database, with every other net held
-- ``signoff-11.rst``: ``make signoff`` with the fold ECO; release 1.2 passes again, the ECO passes all but DRC, which did not run; the release 1.3 run
+- ``signoff-11.rst``: ``make signoff`` with the fold ECO; release 1.2 passes again, the ECO passes all but DRC, which did not run
+- ``signoff-12.rst``: ``make signoff`` with the two configurations one after the other; the ECO passes with DRC; the release 1.3 run
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its release 1.2 rows
-are those of ``signoff-10`` and its fold ECO rows those of ``signoff-11``'s rerun. The release notes (``release-1.0.rst`` to ``release-1.3.rst``) name each release's run.
+are those of ``signoff-10`` and its fold ECO rows those of ``signoff-11``'s rerun, which ``signoff-12`` wrote again unchanged. The release notes (``release-1.0.rst`` to ``release-1.3.rst``) name each release's run.
 
 Pictures (``place-NN.png``) are made by ``make flow-picture`` from each run's placed database.

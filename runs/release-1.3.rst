@@ -2,27 +2,29 @@ Release 1.3
 ===========
 
 Release 1.3 of ``kiviuq_amc`` is the fold ECO of release 1.2 (design review F5), the variant
-``base_eco_fold`` of run ``signoff-11``: release 1.2's final database with the line search's fold
-register fed by four new cells in place of five, built by ``make signoff`` from a clean checkout of
-commit ``15aaaa9``. Release 1.2's RTL, scripts and constraints are unchanged at that commit, and the run
-found every stage of release 1.2's database up to date.
+``base_eco_fold``: release 1.2's final database with the line search's fold register fed by four new
+cells in place of five. Run ``signoff-11`` built it by ``make signoff`` from a clean checkout of commit
+``15aaaa9``, and run ``signoff-12``, a ``make signoff`` at commit ``f8adc97``, found it up to date and
+judged it in full. Release 1.2's RTL, scripts and constraints are unchanged at that commit, and both
+runs found every stage of release 1.2's database up to date. Release 1.3 is commit ``f8adc97``.
 
 Verdict
 -------
 
-The block is **not signed off**. The fold ECO's configuration (``signoff/kiviuq_amc_fold.toml``) passed
-30 checks, with DRC not run: the run of both configurations side by side was stopped by the kernel for
-memory, and the rerun left DRC out to end within the session. Setup is +0.051 ns and hold +0.017 ns, port
-skew 0.359 ns, LVS 11 of 11, 85.0 mW with 0.051% static drop, 88,254 placed cells. ``frozen`` passes
-(ports, pins, pin order, outline, clock tree and placement unchanged but for the five cells of the old
-cone), and so do the ECO's goals: 4 cells added, 5 removed, 0 moved or resized, 24 nets routed again.
-``equiv`` proves the result against the patched RTL's synthesis and ``rtl`` against the patched RTL,
-and the fault that puts release 1.2's threshold back fails ``test=rates``. Release 1.2's configuration
-on its own database gave SIGNOFF PASS with 30 checks in the same run. Every own check of ``make signoff``
-passes on the ECO's database: floorplan, chains, scan-shift, fourstate, fourstate-walk, grade,
-grade-routed, trunk-spacing, trunk-spacing-routed, clocks, power-sources and fold-unit (the patched
-copy's unit benches and ``line_rate_check.py --high``, 32 of 36 with 4 listed misses). The run record is
-``signoff-11.rst``.
+The block is **signed off in full** (run ``signoff-12``). The fold ECO's configuration
+(``signoff/kiviuq_amc_fold.toml``) gives SIGNOFF PASS with 31 checks: DRC with no marker (6,954 s), LVS 11
+of 11, setup +0.051 ns and hold +0.017 ns, port skew 0.359 ns, 85.0 mW with 0.051% static drop, 88,254
+placed cells. ``frozen`` passes (ports, pins, pin order, outline, clock tree and placement unchanged but
+for the five cells of the old cone), and so do the ECO's goals: 4 cells added, 5 removed, 0 moved or
+resized, 24 nets routed again. ``equiv`` proves the result against the patched RTL's synthesis and
+``rtl`` against the patched RTL, and the fault that puts release 1.2's threshold back fails
+``test=rates``. Release 1.2's configuration on its own database gives SIGNOFF PASS with 30 checks in the
+same run, its 19 recorded figures unchanged. Every own check of ``make signoff`` passes on the ECO's
+database: floorplan, chains, scan-shift, fourstate, fourstate-walk, grade, grade-routed, trunk-spacing,
+trunk-spacing-routed, clocks, power-sources and fold-unit (the patched copy's unit benches and
+``line_rate_check.py --high``, 32 of 36 with 4 listed misses). ``make handoff`` builds the views and
+reads them back (31 of 31 items), and rejects the truncated LEF. The run records are ``signoff-11``
+(the ECO built; DRC not run) and ``signoff-12`` (the whole sign-off).
 
 What changed since 1.2
 ----------------------
@@ -38,7 +40,6 @@ What changed since 1.2
 What is open
 ------------
 
-- DRC of the ECO's GDS.
 - Rates from 129 to about 144 bins whose width lies at or below 127 are still reported at their alias
   (793 of the 4,896 cases of ``fold-01``; ``qpsk_r136_a50``), and the line search at roll-offs of 0.25
   and below (F1, F3).

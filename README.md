@@ -9,29 +9,30 @@ loaded over the register ring to a format class and a rate class. It is one flat
 IHP SG13G2 at 137 MHz under a long-life grade (7% aging derate, 1.0 ns and 0.4 ns transition limits,
 double-width clock trunks), with seven SRAM macros.
 
-![Final database of run signoff-11, cells coloured by top-level unit, clock trunk in black](runs/signoff-11.png)
+![Final database of release 1.3 (runs signoff-11 and signoff-12), cells coloured by top-level unit, clock trunk in black](runs/signoff-11.png)
 
-Release 1.3 (`runs/release-1.3.rst`) is a functional ECO of release 1.2, made on release 1.2's routed
-database: the line search now reports a symbol rate above half the sample rate as itself from a -3 dB
-width of 128 bins, where release 1.2 needed 129 (design review F5). The RTL, model and test change is
-`eco/fold.patch`, which make applies to a copy of the project; `flow/eco_fold.tcl` and
+Release 1.3 (*Release 1.3* in the run records) is a functional ECO of release 1.2, made on release 1.2's
+routed database: the line search now reports a symbol rate above half the sample rate as itself from a
+-3 dB width of 128 bins, where release 1.2 needed 129 (design review F5). The RTL, model and test change
+is `eco/fold.patch`, which make applies to a copy of the project; `flow/eco_fold.tcl` and
 `flow/eco_fold_route.tcl` swap the fold register's five input cells for four and route their nets again
 with every other net held; `signoff/kiviuq_amc_fold.toml` judges the result with the same limits and a
 `[frozen]` table. Release 1.2's RTL, scripts and constraints are unchanged, so make still builds its
 database, and the whole run found every stage of it up to date.
 
-Run `signoff-11`, a `make signoff` in a clean clone at commit `15aaaa9` (`FLOW_CORES=8 CORES=6`, with
-release 1.2's build folder), gives release 1.2's configuration **SIGNOFF PASS** with 30 checks again.
-The fold ECO's configuration passed every check but DRC, `frozen` among them (4 cells added, 5 removed,
-none moved, 24 nets routed again), and every own check of `make signoff` passes on the ECO's database.
-DRC of the ECO's GDS has **not run**: with both configurations side by side, the kernel killed the ECO's
-sign-off run for memory, and its rerun left DRC out to finish within the session. Release 1.3 is
-therefore **not signed off**; `make signoff` now runs the two configurations one after the other.
+Run `signoff-12`, a `make signoff` in a clean clone at commit `f8adc97` (`FLOW_CORES=8 CORES=6`, with
+the build folder of `signoff-11`, whose stages were all up to date), gives the fold ECO's configuration
+**SIGNOFF PASS** with 31 checks, DRC and `frozen` among them (4 cells added, 5 removed, none moved, 24
+nets routed again), and release 1.2's configuration **SIGNOFF PASS** with 30 checks, the two run one
+after the other in 4 h 18 min. Every own check of `make signoff` passes on the ECO's database, and
+`make handoff` builds and loads its views (31 of 31). Release 1.3 (commit `f8adc97`) is therefore
+**signed off in full**. Run `signoff-11` (commit `15aaaa9`) built the ECO's database and passed every
+check but DRC, which did not run after the kernel stopped the ECO's run for memory beside release 1.2's.
 
-Release 1.2 (`runs/release-1.2.rst`, commit `93d2eb8`, run `signoff-10`) is signed off in full: SIGNOFF
+Release 1.2 (*Release 1.2* in the run records, commit `93d2eb8`, run `signoff-10`) is signed off in full: SIGNOFF
 PASS with 29 checks, DRC and LVS among them, and every own check passing. Release 1.1
-(`runs/release-1.1.rst`, commit `970cd09`, run `signoff-09`) gave SIGNOFF PASS with the own grade check
-failing on the clock layers. Release 1.0 (`runs/release-1.0.rst`, commit `9c85982`) was the earlier,
+(*Release 1.1*, commit `970cd09`, run `signoff-09`) gave SIGNOFF PASS with the own grade check
+failing on the clock layers. Release 1.0 (*Release 1.0*, commit `9c85982`) was the earlier,
 open database of `signoff-06`; run `signoff-07` (commit `69ed882`) gave SIGNOFF PASS with the same
 grade failure.
 
@@ -43,8 +44,8 @@ a constant are written as constants for the rtl check. The outline is as it was.
 
 ## Targets and results
 
-Every figure is from run `signoff-11` (commit `15aaaa9`), the release 1.3 run, on the fold ECO's database
-with its configuration; DRC is release 1.2's, since it did not run on the ECO's GDS.
+Every figure is from run `signoff-12` (commit `f8adc97`), the release 1.3 run, on the fold ECO's database
+with its configuration.
 
 | Target | Limit | Result |
 |---|---|---|
@@ -64,11 +65,11 @@ with its configuration; DRC is release 1.2's, since it did not run on the ECO's 
 | Clock trunks on Metal4 and Metal5, double width; leaves below | all trunk and leaf nets | rule on all 601 trunk nets; no trunk wire below Metal4 away from its pins (4,748 um within 5 um of them); no leaf net on Metal4 or above (own grade check, final and route step) |
 | Trunk rule spacing, 0.42 um on Metal4 and Metal5 (own) | no gap below it | 0 gaps on 601 trunk nets (final) and 604 (route step) |
 | Full scan, 8 balanced chains | within one flop | 8 x 1,530 flops; chain check, shift simulation and four-state simulation pass |
-| Four-state walk on an unloaded table (own) | all 17 results known on two fill seeds | passes, 17 of 17 known and equal on both seeds (49 minutes a seed beside the sign-off runs) |
+| Four-state walk on an unloaded table (own) | all 17 results known on two fill seeds | passes, 17 of 17 known and equal on both seeds (2,157 and 1,900 s of simulation beside the ECO's sign-off run) |
 | Clock measurement (own) | every sink within the grade, SRAM clocks ahead of their read registers | passes (SRAM clocks 0.11 to 0.31 ns ahead of their read registers), and rejects the damaged copy |
 | Hand-off views | build and load together | 31 of 31 items, truncated LEF rejected |
 | Routing, antennas, LVS | clean | clean, LVS 11 of 11 |
-| DRC | no violation | not run on the ECO's GDS; none on release 1.2's (`signoff-10`, and again in `signoff-11`; density not checked) |
+| DRC | no violation | none, 862 rules of the kit's deck (release 1.2's GDS: none in `signoff-12` too; density not checked, as the command notes) |
 | Static IR drop | 3% per rail | 0.051% at 85.0 mW |
 | rtl and equiv checks | every register proved or on random cycles | pass against the patched RTL and its synthesis, 38 of 13,101 registers' next states on random cycles |
 | Bench on RTL and netlist | every run passes | 15 of 15 (11 runs, with the two cases at Rs 136), gate-level 22 of 22 |
@@ -87,7 +88,7 @@ and `shift`, and the flow from synthesis to GDS on the designed floorplan: scan 
 the clock trunk and tree, routing with antenna repair, fill, and a timing ECO stage on the routed
 database that reads sign-off's own extraction (`flow/`). `make handoff` builds the views for chip
 integration (GDS, abstract LEF, Liberty per mode and corner, netlists, SPEF and SDC) and reads them back
-together. `doc/integration.rst` gives their use, with the figures of `signoff-07`; those of the release
+together. *Kiviuq-AMC integration notes* give their use, with the figures of `signoff-07`; those of the release
 run `signoff-10` are in its record and the release note.
 
 Closed since release 1.0, in `signoff-07`: setup, after the ECO removes the rebuffer chains of the
@@ -111,12 +112,11 @@ Closed since release 1.2: CI stops at global placement, as the specification's C
 function checks of both configurations (rehearsal `ci-22` on an idle machine: 836 s, against 34 minutes
 before; *Kiviuq-AMC verification*, Continuous integration). The fold ECO (release
 1.3) gains the rates whose -3 dB width is exactly 128 bins (74 of the 4,896 model cases of run
-`fold-01`, and the directed case `8psk_r136`).
+`fold-01`, and the directed case `8psk_r136`), and is signed off in full in `signoff-12` with DRC of
+its GDS.
 
 Open:
 
-- DRC of the fold ECO's GDS has not run, so release 1.3 is not signed off (run `signoff-11`). The next
-  `make signoff` runs it, now with the two configurations one after the other.
 - The line search at roll-offs of 0.25 and below (design review F1, F3), and rates from 129 to about 144
   bins whose -3 dB width lies at or below 127 (F5: 793 of the 4,896 cases of `fold-01`, among them
   `qpsk_r136_a50`, a listed rate miss). No fold threshold separates them from rates below 128.
