@@ -45,3 +45,6 @@ What is open
   and below (F1, F3).
 - The open items of release 1.2 that the ECO does not touch (grade check's reach, route-step spacing
   of leaf nets), as the README lists them.
+- ``make signoff`` from an empty build folder has not run since the fold ECO; from the stage times of
+  ``signoff-10``, ``signoff-11`` and ``signoff-12`` it would take about 6 h 30 min, over the five hours
+  asked of it, as the README explains.

@@ -127,6 +127,12 @@ Open:
   gap of 0.17 um on Metal2 there, which the ECO removes by routing the clock net again. The command's
   routing check notes that it holds nets with a non-default rule to the layer's spacing, so the trunk
   rule's spacing rests on the own check.
+- `make signoff` from an empty build folder has not been run since the fold ECO. From the stage times
+  of `signoff-10` (release 1.2's flow to its ECO, 1 h 50 min), `signoff-11` (the fold ECO, 21 minutes)
+  and `signoff-12` (the two configurations one after the other and the views, 4 h 18 min), it would take
+  about 6 h 30 min, over the five hours asked of it; `signoff-12` took 4 h 18 min on a warm build. The two
+  configurations side by side would save about two hours but took more than the machine's 47 GB in
+  `signoff-11`; one configuration with the own checks peaked at 25.8 GB in `signoff-12`.
 - The chain plan check of CI repeats two procedures of the stitch stage's chain check, which release
   1.2's database build reads and which therefore stays as it was.
 
