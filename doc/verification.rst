@@ -1269,6 +1269,10 @@ passed in 836 s, within the 20 minutes:
 The function part sets the floor there too: the release's configuration about 400 s and the fold
 ECO's about 437 s, by their reports' times.
 
+Rehearsal ``ci-23`` (clean clone of commit ``5fd61f4``, empty ``HOME``, ``CI=true bash .ci/run``, on an
+idle machine just after run ``signoff-12``) passed its 9 steps in about 13 minutes (12:43 to 12:56):
+flow 462 s, unit 517 s, function 769 s side by side.
+
 Before CI stopped at global placement, its flow part ran on through design repair, legalization, setup
 repair and stitching, and CI took 2,060 s in rehearsal ``ci-18`` and 2,054 s in ``ci-19``. The design
 repair (``3_4_place_resized``) alone took 1,184 s and 1,280 s of that, at the settings that the
