@@ -95,8 +95,9 @@ SHARED = {"qpsk_r32_loop": "qpsk_r32", "qpsk_r32_badindex": "qpsk_r32", "qpsk_r3
           "8psk_o3_ramp": "8psk_o3", "8psk_drift_delay": "8psk_drift"}
 
 # Cases whose symbol-rate line the line search is known to miss (the line search unit page gives the
-# reason). The testbench then requires RATE_BIN to miss the rate, so the list stays true.
-RATE_MISSES = {"qpsk_r64_a20", "qpsk_r160_a20"}
+# reason). The testbench then requires RATE_BIN to miss the rate, so the list stays true. The -3 dB
+# width of qpsk_r136_a50 stays at or below the fold threshold at both starts, so it reports the alias.
+RATE_MISSES = {"qpsk_r64_a20", "qpsk_r160_a20", "qpsk_r136_a50"}
 
 CASES = {
     "qpsk_r32": (("qpsk", 32, 0.35, 0), {}, "tree", True, QPSK, 32),
@@ -112,6 +113,8 @@ CASES = {
     "qpsk_r64_a20": (("qpsk", 64, 0.2, 0), {}, "tree", True, QPSK, 64),
     "qpsk_r160_a20": (("qpsk", 160, 0.2, 0), {}, "tree", True, QPSK, 160),
     "qpsk_r160": (("qpsk", 160, 0.35, 0), {}, "tree", True, QPSK, 160),
+    "qpsk_r136_a50": (("qpsk", 136, 0.5, 0), {}, "tree", True, QPSK, 136),
+    "8psk_r136": (("8psk", 136, 0.35, 0), {}, "tree", True, PSK8, 136),
     "8psk_drift": (("8psk", 32, 0.35, 0.3125), {}, "tree", True, None, 32),
     "8psk_drift_delay": (("8psk", 32, 0.35, 0.3125), {"phase_delay": 8}, "tree", True, PSK8, 32),
     "qpsk_r32_loop": (("qpsk", 32, 0.35, 0), {}, "loop", True, None, 32),

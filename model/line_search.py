@@ -5,6 +5,10 @@ MASK32 = (1 << 32) - 1
 SPAN = 2
 STRENGTH_MAX = 0xFFFF
 
+# The -3 dB width reads up to 22 bins below Rs just above half the sample rate, but also 127 at
+# Rs = 126, so the fold starts one bin below POINTS/2 and no lower, to keep every rate found there.
+FOLD_WIDTH = POINTS // 2 - 1
+
 
 def line_search(env, bandwidth, guard, width_3db=0):
     """Returns rate_bin and line_strength of amc_line_search.
@@ -13,7 +17,7 @@ def line_search(env, bandwidth, guard, width_3db=0):
     is compared with the bins SPAN away on either side (addresses taken modulo POINTS). A bin is a
     line candidate when 4 S(k) >= 3 (S(k - 2) + S(k + 2)), and the candidate with the largest positive
     excess 2 S(k) - (S(k - 2) + S(k + 2)) wins, the lowest bin on ties. With no candidate both results
-    are 0. A -3 dB width above POINTS/2 means a symbol rate above half the sample rate, whose line the
+    are 0. A -3 dB width above FOLD_WIDTH means a symbol rate above half the sample rate, whose line the
     envelope spectrum shows at its alias, so the winner k is then reported as POINTS - k.
     """
     words = [int(word) & MASK32 for word in env]
@@ -33,7 +37,7 @@ def line_search(env, bandwidth, guard, width_3db=0):
             surround = sides
     if best_excess == 0:
         return dict(rate_bin=0, line_strength=0)
-    reported = POINTS - rate_bin if (int(width_3db) & MASK32) > POINTS // 2 else rate_bin
+    reported = POINTS - rate_bin if (int(width_3db) & MASK32) > FOLD_WIDTH else rate_bin
 
     # Line over the mean of the two side bins, 8 fraction bits, saturating
     double = 2 * words[rate_bin]

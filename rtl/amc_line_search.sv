@@ -3,8 +3,8 @@
 // five-word window along it. The centre bin is a line candidate when it stands at least 1.5 times above
 // the mean of the bins two away on either side, and the candidate with the largest excess over that
 // mean wins. The line strength is the centre over that mean, from the sequential divider. A -3 dB width
-// above half the FFT length marks a symbol rate above half the sample rate, whose line we see at its
-// alias, so the winning bin k is then reported as FFT_POINTS - k.
+// of half the FFT length or more marks a symbol rate above half the sample rate, whose line we see at
+// its alias, so the winning bin k is then reported as FFT_POINTS - k.
 module amc_line_search
   import amc_pkg::*;
 (
@@ -24,6 +24,9 @@ module amc_line_search
 );
 
   localparam logic [7:0] HALF_LAST = 8'(FFT_POINTS / 2 - 1);
+
+  // The width reads up to 22 bins below Rs, yet 127 at Rs = 126, so the fold moves down one bin only
+  localparam logic [31:0] FOLD_WIDTH = 32'(FFT_POINTS / 2 - 1);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -249,7 +252,7 @@ module amc_line_search
       IDLE: begin
         last_bin <= start_last;
         read_last <= start_last + 8'd2;
-        folded <= (width_3db > 32'(FFT_POINTS / 2));
+        folded <= (width_3db > FOLD_WIDTH);
         best_excess <= 33'd0;
         best_line <= 32'd0;
         best_sides <= 33'd0;

@@ -56,7 +56,7 @@ modes = ["shift"]
 output_ns = [0.0, 22.0]
 load_ff = 10
 
-# Sign-off judges the timing ECO's result of the base variant. Another variant, or a database from an
+# Sign-off judges the timing ECO's result of the base variant: release 2.0. Another variant, or a database from an
 # earlier stage, is judged with -D.
 [vars]
 variant = "base_eco"
@@ -130,3 +130,10 @@ reason = "scan chains are stitched by location after placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between ring_clk and clk"
+
+# The line search's fold threshold of release 1.2 put back into the RTL must fail the rates run, whose
+# 8PSK case at Rs = 136 folds only at a width of 128 (design review F5, run fold-01).
+[[fault]]
+name = "fold_at_release_threshold"
+build = "sed -i '/FOLD_WIDTH =/s|/ 2 - 1|/ 2|' rtl/amc_line_search.sv"
+fails = "bench:run/test=rates"

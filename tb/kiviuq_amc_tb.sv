@@ -1142,8 +1142,9 @@ module kiviuq_amc_tb;
 
   int table_check_nodes[5] = '{0, 1, 2, 33, 63};
 
-  // R1, F3 and F5: symbol rates, roll-offs and carrier offsets, a weak line at roll-off 0.2, and a rate
-  // above half the sample rate
+  // R1, F3 and F5: symbol rates, roll-offs and carrier offsets, a weak line at roll-off 0.2, and rates
+  // above half the sample rate. 8psk_r136 folds at a -3 dB width of exactly 128 from the even start,
+  // while qpsk_r136_a50 stays at or below the fold threshold and reports its alias.
   task automatic run_rates();
     int parity;
     write_tree("tree", 0);
@@ -1153,6 +1154,8 @@ module kiviuq_amc_tb;
     classify("qpsk_r64_a20", parity);
     classify("qpsk_r160", parity);
     classify("qpsk_r160_a20", parity);
+    classify("8psk_r136", parity);
+    classify("qpsk_r136_a50", parity);
   endtask
 
   // The same cases with every collection beginning on stimulus frame 1. Some rounding faults in the

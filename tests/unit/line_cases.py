@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from model import signals  # noqa: E402
 from model.accum import FRAMES_PER_KIND, KIND_ENVELOPE, KIND_POWER, accumulate  # noqa: E402
 from model.fft import fft_frame  # noqa: E402
-from model.line_search import line_search  # noqa: E402
+from model.line_search import FOLD_WIDTH, line_search  # noqa: E402
 from model.spectral import spectral  # noqa: E402
 from model.window import window_frame  # noqa: E402
 
@@ -71,11 +71,11 @@ def cases():
         band = spectral(power)
         yield env, band["bandwidth"], 2, band["width_3db"]
 
-    # Folding at the -3 dB width: just below, just above, the largest width, a full word, and a line
+    # Folding at the -3 dB width: at the threshold, one above, the largest width, a full word, and a line
     # on bin 0 that folds to the whole FFT length
     folding = envelope_lines(96, 40_000_000, 3_000_000, 4_000_000_000, 96)
-    yield folding, 200, 2, 128
-    yield folding, 200, 2, 129
+    yield folding, 200, 2, FOLD_WIDTH
+    yield folding, 200, 2, FOLD_WIDTH + 1
     yield folding, 200, 2, 256
     yield folding, 200, 2, MASK32
     dc = [1000] * POINTS

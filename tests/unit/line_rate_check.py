@@ -4,8 +4,8 @@
 Every synthetic case must find its rate. A measured case or a directed case of the top-level testbench
 that misses stays listed below with its reason, and the reason is checked too. The check fails on any
 other miss and on a listed case that starts to pass, so the list stays true. With --full it sweeps the
-whole grid and prints hit counts, and with --high it prints the -3 dB width and the rate found for rates
-from 120 to 176 bins.
+whole grid and prints hit counts. With --high it checks rates from 120 to 176 bins, where a miss is
+listed with its -3 dB width as well.
 """
 
 import collections
@@ -18,7 +18,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from model import amc_model, gen_cases  # noqa: E402
-from model.line_search import POINTS, SPAN, line_search  # noqa: E402
+from model.line_search import FOLD_WIDTH, POINTS, SPAN, line_search  # noqa: E402
 from model.spectral import spectral  # noqa: E402
 from line_cases import envelope_lines, measured_spectra  # noqa: E402
 
@@ -31,9 +31,11 @@ SNRS = [None, 25, 15, 10]
 
 BELOW = "below"
 OUTRUN = "outrun"
+UNFOLDED = "unfolded"
 REASONS = {
     BELOW: "line under 1.5 times the mean of the bins two away",
     OUTRUN: "line passes the test but a larger excess lies elsewhere",
+    UNFOLDED: f"line found at its alias, -3 dB width at or below {FOLD_WIDTH}",
 }
 
 # Measured with the bit-exact window, FFT and accumulator models
@@ -95,6 +97,16 @@ DIRECTED = {
     "qpsk_r64_a20": BELOW,
     "qpsk_r160_a20": BELOW,
     "qpsk_r160": None,
+    "8psk_r136": None,
+    "qpsk_r136_a50": UNFOLDED,
+}
+
+# Cases of --high that miss, with their -3 dB width
+HIGH_MISSES = {
+    ('qpsk', 136, 0.5, 0, 25): (126, UNFOLDED),
+    ('qpsk', 136, 0.5, 6, 15): (125, UNFOLDED),
+    ('8psk', 136, 0.5, 0, 25): (125, UNFOLDED),
+    ('8psk', 136, 0.5, 6, 15): (125, UNFOLDED),
 }
 
 
@@ -113,12 +125,14 @@ def measure(case):
     power, env = measured_spectra(kind, rate, rolloff, offset, snr_db)
     band = spectral(power)
     found = line_search(env, band["bandwidth"], GUARD, band["width_3db"])["rate_bin"]
-    return case, band["bandwidth"], found, reason_of(env, rate)
+    return case, band["bandwidth"], found, reason_of(env, rate, found)
 
 
-def reason_of(env, rate):
+def reason_of(env, rate, found):
     """Why a line at rate is missed, judged where the envelope spectrum shows it (its alias above POINTS/2)."""
     seen = rate if rate <= POINTS // 2 else POINTS - rate
+    if seen != rate and abs(found - seen) <= 1:
+        return UNFOLDED
     sides = env[(seen - SPAN) % POINTS] + env[(seen + SPAN) % POINTS]
     return OUTRUN if 4 * env[seen] >= 3 * sides else BELOW
 
@@ -132,7 +146,7 @@ def directed(name):
     answer = amc_model.classify(case_i, case_q, config, table, loaded)
     env = answer["memories"][1]
     features = answer["features"]
-    return name, rate, features[2], features[3], features[5], features[6], reason_of(env, rate)
+    return name, rate, features[2], features[3], features[5], features[6], reason_of(env, rate, features[5])
 
 
 def label(case):
@@ -161,7 +175,8 @@ def high_case(case):
     kind, rate, rolloff, offset, snr_db = case
     power, env = measured_spectra(kind, rate, rolloff, offset, snr_db)
     band = spectral(power)
-    return case, band["width_3db"], line_search(env, band["bandwidth"], GUARD, band["width_3db"])["rate_bin"]
+    found = line_search(env, band["bandwidth"], GUARD, band["width_3db"])["rate_bin"]
+    return case, band["width_3db"], found, reason_of(env, rate, found)
 
 
 def high():
@@ -174,10 +189,24 @@ def high():
              if rate * (1 + rolloff) < POINTS]
     with Pool(2) as pool:
         results = pool.map(high_case, cases)
-    for case, width, found in results:
-        verdict = "pass" if abs(found - case[1]) <= 1 else "miss"
+    failures = 0
+    hits = 0
+    for case, width, found, reason in results:
+        listed = HIGH_MISSES.get(case)
+        if abs(found - case[1]) <= 1:
+            hits += 1
+            verdict = "pass" if listed is None else "FAIL (listed as a miss but passes, update the list)"
+        elif listed == (width, reason):
+            verdict = f"listed miss: {REASONS[reason]}"
+        elif listed:
+            verdict = f"FAIL (listed at width {listed[0]} for '{REASONS[listed[1]]}', now {REASONS[reason]})"
+        else:
+            verdict = f"FAIL ({REASONS[reason]})"
+        failures += not verdict.startswith(("pass", "listed"))
         print(f"  {label(case)}: width {width:3d} found {found:3d} {verdict}")
-    return 0
+    print(f"line search high rates: {hits} of {len(results)} cases found, {len(HIGH_MISSES)} listed misses, "
+          f"{failures} unexpected results")
+    return 1 if failures else 0
 
 
 def main():
