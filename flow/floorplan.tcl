@@ -1,4 +1,4 @@
-# Outline from the synthesized area, ahead of the stock floorplan step
+# Outline pinned to release 1.3's, ahead of the stock floorplan step
 source $::env(KIVIUQ_ROOT)/flow/setup.tcl
 source $::env(KIVIUQ_ROOT)/flow/grade.tcl
 
@@ -31,24 +31,27 @@ foreach inst [$block getInsts] {
 }
 
 # Core and die
-# The die is held to the aspect ratio, and the core is the die less its margins, so the core height
-# solves (aspect * H - 2 mx) (H - 2 my) = A for the die height H.
-set core_target [expr {($cell_area + $macro_area) / $::amc::utilization}]
+# Pinned to release 1.3's outline (flow/setup.tcl): the core is the die less its margins, a whole number
+# of rows high and of sites wide. The synthesized area only gives the starting utilization, reported
+# against the target.
 set mx $::amc::core_margin_x
 set my $::amc::core_margin_y
-set quadratic_b [expr {-2.0 * ($mx + $::amc::die_aspect * $my)}]
-set quadratic_c [expr {4.0 * $mx * $my - $core_target}]
-set die_height [expr {(-$quadratic_b + sqrt($quadratic_b ** 2 - 4.0 * $::amc::die_aspect * $quadratic_c)) / (2.0 * $::amc::die_aspect)}]
-set core_height [expr {round(($die_height - 2.0 * $my) / $::amc::row_height) * $::amc::row_height}]
-set die_height [expr {$core_height + 2.0 * $my}]
-set die_width [expr {round($::amc::die_aspect * $die_height / $::amc::site_width) * $::amc::site_width}]
+set die_width $::amc::die_width
+set die_height $::amc::die_height
 set core_width [expr {$die_width - 2.0 * $mx}]
+set core_height [expr {$die_height - 2.0 * $my}]
+set rows [expr {$core_height / $::amc::row_height}]
+set sites [expr {$core_width / $::amc::site_width}]
+if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+  utl::error FLW 901 [format "pinned core %.2f x %.2f um is not %.2f rows by %.2f sites" $core_width $core_height $rows $sites]
+}
 
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $mx $my [expr {$mx + $core_width}] [expr {$my + $core_height}]]
-utl::report [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+utl::report [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%% against the target %.0f%%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * $utilization}] [expr {100.0 * $::amc::utilization}]]
 
 # Clock trunk rule
 grade_clock_trunk_rule

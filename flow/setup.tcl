@@ -3,6 +3,12 @@
 # The flow sources its hooks inside procedures, so the figures live in their own namespace.
 namespace eval ::amc {
   # Outline
+  # The die and core are those of release 1.3, fixed at RTL freeze of release 2.0. Sized again from a
+  # new synthesis, a drift of more than +0.57% of the cell area would add a row to the core and take the
+  # die over the die-area goal, so the new netlist's starting utilization is reported against the
+  # target instead (specification, section Floorplan).
+  variable die_width 2412.96
+  variable die_height 1508.22
   variable utilization 0.52
   variable die_aspect 1.6
   variable core_margin_x 10.08
