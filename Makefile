@@ -3,11 +3,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
 CONFIG := signoff/kiviuq_amc.toml
-FOLD_CONFIG := signoff/kiviuq_amc_fold.toml
 CORES ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all test ci ci-flow cases unit function early signoff own-checks handoff fold-picture clean
+.PHONY: all test ci ci-flow cases unit function early signoff own-checks handoff clean
 
 all: signoff
 
@@ -19,11 +18,12 @@ cases:
 unit:
 	for script in tests/unit/run_*.sh; do bash "$$script"; done
 	python3 tests/unit/line_rate_check.py
+	python3 tests/unit/line_rate_check.py --high
 
 # Function checks on the RTL of every sign-off configuration (signoff/NAME.toml): lock, design, bench,
 # coverage and mutants, one configuration after another. A configuration that needs a step first takes
 # it as a prerequisite of its own target, as in "function-NAME: step".
-FUNCTION_CONFIGS ?= kiviuq_amc kiviuq_amc_fold
+FUNCTION_CONFIGS ?= kiviuq_amc
 
 function: $(addprefix function-,$(FUNCTION_CONFIGS))
 
@@ -31,17 +31,13 @@ function-%: signoff/%.toml
 	signoff run $< --only lock,design,bench,coverage,mutants -j $(CORES) --out build/check/function/$*
 
 include flow/flow.mk
-include eco/fold.mk
-include eco/fold_flow.mk
-
-function-kiviuq_amc_fold: fold-source
 
 # Constraints and taps of the global placement, in every mode and corner
-early: flow-global-place
+early: flow-spares
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(CORES) --out build/check/early
 
-# What CI runs on every landing: the unit benches, the function checks and the flow to global placement
-# with its checks, side by side. The thread counts add up to the machine's 15 cores. The unit benches
+# What CI runs on every landing: the unit benches, the function checks and the flow to global placement and
+# the spare clusters with its checks, side by side. The thread counts add up to the machine's 15 cores. The unit benches
 # build at 2, the function checks take CI_FUNCTION_CORES and the flow CI_FLOW_CORES. Once the placement
 # is done, the flow's share goes to its checks, four sessions at one thread and the early sign-off at
 # CI_EARLY_CORES. Each step writes its log to build/ci and its time to build/ci/times.txt. A failing
@@ -53,19 +49,19 @@ CI_LOGS := build/ci
 CI_FLOW_CHECKS := constraints-func constraints-shift floorplan chain-plan early
 CI_STEPS := unit function flow global-place $(CI_FLOW_CHECKS)
 
-CI_unit := -j 1 unit fold-unit
+CI_unit := -j 1 unit
 CI_function := -k -j 1 function CORES=$(CI_FUNCTION_CORES)
 CI_flow := ci-flow
-CI_global-place := -j 1 flow-global-place FLOW_CORES=$(CI_FLOW_CORES)
+CI_global-place := -j 1 flow-spares FLOW_CORES=$(CI_FLOW_CORES)
 CI_constraints-func := -j 1 ci-constraints-func ci-constraints-rejects FLOW_CORES=1
 CI_constraints-shift := ci-constraints-shift FLOW_CORES=1
-CI_floorplan := -j 1 check-floorplan check-floorplan-rejects PLACED_STAGE=3_3_place_gp FLOW_CORES=1
+CI_floorplan := -j 1 check-floorplan check-floorplan-rejects check-spares check-spares-rejects PLACED_STAGE=3_3_place_gp \
+  FLOW_CORES=1
 CI_chain-plan := -j 1 check-chain-plan-rejects FLOW_CORES=1
 CI_early := early CORES=$(CI_EARLY_CORES)
 
 test ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@$(MAKE) --no-print-directory fold-source > $(CI_LOGS)/fold-source.log 2>&1 || { cat $(CI_LOGS)/fold-source.log; exit 1; }
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -k -j 3 ci-step-unit ci-step-function ci-step-flow || status=1; \
 	echo "ci: the parts took $$(( $$(date +%s) - start )) s side by side"; \
@@ -88,11 +84,11 @@ ci-step-%:
 	  exit 1; \
 	fi
 
-# The project's own checks on the fold ECO's final database. Each runs to its verdict and writes its log to
+# The project's own checks on the final database. Each runs to its verdict and writes its log to
 # build/check/own, and the target fails if any of them failed.
-OWN_CHECKS := floorplan chains scan-shift fourstate fourstate-walk grade grade-routed trunk-spacing trunk-spacing-routed \
-  clocks power-sources fold-unit
-FINAL_ODB = $(FOLD_RESULTS)/6_final.odb
+OWN_CHECKS := floorplan chains scan-shift spares fourstate fourstate-walk grade grade-routed trunk-spacing \
+  trunk-spacing-routed clocks power-sources unit
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 OWN_LOGS := build/check/own
 
 own-checks:
@@ -110,12 +106,16 @@ own-checks:
 own-floorplan:
 	$(MAKE) --no-print-directory check-floorplan PLACED_STAGE=3_place
 
-# The unit benches and the line search's rate checks of the patched copy, --high among them
-own-fold-unit:
-	$(MAKE) --no-print-directory fold-unit
+# The unit benches and the line search's rate checks, --high among them
+own-unit:
+	$(MAKE) --no-print-directory unit
+
+# The spare clusters on the final database, with the reach, and the rejection of two damaged copies
+own-spares:
+	$(MAKE) --no-print-directory check-spares check-spares-rejects SPARES_ODB=$(FINAL_ODB) SPARES_STAGE=final
 
 own-chains:
-	CHAINS_ODB=$(FINAL_ODB) STITCH_CHAINS=$(SCAN_CHAINS) $(OPENROAD) scripts/check_chains.tcl
+	KIVIUQ_ROOT=$(CURDIR) CHAINS_ODB=$(FINAL_ODB) STITCH_CHAINS=$(SCAN_CHAINS) $(OPENROAD) scripts/check_chains.tcl
 
 own-scan-shift:
 	$(MAKE) --no-print-directory scan-shift scan-shift-rejects SCAN_ODB=$(FINAL_ODB)
@@ -196,9 +196,9 @@ own-power-sources:
 # constraints, and then read back together in a fresh session. HANDOFF_SIGNOFF may point at another
 # sign-off folder that holds parasitics/ and timing/.
 HANDOFF ?= build/handoff
-HANDOFF_ODB ?= $(FOLD_RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(FOLD_RESULTS)/6_final.gds
-HANDOFF_SIGNOFF ?= build/signoff/kiviuq_amc_fold
+HANDOFF_ODB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
+HANDOFF_SIGNOFF ?= build/signoff/kiviuq_amc
 HANDOFF_JOBS ?= 2
 HANDOFF_VIEWS := func_slow func_fast shift_slow shift_fast
 HANDOFF_SESSION = KIVIUQ_ROOT=$(CURDIR) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
@@ -207,7 +207,7 @@ handoff_corner = $(if $(filter %_slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 
 .PHONY: handoff-views handoff-copy handoff-abstract handoff-load handoff-load-rejects
 
-handoff: flow-fold
+handoff: flow-eco
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 	$(MAKE) --no-print-directory handoff-load handoff-load-rejects
 
@@ -264,33 +264,20 @@ handoff-load-rejects:
 	fi
 	grep -F "FAIL lef_read" $(HANDOFF)/logs/load_damaged.log
 
-# Whole sign-off from a clean checkout: release 1.2's flow to GDS and its timing ECO, the fold ECO on
-# its final database, then the command on each, one after the other, with the project's own checks on
-# the fold ECO's database beside them, each to its verdict. Side by side at 6 threads each (run
-# signoff-11), the two runs' DRC decks and sign-off processes took the machine's 47 GB, and the kernel
-# killed the fold ECO's run. Release 1.2's figures stand recorded, so only the ECO records its own. The
-# clock measurement reads the ECO's extraction, so it runs after the command, and the hand-off views
-# come last.
-signoff: flow-eco flow-fold
+# Whole sign-off from a clean checkout: the flow to GDS and its timing ECO, then the command with the
+# project's own checks beside it, each to its verdict. The clock measurement reads the command's
+# extraction, so it runs after the command, and the hand-off views come last.
+signoff: flow-eco
 	mkdir -p build/check; status=0; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(filter-out clocks,$(OWN_CHECKS))" \
 	  > build/check/own-checks.log 2>&1 & own=$$!; \
-	signoff run $(FOLD_CONFIG) -j $(CORES) --record || status=1; \
-	signoff run $(CONFIG) -j $(CORES) || status=1; \
+	signoff run $(CONFIG) -j $(CORES) --record || status=1; \
 	wait $$own || status=1; \
 	cat build/check/own-checks.log; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS=clocks \
-	  MEASURE_SPEF=$(CURDIR)/build/signoff/kiviuq_amc_fold/parasitics/CORNER.spef || status=1; \
+	  MEASURE_SPEF=$(CURDIR)/build/signoff/kiviuq_amc/parasitics/CORNER.spef || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
-
-# Picture of the fold ECO's cells on its final database, for a run record
-fold-picture:
-	$(if $(FOLD_PICTURE),,$(error fold-picture needs FOLD_PICTURE))
-	mkdir -p $(FLOW_WORK)/pictures
-	QT_QPA_PLATFORM=offscreen FOLD_ODB=$(FOLD_RESULTS)/6_final.odb FOLD_PICTURE=$(FLOW_WORK)/pictures/fold.png \
-	  FOLD_PICTURE_MARGIN_UM=12 openroad -no_init -no_splash -gui -exit scripts/fold_picture.tcl
-	convert $(FLOW_WORK)/pictures/fold.png -colors 16 -strip png8:$(FOLD_PICTURE)
 
 clean:
 	rm -rf build/*

@@ -19,8 +19,7 @@ FLOW_SYNTH_INPUTS := $(FLOW_RTL) $(FLOW_ROOT)/design.json $(FLOW_ROOT)/constrain
 FLOW_FLOORPLAN_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_ROOT)/flow/config.mk \
   $(addprefix $(FLOW_ROOT)/flow/,setup.tcl grade.tcl floorplan.tcl pins.tcl tracks.tcl routing.tcl macros.tcl \
   scan.tcl pdn.tcl pdn_check.tcl)
-FLOW_PLACE_INPUTS := $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_ROOT)/flow/config.mk \
-  $(FLOW_ROOT)/flow/place.tcl
+FLOW_PLACE_INPUTS := $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_ROOT)/flow/config.mk
 
 # A stage runs again only when the content of its inputs changes, never for a newer date alone.
 # $(1) stage, $(2) input files, $(3) command
@@ -30,15 +29,16 @@ define flow_stage
 	if [ "$$sum" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "flow: $(1) is up to date"; \
 	else \
-	  rm -f $(FLOW_STAMPS)/$(1); \
-	  $(3) && echo $$sum > $(FLOW_STAMPS)/$(1); \
+	  rm -f $(FLOW_STAMPS)/$(1); start=$$(date +%s); \
+	  $(3) && echo $$sum > $(FLOW_STAMPS)/$(1) && \
+	  echo "flow: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_WORK)/stage_times.txt; \
 	fi
 endef
 
-.PHONY: flow-synth flow-floorplan flow-global-place flow-detail-place flow-place flow-stitch flow-cts flow-grt \
+.PHONY: flow-synth flow-floorplan flow-global-place flow-spares flow-detail-place flow-place flow-stitch flow-cts flow-grt \
   flow-extract \
   flow-route flow-final flow-gds flow-eco flow-report flow-early ci-constraints-rejects check-chain-plan check-chain-plan-rejects \
-  check-floorplan check-floorplan-rejects check-chains-rejects scan-shift \
+  check-floorplan check-floorplan-rejects check-chains-rejects check-spares check-spares-rejects scan-shift \
   scan-shift-rejects flow-picture flow-picture-units \
   flow-clean
 
@@ -48,12 +48,22 @@ flow-synth:
 flow-floorplan: flow-synth
 	$(call flow_stage,floorplan,$(FLOW_FLOORPLAN_INPUTS),$(ORFS) do-floorplan)
 
+# Global placement without spares is kept as 3_3_place_open.odb, and the spare stage writes the
+# stock name, 3_3_place_gp.odb, which the later stages read.
 flow-global-place: flow-floorplan
-	$(call flow_stage,global_place,$(FLOW_PLACE_INPUTS),$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call flow_stage,global_place,$(FLOW_PLACE_INPUTS),$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  mv $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_3_place_open.odb)
+
+# Spare clusters from the plan (flow/spare_plan.tcl)
+flow-spares: flow-global-place
+	$(call flow_stage,spares,$(FLOW_RESULTS)/3_3_place_open.odb $(FLOW_ROOT)/flow/spares.tcl $(FLOW_ROOT)/flow/spare_plan.tcl \
+	  $(FLOW_ROOT)/flow/setup.tcl,KIVIUQ_ROOT=$(FLOW_ROOT) SPARES_IN=$(FLOW_RESULTS)/3_3_place_open.odb \
+	  SPARES_OUT=$(FLOW_RESULTS)/3_3_place_gp.odb $(OPENROAD) $(FLOW_ROOT)/flow/spares.tcl 2>&1 \
+	  | tee $(FLOW_REPORTS)/3_3_spares.log)
 
 # Design repair and legalization
-flow-detail-place: flow-global-place
-	$(call flow_stage,detail_place,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/flow/config.mk,$(ORFS) \
+flow-detail-place: flow-spares
+	$(call flow_stage,detail_place,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/place.tcl,$(ORFS) \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place.sdc)
 
 # Setup repair on the legal placement; the clock tree starts from its result.
@@ -65,26 +75,29 @@ flow-place: flow-detail-place
 # Scan chains stitched by location on the repaired placement, with their listing and their check; the
 # clock tree starts from the result, 3_place.odb
 FLOW_STITCH_INPUTS := $(FLOW_RESULTS)/3_6_repair.odb $(FLOW_ROOT)/flow/stitch.tcl $(FLOW_ROOT)/flow/setup.tcl \
-  $(FLOW_ROOT)/scripts/check_chains.tcl
+  $(FLOW_ROOT)/flow/spare_plan.tcl $(FLOW_ROOT)/scripts/check_chains.tcl
 SCAN_CHAINS := $(FLOW_RESULTS)/scan_chains.txt
 
 flow-stitch: flow-place
 	$(call flow_stage,stitch,$(FLOW_STITCH_INPUTS),KIVIUQ_ROOT=$(FLOW_ROOT) STITCH_IN=$(FLOW_RESULTS)/3_6_repair.odb \
 	  STITCH_OUT=$(FLOW_RESULTS)/3_place.odb STITCH_CHAINS=$(SCAN_CHAINS) \
 	  $(OPENROAD) $(FLOW_ROOT)/flow/stitch.tcl 2>&1 | tee $(FLOW_REPORTS)/3_7_stitch.log && \
-	  CHAINS_ODB=$(FLOW_RESULTS)/3_place.odb STITCH_CHAINS=$(SCAN_CHAINS) \
+	  KIVIUQ_ROOT=$(FLOW_ROOT) CHAINS_ODB=$(FLOW_RESULTS)/3_place.odb STITCH_CHAINS=$(SCAN_CHAINS) \
 	  $(OPENROAD) $(FLOW_ROOT)/scripts/check_chains.tcl 2>&1 | tee $(FLOW_REPORTS)/3_7_check_chains.log)
 
-# The chain check must reject a database with a skipped flop and a listing with two names swapped
+# The chain check must reject a database with a skipped flop and a chained flop renamed into the spare
+# prefix, and a listing with two names swapped
 check-chains-rejects:
 	CHAINS_ODB=$(FLOW_RESULTS)/3_place.odb STITCH_CHAINS=$(SCAN_CHAINS) BAD_DIR=$(FLOW_WORK)/bad \
 	  $(OPENROAD) $(FLOW_ROOT)/scripts/check_chains_bad.tcl
-	if CHAINS_ODB=$(FLOW_WORK)/bad/stitch_bad.odb STITCH_CHAINS=$(SCAN_CHAINS) \
+	if KIVIUQ_ROOT=$(FLOW_ROOT) CHAINS_ODB=$(FLOW_WORK)/bad/stitch_bad.odb STITCH_CHAINS=$(SCAN_CHAINS) \
 	    $(OPENROAD) $(FLOW_ROOT)/scripts/check_chains.tcl > $(FLOW_WORK)/bad/check_chains_odb.log 2>&1; then \
 	  echo "check-chains-rejects: the damaged database passed"; exit 1; \
 	fi
 	grep -F "FAIL chain 5 does not reach scan_out[5] after position 100 (2 scan loads there)" $(FLOW_WORK)/bad/check_chains_odb.log
-	if CHAINS_ODB=$(FLOW_RESULTS)/3_place.odb STITCH_CHAINS=$(FLOW_WORK)/bad/chains_bad.txt \
+	grep -F "FAIL spare flop spare_c999_flop_0 is not the flop of a planned cluster" $(FLOW_WORK)/bad/check_chains_odb.log
+	grep -F "FAIL chain 6 position 200: spare flop spare_c999_flop_0 is on the chain" $(FLOW_WORK)/bad/check_chains_odb.log
+	if KIVIUQ_ROOT=$(FLOW_ROOT) CHAINS_ODB=$(FLOW_RESULTS)/3_place.odb STITCH_CHAINS=$(FLOW_WORK)/bad/chains_bad.txt \
 	    $(OPENROAD) $(FLOW_ROOT)/scripts/check_chains.tcl > $(FLOW_WORK)/bad/check_chains_listing.log 2>&1; then \
 	  echo "check-chains-rejects: the damaged listing passed"; exit 1; \
 	fi
@@ -184,11 +197,11 @@ flow-report: flow-place
 CI_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 CI_WORK := $(FLOW_WORK)/ci
 
-ci-constraints-%: flow-global-place
+ci-constraints-%: flow-spares
 	MODE=$* KIVIUQ_ROOT=$(FLOW_ROOT) FLOW_ODB=$(CI_ODB) \
 	  $(OPENROAD) $(FLOW_ROOT)/flow/ci_checks.tcl 2>&1 | tee $(FLOW_REPORTS)/ci_checks_$*.log
 
-ci-constraints-rejects: flow-global-place
+ci-constraints-rejects: flow-spares
 	mkdir -p $(CI_WORK)/bad
 	sed 's/^\(set_output_delay .*\)\[get_ports out_\*\]$$/\1[get_ports {out_valid out_i* out_q* out_sync}]/' \
 	  $(FLOW_ROOT)/constraints/kiviuq_amc.sdc > $(CI_WORK)/bad/kiviuq_amc.sdc
@@ -200,23 +213,52 @@ ci-constraints-rejects: flow-global-place
 	grep -F "setup: Warning: There is 1 unconstrained endpoint. out_frame" $(CI_WORK)/bad/ci_checks.log
 
 # The stitcher's chain plan on the global placement, from its listing; the stitched copy is not used.
-# The plan check must reject a plan with one flop moved between chains.
+# The plan check must reject a plan with one flop moved between chains, and a database with a chained
+# flop renamed into the spare prefix.
 CI_PLAN := $(CI_WORK)/plan/scan_chains.txt
 
-check-chain-plan: flow-global-place
+check-chain-plan: flow-spares
 	mkdir -p $(CI_WORK)/plan
 	KIVIUQ_ROOT=$(FLOW_ROOT) STITCH_IN=$(CI_ODB) STITCH_OUT=$(CI_WORK)/plan/stitched.odb STITCH_CHAINS=$(CI_PLAN) \
 	  $(OPENROAD) $(FLOW_ROOT)/flow/stitch.tcl 2>&1 | tee $(FLOW_REPORTS)/ci_stitch_plan.log
-	CHAINS_ODB=$(CI_ODB) STITCH_CHAINS=$(CI_PLAN) $(OPENROAD) $(FLOW_ROOT)/scripts/check_chain_plan.tcl 2>&1 \
-	  | tee $(FLOW_REPORTS)/ci_chain_plan.log
+	KIVIUQ_ROOT=$(FLOW_ROOT) CHAINS_ODB=$(CI_ODB) STITCH_CHAINS=$(CI_PLAN) \
+	  $(OPENROAD) $(FLOW_ROOT)/scripts/check_chain_plan.tcl 2>&1 | tee $(FLOW_REPORTS)/ci_chain_plan.log
 
 check-chain-plan-rejects: check-chain-plan
-	STITCH_CHAINS=$(CI_PLAN) BAD_CHAINS=$(CI_WORK)/bad/scan_chains.txt $(OPENROAD) $(FLOW_ROOT)/scripts/check_chain_plan_bad.tcl
-	if CHAINS_ODB=$(CI_ODB) STITCH_CHAINS=$(CI_WORK)/bad/scan_chains.txt \
+	CHAINS_ODB=$(CI_ODB) STITCH_CHAINS=$(CI_PLAN) BAD_CHAINS=$(CI_WORK)/bad/scan_chains.txt BAD_ODB=$(CI_WORK)/bad/spare_bad.odb \
+	  $(OPENROAD) $(FLOW_ROOT)/scripts/check_chain_plan_bad.tcl
+	if KIVIUQ_ROOT=$(FLOW_ROOT) CHAINS_ODB=$(CI_ODB) STITCH_CHAINS=$(CI_WORK)/bad/scan_chains.txt \
 	    $(OPENROAD) $(FLOW_ROOT)/scripts/check_chain_plan.tcl > $(CI_WORK)/bad/check_chain_plan.log 2>&1; then \
 	  echo "check-chain-plan-rejects: the damaged plan passed"; exit 1; \
 	fi
 	grep -E "FAIL chain lengths .* differ by more than one flop" $(CI_WORK)/bad/check_chain_plan.log
+	if KIVIUQ_ROOT=$(FLOW_ROOT) CHAINS_ODB=$(CI_WORK)/bad/spare_bad.odb STITCH_CHAINS=$(CI_PLAN) \
+	    $(OPENROAD) $(FLOW_ROOT)/scripts/check_chain_plan.tcl > $(CI_WORK)/bad/check_chain_plan_spare.log 2>&1; then \
+	  echo "check-chain-plan-rejects: the damaged database passed"; exit 1; \
+	fi
+	grep -F "FAIL spare flop spare_c999_flop_0 is not the flop of a planned cluster" $(CI_WORK)/bad/check_chain_plan_spare.log
+
+# Spare clusters against the plan, on the spare stage's placement or, with SPARES_STAGE=final, on the
+# database SPARES_ODB. The check must reject a copy with one spare input floating and one without a cluster.
+SPARES_STAGE ?= global
+SPARES_ODB ?= $(CI_ODB)
+SPARES_BAD = $(FLOW_WORK)/bad/spares_$(SPARES_STAGE)
+SPARES_CHECK = KIVIUQ_ROOT=$(FLOW_ROOT) SPARES_ODB=$(1) SPARES_STAGE=$(SPARES_STAGE) \
+  $(OPENROAD) $(FLOW_ROOT)/scripts/check_spares.tcl
+
+check-spares: flow-spares
+	$(call SPARES_CHECK,$(SPARES_ODB))
+
+check-spares-rejects: flow-spares
+	SPARES_ODB=$(SPARES_ODB) BAD_DIR=$(SPARES_BAD) $(OPENROAD) $(FLOW_ROOT)/scripts/check_spares_bad.tcl
+	if $(call SPARES_CHECK,$(SPARES_BAD)/spares_floating.odb) > $(SPARES_BAD)/check_floating.log 2>&1; then \
+	  echo "check-spares-rejects: the copy with a floating input passed"; exit 1; \
+	fi
+	grep -Fx "FAIL ties: spare_c020_xor2_0/B is on no net" $(SPARES_BAD)/check_floating.log
+	if $(call SPARES_CHECK,$(SPARES_BAD)/spares_no_cluster.odb) > $(SPARES_BAD)/check_no_cluster.log 2>&1; then \
+	  echo "check-spares-rejects: the copy without a cluster passed"; exit 1; \
+	fi
+	grep -Fx "FAIL clusters: spare_c010 is missing" $(SPARES_BAD)/check_no_cluster.log
 
 # Early sign-off on the legal placement; setup repair changes nothing that it judges.
 flow-early: flow-detail-place
@@ -228,7 +270,8 @@ check-floorplan:
 	KIVIUQ_ROOT=$(FLOW_ROOT) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/$(PLACED_STAGE).odb \
 	  PLACED_GLOBAL=$(PLACED_GLOBAL) $(OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
-# The check must reject a placed database with one macro flipped and one pin moved, for those reasons
+# The check must reject a placed database with one macro flipped, one pin moved, the die grown by a row
+# and a scan flop renamed into the spare prefix, for those reasons
 check-floorplan-rejects:
 	KIVIUQ_ROOT=$(FLOW_ROOT) PLACED_ODB=$(FLOW_RESULTS)/$(PLACED_STAGE).odb FLOW_WORK=$(FLOW_WORK) \
 	  $(OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan_bad.tcl
@@ -238,6 +281,8 @@ check-floorplan-rejects:
 	fi
 	grep "FAIL macro u_accum.u_spec_power.u_macro is MX" $(FLOW_WORK)/bad/check_floorplan.log
 	grep "FAIL pin in_valid is not on the west edge" $(FLOW_WORK)/bad/check_floorplan.log
+	grep -E "FAIL placement die is .* um, pinned at .* um" $(FLOW_WORK)/bad/check_floorplan.log
+	grep -F "FAIL spare flop spare_c999_flop_0 is not the flop of a planned cluster" $(FLOW_WORK)/bad/check_floorplan.log
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_STAMPS)

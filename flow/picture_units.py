@@ -1,4 +1,4 @@
-# Layout picture of the final database: cells by unit, SRAM macros and the clock trunk
+# Layout picture of the final database: cells by unit, SRAM macros, spare clusters and the clock trunk
 import collections
 import os
 import re
@@ -14,6 +14,7 @@ BACKGROUND = (255, 255, 255)
 UNASSIGNED = (200, 200, 200)
 MACRO = (96, 96, 96)
 TRUNK = (0, 0, 0)
+SPARE = (255, 0, 0)
 
 # The order is that of the data flow, and neighbours in the floorplan get unlike colours.
 UNIT_COLOURS = {
@@ -122,6 +123,22 @@ for inst in macros:
     x0, y0, x1, y1 = pixels(box.xMin(), box.yMin(), box.xMax(), box.yMax())
     image[y0:y1, x0:x1] = MACRO
 
+# Spare clusters
+# A cluster is about 30 x 8 um, under three pixels, so each is drawn as a square of five pixels.
+spare_boxes = {}
+for inst in cells:
+    cluster = re.match(r"(spare_c[0-9]+)_", inst.getName())
+    if cluster is None:
+        continue
+    box = inst.getBBox()
+    x0, y0, x1, y1 = spare_boxes.get(cluster.group(1), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    spare_boxes[cluster.group(1)] = (min(x0, box.xMin()), min(y0, box.yMin()), max(x1, box.xMax()), max(y1, box.yMax()))
+for x_min, y_min, x_max, y_max in spare_boxes.values():
+    x0, y0, x1, y1 = pixels(x_min, y_min, x_max, y_max)
+    x_centre, y_centre = (x0 + x1) // 2, (y0 + y1) // 2
+    image[y_centre - 3:y_centre + 4, x_centre - 3:x_centre + 4] = TRUNK
+    image[y_centre - 2:y_centre + 3, x_centre - 2:x_centre + 3] = SPARE
+
 # Clock trunk on Metal4 and Metal5
 trunk_nets = [net for net in block.getNets()
               if net.getSigType() == "CLOCK" and net.getNonDefaultRule() is not None]
@@ -153,7 +170,7 @@ if not trunk_length:
 columns = 6
 row_height = 17
 entries = [(unit, UNIT_COLOURS[unit]) for unit in units] + [
-    ("unassigned", UNASSIGNED), ("SRAM", MACRO), ("clock trunk", BACKGROUND)]
+    ("unassigned", UNASSIGNED), ("SRAM", MACRO), ("spare cluster", SPARE), ("clock trunk", BACKGROUND)]
 rows = -(-len(entries) // columns)
 notes = ["Logic cells take the unit of the registers they connect to. "
          "Buffers, ties and clock tree cells are grey.",
@@ -185,6 +202,6 @@ subprocess.run(["convert", "-size", f"{WIDTH}x{image.shape[0]}", "-depth", "8", 
 print(f"{'unit':12} {'colour':8} {'named':>6} {'inferred':>8}")
 for unit in units:
     print(f"{unit:12} #{bytes(UNIT_COLOURS[unit]).hex()}  {named[unit]:6} {inferred[unit]:8}")
-print(f"unassigned cells {label.count(-1)} of {len(cells)}")
+print(f"unassigned cells {label.count(-1)} of {len(cells)}, spare clusters {len(spare_boxes)}")
 print(f"trunk nets {len(trunk_nets)}, drawn "
       + ", ".join(f"{layer} {length / 1000:.0f} um" for layer, length in sorted(trunk_length.items())))

@@ -1,5 +1,5 @@
 # Scan chains stitched by location on the placed database
-source $::env(KIVIUQ_ROOT)/flow/setup.tcl
+source $::env(KIVIUQ_ROOT)/flow/spare_plan.tcl
 ::amc::load $::env(STITCH_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -62,11 +62,18 @@ proc ::amc::port_point {name} {
 }
 
 # Scan flops and their domains
+# Spare flops stay off the chains. Their clocks are tied low, so they have no domain, and they must be
+# exactly the flops of the planned clusters.
 set flops {}
+set spares {}
 set domain {}
 set ring_flops 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match $::amc::spare_prefix* [$inst getName]]} {
+      lappend spares [$inst getName]
+      continue
+    }
     lappend flops $inst
     dict set domain $inst [::amc::clock_port [$inst findITerm CLK]]
     if {[dict get $domain $inst] eq "ring_clk"} {
@@ -75,7 +82,25 @@ foreach inst [$block getInsts] {
   }
 }
 set flop_count [llength $flops]
-utl::report "Stitch: $flop_count scan flops, $ring_flops of them on ring_clk"
+utl::report "Stitch: $flop_count scan flops, $ring_flops of them on ring_clk, [llength $spares] spare flops left out"
+
+# Spare flops against the plan
+set planned [lmap cluster [::amc::spare_plan] {expr {"[lindex $cluster 0]_flop_0"}}]
+set spare_failures {}
+if {[llength $spares] != [llength $planned]} {
+  lappend spare_failures "[llength $spares] spare flops, the plan has [llength $planned] clusters"
+}
+foreach name $spares {
+  if {$name ni $planned} {
+    lappend spare_failures "spare flop $name is not the flop of a planned cluster"
+  }
+}
+foreach failure $spare_failures {
+  utl::report "Stitch: FAIL $failure"
+}
+if {[llength $spare_failures]} {
+  error "stitch: the spare flops do not match the plan"
+}
 
 # Synchronizer pairs
 # Each first stage is followed in its chain by its own second stage, so that no chain ends on a first

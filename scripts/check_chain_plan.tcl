@@ -1,6 +1,7 @@
 # Stitcher's chain plan against the unstitched database that it was made on
-# Run by openroad with CHAINS_ODB and STITCH_CHAINS set. The check and clock_root procedures repeat those
-# of scripts/check_chains.tcl, which the stitch stage of release 1.2 reads and so stays as it was.
+# Run by openroad with CHAINS_ODB, STITCH_CHAINS and KIVIUQ_ROOT set. The check and clock_root procedures
+# repeat those of scripts/check_chains.tcl.
+source $::env(KIVIUQ_ROOT)/flow/spare_plan.tcl
 read_db $::env(CHAINS_ODB)
 set block [ord::get_db_block]
 
@@ -38,10 +39,16 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Scan flops and scan ports of the netlist
+# Scan flops and scan ports of the netlist, with the spare flops apart
 set flops {}
+set spares {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match $::amc::spare_prefix* [$inst getName]]} {
+    lappend spares [$inst getName]
+  } else {
     dict set flops [$inst getName] $inst
   }
 }
@@ -49,8 +56,15 @@ set port_pairs 0
 while {[$block findBTerm "scan_in\[$port_pairs\]"] ne "NULL" && [$block findBTerm "scan_out\[$port_pairs\]"] ne "NULL"} {
   incr port_pairs
 }
-puts "check_chain_plan: [dict size $flops] scan flops, $port_pairs scan port pairs"
+puts "check_chain_plan: [dict size $flops] scan flops, [llength $spares] spare flops, $port_pairs scan port pairs"
 check {$port_pairs == 8} "$port_pairs scan port pairs, not 8"
+
+# Spare flops against the plan
+set planned [lmap cluster [::amc::spare_plan] {expr {"[lindex $cluster 0]_flop_0"}}]
+check {[llength $spares] == [llength $planned]} "[llength $spares] spare flops, the plan has [llength $planned] clusters"
+foreach name $spares {
+  check {$name in $planned} "spare flop $name is not the flop of a planned cluster"
+}
 
 # Listing
 set listing {}
@@ -87,6 +101,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$kind eq "latch"} {
       check {$kind_before eq "flop" && $clock eq $clock_before} \
         "chain $chain position $position: latch $name does not follow a flop on $clock"
+    } elseif {[string match $::amc::spare_prefix* $name]} {
+      lappend failures "chain $chain position $position: spare flop $name is on the chain"
     } elseif {![dict exists $flops $name]} {
       lappend failures "chain $chain position $position: $name is not a scan flop of the netlist"
     } elseif {[dict exists $place_of $name]} {

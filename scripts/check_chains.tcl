@@ -1,5 +1,6 @@
 # Scan chains of a stitched database against the chain listing that came with it
-# Run by openroad with CHAINS_ODB and STITCH_CHAINS set.
+# Run by openroad with CHAINS_ODB, STITCH_CHAINS and KIVIUQ_ROOT set.
+source $::env(KIVIUQ_ROOT)/flow/spare_plan.tcl
 read_db $::env(CHAINS_ODB)
 set block [ord::get_db_block]
 
@@ -85,12 +86,26 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# Scan flops
+# Scan flops, with the spare flops apart
 set flops {}
+set spares {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match $::amc::spare_prefix* [$inst getName]]} {
+    lappend spares [$inst getName]
+  } else {
     dict set flops [$inst getName] $inst
   }
+}
+
+# Spare flops against the plan
+set planned [lmap cluster [::amc::spare_plan] {expr {"[lindex $cluster 0]_flop_0"}}]
+puts "check_chains: [dict size $flops] scan flops, [llength $spares] spare flops, [llength $planned] planned clusters"
+check {[llength $spares] == [llength $planned]} "[llength $spares] spare flops, the plan has [llength $planned] clusters"
+foreach name $spares {
+  check {$name in $planned} "spare flop $name is not the flop of a planned cluster"
 }
 
 # Walk each chain from scan_in to scan_out
@@ -137,6 +152,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
     dict set visited $name 1
+    check {![string match $::amc::spare_prefix* $name]} "chain $chain position $position: spare flop $name is on the chain"
 
     # Lockup latches: one at each change of clock, open on the low phase of the launching clock
     if {$kind eq "latch"} {

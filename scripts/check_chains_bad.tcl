@@ -1,6 +1,7 @@
 # Damaged copies for check-chains-rejects and scan-shift-rejects: in the database chain 5 skips its flop
-# at position 100 and the write enables of the tree table and the amplitude histogram are tied high, and
-# in the listing the flops at positions 10 and 11 of chain 2 are swapped
+# at position 100, the write enables of the tree table and the amplitude histogram are tied high and the
+# flop at position 200 of chain 6 is renamed into the spare prefix, and in the listing the flops at
+# positions 10 and 11 of chain 2 are swapped
 read_db $::env(CHAINS_ODB)
 set block [ord::get_db_block]
 
@@ -30,6 +31,12 @@ foreach macro {u_tree.u_table.u_macro u_hist.u_hist_amp.u_macro} {
     [[$block findInst $macro] findITerm $pin] connect $high
   }
 }
+
+lassign [split [lindex $listing [lsearch -regexp $listing {^6 200 }]] " "] - - renamed - kind
+if {$kind ne "flop"} {
+  error "position 200 of chain 6 is not a flop"
+}
+[$block findInst $renamed] rename spare_c999_flop_0
 
 file mkdir $::env(BAD_DIR)
 write_db $::env(BAD_DIR)/stitch_bad.odb

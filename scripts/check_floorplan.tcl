@@ -1,7 +1,7 @@
-# Floorplan, grade and scan check of the placed design against the plan in flow/setup.tcl
+# Floorplan, grade and scan check of the placed design against flow/setup.tcl and the spare plan
 # Run by openroad with FLOORPLAN_ODB (the stock step's 2_1_floorplan.odb), PLACED_ODB and KIVIUQ_ROOT set,
 # and PLACED_GLOBAL=1 for a global placement.
-source $::env(KIVIUQ_ROOT)/flow/setup.tcl
+source $::env(KIVIUQ_ROOT)/flow/spare_plan.tcl
 ::amc::load $::env(PLACED_ODB)
 
 set failures {}
@@ -43,8 +43,10 @@ foreach inst [$floorplan getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.2f%%" \
-  [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] $cell_area $macro_area [expr {100.0 * $utilization}]]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
+  [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] $cell_area $macro_area]
+puts [format "outline: starting utilization %.2f%% against the target %.0f%%, %+.2f points" [expr {100.0 * $utilization}] \
+  [expr {100.0 * $::amc::utilization}] [expr {100.0 * ($utilization - $::amc::utilization)}]]
 check {abs($utilization - $::amc::utilization) <= 0.005} \
   [format "utilization at the floorplan is %.2f%%, the target %.0f%% +/- 0.5" [expr {100.0 * $utilization}] [expr {100.0 * $::amc::utilization}]]
 set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -52,6 +54,24 @@ check {abs($aspect - $::amc::die_aspect) <= 0.005} [format "die aspect %.4f, not
 set outline_same [expr {[$die xMax] == [[$floorplan getDieArea] xMax] && [$die yMax] == [[$floorplan getDieArea] yMax] \
   && [$core xMin] == [[$floorplan getCoreArea] xMin] && [$core yMax] == [[$floorplan getCoreArea] yMax]}]
 check $outline_same "die or core changed after the floorplan"
+
+# Pinned outline
+# The die and core of both databases are exactly those of flow/setup.tcl, the core being the die less
+# its margins.
+set die_width [expr {round($::amc::die_width * $units)}]
+set die_height [expr {round($::amc::die_height * $units)}]
+set margin_x [expr {round($::amc::core_margin_x * $units)}]
+set margin_y [expr {round($::amc::core_margin_y * $units)}]
+set pinned [dict create die [list 0 0 $die_width $die_height] \
+  core [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]]
+foreach {stage stage_block} [list floorplan $floorplan placement $block] {
+  foreach {area method} {die getDieArea core getCoreArea} {
+    set box [$stage_block $method]
+    set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    check {$found eq [dict get $pinned $area]} [format "%s %s is (%s) um, pinned at (%s) um" $stage $area \
+      [join [lmap value $found {format %.2f [um $value]}] " "] [join [lmap value [dict get $pinned $area] {format %.2f [um $value]}] " "]]
+  }
+}
 
 # Macro rows
 set origins [::amc::macro_origins [um [$core dx]] [um [$core dy]]]
@@ -222,18 +242,27 @@ if {$rule ne "NULL"} {
 }
 
 # Scan
+# Spare flops are left out of the scan flops by name, and they must be exactly the planned clusters' flops.
 set scan_flops 0
 set plain_flops 0
+set spares {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $name]} {
+  if {[string match sg13g2_sdf* $name] && [string match $::amc::spare_prefix* [$inst getName]]} {
+    lappend spares [$inst getName]
+  } elseif {[string match sg13g2_sdf* $name]} {
     incr scan_flops
   } elseif {[string match sg13g2_df* $name]} {
     incr plain_flops
   }
 }
-puts "scan: $scan_flops scan flops, $plain_flops plain flops"
+set planned [lmap cluster [::amc::spare_plan] {expr {"[lindex $cluster 0]_flop_0"}}]
+puts "scan: $scan_flops scan flops, $plain_flops plain flops, [llength $spares] spare flops, [llength $planned] planned clusters"
 check {$scan_flops > 0 && $plain_flops == 0} "$plain_flops flops are not scan flops"
+check {[llength $spares] == [llength $planned]} "[llength $spares] spare flops, the plan has [llength $planned] clusters"
+foreach name $spares {
+  check {$name in $planned} "spare flop $name is not the flop of a planned cluster"
+}
 
 # Chains
 # Stitching follows placement. Until a scan_out port is driven by a flop, the chains are reported as not
@@ -254,6 +283,7 @@ proc scan_source {net} {
   return ""
 }
 set chains {}
+set chained_spares 0
 for {set index 0} {$index < 8} {incr index} {
   set flop [scan_source [[$block findBTerm "scan_out\[$index\]"] getNet]]
   if {$flop eq ""} {
@@ -262,6 +292,9 @@ for {set index 0} {$index < 8} {incr index} {
   set length 0
   while {$flop ne "" && $length <= $scan_flops} {
     incr length
+    if {[string match $::amc::spare_prefix* [$flop getName]]} {
+      incr chained_spares
+    }
     set flop [scan_source [[$flop findITerm SCD] getNet]]
   }
   lappend chains $length
@@ -273,6 +306,7 @@ if {![llength $chains]} {
   check {[llength $chains] == 8} "[llength $chains] chains, not 8"
   check {[tcl::mathfunc::max {*}$chains] - [tcl::mathfunc::min {*}$chains] <= 1} "chain lengths $chains differ by more than one"
   check {[tcl::mathop::+ {*}$chains] == $scan_flops} "chains hold [tcl::mathop::+ {*}$chains] of $scan_flops scan flops"
+  check {$chained_spares == 0} "$chained_spares spare flops on the chains"
 }
 
 # Region density
