@@ -1,5 +1,5 @@
 # CI checks on the global placement: constraints, macros and supplies
-source $::env(KIVIUQ_ROOT)/flow/setup.tcl
+source $::env(KIVIUQ_ROOT)/flow/spare_plan.tcl
 ::amc::load $::env(FLOW_ODB)
 set failures {}
 
@@ -23,15 +23,27 @@ utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set text [utl::teeStringEnd]
 
-# The pins or ports that check_setup lists under a warning join its line, the first five of them.
-set listed 0
+# Warnings with the pins or ports that check_setup lists under each
+set warnings {}
 foreach line [split $text \n] {
   if {[regexp {Warning|Error} $line]} {
-    lappend failures "setup: $line"
-    set listed 0
-  } elseif {[llength $failures] && [regexp {^\s+(\S+)} $line -> item] && [incr listed] <= 5} {
-    lset failures end "[lindex $failures end] $item"
+    lappend warnings [list $line {}]
+  } elseif {[llength $warnings] && [regexp {^\s+(\S+)} $line -> item]} {
+    lset warnings end 1 [concat [lindex $warnings end 1] [list $item]]
   }
+}
+
+# Spare flops have their clocks tied low until an ECO connects them. Sign-off leaves such constant clock
+# pins out and check_setup lists them, so they are the only unclocked register pins allowed, all of them
+# and exactly once each. The first five pins of any other warning join its line.
+set spare_clocks [lsort [lmap cluster [::amc::spare_plan] {expr {"[lindex $cluster 0]_flop_0/CLK"}}]]
+foreach warning $warnings {
+  lassign $warning line items
+  if {[regexp {unclocked register/latch pins} $line] && [lsort $items] eq $spare_clocks} {
+    puts "ci_checks: [llength $items] unclocked register pins, the clocks of the planned spare flops"
+    continue
+  }
+  lappend failures "setup: $line [lrange $items 0 4]"
 }
 
 # Macros
