@@ -110,9 +110,11 @@ own-floorplan:
 own-unit:
 	$(MAKE) --no-print-directory unit
 
-# The spare clusters on the final database, with the reach, and the rejection of two damaged copies
+# The spare clusters on the final database, with the reach and their places since legalization, and the
+# rejection of two damaged copies
 own-spares:
-	$(MAKE) --no-print-directory check-spares check-spares-rejects SPARES_ODB=$(FINAL_ODB) SPARES_STAGE=final
+	SPARES_LEGAL_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb $(MAKE) --no-print-directory check-spares check-spares-rejects \
+	  SPARES_ODB=$(FINAL_ODB) SPARES_STAGE=final
 
 own-chains:
 	KIVIUQ_ROOT=$(CURDIR) CHAINS_ODB=$(FINAL_ODB) STITCH_CHAINS=$(SCAN_CHAINS) $(OPENROAD) scripts/check_chains.tcl

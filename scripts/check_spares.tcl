@@ -422,6 +422,35 @@ dict for {name inst} $found {
 verdict "scan and clock" $problems "no spare pin on a clock net or on the [dict size $scan_nets] scan nets,\
   $flops spare flops with SCD, SCE and CLK on low ties and RESET_B on a high tie of their own cluster"
 
+# Legalized places
+# With SPARES_LEGAL_ODB, the database that legalization wrote, every spare keeps its master, place and
+# orientation from there to the final database.
+if {$stage eq "final" && [info exists ::env(SPARES_LEGAL_ODB)]} {
+  set legal_db [odb::dbDatabase_create]
+  odb::read_db $legal_db $::env(SPARES_LEGAL_ODB)
+  set legal {}
+  foreach inst [[[$legal_db getChip] getBlock] getInsts] {
+    if {[string match $prefix* [$inst getName]]} {
+      dict set legal [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  set problems {}
+  if {![dict size $legal]} {
+    lappend problems "the legalized database holds no spare"
+  }
+  dict for {name place} $legal {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend problems "$name was removed after legalization"
+    } elseif {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+      lappend problems "$name changed after legalization: [lindex $place 0] at [um [lindex $place 1]] [um [lindex $place 2]]\
+        [lindex $place 3], now [[$inst getMaster] getName] at [um [lindex [$inst getLocation] 0]]\
+        [um [lindex [$inst getLocation] 1]] [$inst getOrient]"
+    }
+  }
+  verdict legalized $problems "[dict size $legal] spare cells keep their masters, places and orientations since legalization"
+}
+
 # Reach
 # Distance from every register to the nearest cluster in rectilinear steps over a grid of 4 um squares
 # in the core, round the macros, which block Metal1 to Metal4. A square whose centre lies in a macro is
