@@ -36,12 +36,13 @@ include flow/flow.mk
 early: flow-spares
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(CORES) --out build/check/early
 
-# What CI runs on every landing: the unit benches, the function checks and the flow to global placement and
-# the spare clusters with its checks, side by side. The thread counts add up to the machine's 15 cores. The unit benches
-# build at 2, the function checks take CI_FUNCTION_CORES and the flow CI_FLOW_CORES. Once the placement
-# is done, the flow's share goes to its checks, four sessions at one thread and the early sign-off at
-# CI_EARLY_CORES. Each step writes its log to build/ci and its time to build/ci/times.txt. A failing
-# step prints the end of its log, the others run to their end, and the run fails.
+# What CI runs on every landing: the unit benches, the function checks and the flow to global placement
+# and the spare clusters with its checks, side by side. The thread counts add up to the machine's 15
+# cores. The unit benches build at 2, the function checks take CI_FUNCTION_CORES and the flow
+# CI_FLOW_CORES. Once the placement is done, the flow's share goes to its checks, four sessions at one
+# thread and the early sign-off at CI_EARLY_CORES. Each step writes its log to build/ci and its time to
+# build/ci/times.txt. A failing step prints the end of its log, the others run to their end, and the run
+# fails.
 CI_FUNCTION_CORES ?= 5
 CI_FLOW_CORES ?= 8
 CI_EARLY_CORES ?= 4

@@ -34,19 +34,7 @@ proc verdict {item problems summary} {
 
 # Cells the plan expects: name -> cluster, kind, master
 set plan [::amc::spare_plan]
-set high_inputs 0
-set low_inputs 0
-foreach input [::amc::spare_inputs] {
-  lassign $input kind index pin
-  if {"$kind/$pin" in $::amc::spare_high_pins} {
-    incr high_inputs
-  } else {
-    incr low_inputs
-  }
-}
-set fanout $::amc::spare_tie_fanout
-set high_ties [expr {($high_inputs + $fanout - 1) / $fanout}]
-set low_ties [expr {($low_inputs + $fanout - 1) / $fanout}]
+lassign [::amc::spare_tie_split] high_ties low_ties
 set expected {}
 set point {}
 foreach cluster $plan {
