@@ -132,13 +132,27 @@ flow-grt: flow-cts
 CLOCK_LAYERS = KIVIUQ_ROOT=$(FLOW_ROOT) LAYERS_ODB=$(1) LAYERS_PASS=$(2) LAYERS_REPORTS=$(3) \
   $(OPENROAD) $(FLOW_ROOT)/flow/clock_layers.tcl 2>&1 | tee $(3)/clock_layers_$(2).log
 FLOW_ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/clock_layers.tcl \
-  $(FLOW_ROOT)/flow/hold.tcl $(FLOW_ROOT)/flow/spacing.tcl
+  $(FLOW_ROOT)/flow/hold.tcl $(FLOW_ROOT)/flow/spacing.tcl $(FLOW_ROOT)/flow/rc_opens.tcl $(FLOW_ROOT)/flow/rc_rewrite.py
+
+# Nets whose extracted RC is cut in two are encoded again as trees (flow/rc_rewrite.py), with the same
+# shapes, and the database must then extract whole. In run spares-01 two of the spare clusters' tie nets
+# were cut where the router had stacked a Metal3 segment on a Metal2 one.
+RC_STEP = KIVIUQ_ROOT=$(FLOW_ROOT) RC_ODB=$(1) RC_NETS=$(2)/rc_opens.txt $(OPENROAD) $(FLOW_ROOT)/flow/rc_opens.tcl \
+  2>&1 | tee $(2)/rc_opens.log && \
+  if [ -s $(2)/rc_opens.txt ]; then \
+    RC_ODB=$(1) RC_NETS=$(2)/rc_opens.txt openroad -python -no_init $(FLOW_ROOT)/flow/rc_rewrite.py 2>&1 \
+      | tee $(2)/rc_rewrite.log && \
+    KIVIUQ_ROOT=$(FLOW_ROOT) RC_ODB=$(1) RC_NETS=$(2)/rc_left.txt $(OPENROAD) $(FLOW_ROOT)/flow/rc_opens.tcl 2>&1 \
+      | tee -a $(2)/rc_opens.log && \
+    if [ -s $(2)/rc_left.txt ]; then echo "flow: nets still cut after the rewrite: $$(cat $(2)/rc_left.txt)"; exit 1; fi; \
+  fi
 
 flow-route: flow-grt
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(ORFS) do-5_2_route && \
 	  $(call CLOCK_LAYERS,$(FLOW_RESULTS)/5_2_route.odb,leaf,$(FLOW_REPORTS)) && \
 	  $(call CLOCK_LAYERS,$(FLOW_RESULTS)/5_2_route.odb,trunk,$(FLOW_REPORTS)) && \
 	  $(call CLOCK_LAYERS,$(FLOW_RESULTS)/5_2_route.odb,spacing,$(FLOW_REPORTS)) && \
+	  $(call RC_STEP,$(FLOW_RESULTS)/5_2_route.odb,$(FLOW_REPORTS)) && \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Metal fill, extraction, the final report and the netlist, then the merged GDS
@@ -173,7 +187,7 @@ ECO_CLOCK_LAYERS ?= 1
 flow-eco: flow-extract
 	$(call flow_stage,eco,$(FLOW_RESULTS)/6_final.odb $(FLOW_EXTRACT)/parasitics/slow_1p08V_125C.spef \
 	  $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/hold.tcl $(FLOW_ROOT)/flow/clock_layers.tcl $(FLOW_ROOT)/flow/spacing.tcl \
-	  $(FLOW_ROOT)/flow/routing.tcl $(FLOW_ROOT)/flow/chains.tcl \
+	  $(FLOW_ROOT)/flow/routing.tcl $(FLOW_ROOT)/flow/chains.tcl $(FLOW_ROOT)/flow/rc_opens.tcl $(FLOW_ROOT)/flow/rc_rewrite.py \
 	  $(FLOW_ROOT)/flow/config.mk,mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \
 	  cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
 	  MODE=func SCAN_PINS_FREE=1 KIVIUQ_ROOT=$(FLOW_ROOT) ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb ECO_RESULTS=$(ECO_RESULTS) \
@@ -184,6 +198,7 @@ flow-eco: flow-extract
 	    $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,leaf,$(ECO_REPORTS)) && \
 	    $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,trunk,$(ECO_REPORTS)) && \
 	    $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,spacing,$(ECO_REPORTS)) &&) \
+	  $(call RC_STEP,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_REPORTS)) && \
 	  $(ORFS_ECO) do-6_report do-gds)
 
 # Timing at the slow and fast corners of the placed design, with the committed SDC
