@@ -136,7 +136,7 @@ FLOW_ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/config.mk $(F
 
 # Nets whose extracted RC is cut in two are encoded again as trees (flow/rc_rewrite.py), with the same
 # shapes, and the database must then extract whole. In run spares-01 two of the spare clusters' tie nets
-# were cut where the router had stacked a Metal3 segment on a Metal2 one.
+# were cut, at a via between two Metal2 segments and at a Metal3 segment stacked on a Metal2 one.
 RC_STEP = KIVIUQ_ROOT=$(FLOW_ROOT) RC_ODB=$(1) RC_NETS=$(2)/rc_opens.txt $(OPENROAD) $(FLOW_ROOT)/flow/rc_opens.tcl \
   2>&1 | tee $(2)/rc_opens.log && \
   if [ -s $(2)/rc_opens.txt ]; then \

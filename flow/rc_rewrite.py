@@ -1,9 +1,9 @@
 # Wires of the nets in RC_NETS encoded again as trees, in the database RC_ODB, rewritten in place
 # The detailed router writes every segment and via of a net as a path of its own and leaves the
-# extraction to join them where their ends meet. Where one segment ends inside another, or a segment
-# lies over one of another layer between the same points, the extraction leaves part of the net
-# unreached. The same shapes are written here as one tree from the driver, split where another shape
-# of the layer meets them, with every join a junction of the encoding.
+# extraction to join them where their ends meet. At some joins the extraction leaves part of the net
+# unreached: a via between two segments of its lower layer, a segment that ends inside another, or a
+# Metal3 segment stacked on a Metal2 one. The same shapes are written here as one tree from the driver,
+# split where another shape of the layer meets them, with every join a junction of the encoding.
 import os
 import re
 import sys
