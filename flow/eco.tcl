@@ -162,8 +162,10 @@ report_worst_slack -min
 
 # Clock network stays as built
 # Tree buffers and gates are never sized or buffered, and registers, latches and SRAMs keep their size
-# through the electrical and setup repair. Hold repair must buffer the registers' data pins, which it
-# skips on a dont_touch cell, so the sinks are released for it.
+# through the setup repair. The electrical repair may buffer a net in front of a clock cell's data pin,
+# which it refuses on a dont_touch cell (RSZ-3006 on the scan enable net of clock gates and registers in
+# run spares-01), so the clock cells are held only after it, and it must leave the tree as it was. Hold
+# repair must buffer the registers' data pins too, so they are released for it.
 set clock_drivers {}
 set clock_sinks {}
 foreach net [$block getNets] {
@@ -180,14 +182,20 @@ foreach net [$block getNets] {
 }
 set clock_drivers [lsort -unique $clock_drivers]
 set clock_sinks [lsort -unique [lmap name $clock_sinks {expr {$name in $clock_drivers ? [continue] : $name}}]]
+
+# Transition and load against sign-off's parasitics
+set tree [lmap name $clock_drivers {list $name [[[$block findInst $name] getMaster] getName]}]
+set clock_nets [llength [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]]
+report_check_types -max_slew -violators -no_line_splits
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+if {[lmap name $clock_drivers {list $name [[[$block findInst $name] getMaster] getName]}] ne $tree ||
+    [llength [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]] != $clock_nets} {
+  utl::error FLW 40 "ECO: the electrical repair changed the clock tree"
+}
 foreach name [concat $clock_drivers $clock_sinks] {
   [$block findInst $name] setDoNotTouch 1
 }
 utl::report "ECO: [llength $clock_drivers] clock drivers and [llength $clock_sinks] clock sinks kept as built"
-
-# Transition and load against sign-off's parasitics
-report_check_types -max_slew -violators -no_line_splits
-repair_design -slew_margin 0 -cap_margin 0 -verbose
 
 # Macro output pins over their load
 # repair_design finds an SRAM read-data pin over its 64 fF but neither sizes a macro nor buffers a
