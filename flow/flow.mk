@@ -132,11 +132,15 @@ flow-grt: flow-cts
 CLOCK_LAYERS = KIVIUQ_ROOT=$(FLOW_ROOT) LAYERS_ODB=$(1) LAYERS_PASS=$(2) LAYERS_REPORTS=$(3) \
   $(OPENROAD) $(FLOW_ROOT)/flow/clock_layers.tcl 2>&1 | tee $(3)/clock_layers_$(2).log
 FLOW_ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/clock_layers.tcl \
-  $(FLOW_ROOT)/flow/hold.tcl $(FLOW_ROOT)/flow/spacing.tcl $(FLOW_ROOT)/flow/rc_opens.tcl $(FLOW_ROOT)/flow/rc_rewrite.py
+  $(FLOW_ROOT)/flow/hold.tcl $(FLOW_ROOT)/flow/spacing.tcl
 
 # Nets whose extracted RC is cut in two are encoded again as trees (flow/rc_rewrite.py), with the same
 # shapes, and the database must then extract whole. In run spares-01 two of the spare clusters' tie nets
-# were cut, at a via between two Metal2 segments and at a Metal3 segment stacked on a Metal2 one.
+# were cut, at a via between two Metal2 segments and at a Metal3 segment stacked on a Metal2 one. The
+# detailed router reads such a tree back wrongly: the ECO's router dropped the branches that leave a
+# straight run in the middle, and left both nets open. So the routed database keeps the router's own
+# wires, the ECO's extraction reads a rewritten copy, and the rewrite is made on the ECO's database
+# after its last router pass.
 RC_STEP = KIVIUQ_ROOT=$(FLOW_ROOT) RC_ODB=$(1) RC_NETS=$(2)/rc_opens.txt $(OPENROAD) $(FLOW_ROOT)/flow/rc_opens.tcl \
   2>&1 | tee $(2)/rc_opens.log && \
   if [ -s $(2)/rc_opens.txt ]; then \
@@ -152,7 +156,6 @@ flow-route: flow-grt
 	  $(call CLOCK_LAYERS,$(FLOW_RESULTS)/5_2_route.odb,leaf,$(FLOW_REPORTS)) && \
 	  $(call CLOCK_LAYERS,$(FLOW_RESULTS)/5_2_route.odb,trunk,$(FLOW_REPORTS)) && \
 	  $(call CLOCK_LAYERS,$(FLOW_RESULTS)/5_2_route.odb,spacing,$(FLOW_REPORTS)) && \
-	  $(call RC_STEP,$(FLOW_RESULTS)/5_2_route.odb,$(FLOW_REPORTS)) && \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Metal fill, extraction, the final report and the netlist, then the merged GDS
@@ -174,9 +177,12 @@ ORFS_ECO := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FL
 FLOW_EXTRACT := $(FLOW_WORK)/extract/$(FLOW_VARIANT)
 
 flow-extract: flow-gds
-	$(call flow_stage,extract,$(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/signoff/kiviuq_amc.toml,\
+	$(call flow_stage,extract,$(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/signoff/kiviuq_amc.toml \
+	  $(FLOW_ROOT)/flow/rc_opens.tcl $(FLOW_ROOT)/flow/rc_rewrite.py,\
+	  cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_rc.odb && \
+	  $(call RC_STEP,$(FLOW_RESULTS)/6_final_rc.odb,$(FLOW_REPORTS)) && \
 	  cd $(FLOW_ROOT) && signoff run signoff/kiviuq_amc.toml --only parasitics -D variant=$(FLOW_VARIANT) \
-	  -j $(FLOW_CORES) --out $(FLOW_EXTRACT) && test -s $(FLOW_EXTRACT)/parasitics/slow_1p08V_125C.spef)
+	  -D stage=6_final_rc -j $(FLOW_CORES) --out $(FLOW_EXTRACT) && test -s $(FLOW_EXTRACT)/parasitics/slow_1p08V_125C.spef)
 
 # The clock layer passes after the ECO. In run signoff-08 they left 6 spacing faults beside held nets
 # whose wire patches had not been held; with the patches held, on the ECO database of signoff-09, both
