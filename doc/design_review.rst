@@ -5,7 +5,9 @@ The plan was reviewed once before design work, from the requirements and the pla
 worked concrete cases through it by reading and arithmetic against the PDK's views, and no flow or
 simulation was run for it. Every finding was fixed in the plan before the RTL was written, and
 *Kiviuq-AMC specification* carries the fixes. Faults found later, in the work or by a second review of
-the plan, are added below the review's own rows.
+the plan, are added below the review's own rows. Rows S1 to S5 are from a review of the plan for release
+2.0 (spare cells and the pinned outline), made the same way before that work, from the requirements, the
+plan, release 1.3's flow and checks and the PDK's views.
 
 A top-level testbench run is named by its argument (``test=NAME``), a unit testbench by the script that
 runs it, and a flow run by its record in the runs folder. The top-level verdicts are from a ``signoff``
@@ -250,6 +252,62 @@ so.
        rising edges of their clock. Before the fix the two runs failed 53 and 136 times, on outputs that
        changed between edges and on samples and packets cut before the edge that the interface now gives.
        The table survived even then, since a zero-delay simulation cannot show the setup race
+   * - S1
+     - A cluster's spare inputs tied to one tie-high and one tie-low put at least 14 inputs on one tie,
+       against the PDK's fanout limit of 8, and the flow's tie fanout repair is off, so the electrical
+       check fails in every cluster
+     - serious
+     - Four ties in every cluster. One tie-high holds the flop's reset and both inputs of both NAND2 (5
+       inputs), and three tie-lows hold the other 23, so no tie drives more than 8
+     - The spare check (``make own-spares``) counts 616 ties driving 4,312 spare inputs, at most 8 each,
+       on the stitched placement of run ``spares-01``. The command's electrical check passes on the
+       ECO's database of ``spares-01`` (19 of 19 items, fanout at most 8)
+   * - S2
+     - The stitch stage traces every scan flop's clock to a port, so a spare flop's tied clock stops it,
+       and the chain, floorplan and chain plan checks would find about 135 flops off the chains.
+       Stitching the spares instead gives 7 x 1,547 + 1 x 1,546 and breaks the scan shift simulation
+     - serious
+     - The stitch stage and those checks leave ``spare_*`` flops out by name and count them against the
+       plan, so the chains stay 8 x 1,530
+     - The stitch stage's chain check gives 8 x 1,530 flops with the 154 spare flops left out (runs
+       ``spares-01`` and ``signoff-13``). The chain plan and floorplan checks of CI pass on the global
+       placement and reject a copy with a functional flop renamed into the spare prefix
+       (``spare_c999_flop_0``) (rehearsal ``ci-24``). The own chain, floorplan and scan shift checks
+       on the ECO's database of ``spares-01``, with the chain check's damaged copies, pass
+   * - S3
+     - The fold threshold in the RTL means a new synthesis (the patched one had about 1,100 more cells),
+       and the floorplan derived the die from the synthesized area. Above +0.57% the core gains a row and
+       the die grows to 3,657,830 um², over the die-area goal of 3,640,000 um²
+     - serious
+     - Die, core, pins, macro places and grid pinned to release 1.3's, the new netlist's starting
+       utilization reported against 52%, and placement, clock tree, routing and closure run anew
+     - The floorplan check holds die and core to the pinned figures and rejects a copy grown by one row
+       (rehearsal ``ci-24``). The new netlist starts at 52.14% (run ``signoff-13``). The command's
+       die-area goal passes on the ECO's database of ``spares-01`` (3,639,275 um²)
+   * - S4
+     - A square grid of 140 um leaves no cluster row in one of the macro channels at about 42% of its
+       offsets. A channel register at x = 1,000 um then routes round a macro, about 574 um, further than
+       four of the spare gates drive within 1.0 ns
+     - serious
+     - One cluster row centred in each channel and a grid over the open bands. The reach is derived from
+       the weakest spare, ``sg13g2_o21ai_1``, which drives 330 um into three loads, and is planned at
+       280 um (*Kiviuq-AMC specification*, section Spare cells). The first estimate of about 370 um gives
+       it 1.101 ns into three loads
+     - The spare check's largest register-to-cluster distance along routable paths is 176.71 um against
+       280 um on the stitched placement of run ``spares-01``, and the spare check passes on its ECO's
+       database. ``scripts/spare_reach.tcl`` gives the reach and fails when the planned figure puts any
+       spare above 1.0 ns
+   * - S5
+     - A cluster with its scan flop is about 180 um², so the spares take about 1.7% of the cell area with
+       the ties and the delay cell, not 1.2%. ``dont_touch`` on the spares stops the clock tree builder on
+       the flops. A cluster had no delay cell for a hold fix, and a metal-only ECO cannot add antenna
+       diodes
+     - minor
+     - Area restated (210.47 um² a cluster with its ties), a delay cell in every cluster, spares locked
+       after legalization instead of ``dont_touch``, and an antenna mended by a jumper to a higher layer
+     - The spare check finds every cluster with its delay cell, locked, and every spare where
+       legalization put it, on the ECO's database of run ``spares-01``. The jumper waits for the first
+       metal-only ECO's run record, which does not exist yet, so that part is open
 
 Open rows
 ---------
@@ -272,3 +330,6 @@ Open rows
 * F5 is open in part. The fold ECO (release 1.3) gains the cases at a width of 128, and the 793 cases of
   run ``fold-01`` whose width lies on the wrong side of any threshold that keeps release 1.2's cases, at
   rates from 129 to 144 bins, stay missed.
+* S1 to S4 and most of S5 are met in run ``spares-01``. Release 2.0 has no whole run that passes yet
+  (``signoff-13`` stopped at the extraction, and ``spares-01`` misses setup), and the antenna part of S5
+  stays open until a metal-only ECO is made.

@@ -338,6 +338,31 @@ memory BIST from this block. While ``scan_en`` is 1 every macro is disabled, so 
 tree table. The tree table can be written and read back over the ring, and the four analysis memories can
 be read back after a classification, through the memory window that *Kiviuq-AMC interface* describes.
 
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that a fault found after tape-out can be fixed in the block's metal
+and via layers alone. It keeps release 1.3's outline, pins, macro places and grid. The spares stand in
+clusters, and every cluster contains two NAND2, two NOR2, two inverters, a buffer, a 2:1 mux, an AND-OR,
+an OR-AND-invert, an XOR, a delay cell and a scan flop with reset, all of drive 1, with four tie cells
+that hold their inputs. One row of clusters lies in each macro channel and a 140 um grid covers the open
+bands, and the spare check holds every register to within 280 um of a cluster along a path that the
+router can take. *Kiviuq-AMC specification*, section Spare cells, gives the contents, the positions, that
+reach and the number of clusters placed. The cells are named ``spare_cNNN_KIND_INDEX`` and are locked in
+place. Their inputs are tied, so they only leak.
+
+A metal-only change connects spares by rewiring, and only the metal and via layers change. Every cell,
+the fill included, stays where it was, and sign-off's frozen check judges the change against the
+release's database with ``base_layers`` in its ``keep`` list. The chip then takes the block's new GDS,
+netlists, SPEF and Liberty views on its existing base masks. Such a change cannot add an antenna diode,
+because a diode is a cell in the base layers. A new wire that breaks an antenna rule is therefore mended
+by a jumper, a short hop up to a higher metal layer near the gate that it drives.
+
+A spare flop's ``CLK``, ``SCE``, ``SCD`` and ``D`` are tied low and its ``RESET_B`` high. An ECO that uses
+one connects its clock to a leaf of its domain's tree and its reset to that domain's synchronized reset,
+and the flop stays off the scan chains unless the ECO stitches it in. The new clock sink can move the
+block's insertion delay, so the release that carries such an ECO gives its own clock figures.
+
 Hand-off views
 --------------
 

@@ -235,7 +235,7 @@ therefore zero on the unfolded side, and the threshold lies 19 bins inside the f
 The rest of the overlap stays missed. In 793 cases of the grid the line is found but the width is on the
 wrong side of the threshold. They lie at rates from 129 to 144 bins with widths of 109 to 127, except
 one at Rs = 127 with a width of 129 that folds although it should not. The run counts them by rate, and
-``eco/fold_grid.py --list`` prints each case with its width. The rate check of the unit tests
+``scripts/fold_grid.py --list`` prints each case with its width. The rate check of the unit tests
 (``line_rate_check.py --high``) finds 32 of its 36 cases and lists the other four, all at Rs = 136
 and α = 0.5 with widths of 125 and 126.
 
@@ -648,11 +648,18 @@ about 1,972 x 1,232 um and a core of about 1,952 x 1,210 um (2,361,000 um², 52.
 The trial synthesis (run ``synth-01``) came out far larger. It has 70,919 cells once the buffers that ABC
 adds are removed, 10,239 of them flops, and the FFT and the window unit alone hold 59% of them. With
 shared tie cells the cell area is 1,068,045 um², so run ``place-04`` sized the core at
-2,290.08 x 1,421.28 um and the die at 2,310.24 x 1,443.96 um (52.1%). The flow repeats this calculation
-from the synthesized area on every run, so these figures move with the RTL. Scan replacement adds about
-8% of cell area and the repairs at placement about 3%, so the placed design stands near 58%, and the
-floorplan check holds 52% at the floorplan, not after placement. The floorplan unit page gives the
-positions, the region densities and their run.
+2,290.08 x 1,421.28 um and the die at 2,310.24 x 1,443.96 um (52.1%). Up to release 1.3 the flow
+repeated this calculation from the synthesized area on every run.
+
+Release 2.0 pins the outline to release 1.3's, as it was fixed at RTL freeze: the die is 2,412.96 x
+1,508.22 um and the core 2,392.80 x 1,485.54 um (393 rows of 4,985 sites). The new RTL carries the fold
+threshold and is synthesized afresh, and a cell area only 0.57% above release 1.3's would add a row to a
+recalculated core and take the die over the die-area goal of 3,640,000 um², which the pinned die meets
+with 725 um² to spare. The new netlist therefore sets no size. Its starting utilization is reported
+against the 52% target instead, and it is 52.14% in run ``signoff-13``. Scan replacement adds about 8% of
+cell area and the repairs at placement about 3%, so the placed design stands near 58%, and the floorplan
+check holds 52% (within half a point) at the floorplan, not after placement. The floorplan unit page
+gives the positions, the region densities and their run.
 
 The macros are long strips that block Metal1 to Metal4 and bring every pin to one long edge. They go in
 rows with their pins facing the logic that uses them, and vertical traffic crosses the rows only through
@@ -722,6 +729,216 @@ cells on the macro inputs and the tie cells of unused macro pins, and no region 
 density after scan and repair growth. The region table and the positions recomputed for the real core
 are on the floorplan unit page. This floorplan is a starting point, and the trial placement and global
 route decide it.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries spare cells so that a fault found after tape-out can be fixed by a change to the
+metal and via layers alone, on the same base masks. The spares stand in small clusters spread over the
+core, each holding what a fix of one register's next-state logic needs. Every cluster contains the
+cells below and four tie cells, 17 cells and 210.47 um² in all (181.44 um² of spares and 29.03 um² of
+ties, from the PDK's Liberty areas).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 7 16 43
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+     - A fix uses it for
+   * - nand2
+     - ``sg13g2_nand2_1``
+     - 2
+     - A, B
+     - An AND term, or an inverter with one input left tied
+   * - nor2
+     - ``sg13g2_nor2_1``
+     - 2
+     - A, B
+     - An OR term, or an inverter with one input left tied
+   * - inv
+     - ``sg13g2_inv_1``
+     - 2
+     - A
+     - A wrong polarity
+   * - buf
+     - ``sg13g2_buf_1``
+     - 1
+     - A
+     - A repeater on a long fix wire, or a split load
+   * - mux2
+     - ``sg13g2_mux2_1``
+     - 1
+     - A0, A1, S
+     - A select, or a hold path that keeps a register's value
+   * - a21o
+     - ``sg13g2_a21o_1``
+     - 1
+     - A1, A2, B1
+     - An AND-OR term, such as an added set condition
+   * - o21ai
+     - ``sg13g2_o21ai_1``
+     - 1
+     - A1, A2, B1
+     - An OR-AND-invert term, such as an added clear condition
+   * - xor2
+     - ``sg13g2_xor2_1``
+     - 1
+     - A, B
+     - A conditional inversion, a compare or a parity bit
+   * - delay
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - A
+     - A hold fix on a short path
+   * - flop
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - D, SCD, SCE, CLK, RESET_B
+     - A missing state bit or pipeline stage
+
+The spares have 28 inputs per cluster, and each is tied inactive until a fix uses it. One
+``sg13g2_tiehi`` holds the five inputs that must be high, which are the flop's ``RESET_B`` and both
+inputs of both NAND2, so the NAND2 outputs sit low and a fix can take one input and leave the other tied.
+Three ``sg13g2_tielo`` hold the other 23 inputs, eight, eight and seven, so no tie drives more than the
+PDK's fanout limit of 8.
+
+Positions
+^^^^^^^^^
+
+The clusters are placed by region. One row of clusters is centred in each macro channel, at y = 196.56 um
+in the south channel and y = 1,304.10 um in the north channel, with the clusters of each row spread
+evenly west and east of the spine at close to the grid pitch. A grid of 140 um pitch, centred in the
+core, covers the open bands. A grid point gets a cluster only where the cluster's footprint (two rows,
+31.20 x 7.56 um, with two sites of margin either side) lies inside the core and clears every macro, its
+keep-out, the spine and both channels, which already have their rows. A register inside an open band is
+then at most 140 um (70 + 70 um) from a cluster. Near the macros and the spine, where grid points drop
+out, the distance is longer, and the spare check measures it. The clusters are named ``spare_c000``
+upward, south to north and west to east, and their cells ``spare_cNNN_KIND_INDEX``
+(``spare_c012_o21ai_0``, for example), with the ties ``spare_cNNN_tiehigh_0`` and ``spare_cNNN_tielow_0``
+to ``_2``.
+
+Run ``spares-01`` placed 154 clusters, 10 in each channel row and 134 on the grid, with 2,618 cells and
+32,412 um² (1.92% of the cell area at global route). Placed utilization at global route moves from
+64.13% without the spares to 65.04% with them. The largest distance from a register to its nearest
+cluster, along a path that the router can take (the macros block Metal1 to Metal4), is 176.71 um on the
+stitched placement, with a median of 70 um, against the reach of 280 um derived below.
+
+Reach
+^^^^^
+
+A fix wire runs from a cluster to the register that it mends, so the weakest spare sets how close every
+register must be to a cluster. Its reach is the longest wire that it can drive at the slow corner while
+the transition at the far end stays within the 1.0 ns limit. ``scripts/spare_reach.tcl`` measures it
+with OpenROAD's timer (``openroad -exit scripts/spare_reach.tcl`` from the repository's root), in a
+session with the grade's derates and limits. Every spare kind drives wires
+of 20 to 1,200 um in 10 um steps, each ending at one or three drive-1 inputs (``sg13g2_nand2_1`` pin A,
+2.7 fF each), and the length at the limit is interpolated between the steps. The spares' inputs switch
+in 0.2 ns and the flop's clock in 0.4 ns, and the worst arc and edge of each kind counts.
+
+Each wire is read as a ladder of 20 pi segments with the flow's wire estimate of 2.07 ohm/um and
+0.173 fF/um. The timer reduces the ladder to an effective capacitance for the driver and an Elmore delay
+to the far end, and it gives the far end the driver's edge through that delay, so the wire's resistance
+is counted. Near the reach the wire has less than 1 kohm against the several kohm of a drive-1 output,
+so the far end is within 2 ps of the driver's pin and the reach is set by the wire's capacitance. Note
+that the timer applies derates to delays and not to transitions, so the grade moves none of the figures
+below. The aging of the driver's edge is taken into the margin instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 16 16
+
+   * - Cell
+     - One load (um)
+     - Three loads (um)
+     - Three loads, Metal3 (um)
+     - Three loads, 1.0 ns input (um)
+   * - ``sg13g2_nand2_1``
+     - 597
+     - 566
+     - 540
+     - 483
+   * - ``sg13g2_nor2_1``
+     - 434
+     - 402
+     - 381
+     - 355
+   * - ``sg13g2_inv_1``
+     - 869
+     - 837
+     - 808
+     - 734
+   * - ``sg13g2_buf_1``
+     - 865
+     - 833
+     - 804
+     - 834
+   * - ``sg13g2_mux2_1``
+     - 864
+     - 832
+     - 803
+     - 833
+   * - ``sg13g2_a21o_1``
+     - 864
+     - 832
+     - 803
+     - 834
+   * - ``sg13g2_o21ai_1``
+     - 362
+     - 330
+     - 311
+     - 287
+   * - ``sg13g2_xor2_1``
+     - 426
+     - 394
+     - 373
+     - 364
+   * - ``sg13g2_dlygate4sd3_1``
+     - 862
+     - 830
+     - 801
+     - 829
+   * - ``sg13g2_sdfrbpq_1`` (Q)
+     - 867
+     - 835
+     - 803
+     - 835
+
+The OR-AND-invert is the weakest, because its output rises through two p-channel transistors in series.
+It drives 330 um into three loads and 362 um into one. The XOR2 and the NOR2 come next, and the gates
+with a buffered output barely notice a slow input edge. Metal3 has the highest capacitance per micron of
+Metal2 to Metal5 (0.183 fF/um), so its column is the worst layer. On the others the o21ai reaches 337 um
+(Metal2), 342 um (Metal4) and 663 um (Metal5).
+
+We plan with a reach of 280 um, 50 um (15%) inside the weakest figure. At 280 um and three loads the
+o21ai's far-end transition is 0.878 ns, which leaves room for any one of these:
+
+* the aging factor of 1.1235 applied to the edge as well as to the delay (0.987 ns),
+* a wire on Metal3 (0.917 ns),
+* an input edge at the 1.0 ns limit (0.984 ns),
+* the timer's Arnoldi reduction instead of its default calculator (0.895 ns).
+
+All four at once give 1.171 ns for the o21ai and 1.022 ns for the NOR2, while every other kind stays
+below 1.0 ns. A fix that drives a wire near the reach from one of those two gates should therefore go
+through the cluster's buffer, which reaches 833 um. The output pin's capacitance limit of 300 fF is
+far from any of these wires (about 57 fF at 280 um).
+
+Placement and tie-off
+^^^^^^^^^^^^^^^^^^^^^
+
+The spare stage inserts the clusters after global placement, each at its point in two rows, and the
+detailed placement legalizes them with the rest of the design. Once legalized, every ``spare_*`` cell
+is locked, so no later placement, repair, clock tree or timing ECO moves it. Nothing drives through a
+spare, so repair neither sizes nor buffers one. The spares carry no ``dont_touch``, because that
+attribute stops the clock tree builder on the flops.
+
+The spare flops stay off the scan chains and the clock tree. The stitch stage and the chain and
+floorplan checks leave ``spare_*`` flops out by name and count them against the plan, so the chains
+stay 8 x 1,530. A spare flop's ``CLK``, ``SCE``, ``SCD`` and ``D`` are tied low and its ``RESET_B`` high
+until an ECO connects them. No clock reaches it, and its output, which drives nothing, never changes
+after power-up.
 
 Clock structure
 ~~~~~~~~~~~~~~~

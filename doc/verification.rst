@@ -190,10 +190,10 @@ index 15.
      - The same at roll-off 0.2
      - QPSK, listed rate miss
    * - ``8psk_r136``
-     - 8PSK, Rs 136 bins, roll-off 0.35 (fold ECO's patch only)
+     - 8PSK, Rs 136 bins, roll-off 0.35
      - 8PSK, bin 136
    * - ``qpsk_r136_a50``
-     - QPSK, Rs 136 bins, roll-off 0.5 (fold ECO's patch only)
+     - QPSK, Rs 136 bins, roll-off 0.5
      - QPSK, listed rate miss
    * - ``8psk_drift``
      - 8PSK, Rs 32, offset 0.3125 bin, no ramp
@@ -213,11 +213,13 @@ not to see (the line search unit page gives the reason). Its rate class is not j
 corrected if the case ever starts to pass. We saw that check fail once, on a copy of the cases with
 ``qpsk_r160`` marked as a listed miss.
 
-The two cases at Rs = 136 come with the fold ECO's patch (``eco/fold.patch``), and ``test=rates`` and
-``test=rates_odd`` of the patched copy play them after ``qpsk_r160_a20``. ``8psk_r136`` has a -3 dB
-width of 128 from an even start and 129 from an odd one, so the ECO's threshold (fold above 127) reports
-136 from both. With the patched cases and test list but release 1.2's line search, ``test=rates`` fails
-on it::
+The two cases at Rs = 136 test the line search's fold threshold, and ``test=rates`` and
+``test=rates_odd`` play them after ``qpsk_r160_a20``. ``8psk_r136`` has a -3 dB width of 128 from an
+even start and 129 from an odd one, so the threshold in the RTL (fold above 127) reports 136 from both.
+The cases came with the fold ECO of release 1.3, whose patched copy of the project (built from commit
+``f8adc97``) carried them, and release 2.0 has them in the tests themselves. With these cases and test
+list but release 1.2's line search (fold above 128), ``test=rates`` fails on it, as seen on release
+1.3's patched copy::
 
    ERROR 2052053.7 ns [rates] 8psk_r136: 1 result registers differ from the model
    ERROR 2052053.7 ns [rates] FEATURE5: expected 0x00000088, got 0x00000078
@@ -225,8 +227,8 @@ on it::
    BENCH FAIL: 3 errors
 
 while ``test=rates_odd`` passes there, since its width of 129 folds at either threshold.
-``qpsk_r136_a50`` has widths of 121 and 127, stays at its alias 120 and is a listed rate miss. The fold
-ECO's configuration puts release 1.2's threshold back into the patched RTL as a fault
+``qpsk_r136_a50`` has widths of 121 and 127, stays at its alias 120 and is a listed rate miss. The
+sign-off configuration puts release 1.2's threshold back into the RTL as a fault
 (``fold_at_release_threshold``), which must fail ``test=rates``.
 
 Runs
@@ -249,10 +251,11 @@ Sign-off runs the bench once for each entry of ``bench.plusargs`` in ``design.js
    * - ``test=rates``
      - Three classifications at 24, 40 and 48 bins, roll-offs 0.35 and 0.5, offsets -10 to +6 bins with
        the matching ramp, then QPSK at 64 bins and roll-off 0.2 (listed miss), at 160 bins and roll-off
-       0.35 (bin 160 through the fold) and at 160 bins and roll-off 0.2 (listed miss)
+       0.35 (bin 160 through the fold) and at 160 bins and roll-off 0.2 (listed miss), 8PSK at 136 bins
+       (through the fold at a width of 128) and QPSK at 136 bins and roll-off 0.5 (listed miss)
      - R1, F3, F5
    * - ``test=rates_odd``
-     - The six classifications of ``test=rates``, each collection beginning on stimulus frame 1, against
+     - The classifications of ``test=rates``, each collection beginning on stimulus frame 1, against
        the odd-start results
      - R1, F3, F5
    * - ``test=levels``
@@ -1076,9 +1079,9 @@ Continuous integration
 
 ``make test``, which ``.ci/run`` calls on every landing, runs three parts side by side: the unit benches,
 the function checks of every sign-off configuration, and the flow from synthesis to global placement
-(``3_3_place_gp.odb``) with its checks. Design repair, legalization, setup repair and stitching are left
-to ``make signoff``, which builds them from the same placement and judges the stitched chains there. The
-thread counts add up to the machine's 15 cores.
+and the spare clusters (``3_3_place_gp.odb``, which holds the spares) with its checks. Design repair,
+legalization, setup repair and stitching are left to ``make signoff``, which builds them from the same
+placement and judges the stitched chains there. The thread counts add up to the machine's 15 cores.
 
 .. list-table::
    :header-rows: 1
@@ -1089,22 +1092,21 @@ thread counts add up to the machine's 15 cores.
      - What runs
    * - Unit
      - 2
-     - The unit benches, each built by Verilator at ``-j 2`` and run in one thread, then those of the
-       fold ECO's patched copy (``fold-unit``, with ``line_rate_check.py --high``)
+     - ``make unit``: the unit benches, each built by Verilator at ``-j 2`` and run in one thread, then
+       the line search's rate checks (``line_rate_check.py`` and ``line_rate_check.py --high``)
    * - Function
      - 5
      - ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 5`` for each
        configuration in ``FUNCTION_CONFIGS``, one after another
    * - Flow
      - 8
-     - Synthesis, floorplan and global placement at 8 threads, then five checks side by side, four
-       OpenROAD sessions at one thread each and the early sign-off at ``-j 4``
+     - Synthesis, floorplan, global placement and the spare clusters at 8 threads, then five checks side
+       by side, four OpenROAD sessions at one thread each and the early sign-off at ``-j 4``
 
-``FUNCTION_CONFIGS`` names each configuration as in ``signoff/NAME.toml``, and holds ``kiviuq_amc`` and
-``kiviuq_amc_fold``. A configuration that needs a step before its checks takes that step as a
-prerequisite of its own target (``function-NAME: step`` in the Makefile); the fold ECO's needs its
-patched copy (``fold-source``), which ``make test`` makes once before the parts start, since the unit and
-function parts both read it. Each configuration writes to ``build/check/function/NAME``.
+``FUNCTION_CONFIGS`` names each configuration as in ``signoff/NAME.toml``, and holds ``kiviuq_amc``
+alone. A configuration that needs a step before its checks takes that step as a prerequisite of its
+own target (``function-NAME: step`` in the Makefile). Each configuration writes to
+``build/check/function/NAME``.
 
 Every step writes its log to ``build/ci`` and its time to ``build/ci/times.txt``. A failing step prints
 the end of its log, the other steps run to their end, and the run fails unless all nine steps passed
@@ -1272,6 +1274,17 @@ ECO's about 437 s, by their reports' times.
 Rehearsal ``ci-23`` (clean clone of commit ``5fd61f4``, empty ``HOME``, ``CI=true bash .ci/run``, on an
 idle machine just after run ``signoff-12``) passed its 9 steps in about 13 minutes (12:43 to 12:56):
 flow 462 s, unit 517 s, function 769 s side by side.
+
+Rehearsals ``ci-21`` to ``ci-23`` ran at commits that held the fold ECO. Their function part judged
+release 1.2's configuration and then the fold ECO's, and their unit part ran the benches of the ECO's
+patched copy after the project's own. Since release 2.0 the function part judges one configuration,
+the unit part runs ``make unit`` with ``--high``, and the global placement step adds the spare
+clusters, whose check and its two damaged copies run in the floorplan step.
+
+Rehearsal ``ci-24`` (clean clone of commit ``81f6918``, empty ``HOME``, ``CI=true bash .ci/run``) is the
+first of release 2.0. It passed its 9 steps in 483 s, beside the final report and extraction of run
+``spares-01``: unit 293 s, function 445 s, flow 482 s (global placement with the spares 423 s, floorplan
+step 36 s).
 
 Before CI stopped at global placement, its flow part ran on through design repair, legalization, setup
 repair and stitching, and CI took 2,060 s in rehearsal ``ci-18`` and 2,054 s in ``ci-19``. The design

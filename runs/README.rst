@@ -457,6 +457,26 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      - 0
      - 1,651,873
      - 88,254
+   * - signoff-13
+     - base
+     - ``make signoff`` at ``0d9db94`` from an empty build folder, release 2.0 with spares; routed clean, then stopped at the sign-off extraction on two spare tie nets
+     -
+     -
+     -
+     - 0
+     - 0
+     - 1,683,765
+     - 91,101
+   * - spares-01
+     - base_eco
+     - working tree, release 2.0 with spares, FLOW_CORES=8; ECO on signoff-13's route; sign-off without DRC: 28 checks pass, setup fails
+     - -0.726
+     - -1.098
+     - 0.044
+     - 0
+     - 0
+     - 1,687,826
+     - 91,349
 
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
@@ -504,6 +524,8 @@ so the rows compare flows only roughly. The records:
 - ``fold-02.rst``: the fold ECO on release 1.2's final database, with every other net held
 - ``signoff-11.rst``: ``make signoff`` with the fold ECO; release 1.2 passes again, the ECO passes all but DRC, which did not run
 - ``signoff-12.rst``: ``make signoff`` with the two configurations one after the other; the ECO passes with DRC; the release 1.3 run
+- ``signoff-13.rst``: release 2.0's first ``make signoff`` from an empty build folder, stopped at the extraction
+- ``spares-01.rst``: release 2.0 with spare clusters in the working tree, the cut tie nets and their rewrite, the ECO and a sign-off run
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its release 1.2 rows
 are those of ``signoff-10`` and its fold ECO rows those of ``signoff-11``'s rerun, which ``signoff-12`` wrote again unchanged. The release notes (``release-1.0.rst`` to ``release-1.3.rst``) name each release's run.

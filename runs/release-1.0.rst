@@ -19,6 +19,10 @@ measurement on the database. The clock measurement's own target failed in the ru
 its damaged copy was read with the undamaged layout's extraction and passed; the target was mended after
 the release (see the run record), and the measurement of the released database is unaffected.
 
+After the release, run ``signoff-07`` (commit ``69ed882``) gave SIGNOFF PASS on the same flow with
+the ECO's two fixes (``eco-06`` and ``eco-07``), with the same failure of the own grade check on the clock
+layers.
+
 Hand-off views
 --------------
 
@@ -40,3 +44,12 @@ What a chip integrator must know
   (mean of the port registers 2.298 ns), as *Kiviuq-AMC integration notes* gives per corner.
 - Glitch power is not in the 85.1 mW of the power figure, since the activity comes from a run without
   cell delays.
+
+RTL and outline
+---------------
+
+The RTL was frozen at commit ``d4c89df``. Its synthesis gives 1,218,170 um² of cells, which at 52%
+utilization with the macros gives a die of 2,412.96 x 1,508.22 um (1.6:1) and a core of 2,392.80 x
+1,485.54 um. Each later RTL change has a reason from a report: the tree walk takes one more cycle a
+node for its setup path of ``signoff-03``, and the CORDIC angle and stage-5 twiddle bits that can only
+hold a constant are written as constants for the rtl check. The outline stayed as it was.

@@ -45,8 +45,10 @@ What changed since 1.0
 - Setup and port skew closed (run ``signoff-07``): the ECO removes the global-route step's rebuffer
   chains and trims the register tree's root delay chain to the extracted arrivals.
 - The four-state fill covers the ring fitter's and the phase statistics unit's storage whose unknowns
-  were cell-model pessimism (proved by enumeration and a SAT proof), and the ``+classify`` walk on an
-  unloaded table is an own check of ``make signoff`` (design review R16).
+  were cell-model pessimism (``place_radius`` and bit 19 of the phase sums, whose cones give 0 for
+  every value of their unreset inputs, proved by enumeration and a SAT proof). With that storage in the
+  fill, the ``+classify`` walk on an unloaded table ends with all 17 results known and equal to the
+  RTL's on two fill seeds, and it is an own check of ``make signoff`` (design review R16).
 - The clock nets left on the wrong layers by the detailed route are routed again by themselves after
   the route step, and the grade check also runs on the route step's database, where it passes.
 - The ECO keeps every register, latch, SRAM and tree cell at its place and size through its repairs.

@@ -3,9 +3,11 @@ Release 1.2
 
 Release 1.2 of ``kiviuq_amc`` is the database of run ``signoff-10``: the flow of commit ``93d2eb8``
 built from a clean checkout in an empty build folder at 12 threads and judged by the sign-off command at
-the same commit. The release is commit ``93d2eb8``. Later commits leave every input of its database's
-stages unchanged, so make still builds the same database from them: run ``signoff-11`` found every
-stage of release 1.2 up to date in the build folder of ``signoff-10``.
+the same commit. The release is commit ``93d2eb8``. The commits up to ``f8adc97`` (release 1.3) leave
+every input of its database's stages unchanged, so make still builds the same database from them: run
+``signoff-11`` found every stage of release 1.2 up to date in the build folder of ``signoff-10``.
+Release 2.0 changes the RTL and the flow, so from then on release 1.2 is built from its own commit
+(``git checkout 93d2eb8; make signoff``).
 
 Verdict
 -------
@@ -36,12 +38,14 @@ What changed since 1.1
 - The clock layer passes run after the ECO as well as after the route step, holding the other nets' wire
   patches: after the ECO they routed 13 leaf and 44 trunk nets again, each kind in one pass, and the own
   grade check passes on the final database (no trunk wire below Metal4 away from its pins, no leaf net on
-  Metal4 or above).
+  Metal4 or above). Run ``layers-02`` gives the reason for holding the wire patches.
 - A spacing pass after them routes again each ordinary net that faces a trunk net closer than the trunk
   rule's spacing. The router draws a trunk net's via stack at a pin under the default rule and holds it
   to the layer's spacing only (run ``layers-03``). It mended 2 gaps at the route step and 1 after the
   ECO; the trunk-rule spacing is an own check of ``make signoff`` on both databases, with 0 gaps on each.
 - Hold rose from +0.014 to +0.017 ns with the passes after the ECO; setup stays +0.051 ns.
+- The ECO still routes every clock net again, because every way of keeping the routed clock network
+  through it failed in the router (run ``eco-08``), so its own hold margin of 0.08 ns stays.
 - ``make test`` runs its unit, function and flow parts side by side (34 minutes in rehearsal ``ci-18``,
   against about 44 before).
 

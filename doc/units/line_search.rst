@@ -150,18 +150,19 @@ accumulator models at rates 8 to 176, roll-offs 0.2 to 0.5, carrier offsets 0, �
 from 10 dB to noiseless, a line on bin 127 and on the guard, guards of 0, 1, 127, 128 and 255 (the
 first two read across address 0), the candidate threshold met exactly and missed by one, equal excesses,
 the strength at and next to saturation, zero side bins, full-scale words, an empty, flat and all-zero
-spectrum, and random words, bandwidths and widths. The fold is tested at a -3 dB width of 128, 129,
-256 and 2\ :sup:`32` - 1, and on a line at bin 0 that folds to 256. On a copy of the RTL that folds
-from a width of 128, the bench fails on the case at 128. It also resets the core during the scan.
+spectrum, and random words, bandwidths and widths. The fold is tested at a -3 dB width of 127, 128,
+256 and 2\ :sup:`32` - 1, and on a line at bin 0 that folds to 256. On a copy of the RTL at release
+1.2's threshold (fold above 128), the bench fails on the case at 128. It also resets the core during the
+scan.
 
 ``tests/unit/line_rate_check.py`` runs the model on the same measured chain over every kind, rate and
 roll-off (96 cases, with the offset and SNR stepped along the grid) and requires each case to find its
-rate or to be a listed miss with the listed reason. It does the same for three cases of the top-level
-testbench through the whole-datapath model: ``qpsk_r160`` must find 160, while ``qpsk_r64_a20`` and
-``qpsk_r160_a20`` are listed misses. The check fails when a listed case starts to find its rate, which we
-saw once by listing ``qpsk_r160`` as a miss. With ``--full`` it sweeps all 1,920 combinations of
-kind, rate, roll-off, offset and SNR. The sweep gives these hit counts, against the largest-bin rule
-that the unit used before on the same spectra:
+rate or to be a listed miss with the listed reason. It does the same for five cases of the top-level
+testbench through the whole-datapath model: ``qpsk_r160`` and ``8psk_r136`` must find their rates,
+while ``qpsk_r64_a20``, ``qpsk_r160_a20`` and ``qpsk_r136_a50`` are listed misses. The check fails
+when a listed case starts to find its rate, which we saw once by listing ``qpsk_r160`` as a miss. With
+``--full`` it sweeps all 1,920 combinations of kind, rate, roll-off, offset and SNR. The sweep gives
+these hit counts, against the largest-bin rule that the unit used before on the same spectra:
 
 .. list-table::
    :header-rows: 1
@@ -224,14 +225,15 @@ listed miss. The same holds for ``qpsk_r160_a20`` (Rs = 160, α = 0.2), which re
 
 The fold depends on the -3 dB width, which comes out a few bins below Rs. ``line_rate_check.py --high``
 runs QPSK and 8PSK at Rs = 120, 128, 136, 160 and 176 bins, α = 0.35 and 0.5, at 25 and 15 dB, and
-finds widths of 110 to 113, 117 to 121, 125 to 132, 150 to 154 and 166 to 172 bins. 31 of its 36 cases
-report a rate within one bin. The other five are at Rs = 136, where the width stays at 128 or below, and
-report the alias 120. A rate between 128 and about 140 bins can therefore still be reported up to
-2 Rs - 256 bins too low. A rate of exactly 128 bins sits at the edge of the searched half and is
-reported as 127.
+finds widths of 110 to 113, 117 to 121, 125 to 132, 150 to 154 and 166 to 172 bins. The unit folds
+above a width of 127 (``FOLD_WIDTH``), one bin below half the FFT length. The specification's line
+search fold section gives the reason: the widths of rates on either side of 128 bins overlap by 19 bins
+(run ``fold-01``), and no lower threshold keeps every case that a threshold of 128 finds. ``--high``
+finds 32 of its 36 cases (run ``signoff-12``), and the four misses, at Rs = 136 and α = 0.5 with widths
+of 125 and 126, are listed with their widths. A rate between 129 and about 144 bins can therefore still
+be reported at its alias, up to 2 Rs - 256 bins too low. A rate of exactly 128 bins sits at the edge of
+the searched half and is reported as 127.
 
-The fold ECO of release 1.3 (``eco/fold.patch``) folds from a width of 128, one bin lower, and changes
-nothing else in the unit. The specification's line search fold section gives the reason: the widths of
-rates on either side of 128 bins overlap by 19 bins (run ``fold-01``), and no lower threshold keeps every
-case that release 1.2 finds. With the patch, ``--high`` finds 32 of its 36 cases, and the four misses,
-at Rs = 136 and α = 0.5 with widths of 125 and 126, are listed with their widths.
+Release 1.2 folded above a width of 128, and there ``--high`` found 31 of its 36 cases, the other five
+at Rs = 136 reporting the alias 120. Release 1.3 moved the threshold to 127 as a functional ECO on
+release 1.2's database, built from commit ``f8adc97``, and release 2.0 has it in the RTL.

@@ -11,41 +11,25 @@ double-width clock trunks), with seven SRAM macros.
 
 ![Final database of release 1.3 (runs signoff-11 and signoff-12), cells coloured by top-level unit, clock trunk in black](runs/signoff-11.png)
 
-Release 1.3 (*Release 1.3* in the run records) is a functional ECO of release 1.2, made on release 1.2's
-routed database: the line search now reports a symbol rate above half the sample rate as itself from a
--3 dB width of 128 bins, where release 1.2 needed 129 (design review F5). The RTL, model and test change
-is `eco/fold.patch`, which make applies to a copy of the project; `flow/eco_fold.tcl` and
-`flow/eco_fold_route.tcl` swap the fold register's five input cells for four and route their nets again
-with every other net held; `signoff/kiviuq_amc_fold.toml` judges the result with the same limits and a
-`[frozen]` table. Release 1.2's RTL, scripts and constraints are unchanged, so make still builds its
-database, and the whole run found every stage of it up to date.
+## Status
 
-Run `signoff-12`, a `make signoff` in a clean clone at commit `f8adc97` (`FLOW_CORES=8 CORES=6`, with
-the build folder of `signoff-11`, whose stages were all up to date), gives the fold ECO's configuration
-**SIGNOFF PASS** with 31 checks, DRC and `frozen` among them (4 cells added, 5 removed, none moved, 24
-nets routed again), and release 1.2's configuration **SIGNOFF PASS** with 30 checks, the two run one
-after the other in 4 h 18 min. Every own check of `make signoff` passes on the ECO's database, and
-`make handoff` builds and loads its views (31 of 31). Release 1.3 (commit `f8adc97`) is therefore
-**signed off in full**. Run `signoff-11` (commit `15aaaa9`) built the ECO's database and passed every
-check but DRC, which did not run after the kernel stopped the ECO's run for memory beside release 1.2's.
+Release 1.3 (commit `f8adc97`, run `signoff-12`) is signed off in full. It is a functional ECO of
+release 1.2, made on release 1.2's routed database: the line search now reports a symbol rate above
+half the sample rate as itself from a -3 dB width of 128 bins, where release 1.2 needed 129 (design
+review F5). Four new cells replace the five that fed the fold register, and 24 nets are routed again
+with every other net held. The sign-off command gives it **SIGNOFF PASS** with 31 checks, DRC and
+`frozen` among them, every own check of `make signoff` passes on its database, and `make handoff`
+builds and loads its views (31 of 31).
 
-Release 1.2 (*Release 1.2* in the run records, commit `93d2eb8`, run `signoff-10`) is signed off in full: SIGNOFF
-PASS with 29 checks, DRC and LVS among them, and every own check passing. Release 1.1
-(*Release 1.1*, commit `970cd09`, run `signoff-09`) gave SIGNOFF PASS with the own grade check
-failing on the clock layers. Release 1.0 (*Release 1.0*, commit `9c85982`) was the earlier,
-open database of `signoff-06`; run `signoff-07` (commit `69ed882`) gave SIGNOFF PASS with the same
-grade failure.
-
-The RTL was frozen at commit `d4c89df`. Its synthesis gives 1,218,170 um² of cells, which at 52%
-utilization with the macros gives a die of 2,412.96 x 1,508.22 um (1.6:1) and a core of 2,392.80 x
-1,485.54 um. Later RTL changes each have a reason from a report: the tree walk takes one more cycle a
-node for its setup path of `signoff-03`, and the CORDIC angle and stage-5 twiddle bits that can only hold
-a constant are written as constants for the rtl check. The outline is as it was.
+Main no longer holds the fold ECO's patch, make fragments, scripts or configuration, because release
+2.0 carries the new threshold in its RTL. Release 1.3 is built from its own commit
+(`git checkout f8adc97; make signoff`), which builds release 1.2's database, applies the ECO to it and
+judges both. *Release 1.3* in the run records gives the detail.
 
 ## Targets and results
 
-Every figure is from run `signoff-12` (commit `f8adc97`), the release 1.3 run, on the fold ECO's database
-with its configuration.
+Every figure is from run `signoff-12` at commit `f8adc97`, the release 1.3 run, on the fold ECO's
+database with its configuration.
 
 | Target | Limit | Result |
 |---|---|---|
@@ -80,6 +64,50 @@ with its configuration.
 
 The run records in `runs/` give each run's reports and pictures.
 
+## Release 2.0 (in progress)
+
+Release 2.0 is a new base for the block, with spare cells in it so that a later fix can be made in the
+metal layers alone. The fold threshold of release 1.3 is now in the RTL, the model and the tests, and
+the two cases at Rs = 136 bins are in the top-level bench. Spare cell clusters are inserted after global
+placement from the spare plan (`make flow-spares`) and locked at legalization. Because the RTL is
+synthesized again, placement, the clock tree, routing and closure are new, while the die (2,412.96 x
+1,508.22 um) and core stay those of release 1.3. `make signoff` now judges one configuration on the
+timing ECO's database, with the own checks beside it, a spare check among them.
+
+Done, with the run that showed it:
+
+- The fold threshold in the RTL, with the fault that puts release 1.2's threshold back caught by
+  `test=rates` (the command's `faults` check, 1 of 1). CI passes on it (rehearsal `ci-24`, 483 s).
+- The pinned outline. The new netlist starts at 52.14% against the 52% target (`signoff-13`).
+- The spare plan and its stage: 154 clusters (one row of 10 in each macro channel, 134 on a 140 um grid),
+  2,618 cells, four ties in each cluster with at most 8 inputs on any tie. Placed utilization at global
+  route is 65.04% with the spares and 64.13% without (`spares-01`).
+- The reach: the weakest spare (`sg13g2_o21ai_1`) drives 330 um into three loads within 1.0 ns, and the
+  plan holds every register within 280 um of a cluster along a routable path. The largest distance is
+  176.71 um on the stitched placement (`spares-01`).
+- Stitching and the chain, chain plan and floorplan checks leave the spare flops out by name and count
+  them against the plan: 8 x 1,530 flops (`spares-01`, `signoff-13`). A copy with a functional flop
+  renamed into the spare prefix is rejected.
+- The spare check (`make own-spares`) and its two damaged copies, and CI's check of the plan on the global
+  placement.
+- Nets whose extraction is cut in two (two spare tie nets in `spares-01` and `signoff-13`) are written
+  again as trees with the same shapes, in the copy that the ECO's extraction reads and on the ECO's
+  database after its last router pass.
+
+Open:
+
+- Release 2.0 has no whole run. `signoff-13`, the first `make signoff` from an empty build folder (commit
+  `0d9db94`, 1 h 45 min), stopped at the sign-off extraction on those two tie nets, before the ECO.
+- Setup. On the ECO's database of `spares-01` the command passes 28 checks without DRC and fails
+  `slack`: -0.726 ns at the slow corner on 5 endpoints of the tree walk, through a drive-1 fanout buffer
+  that the ECO's electrical repair added and its setup repair timed without parasitics. Hold is +0.044 ns
+  and port skew 0.261 ns. DRC has not run on a release 2.0 database. `signoff/pending` lists the miss.
+- The integration notes still give release 1.2's and 1.3's figures. `runs/release-2.0.rst` and the
+  hand-off views of release 2.0 wait for its sign-off: `make handoff` on the database of `spares-01`
+  stops in its first timing view, whose check of the written SDF against the derated timing does not
+  hold while setup misses.
+- The antenna part of design review S5 waits for the first metal-only change.
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the bit-exact reference model (`model/`), the full RTL (`rtl/`), the
@@ -88,32 +116,8 @@ and `shift`, and the flow from synthesis to GDS on the designed floorplan: scan 
 the clock trunk and tree, routing with antenna repair, fill, and a timing ECO stage on the routed
 database that reads sign-off's own extraction (`flow/`). `make handoff` builds the views for chip
 integration (GDS, abstract LEF, Liberty per mode and corner, netlists, SPEF and SDC) and reads them back
-together. *Kiviuq-AMC integration notes* give their use, with the figures of `signoff-07`; those of the release
-run `signoff-10` are in its record and the release note.
-
-Closed since release 1.0, in `signoff-07`: setup, after the ECO removes the rebuffer chains of the
-global-route step (`eco-06`), and the port skew, after the ECO trims the register tree's root delay
-chain to the extracted arrivals (`eco-07`).
-
-Closed since `signoff-07`: the four-state walk on an unloaded table (design review R16). Its last
-unknowns, in the ring fitter's `place_radius` and in bit 19 of the phase sums, are pessimism of the cell
-models (the cones give 0 for every value of their unreset inputs, by enumeration and by a SAT proof),
-and with that storage in the fill the walk ends with all 17 results known and equal to the RTL's on two
-fill seeds. It is one of the own checks of `make signoff` (`own-fourstate-walk`), and passes in
-`signoff-10`.
-
-Closed since release 1.1, in `signoff-10`: the clock layers after the ECO (the passes after the ECO,
-holding the other nets' wire patches, `layers-02`), and the trunk rule's spacing (the spacing pass and
-its own check, `layers-03`). The ECO still routes every clock net again, because every way of keeping
-the routed clock network through it failed in the router (`eco-08`), so its hold margin of 0.08 ns
-stays.
-
-Closed since release 1.2: CI stops at global placement, as the specification's CI says, and runs the
-function checks of both configurations (rehearsal `ci-22` on an idle machine: 836 s, against 34 minutes
-before; *Kiviuq-AMC verification*, Continuous integration). The fold ECO (release
-1.3) gains the rates whose -3 dB width is exactly 128 bins (74 of the 4,896 model cases of run
-`fold-01`, and the directed case `8psk_r136`), and is signed off in full in `signoff-12` with DRC of
-its GDS.
+together. *Kiviuq-AMC integration notes* give their use. The release notes in the run records say what
+each release closed.
 
 Open:
 
@@ -121,20 +125,25 @@ Open:
   bins whose -3 dB width lies at or below 127 (F5: 793 of the 4,896 cases of `fold-01`, among them
   `qpsk_r136_a50`, a listed rate miss). No fold threshold separates them from rates below 128.
 - The grade check's 5 um reach round a trunk net's pins passes 20 trunk nets with no Metal4 or Metal5,
-  among them links of the root delay chain and a tree level whose pins span up to 32 um; the record of
+  among them links of the root delay chain and a tree level whose pins span up to 32 um. The record of
   `signoff-10` lists them.
-- The own checks on the route step's database measure trunk nets only; run `layers-03` saw one leaf-net
+- The own checks on the route step's database measure trunk nets only. Run `layers-03` saw one leaf-net
   gap of 0.17 um on Metal2 there, which the ECO removes by routing the clock net again. The command's
   routing check notes that it holds nets with a non-default rule to the layer's spacing, so the trunk
   rule's spacing rests on the own check.
-- `make signoff` from an empty build folder has not been run since the fold ECO. From the stage times
-  of `signoff-10` (release 1.2's flow to its ECO, 1 h 50 min), `signoff-11` (the fold ECO, 21 minutes)
-  and `signoff-12` (the two configurations one after the other and the views, 4 h 18 min), it would take
-  about 6 h 30 min, over the five hours asked of it; `signoff-12` took 4 h 18 min on a warm build. The two
-  configurations side by side would save about two hours but took more than the machine's 47 GB in
-  `signoff-11`; one configuration with the own checks peaked at 25.8 GB in `signoff-12`.
-- The chain plan check of CI repeats two procedures of the stitch stage's chain check, which release
-  1.2's database build reads and which therefore stays as it was.
+- The command's DRC does not check metal density, as its report notes (runs `signoff-10` and `signoff-12`).
+- The chain plan check of CI repeats the `check` and `clock_root` procedures of the stitch stage's
+  chain check.
+- Release 2.0's sign-off will be a `make signoff` from an empty build folder. It has not been run yet.
+
+## Earlier releases
+
+- Release 1.2: commit `93d2eb8`, run `signoff-10`, signed off in full.
+- Release 1.1: commit `970cd09`, run `signoff-09`, SIGNOFF PASS with the own grade check failing on the
+  clock layers.
+- Release 1.0: commit `9c85982`, run `signoff-06`, SIGNOFF OPEN on one setup path and the port skew.
+
+*Release 1.0* to *Release 1.3* in the run records give each release's verdict, changes and open items.
 
 ## Tools
 
@@ -147,19 +156,18 @@ The project needs the installed tools of this machine and nothing else:
 
 ## Use
 
-    make test        # what CI runs, side by side: unit benches, function checks, flow to global placement with its checks
-    make unit        # unit testbenches against the unit models
+    make test        # what CI runs, side by side: unit benches, function checks, flow to global placement and the spares, with its checks
+    make unit        # unit testbenches against the unit models, and the line search's rate checks (--high too)
     make function    # signoff: lock, design, bench, coverage, mutants
     make cases       # regenerate tests/cases from the model
-    make flow-place  # synthesis, floorplan, placement and setup repair
+    make flow-spares # synthesis, floorplan, global placement and the spare clusters
+    make flow-place  # on to design repair, legalization and setup repair
     make flow-gds    # on to the stitched chains, clock tree, routing, fill and GDS
     make own-checks  # the project's own checks on the final database (grade and trunk spacing also on the routed one)
     make flow-picture-units FLOW_PICTURE=x.png  # layout picture with cells by unit and the clock trunk
     SPACING_ODB=x.odb SPACING_NETS=trunk KIVIUQ_ROOT=$PWD openroad -exit flow/spacing_check.tcl
                      # own spacing check of the trunk nets (or clock: every clock net), wire patches included
-    make fold-source # the patched copy of the fold ECO in build/fold/src
-    make flow-fold   # the fold ECO on release 1.2's final database
-    make signoff     # the flow to GDS, the timing and fold ECOs, the sign-off command on both, the own checks, the hand-off views
+    make signoff     # the flow to GDS and its timing ECO, the sign-off command, the own checks, the hand-off views
 
 The test command is `make test`, which `.ci/run` calls. `build/` holds every result and is never
 committed. It may be a link to a cache folder, and `make` rebuilds all of it from the committed files.
@@ -173,9 +181,8 @@ committed. It may be a link to a cache folder, and `make` rebuilds all of it fro
 | `model/` | Python reference model and stimulus and case generators |
 | `tests/` | generated cases (`cases/`) and unit test scripts (`unit/`) |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | flow scripts: setup, grade, floorplan, pins, macros, power grid, scan, placement, repair, stitch, clock trunk and tree, routing, ECO, fold ECO |
-| `eco/` | the fold ECO's patch to release 1.2, the make fragments that apply it and run the ECO, and its grid script |
-| `scripts/` | the project's own checks: floorplan, chains, scan shift, four-state simulation, grade, clock measurement, feed points |
-| `signoff/` | sign-off configurations of release 1.2 and of the fold ECO, locked limits and the pending list |
+| `flow/` | flow scripts: setup, grade, floorplan, pins, macros, power grid, scan, placement, spare cells, repair, stitch, clock trunk and tree, routing, ECO |
+| `scripts/` | the project's own checks: floorplan, chains, spares, scan shift, four-state simulation, grade, clock measurement, feed points; the spare reach and the fold threshold's grid |
+| `signoff/` | the sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, unit pages, verification, design review, integration notes |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, the release notes and a record of each run that decided something |
