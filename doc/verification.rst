@@ -1285,6 +1285,8 @@ Rehearsal ``ci-24`` (clean clone of commit ``81f6918``, empty ``HOME``, ``CI=tru
 first of release 2.0. It passed its 9 steps in 483 s, beside the final report and extraction of run
 ``spares-01``: unit 293 s, function 445 s, flow 482 s (global placement with the spares 423 s, floorplan
 step 36 s).
+Rehearsal ``ci-25`` (clean clone of commit ``652f076``, the same way, beside the own checks of
+``spares-01``) passed its 9 steps in 620 s: unit 345 s, function 501 s, flow 619 s.
 
 Before CI stopped at global placement, its flow part ran on through design repair, legalization, setup
 repair and stitching, and CI took 2,060 s in rehearsal ``ci-18`` and 2,054 s in ``ci-19``. The design

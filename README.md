@@ -90,6 +90,8 @@ Done, with the run that showed it:
   renamed into the spare prefix is rejected.
 - The spare check (`make own-spares`) and its two damaged copies, and CI's check of the plan on the global
   placement.
+- Every own check of `make signoff` passes on the ECO's database of `spares-01`, run by hand, the spare
+  check and the four-state walk (17 of 17 results on both seeds) among them.
 - Nets whose extraction is cut in two (two spare tie nets in `spares-01` and `signoff-13`) are written
   again as trees with the same shapes, in the copy that the ECO's extraction reads and on the ECO's
   database after its last router pass.
