@@ -185,6 +185,10 @@ set clock_sinks [lsort -unique [lmap name $clock_sinks {expr {$name in $clock_dr
 
 # Transition and load against sign-off's parasitics
 set tree [lmap name $clock_drivers {list $name [[[$block findInst $name] getMaster] getName]}]
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
+}
 set clock_nets [llength [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]]
 report_check_types -max_slew -violators -no_line_splits
 repair_design -slew_margin 0 -cap_margin 0 -verbose
@@ -237,14 +241,67 @@ if {[regexp {VIOLATED} $text] && $pin_buffers == 0} {
   utl::report "ECO: load violations left on pins that are not macro outputs"
 }
 
+# Wire loads of the new nets
+# A net that the electrical repair or a pin buffer makes has no parasitics in sign-off's extraction,
+# so the setup repair timed it with its pins' load alone (EST-0027). In run spares-01 that left the
+# fanout buffer fanout13502 at sg13g2_buf_1: routed, its net ran 730.7 um to 8 loads, 143.6 fF, and
+# the buffer took 0.768 ns on a path that sign-off read at -0.726 ns. Each new net therefore gets a
+# wire capacitance before the setup repair: its cells' half-perimeter times 1.5, at 0.173 fF/um, the
+# kit platform's signal wire figure (730.7 um at that figure and the pins give the 143.6 fF that was
+# extracted). The six new nets of that run were routed at 1.00 to 1.44 times their half-perimeter.
+set dbu [$block getDbUnitsPerMicron]
+set estimated 0
+set largest 0.0
+set loaded {}
+foreach net [$block getNets] {
+  if {[dict exists $nets_before [$net getName]] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set length [expr {1.5 * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set wire [expr {$length * 1.73e-4}]
+  set sta_net [get_nets -quiet [$net getName]]
+  if {[llength $sta_net] != 1} {
+    utl::error FLW 41 "ECO: new net [$net getName] not found in timing"
+  }
+  set_load $wire $sta_net
+  lappend loaded $sta_net
+  incr estimated
+  set largest [expr {max($largest, $wire)}]
+}
+utl::report [format "ECO: %d new nets given a wire load, the largest %.1f fF" $estimated [expr {1000 * $largest}]]
+
 # Setup keeps 50 ps for the nets that are routed again after the repair.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
+foreach net [$block getNets] {
+  if {![dict exists $nets_before [$net getName]] && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      utl::report "ECO: new net [$net getName], [llength [$net getITerms]] pins, driven by\
+        [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
+    }
+  }
+}
 # The hold margin was set when every clock net was routed again after the repair, which moved
 # fast-corner hold by up to 54 ps on SRAM address inputs (run signoff-05).
 foreach name $clock_sinks {
   [$block findInst $name] setDoNotTouch 0
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# The estimates end here: the ECO's SDC is written without them.
+foreach sta_net $loaded {
+  set_load 0 $sta_net
+}
 
 # Clock tree stays put
 # Legalization must not move a tree buffer or gate, or its nets are routed again and the clock
