@@ -477,6 +477,26 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      - 0
      - 1,687,826
      - 91,349
+   * - eco-09
+     - base_eco
+     - working tree at ``1caba5d``, FLOW_CORES=8; ECO with wire loads on its new nets, on signoff-13's route; sign-off without DRC: 28 checks pass, setup fails
+     - -0.023
+     - -0.062
+     - 0.046
+     - 0
+     - 0
+     - 1,687,856
+     - 91,349
+   * - eco-10
+     - base_eco
+     - ECO's setup margin 0.12 ns; its repair stopped at +0.011 ns in its own timing, run stopped in the router
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
@@ -526,6 +546,7 @@ so the rows compare flows only roughly. The records:
 - ``signoff-12.rst``: ``make signoff`` with the two configurations one after the other; the ECO passes with DRC; the release 1.3 run
 - ``signoff-13.rst``: release 2.0's first ``make signoff`` from an empty build folder, stopped at the extraction
 - ``spares-01.rst``: release 2.0 with spare clusters in the working tree, the cut tie nets and their rewrite, the ECO and a sign-off run
+- ``eco-09.rst``: wire loads on the ECO's new nets (``eco-09``), and a wider setup margin that the ECO cannot reach (``eco-10``)
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its release 1.2 rows
 are those of ``signoff-10`` and its fold ECO rows those of ``signoff-11``'s rerun, which ``signoff-12`` wrote again unchanged. The release notes (``release-1.0.rst`` to ``release-1.3.rst``) name each release's run.
