@@ -135,10 +135,13 @@ if {$removed} {
 utl::report [format "ECO: %d of %d delay buffers taken out of the register tree's root chain, %d port registers,\
   %.1f%% of the registers free-running" $removed [llength $chain] [llength $port_registers] [expr {100 * $share}]]
 
-# Cells as they stand, so that the touched nets can be found afterwards
+# Cells as they stand, so that the touched nets can be found afterwards: master, place and the net on
+# each pin. The setup repair swaps pins, which changes only the last; in run eco-09 it swapped the inputs
+# of 9 cells, and 8 of them kept their master and place.
+source $::env(KIVIUQ_ROOT)/flow/eco_state.tcl
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [::amc::cell_state $inst]
 }
 
 # Setup repair only sizes, clones and swaps pins here, because adding or removing buffers on a routed
@@ -322,11 +325,11 @@ foreach inst $frozen {
 }
 global_connect
 
-# Nets of new, resized or moved cells lose their wires
+# Nets of new, resized, moved or pin-swapped cells lose their wires
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  set now [::amc::cell_state $inst]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -342,6 +345,23 @@ foreach driver $chain_drivers {
 }
 if {$trim_input ne ""} {
   dict set touched [$head_net getName] $head_net
+}
+# Nets whose wires a run before this one wrote again as trees for the extraction (flow/rc_rewrite.py)
+# are routed again too: the router reads such a tree back without its mid-run branches (run
+# spares-01). The second round starts from the first round's result, where that can be the case.
+if {[info exists ::env(ECO_REROUTE_NETS)] && [file exists $::env(ECO_REROUTE_NETS)]} {
+  set stream [open $::env(ECO_REROUTE_NETS)]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 46 "ECO: net $name to route again not found"
+    }
+    dict set touched [$net getName] $net
+  }
+  close $stream
 }
 
 # Every clock net is routed again too. Kept as ordinary wires, the router changed 200 of them near its

@@ -37,7 +37,7 @@ endef
 
 .PHONY: flow-synth flow-floorplan flow-global-place flow-spares flow-detail-place flow-place flow-stitch flow-cts flow-grt \
   flow-extract \
-  flow-route flow-final flow-gds flow-eco flow-report flow-early ci-constraints-rejects check-chain-plan check-chain-plan-rejects \
+  flow-route flow-final flow-gds flow-eco1 flow-eco1-extract flow-eco flow-report flow-early ci-constraints-rejects check-chain-plan check-chain-plan-rejects \
   check-floorplan check-floorplan-rejects check-chains-rejects check-spares check-spares-rejects scan-shift \
   scan-shift-rejects flow-picture flow-picture-units \
   flow-clean
@@ -165,13 +165,18 @@ flow-final: flow-route
 flow-gds: flow-final
 	$(call flow_stage,gds,$(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/config.mk,$(ORFS) do-gds)
 
-# Timing ECO on the routed database, as a variant of its own that starts from the final database of
-# FLOW_VARIANT, then its final report and GDS. Sign-off reads this variant.
+# Timing ECO on the routed database in two rounds, each a variant of its own with its final report and
+# GDS. The first round starts from the final database of FLOW_VARIANT; the second starts from the first
+# round's result and sign-off's extraction of it. Sign-off reads the second round's variant.
+ECO1_VARIANT := $(FLOW_VARIANT)_eco1
+ECO1_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/kiviuq_amc/$(ECO1_VARIANT)
+ECO1_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/kiviuq_amc/$(ECO1_VARIANT)
+ECO1_EXTRACT := $(FLOW_WORK)/extract/$(ECO1_VARIANT)
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/kiviuq_amc/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/kiviuq_amc/$(ECO_VARIANT)
-ORFS_ECO := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=$(ECO_VARIANT) MATCH_CELL_FOOTPRINT=0
+orfs_eco = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=$(1) MATCH_CELL_FOOTPRINT=0
 
 # Sign-off's extraction of the routed database, for the ECO's timing
 FLOW_EXTRACT := $(FLOW_WORK)/extract/$(FLOW_VARIANT)
@@ -190,22 +195,41 @@ flow-extract: flow-gds
 # out, as in signoff-09; the stage's stamp does not follow this setting, so remove it to change it.
 ECO_CLOCK_LAYERS ?= 1
 
-flow-eco: flow-extract
-	$(call flow_stage,eco,$(FLOW_RESULTS)/6_final.odb $(FLOW_EXTRACT)/parasitics/slow_1p08V_125C.spef \
-	  $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/hold.tcl $(FLOW_ROOT)/flow/clock_layers.tcl $(FLOW_ROOT)/flow/spacing.tcl \
-	  $(FLOW_ROOT)/flow/routing.tcl $(FLOW_ROOT)/flow/chains.tcl $(FLOW_ROOT)/flow/rc_opens.tcl $(FLOW_ROOT)/flow/rc_rewrite.py \
-	  $(FLOW_ROOT)/flow/config.mk,mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \
-	  cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
-	  MODE=func SCAN_PINS_FREE=1 KIVIUQ_ROOT=$(FLOW_ROOT) ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb ECO_RESULTS=$(ECO_RESULTS) \
-	  ECO_REPORTS=$(ECO_REPORTS) ECO_SPEF_DIR=$(FLOW_EXTRACT)/parasitics \
-	  HOLD_SLACK_MARGIN=0.03 ECO_HOLD_MARGIN=0.08 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	  $(OPENROAD) $(FLOW_ROOT)/flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/6_eco.log && \
-	  $(if $(filter 1,$(ECO_CLOCK_LAYERS)),\
-	    $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,leaf,$(ECO_REPORTS)) && \
-	    $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,trunk,$(ECO_REPORTS)) && \
-	    $(call CLOCK_LAYERS,$(ECO_RESULTS)/6_1_fill.odb,spacing,$(ECO_REPORTS)) &&) \
-	  $(call RC_STEP,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_REPORTS)) && \
-	  $(ORFS_ECO) do-6_report do-gds)
+# One ECO round: $(1) its variant, $(2) its results, $(3) its reports, $(4) the database it starts from,
+# $(5) the extraction of that database, $(6) further settings for flow/eco.tcl
+ECO_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_state.tcl hold.tcl clock_layers.tcl spacing.tcl routing.tcl \
+  chains.tcl rc_opens.tcl rc_rewrite.py config.mk)
+ECO_ROUND = mkdir -p $(2) $(3) && cp $(dir $(4))1_2_yosys.v $(dir $(4))scan_chains.txt $(2)/ && \
+  MODE=func SCAN_PINS_FREE=1 KIVIUQ_ROOT=$(FLOW_ROOT) ECO_START_ODB=$(4) ECO_RESULTS=$(2) ECO_REPORTS=$(3) \
+  ECO_SPEF_DIR=$(5)/parasitics $(6) HOLD_SLACK_MARGIN=0.03 ECO_HOLD_MARGIN=0.08 \
+  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(OPENROAD) $(FLOW_ROOT)/flow/eco.tcl 2>&1 | tee $(3)/6_eco.log && \
+  $(if $(filter 1,$(ECO_CLOCK_LAYERS)),\
+    $(call CLOCK_LAYERS,$(2)/6_1_fill.odb,leaf,$(3)) && \
+    $(call CLOCK_LAYERS,$(2)/6_1_fill.odb,trunk,$(3)) && \
+    $(call CLOCK_LAYERS,$(2)/6_1_fill.odb,spacing,$(3)) &&) \
+  $(call RC_STEP,$(2)/6_1_fill.odb,$(3)) && \
+  $(call orfs_eco,$(1)) do-6_report do-gds
+
+flow-eco1: flow-extract
+	$(call flow_stage,eco1,$(FLOW_RESULTS)/6_final.odb $(FLOW_EXTRACT)/parasitics/slow_1p08V_125C.spef $(ECO_INPUTS),\
+	  $(call ECO_ROUND,$(ECO1_VARIANT),$(ECO1_RESULTS),$(ECO1_REPORTS),$(FLOW_RESULTS)/6_final.odb,$(FLOW_EXTRACT)))
+
+# Sign-off's extraction of the first round's result
+flow-eco1-extract: flow-eco1
+	$(call flow_stage,eco1_extract,$(ECO1_RESULTS)/6_final.odb $(FLOW_ROOT)/signoff/kiviuq_amc.toml,\
+	  cd $(FLOW_ROOT) && signoff run signoff/kiviuq_amc.toml --only parasitics -D variant=$(ECO1_VARIANT) \
+	  -D stage=6_final -j $(FLOW_CORES) --out $(ECO1_EXTRACT) && test -s $(ECO1_EXTRACT)/parasitics/slow_1p08V_125C.spef)
+
+# The second round runs the same ECO again on the first round's result, timed with sign-off's
+# extraction of that result. In run eco-09 sign-off read three endpoints 0.04 to 0.07 ns worse than the
+# first round had reckoned, because that round routes every clock net and the nets of its changed cells
+# after its repair (run eco-11 gives the second round's figures). The nets that the first round's RC
+# step wrote again as trees are routed again.
+flow-eco: flow-eco1-extract
+	$(call flow_stage,eco2,$(ECO1_RESULTS)/6_final.odb $(ECO1_EXTRACT)/parasitics/slow_1p08V_125C.spef \
+	  $(ECO1_REPORTS)/rc_opens.txt $(ECO_INPUTS),\
+	  $(call ECO_ROUND,$(ECO_VARIANT),$(ECO_RESULTS),$(ECO_REPORTS),$(ECO1_RESULTS)/6_final.odb,$(ECO1_EXTRACT),\
+	  ECO_REROUTE_NETS=$(ECO1_REPORTS)/rc_opens.txt))
 
 # Timing at the slow and fast corners of the placed design, with the committed SDC
 flow-report: flow-place
