@@ -20,8 +20,9 @@ from the route step's database and from the final one.
 
 The detailed router still leaves a few clock nets off their guides where the layers are crowded: on the
 routed database of ``signoff-07`` 13 leaf nets had wire on Metal4 and 20 trunk nets had Metal3 pieces
-away from their pins. After the detailed route, and again after the ECO, which routes every clock net
-again, ``flow/clock_layers.tcl`` routes those nets again by themselves with every other net held. Leaf
+away from their pins. After the detailed route, and again after each of the ECO's two rounds, which
+both route every clock net again, ``flow/clock_layers.tcl`` routes those nets again by themselves with
+every other net held (run ``eco-11`` gives the second round's passes). Leaf
 nets may then use Metal3 at most, and trunk nets may use Metal1 to Metal3 only within 3 um of their own
 pins. A pass is kept only if it leaves no open net and no router or antenna fault, and a pass that is not
 kept leaves its faulty nets out of the next (runs ``layers-01`` and ``eco-08``). In ``signoff-08`` the

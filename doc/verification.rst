@@ -1287,6 +1287,9 @@ first of release 2.0. It passed its 9 steps in 483 s, beside the final report an
 step 36 s).
 Rehearsal ``ci-25`` (clean clone of commit ``652f076``, the same way, beside the own checks of
 ``spares-01``) passed its 9 steps in 620 s: unit 345 s, function 501 s, flow 619 s.
+Rehearsal ``ci-26`` (clean clone of commit ``d7fb63f``, the ECO in two rounds, with an empty ``HOME``
+and only ``PATH`` kept, ``bash .ci/run``, beside the DRC of run ``signoff-14`` and the sign-off of run
+``eco-11``) passed its 9 steps in 551 s: unit 291 s, function 434 s, flow 550 s.
 
 Before CI stopped at global placement, its flow part ran on through design repair, legalization, setup
 repair and stitching, and CI took 2,060 s in rehearsal ``ci-18`` and 2,054 s in ``ci-19``. The design
