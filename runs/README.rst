@@ -497,6 +497,26 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      -
      -
      -
+   * - signoff-14
+     - base_eco
+     - ``make signoff`` at ``1caba5d`` from an empty build folder, one ECO round; its ECO database is eco-09's byte for byte
+     - -0.023
+     - -0.062
+     - 0.046
+     - 0
+     - 0
+     - 1,687,856
+     - 91,349
+   * - eco-11
+     - base_eco
+     - clone of the working tree, second ECO round on eco-09's first round (``d7fb63f``); sign-off's layout and timing checks: setup and hold met
+     - 0.013
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - 1,688,236
+     - 91,371
 
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
@@ -547,8 +567,12 @@ so the rows compare flows only roughly. The records:
 - ``signoff-13.rst``: release 2.0's first ``make signoff`` from an empty build folder, stopped at the extraction
 - ``spares-01.rst``: release 2.0 with spare clusters in the working tree, the cut tie nets and their rewrite, the ECO and a sign-off run
 - ``eco-09.rst``: wire loads on the ECO's new nets (``eco-09``), and a wider setup margin that the ECO cannot reach (``eco-10``)
+- ``signoff-14.rst``: release 2.0's first ``make signoff`` from an empty build folder that ran to its end, with one ECO round
+- ``eco-11.rst``: a second ECO round, five tries that route only the changed nets and the one that runs the same ECO again
 
-``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its release 1.2 rows
-are those of ``signoff-10`` and its fold ECO rows those of ``signoff-11``'s rerun, which ``signoff-12`` wrote again unchanged. The release notes (``release-1.0.rst`` to ``release-1.3.rst``) name each release's run.
+``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its ``kiviuq_amc``
+rows are those of ``signoff-14`` (release 2.0's flow with one ECO round, setup open; release 1.2's rows of
+``signoff-10`` are in the file's history) and its fold ECO rows those of ``signoff-11``'s rerun, which
+``signoff-12`` wrote again unchanged. The release notes (``release-1.0.rst`` to ``release-1.3.rst``) name each release's run.
 
 Pictures (``place-NN.png``) are made by ``make flow-picture`` from each run's placed database.

@@ -95,19 +95,34 @@ Done, with the run that showed it:
 - Nets whose extraction is cut in two (two spare tie nets in `spares-01` and `signoff-13`) are written
   again as trees with the same shapes, in the copy that the ECO's extraction reads and on the ECO's
   database after its last router pass.
+- The timing ECO's new nets get a wire load from their cells' spread before its setup repair, which
+  then sizes a new fanout buffer for its route: setup at sign-off rose from -0.726 ns (`spares-01`) to
+  -0.023 ns (`eco-09`).
+- The ECO runs in two rounds (`make flow-eco1`, `flow-eco1-extract`, `flow-eco`). The second round runs the
+  same ECO on the first round's result, timed with sign-off's extraction of it, and repairs what the first
+  round's routes moved. On `eco-09`'s first round it gave setup +0.013 ns and hold +0.070 ns at sign-off,
+  with every layout and timing check that ran passing (`eco-11`, not a whole run).
+- Both rounds route again the nets of a cell whose pins the setup repair swapped (`eco-11`).
+- `make signoff` from an empty build folder ran to its end for the first time (`signoff-14`, commit
+  `1caba5d`, one ECO round, `FLOW_CORES=8 CORES=6`) in 5 h 15 min: 1 h 53 min to the GDS, 6 min for the
+  extraction, 43 min for the ECO, 2 h 27 min for the command with the own checks beside it. Its routed database is `signoff-13`'s
+  and its ECO database `eco-09`'s byte for byte. DRC ran on release 2.0 for the first time and found no
+  violation (8,682 s). The command passes 29 checks and leaves `slack` open (-0.023 ns), and every own
+  check of `make signoff` passes; `make handoff` stops in its first timing view (below).
 
 Open:
 
-- Release 2.0 has no whole run. `signoff-13`, the first `make signoff` from an empty build folder (commit
-  `0d9db94`, 1 h 45 min), stopped at the sign-off extraction on those two tie nets, before the ECO.
-- Setup. On the ECO's database of `spares-01` the command passes 28 checks without DRC and fails
-  `slack`: -0.726 ns at the slow corner on 5 endpoints of the tree walk, through a drive-1 fanout buffer
-  that the ECO's electrical repair added and its setup repair timed without parasitics. Hold is +0.044 ns
-  and port skew 0.261 ns. DRC has not run on a release 2.0 database. `signoff/pending` lists the miss.
+- Release 2.0 is not signed off: no `make signoff` from an empty build folder has run with the two ECO
+  rounds (commit `d7fb63f` or later). `signoff-14`, with one round, misses setup by 0.023 ns on three
+  endpoints (`u_spectral.half_first[4]` and `[6]`, `u_tree.decoded_below_mask[9]`), which the second
+  round meets on the same database in `eco-11`. `signoff/pending` holds no row, since the command fails
+  a row under which nothing fails.
+- The hand-off views' check compares the whole design's derated timing with its SDF read back, and an
+  arc of a multiplexer's select input carries conditional delays that the SDF round trip does not keep
+  (0.3137 ns derated against 0.2548 ns from the SDF on `_232600_`, run `eco-09`). While such an arc lies
+  on the worst path, `make handoff` stops, as it did on the database of `eco-09` and `signoff-14`.
 - The integration notes still give release 1.2's and 1.3's figures. `runs/release-2.0.rst` and the
-  hand-off views of release 2.0 wait for its sign-off: `make handoff` on the database of `spares-01`
-  stops in its first timing view, whose check of the written SDF against the derated timing does not
-  hold while setup misses.
+  hand-off views of release 2.0 wait for its sign-off.
 - The antenna part of design review S5 waits for the first metal-only change.
 
 ## What is closed and what is open
@@ -115,8 +130,8 @@ Open:
 Closed: the specification (`doc/`), the bit-exact reference model (`model/`), the full RTL (`rtl/`), the
 self-checking top-level bench (`tb/`) with its generated cases (`tests/cases/`), constraints for `func`
 and `shift`, and the flow from synthesis to GDS on the designed floorplan: scan stitching by location,
-the clock trunk and tree, routing with antenna repair, fill, and a timing ECO stage on the routed
-database that reads sign-off's own extraction (`flow/`). `make handoff` builds the views for chip
+the clock trunk and tree, routing with antenna repair, fill, and a timing ECO in two rounds on the
+routed database, each timed with sign-off's own extraction (`flow/`). `make handoff` builds the views for chip
 integration (GDS, abstract LEF, Liberty per mode and corner, netlists, SPEF and SDC) and reads them back
 together. *Kiviuq-AMC integration notes* give their use. The release notes in the run records say what
 each release closed.
@@ -136,7 +151,8 @@ Open:
 - The command's DRC does not check metal density, as its report notes (runs `signoff-10` and `signoff-12`).
 - The chain plan check of CI repeats the `check` and `clock_root` procedures of the stitch stage's
   chain check.
-- Release 2.0's sign-off will be a `make signoff` from an empty build folder. It has not been run yet.
+- Release 2.0's sign-off will be a `make signoff` from an empty build folder with the two ECO rounds. It
+  has not been run yet.
 
 ## Earlier releases
 
@@ -169,7 +185,7 @@ The project needs the installed tools of this machine and nothing else:
     make flow-picture-units FLOW_PICTURE=x.png  # layout picture with cells by unit and the clock trunk
     SPACING_ODB=x.odb SPACING_NETS=trunk KIVIUQ_ROOT=$PWD openroad -exit flow/spacing_check.tcl
                      # own spacing check of the trunk nets (or clock: every clock net), wire patches included
-    make signoff     # the flow to GDS and its timing ECO, the sign-off command, the own checks, the hand-off views
+    make signoff     # the flow to GDS and its two timing ECO rounds, the sign-off command, the own checks, the hand-off views
 
 The test command is `make test`, which `.ci/run` calls. `build/` holds every result and is never
 committed. It may be a link to a cache folder, and `make` rebuilds all of it from the committed files.
