@@ -113,7 +113,8 @@ Done, with the run that showed it:
 Open:
 
 - Release 2.0 is not signed off: no `make signoff` from an empty build folder has run with the two ECO
-  rounds (commit `d7fb63f` or later). `signoff-14`, with one round, misses setup by 0.023 ns on three
+  rounds (commit `d7fb63f` or later); at `FLOW_CORES=8 CORES=6` it should take about 6 h, the 5 h 15 min
+  of `signoff-14` and the second round's extraction and ECO (6 and 45 min in `eco-11`). `signoff-14`, with one round, misses setup by 0.023 ns on three
   endpoints (`u_spectral.half_first[4]` and `[6]`, `u_tree.decoded_below_mask[9]`), which the second
   round meets on the same database in `eco-11`. `signoff/pending` holds no row, since the command fails
   a row under which nothing fails.
