@@ -94,13 +94,33 @@ puts "handoff: [dict size $clock_cells] clock network cells"
 # Each min::max pair of a delay gets the early and the late factor of its kind. Timing checks are left
 # out, so the Liberty's own checks stay in force, as in sign-off, which derates no check. Read back
 # from the SDF without their conditions, the flops' checks lost the D hold check in shift (30 ps).
+# An IOPATH without a COND annotates every arc between its two pins when it is read, the conditional
+# arcs included. write_sdf puts a multiplexer's select arcs in the order of its Liberty, with the
+# unconditional one between the two conditional ones, so the first conditional arc was read back with
+# the unconditional delay (0.2548 against 0.3137 ns on a select arc of the worst path of run eco-09).
+# The conditional entries of each block are therefore written after its unconditional ones.
 write_sdf -digits 6 -no_timestamp $work/raw.sdf
 set input [open $work/raw.sdf]
 set output [open $work/derated.sdf w]
 set section none
 set path data
 set depth 0
+set deferred {}
+set entry 0
+set moved 0
 while {[gets $input line] >= 0} {
+  if {$section eq "delay"} {
+    if {!$entry && [regexp {^\s*\(COND\s} $line]} {
+      set entry 1
+      incr moved
+    }
+    if {!$entry && [regexp {^\s*\)\s*$} $line] && [llength $deferred]} {
+      foreach held $deferred {
+        puts $output $held
+      }
+      set deferred {}
+    }
+  }
   if {$section eq "check"} {
     incr depth [expr {[string length [string map {) {}} $line]] - [string length [string map {( {}} $line]]}]
     if {$depth <= 0} {
@@ -134,10 +154,22 @@ while {[gets $input line] >= 0} {
     }
     set line $scaled[string range $line $start end]
   }
+  if {$entry} {
+    lappend deferred $line
+    incr entry [expr {[string length [string map {) {}} $line]] - [string length [string map {( {}} $line]]}]
+    if {$entry <= 1} {
+      set entry 0
+    }
+    continue
+  }
   puts $output $line
 }
 close $input
 close $output
+if {$entry || [llength $deferred]} {
+  error "handoff: a conditional delay of the SDF was not closed"
+}
+puts "handoff: $moved conditional delays written after the unconditional ones"
 
 read_sdf $work/derated.sdf
 unset_timing_derate
