@@ -99,6 +99,28 @@ puts "handoff: [dict size $clock_cells] clock network cells"
 # unconditional one between the two conditional ones, so the first conditional arc was read back with
 # the unconditional delay (0.2548 against 0.3137 ns on a select arc of the worst path of run eco-09).
 # The conditional entries of each block are therefore written after its unconditional ones.
+#
+# An SDF IOPATH also carries one delay for each output edge, whichever the input edge. An arc without a
+# condition that is non-unate (an XOR or XNOR input, a multiplexer's select) has its own delay for each
+# input edge, since the input slews differ, and the SDF kept only one of them: on an sg13g2_xnor2_1 arc
+# of the twiddle path of run eco-11 the rising input read 0.2326 ns back against 0.2383 ns derated.
+# Such arcs are therefore annotated from the timer's own delays after the SDF is read.
+set non_unate {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+  set path [expr {[dict exists $clock_cells [string map {\\ {}} [get_full_name [$pin instance]]]] ? "clock" : "data"}]
+  foreach vertex [$pin vertices] {
+    set iter [$vertex in_edge_iterator]
+    while {[$iter has_next]} {
+      set edge [$iter next]
+      if {[$edge role] eq "combinational" && [$edge sense] eq "non_unate" && [$edge cond] eq ""} {
+        foreach arc [$edge timing_arcs] {
+          lappend non_unate [list $edge $arc {*}[$edge arc_delays $arc] $path]
+        }
+      }
+    }
+    $iter finish
+  }
+}
 write_sdf -digits 6 -no_timestamp $work/raw.sdf
 set input [open $work/raw.sdf]
 set output [open $work/derated.sdf w]
@@ -173,6 +195,13 @@ puts "handoff: $moved conditional delays written after the unconditional ones"
 
 read_sdf $work/derated.sdf
 unset_timing_derate
+set scene [sta::cmd_scene]
+foreach item $non_unate {
+  lassign $item edge arc low high path
+  sta::set_arc_delay $edge $arc $scene min [expr {$low * [dict get $factor early cell $path]}]
+  sta::set_arc_delay $edge $arc $scene max [expr {$high * [dict get $factor late cell $path]}]
+}
+puts "handoff: [llength $non_unate] arcs of non-unate cell paths without a condition annotated from the timer"
 
 # The annotated design must time as the derated one did.
 set annotated [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd max]]
