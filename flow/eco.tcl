@@ -284,8 +284,11 @@ foreach net [$block getNets] {
 }
 utl::report [format "ECO: %d new nets given a wire load, the largest %.1f fF" $estimated [expr {1000 * $largest}]]
 
-# Setup keeps 50 ps for the nets that are routed again after the repair.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
+# Setup keeps a margin for the nets that are routed again after the repair: 50 ps unless the round
+# sets ECO_SETUP_MARGIN.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+utl::report "ECO: setup margin $setup_margin ns"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
 foreach net [$block getNets] {
   if {![dict exists $nets_before [$net getName]] && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
     set driver [$net getFirstOutput]

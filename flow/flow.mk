@@ -225,11 +225,16 @@ flow-eco1-extract: flow-eco1
 # first round had reckoned, because that round routes every clock net and the nets of its changed cells
 # after its repair (run eco-11 gives the second round's figures). The nets that the first round's RC
 # step wrote again as trees are routed again.
+# The second round keeps 0.10 ns of setup for the routes that follow its repair, where the first keeps
+# 0.05 ns: in run signoff-15 its routes took up to 64 ps from a path that it had left at +0.057 ns
+# (sign-off read -0.0065 ns), and with 0.10 ns the same first round gave +0.030 ns (run eco-12). The
+# stage's stamp does not follow this setting, so remove it to change it.
+ECO2_SETUP_MARGIN ?= 0.10
 flow-eco: flow-eco1-extract
 	$(call flow_stage,eco2,$(ECO1_RESULTS)/6_final.odb $(ECO1_EXTRACT)/parasitics/slow_1p08V_125C.spef \
 	  $(ECO1_REPORTS)/rc_opens.txt $(ECO_INPUTS),\
 	  $(call ECO_ROUND,$(ECO_VARIANT),$(ECO_RESULTS),$(ECO_REPORTS),$(ECO1_RESULTS)/6_final.odb,$(ECO1_EXTRACT),\
-	  ECO_REROUTE_NETS=$(ECO1_REPORTS)/rc_opens.txt))
+	  ECO_REROUTE_NETS=$(ECO1_REPORTS)/rc_opens.txt ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN)))
 
 # Timing at the slow and fast corners of the placed design, with the committed SDC
 flow-report: flow-place
