@@ -5,48 +5,41 @@ Kiviuq-AMC is delivered to the chip as one hard block, ``kiviuq_amc``, with its 
 Liberty views at the derated slow and fast corners, final netlist, SPEF and SDC. It sits between the
 channelizer and the demodulator's acquisition buffer with its long side running west to east. Samples
 enter on the west edge and leave on the east edge at the same height, and everything else (clocks,
-resets, the register ring and scan) is on the south edge. The die is a rectangle of 1.6:1, sized from the
-synthesized area, and measures 2,412.96 x 1,508.22 um in run ``signoff-07``.
+resets, the register ring and scan) is on the south edge. The die is a rectangle of 1.6:1, sized from
+release 1.0's synthesized area and kept since, and measures 2,412.96 x 1,508.22 um.
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its power grid. The chip may
 route over the block only on TopMetal2, which is also where its supply straps cross the block.
 
-The views are built from the final database of run ``signoff-07``. The sign-off command passes every
-check there, but the block is not signed off in full, because the project's own grade check fails on
-the clock layers (below). Setup is met at +0.054 ns, and the port skew is 0.359 ns against its limit
-of 0.5 ns. The project's own grade check still finds clock wire on the wrong layers in that run (6,015
-um of trunk wire below Metal4 on 41 nets, and 13 of 1,636 leaf nets on Metal4 or above), which stays
-open. That miss lies inside the block's obstructions and changes none of the views. The README lists
-every open miss. Every figure below names the run that gave it.
+The views are built from the final database of release 2.0 in run ``signoff-15``, a ``make signoff`` from
+an empty build folder. Release 2.0 is **not signed off**: the sign-off command passes every check on that
+database but one setup endpoint, which misses by 0.0065 ns at the slow corner, and the next run carries
+the ECO's fix (the README gives the state). Until then the signed-off views are release 1.3's, whose
+figures are in its release note. Hold is met at +0.074 ns at the fast corner, and the ``clk`` port
+registers' clocks lie within 0.261 ns of the mean against the limit of 0.5 ns. Every figure below is from
+``signoff-15`` unless it names another run; a run that repeats the flow with the fix changes the timing
+figures by a few picoseconds, and the release that it makes will give its own.
 
-Release 1.1 is the database of run ``signoff-09``, built by the same floorplan, placement, scan and
-clock tree scripts as ``signoff-07``, with the same outline and placed cell count (88,255); its pin and
-chain figures were not compared one by one. Its views come from that run, and the
-figures on this page, which are from ``signoff-07``, differ there by a few picoseconds: setup +0.051 ns,
-hold +0.014 ns, port skew 0.364 ns, and a mean ``clk`` register arrival of 2.286 ns at the slow corner
-and 1.052 ns at the fast corner (2.270 and 1.036 ns in ``signoff-07``). Its own grade check fails the
-same way (6,190 um of trunk wire below Metal4 on 44 nets, 13 leaf nets). The release note gives the
-figures of its views.
+Release 2.0 is a new base. It carries spare cells for changes in the metal layers alone (section Spare
+cells) and the line search's fold threshold of release 1.3 in its RTL. It keeps release 1.3's outline,
+pins, pin order, macro places and power grid, and its abstract LEF is equal to release 1.3's byte for
+byte. Its placement, clock tree and routing are new, so every timing figure of the views is new,
+and the chip must take all of the views of release 2.0 together. Releases 1.0 to 1.3 were built on the
+old base, without spares; release 1.3 (run ``signoff-12``) is the last of them, and the release notes in
+the run records give their figures. The README lists every open miss.
 
-Release 1.2 is the database of run ``signoff-10``, built by the same scripts with the clock layer and
-spacing passes after the ECO too, with the same outline and placed cell count; its pin and chain
-figures were not compared one by one. It is signed off in full: the command gives SIGNOFF PASS and
-every own check passes, the grade check on the clock layers included. Its figures: setup +0.051 ns,
-hold +0.017 ns, port skew 0.359 ns, and a mean ``clk`` register arrival of 2.279 ns at the slow corner
-and 1.047 ns at the fast corner. The release note gives the figures of its views.
+What changes for the chip against release 1.3
+---------------------------------------------
 
-Release 1.3 is the fold ECO of release 1.2, the database that run ``signoff-11`` built, and it is
-signed off in full in run ``signoff-12``: the command gives SIGNOFF PASS on it with DRC, and every own
-check passes. It changes the line search's fold rule only: a symbol rate whose -3 dB width is exactly
-128 bins is now reported as itself rather than as its alias. In the layout, four cells replace the five
-that fed the fold register, and 24 nets have new wires. Ports, pins, pin order, outline and the clock
-tree are unchanged (sign-off's frozen check), and so are the timing figures above: setup +0.051 ns, hold
-+0.017 ns, port skew 0.359 ns and the same mean arrivals. The chip takes the new GDS, netlists and SPEF.
-The abstract LEF is equal to release 1.2's byte for byte. The Liberty views differ from release 1.2's
-by at most 0.13 ps on an arc in ``func`` and 1.6 ps in ``shift`` at the slow corner, and by 0.75 um² in
-area (run ``signoff-11``); the chip's own sign-off should still read the new views. ``make handoff`` built release 1.3's views from
-the extraction and constraints of ``signoff-12`` and read them back together (31 of 31 items); they are
-equal to those of ``signoff-11`` but for the SPEF files' date line.
+* Unchanged: the outline, every pin with its layer, size and place, the supply stripes and their feed
+  points, the abstract LEF (byte for byte), the port budgets, clocks, resets, scan ports and chain lengths.
+* New: the GDS, both netlists, the SPEF, the SDC and the Liberty views. The netlists hold the 2,618
+  spare cells, named ``spare_*``, with their tie cells; the spare inputs are tied and their outputs
+  unloaded, so they change no function.
+* The clock insertion moves: the mean ``clk`` arrival at the registers is 2.239 ns at the slow corner and
+  1.022 ns at the fast corner, against 2.279 and 1.047 ns in release 1.3 (run ``signoff-12``), and the
+  chip's tree must balance the new views' ``min_clock_tree_path`` and ``max_clock_tree_path`` below.
+* Power at the workload is 85.4 mW against 85.0 mW in release 1.3, with 0.024 mW of leakage.
 
 Pins and edges
 --------------
@@ -92,7 +85,7 @@ Pins and edges
      - 2.0 ns each way in ``shift``
 
 The sample pins are 0.8 x 0.3 um on Metal3, 8.4 um apart, so the west and east buses face each other
-across the block. In run ``signoff-07`` the 26 west pins span y = 611.52 to 821.52 um and the 27 east pins
+across the block. The 26 west pins span y = 611.52 to 821.52 um and the 27 east pins
 y = 607.32 to 825.72 um. The 40 south pins are 0.3 x 0.8 um on Metal2, 4.8 um apart. ``rst_n`` and
 ``clk`` sit at the foot of the clock spine (x = 828.48 and 833.28 um), and the row from ``ring_rst_n``
 (x = 1,596.48 um) to ``scan_out[0]`` (x = 1,774.08 um) lies east of the south macros. The LEF gives every
@@ -108,15 +101,12 @@ Port budgets
 
 The budgets count from the mean arrival of the clock at the block's registers, not from the clock pin,
 so the chip must add the block's clock insertion delay (next section) when it checks them. The block
-keeps the rest of the cycle for itself. In run ``signoff-07`` the mean over the 11,508 ``clk`` registers
-is 2.270 ns after the edge at the ``clk`` pin at the slow corner and 1.036 ns at the fast corner. The
-specification holds every port register's clock to within 0.5 ns of the mean, and all 68 are within it
-at every corner. At the slow corner the latest is ``u_hist.u_amp_update.next_6[8]``, the last flop of
-scan chain 0, at 2.629 ns (0.359 ns after the mean), and the earliest is ``u_phase_stat.part_high_0[6]``,
-the first flop of chain 5, at 1.928 ns (0.342 ns before it). At the fast corner the early side sets the
-figure, with ``part_high_0[6]`` 0.161 ns before the mean. The sample registers lie well inside these
-ends, from 2.336 to 2.491 ns at the slow corner. The port slacks below count each register's own
-arrival.
+keeps the rest of the cycle for itself. The mean over the 11,508 ``clk`` registers is 2.239 ns after
+the edge at the ``clk`` pin at the slow corner and 1.022 ns at the fast corner. The specification holds
+every port register's clock to within 0.5 ns of the mean, and all 68 are within it at every corner. The
+farthest is ``u_ingress.west_q[10]``, the register of ``in_q[10]``, at 2.500 ns at the slow corner (0.261
+ns after the mean) and 0.130 ns after the mean at the fast corner. The 53 sample registers lie from
+2.406 to 2.500 ns at the slow corner. The port slacks below count each register's own arrival.
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +129,8 @@ arrival.
      - Shift at 25 MHz on both clock ports
 
 The hand-off reports (``reports/MODE_CORNER_ports.rpt``) give the slack of every port against these
-budgets with the grade applied. On the database of run ``signoff-07`` with its sign-off extraction the
-worst ports were these.
+budgets with the grade applied. On the final database with its sign-off extraction the worst ports are
+these.
 
 .. list-table::
    :header-rows: 1
@@ -152,28 +142,28 @@ worst ports were these.
      - Hold slack, fast corner
    * - West samples
      - ``func``
-     - 1.587 ns (``in_q[9]``)
-     - 0.217 ns (``in_sync``)
+     - 2.124 ns (``in_i[3]``)
+     - 0.127 ns (``in_valid``)
    * - East samples
      - ``func``
-     - 2.552 ns (``out_frame``)
-     - 0.208 ns (``out_q[10]``)
+     - 2.435 ns (``out_q[4]``)
+     - 0.280 ns (``out_i[0]``)
    * - Ring input
      - ``func``
-     - 20.818 ns (``ring_in_data[2]``)
-     - 0.135 ns (``ring_in_valid``)
+     - 20.329 ns (``ring_in_data[1]``)
+     - 0.153 ns (``ring_in_valid``)
    * - Ring output
      - ``func``
-     - 26.756 ns (``ring_out_data[7]``)
-     - 0.230 ns (``ring_out_data[1]``)
+     - 26.744 ns (``ring_out_data[5]``)
+     - 0.201 ns (``ring_out_valid``)
    * - Scan input
      - ``shift``
-     - 35.324 ns (``scan_in[3]``)
-     - 0.074 ns (``scan_in[2]``)
+     - 35.385 ns (``scan_in[3]``)
+     - 0.161 ns (``scan_in[4]``)
    * - Scan output
      - ``shift``
-     - 36.107 ns (``scan_out[0]``)
-     - 0.094 ns (``scan_out[5]``)
+     - 36.025 ns (``scan_out[0]``)
+     - 0.163 ns (``scan_out[5]``)
 
 The hold margins are small because the budgets allow the chip a minimum delay of zero. A chip path that
 arrives early by more than these margins breaks hold in the block.
@@ -213,8 +203,8 @@ Insertion delay
 
 The chip's clock tree must balance the block's insertion delay, which is the arrival of the rising edge at
 the block's register and SRAM clock pins after the edge at its clock pin. The block's own measurement
-(``scripts/clock_measure.tcl`` on the database of run ``signoff-07``, with that run's sign-off extraction
-and the grade's derates) gave these figures.
+(``scripts/clock_measure.tcl`` on the final database, with the sign-off extraction and the grade's
+derates) gives these figures.
 
 .. list-table::
    :header-rows: 1
@@ -227,35 +217,35 @@ and the grade's derates) gave these figures.
      - Skew
    * - ``clk``
      - slow
-     - 2.060 to 2.845 ns
-     - 2.453 ns
-     - 0.786 ns
+     - 2.057 to 2.894 ns
+     - 2.419 ns
+     - 0.837 ns
    * - ``clk``
      - fast
-     - 0.935 to 1.300 ns
-     - 1.117 ns
-     - 0.364 ns
+     - 0.935 to 1.386 ns
+     - 1.102 ns
+     - 0.450 ns
    * - ``ring_clk``
      - slow
-     - 1.017 to 1.075 ns
-     - 1.048 ns
-     - 0.058 ns
+     - 0.933 to 0.983 ns
+     - 0.961 ns
+     - 0.050 ns
    * - ``ring_clk``
      - fast
-     - 0.436 to 0.486 ns
-     - 0.460 ns
-     - 0.050 ns
+     - 0.390 to 0.434 ns
+     - 0.412 ns
+     - 0.044 ns
 
 The hand-off reports (``reports/MODE_CORNER_clocks.rpt``, same database and extraction, ports driven by
-``sg13g2_buf_4``) give the same late arrivals and add the early ones: 1.753 to 2.419 ns for ``clk`` and
-0.876 to 0.928 ns for ``ring_clk`` at the slow corner, and 0.800 to 1.114 ns and 0.377 to 0.421 ns at the
+``sg13g2_buf_4``) give the same late arrivals and add the early ones: 1.752 to 2.466 ns for ``clk`` and
+0.802 to 0.846 ns for ``ring_clk`` at the slow corner, and 0.801 to 1.188 ns and 0.336 to 0.375 ns at the
 fast corner. The Liberty views carry the insertion as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` of each clock pin, from an ideal rising edge at the pin: 1.701 and 2.785 ns for
-``clk`` and 0.644 and 0.814 ns for ``ring_clk`` at the slow corner, and 0.782 and 1.279 ns and 0.316 and
-0.418 ns at the fast corner (run ``signoff-07``). The chip's tool should take the insertion from the
+``max_clock_tree_path`` of each clock pin, from an ideal rising edge at the pin: 1.700 and 2.834 ns for
+``clk`` and 0.589 and 0.742 ns for ``ring_clk`` at the slow corner, and 0.782 and 1.365 ns and 0.278 and
+0.368 ns at the fast corner. The chip's tool should take the insertion from the
 views, which use the extraction. Note that the insertion falls by more than half from the slow to the
 fast corner. A chip tree balanced at one corner with cells that scale differently can therefore lose hold
-at the other, and the small hold margins of the west samples (0.217 ns) leave little room for that.
+at the other, and the small hold margins of the west samples (0.127 ns) leave little room for that.
 
 Resets
 ------
@@ -292,24 +282,24 @@ The block has one supply domain with the nets ``VDD`` and ``VSS``, at 1.20 V nom
 corner. The SRAM macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to them inside the block. The
 supply pins are the block's TopMetal1 stripes, which run north-south over the whole height of the block
 in ``VDD`` and ``VSS`` pairs, 4.0 um wide, every 75.6 um. Each stripe is a pin over its whole length,
-except the pair at the clock spine (``VSS`` at x = 829.1 um and ``VDD`` at x = 838.2 um in run
-``signoff-07``), which is cut into three segments. The LEF gives the exact shapes.
+except the pair at the clock spine (``VSS`` at x = 829.1 um and ``VDD`` at x = 838.2 um), which is cut
+into three segments. The LEF gives the exact shapes.
 
 We assume that the chip's TopMetal2 straps run east-west across the block, with a ``VDD`` strap and a
 ``VSS`` strap, each about 10 um wide, in every 151.2 um of height (twice the TopMetal1 pitch) or closer,
 the ``VSS`` strap half a pitch above the ``VDD`` one. The chip connects each strap through a TopVia2 array
 to every TopMetal1 pin of the same net that it crosses. These crossings are the block's feed points. On
-the database of run ``signoff-07`` they are 323 points on each net, where its 10 straps cross its
+the final database they are 323 points on each net, where its 10 straps cross its
 stripes, and ``scripts/power_sources.tcl`` writes them into the sign-off configuration.
 
 The static IR-drop limit of 3% on each rail is this level's share and is measured from the TopMetal1 pins
 down to the cell rails and the macro pins. At 1.20 V that is 36 mV. Fed at those points, the block
-dropped 0.606 mV (0.0505%) on ``VDD`` and 0.582 mV (0.0485%) on ``VSS`` at 85.0 mW in run ``signoff-07``.
+drops 0.662 mV (0.0552%) on ``VDD`` and 0.704 mV (0.0587%) on ``VSS`` at 85.4 mW.
 The chip's drop from its pads through its straps to these pins adds to the block's, so the chip's total
-limit must cover both. For example, a chip that holds the total to 3% per rail has 2.9495% on ``VDD``
-and 2.9515% on ``VSS`` left for its own grid while the block stays at this run's drop, and nothing at all
+limit must cover both. For example, a chip that holds the total to 3% per rail has 2.9448% on ``VDD``
+and 2.9413% on ``VSS`` left for its own grid while the block stays at this run's drop, and nothing at all
 if the block uses its whole share. The chip should therefore budget the block's share explicitly. Note
-that the 85.0 mW rests on sign-off's simulation of the testbench without cell delays, which leaves out
+that the 85.4 mW rests on sign-off's simulation of the testbench without cell delays, which leaves out
 glitch power.
 
 TopMetal2 carries no shape of the block. The load check of ``make handoff`` fails on any pin or
@@ -318,9 +308,9 @@ obstruction of the LEF on TopMetal2.
 Scan and test
 -------------
 
-The block has full scan in 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. In the listing of run
-``signoff-07`` every chain holds 1,530 flops, and the chain check reads the same lengths on that run's
-final database. Chain 3 starts with the 732 ``ring_clk`` flops and passes to ``clk`` through the one
+The block has full scan in 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. In the stitch stage's
+listing every chain holds 1,530 flops, and the chain check reads the same lengths on the final
+database; the spare flops are on no chain. Chain 3 starts with the 732 ``ring_clk`` flops and passes to ``clk`` through the one
 lockup latch, ``scan_lockup_3_732``, a ``sg13g2_dllrq_1`` clocked by the ``ring_clk`` tree. The latch adds no shift cycle, so every chain ends on a
 ``clk`` flop. *Kiviuq-AMC scan* describes the order and the checks.
 
@@ -371,7 +361,7 @@ extraction and constraints of the sign-off run in ``build/signoff/kiviuq_amc``. 
 written in a session of its own, with only that corner's libraries loaded, because with several corners
 in one session the fast view gets the slow corner's clock-to-output. The make variables ``HANDOFF``,
 ``HANDOFF_ODB``, ``HANDOFF_GDS`` and ``HANDOFF_SIGNOFF`` point the step at other folders. The sizes below
-are from the views built on the database of run ``signoff-07`` with its sign-off outputs.
+are from the views of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +372,7 @@ are from the views built on the database of run ``signoff-07`` with its sign-off
      - Size
    * - ``kiviuq_amc.gds``
      - Layout, with the SRAMs and cells merged
-     - 118.5 MB
+     - 120.0 MB
    * - ``kiviuq_amc.lef``
      - Abstract: outline, pins, obstructions
      - 23 kB
@@ -394,22 +384,22 @@ are from the views built on the database of run ``signoff-07`` with its sign-off
      - 75 kB each
    * - ``kiviuq_amc.v``
      - Final netlist without supply pins
-     - 11.7 MB
+     - 12.0 MB
    * - ``kiviuq_amc_pg.v``
      - Final netlist with ``VDD`` and ``VSS`` on every cell
-     - 14.4 MB
+     - 14.8 MB
    * - ``kiviuq_amc_slow_1p08V_125C.spef`` and the fast and typical files
      - Sign-off's extraction, one file per corner
-     - 98.8 MB each
+     - 100.6 MB each
    * - ``kiviuq_amc_func_slow.sdc`` and the other three
      - Each mode's constraints at each corner as sign-off applied them
-     - 41 to 78 kB
+     - 39 to 78 kB
    * - ``reports/``
      - Setup at the slow corner, hold at the fast corner, port budgets, transitions and clocks, by mode
      -
 
 The netlists leave out the fill cells, which have no signal pins. The kit's DRC deck found no violation
-on the GDS of run ``signoff-07``, though its density rules were not checked. The ``shift`` views differ
+on the GDS, though its density rules were not checked. The ``shift`` views differ
 from the ``func`` views in the reset ports, which ``func`` bounds as asynchronous inputs and ``shift``
 times on the tester's clock (142 timing groups against 136).
 
@@ -438,10 +428,9 @@ The views were written with ideal inputs, without the ``sg13g2_buf_4`` drivers o
 constraints, because the view generator counts a port's driving cell into every arc from that port.
 Each input's capacitance includes the block's wire to its first cell, so the chip's tool adds the delay
 of the chip's real driver. Outputs carry clock-to-output tables over loads from 1 fF to 300 fF, or to
-600 fF or 1.2 pF where the output's driver is stronger. At 10 fF, for example, ``out_*`` switch 3.042 to
-3.641 ns after the ``clk`` edge at the pin at the slow corner and 1.357 to 1.556 ns at the fast corner
-(run ``signoff-07``). Inputs carry setup and hold constraints against the clock pin, in which the block's
-insertion delay is included. The hold constraint of the west samples is at most 1.368 ns at the slow
+600 fF or 1.2 pF where the output's driver is stronger. At 10 fF, for example, ``out_*`` switch 3.185 to
+3.739 ns after the ``clk`` edge at the pin at the slow corner and 1.409 to 1.615 ns at the fast corner. Inputs carry setup and hold constraints against the clock pin, in which the block's
+insertion delay is included. The hold constraint of the west samples is at most 1.489 ns at the slow
 corner, which is the block's clock insertion showing through.
 
 Using the LEF
@@ -466,8 +455,15 @@ What the views do not model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Paths inside the block. The Liberty views hold only the port arcs, so the block's own margins (setup
-  +0.054 ns at the slow corner and hold +0.023 ns at the fast corner, run ``signoff-07``) stand only in
+  -0.0065 ns at the slow corner, the miss above, and hold +0.074 ns at the fast corner) stand only in
   its reports.
+* Delays that the SDF cannot carry. The grade's derates go into the views through an SDF, which keeps
+  one delay for each output edge of an unconditional arc. The non-unate arcs without a condition (XOR,
+  XNOR and multiplexer select inputs, 107,364 arcs) are therefore annotated from the timer's own delays
+  with the derates, and the conditional arcs are read after the unconditional ones. Before a view is
+  written, ``make handoff`` checks that the annotated design gives the derated worst setup, hold and
+  setup TNS within 2 ps, and a probe found the worst slack from every input and to every output (175 at
+  each corner) equal to the derated timing's (run ``signoff-15``).
 * Slew dependence of the checks. Setup and hold are single values, taken at the ideal input edge, and the
   clock tree path is taken from an ideal edge at the clock pin.
 * The grade on the load dependence of the output tables. The derates are in every delay at the extracted

@@ -517,6 +517,26 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      - 0
      - 1,688,236
      - 91,371
+   * - signoff-15
+     - base_eco
+     - ``make signoff`` from an empty build folder, flow and command as at ``584d7cd`` (two ECO rounds), release 2.0's run; one setup endpoint misses
+     - -0.007
+     - -0.007
+     - 0.074
+     - 0
+     - 0
+     - 1,688,339
+     - 91,378
+   * - eco-12
+     - base_eco
+     - second ECO round at a setup margin of 0.10 ns on signoff-15's first round (``8f7b314``); sign-off's layout and timing checks
+     - 0.030
+     - 0
+     - 0.074
+     - 0
+     - 0
+     - 1,688,394
+     - 91,378
 
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
@@ -569,10 +589,12 @@ so the rows compare flows only roughly. The records:
 - ``eco-09.rst``: wire loads on the ECO's new nets (``eco-09``), and a wider setup margin that the ECO cannot reach (``eco-10``)
 - ``signoff-14.rst``: release 2.0's first ``make signoff`` from an empty build folder that ran to its end, with one ECO round
 - ``eco-11.rst``: a second ECO round, five tries that route only the changed nets and the one that runs the same ECO again
+- ``signoff-15.rst``: release 2.0's ``make signoff`` from an empty build folder with two ECO rounds; one setup endpoint misses by 6.5 ps; the hand-off views' SDF mended
+- ``eco-12.rst``: the second ECO round with a setup margin of 0.10 ns on signoff-15's first round
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its ``kiviuq_amc``
-rows are those of ``signoff-14`` (release 2.0's flow with one ECO round, setup open; release 1.2's rows of
-``signoff-10`` are in the file's history) and its fold ECO rows those of ``signoff-11``'s rerun, which
-``signoff-12`` wrote again unchanged. The release notes (``release-1.0.rst`` to ``release-1.3.rst``) name each release's run.
+rows are those of ``signoff-15`` (release 2.0's flow with two ECO rounds, setup missed by 6.5 ps; release
+1.2's rows of ``signoff-10`` are in the file's history) and its fold ECO rows those of ``signoff-11``'s rerun, which
+``signoff-12`` wrote again unchanged. The release notes (``release-1.0.rst`` to ``release-2.0.rst``) name each release's run.
 
 Pictures (``place-NN.png``) are made by ``make flow-picture`` from each run's placed database.

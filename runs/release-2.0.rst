@@ -1,0 +1,121 @@
+Release 2.0
+===========
+
+Release 2.0 of ``kiviuq_amc`` is a new base. It carries 154 clusters of spare cells, so that a fault found
+after tape-out can be fixed in the metal and via layers alone, and the line search's fold threshold of
+release 1.3 in its RTL, model, tests and bench. It keeps release 1.3's outline, pins, pin order, macro
+places and power grid; its synthesis, placement, clock tree, routing and timing ECO are new.
+
+Release 2.0 is **not signed off**. Its run ``signoff-15`` ran ``make signoff FLOW_CORES=8 CORES=6`` from
+an empty build folder; the flow and the sign-off command ran as at commit ``584d7cd`` and the hand-off
+views with ``ef10ed4``, which changes only their script (the run record gives the detail). Release 1.3
+(commit ``f8adc97``, run ``signoff-12``) stays the signed-off release.
+
+Verdict
+-------
+
+Release 2.0 is **not signed off** (run ``signoff-15``). The sign-off command gives SIGNOFF FAIL on one item:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 423 s
+           fail setup/func/slow_1p08V_125C: -0.006527 ns (at least 0), u_fft.u_twiddle1.cos_angle[1]$_DFF_P_/Q
+                to u_fft.u_twiddle1.sin_digit_n[2][0]$_DFF_P_/D; 1 of 24878 endpoints miss, by 0.006527 ns in all
+   PASS  drc          3 of 3 items passed, 9526 s
+   SIGNOFF FAIL kiviuq_amc (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, record
+
+The other 29 checks pass: DRC with no marker, LVS 11 of 11, hold +0.074 ns, port skew 0.261 ns, 85.37 mW
+with 0.059% static drop, bench 15 of 15, gate-level simulation 22 of 22, coverage, mutants and the fault
+of release 1.2's threshold. Every own check of ``make signoff`` passes on its database: floorplan,
+chains, scan-shift, spares, fourstate, fourstate-walk, grade, grade-routed, trunk-spacing,
+trunk-spacing-routed, power-sources and unit, and the clock measurement run beside it on the same
+database and extraction. The hand-off views of its database
+build and load (31 of 31), and the truncated LEF is rejected. The miss and its fix are in the records of
+``signoff-15`` and ``eco-12``.
+
+What changed since 1.3
+----------------------
+
+- The line search folds from a -3 dB width of 128 bins in the RTL, the model, the unit tests and the
+  bench, which holds the two cases at Rs = 136 bins; the fault that puts release 1.2's threshold back is
+  caught by ``test=rates`` (the command's ``faults`` check).
+- 154 spare clusters (one row of 10 in each of the two macro channels and 134 on a 140 um grid over the
+  open bands), 2,618 cells in all: in each, two NAND2, two NOR2, two inverters, a buffer, a 2:1 mux, an
+  AND-OR, an OR-AND-invert, an XOR, a delay cell and a scan flop with reset, with four tie cells.
+  *Kiviuq-AMC specification*, section Spare cells, derives the plan; *Kiviuq-AMC integration notes*,
+  section Spare cells, says how a metal-only change uses them.
+- The outline, core, pins, macro places and grid are pinned to release 1.3's; the new netlist starts at
+  52.14% against the 52% target (``signoff-13``), and the abstract LEF is equal to release 1.3's byte for
+  byte.
+- The stitch stage and the chain, chain plan and floorplan checks leave the spare flops out by name and
+  count them against the plan: 8 x 1,530 flops. A new own check, ``own-spares``, holds the final database
+  to the plan, and CI checks the plan on the global placement.
+- The timing ECO gives its new nets a wire load before its setup repair and runs in two rounds, the
+  second timed with sign-off's extraction of the first round's result (``eco-09``, ``eco-11``).
+- The hand-off views keep each conditional arc's delay and each input edge's delay of a non-unate arc
+  when the grade's derates go in through the SDF.
+- The placement, tree and routing being new, every timing figure of the views is new: the chip takes
+  release 2.0's GDS, netlists, SPEF, SDC and Liberty views together.
+
+How it was worked on
+--------------------
+
+Each step, with the run that showed it:
+
+
+- The fold threshold in the RTL, with the fault that puts release 1.2's threshold back caught by
+  ``test=rates`` (the command's ``faults`` check, 1 of 1). CI passes on it (rehearsal ``ci-24``, 483 s).
+- The pinned outline. The new netlist starts at 52.14% against the 52% target (``signoff-13``).
+- The spare plan and its stage: 154 clusters (one row of 10 in each macro channel, 134 on a 140 um grid),
+  2,618 cells, four ties in each cluster with at most 8 inputs on any tie. Placed utilization at global
+  route is 65.04% with the spares and 64.13% without (``spares-01``).
+- The reach: the weakest spare (``sg13g2_o21ai_1``) drives 330 um into three loads within 1.0 ns, and the
+  plan holds every register within 280 um of a cluster along a routable path. The largest distance is
+  176.71 um on the stitched placement (``spares-01``).
+- Stitching and the chain, chain plan and floorplan checks leave the spare flops out by name and count
+  them against the plan: 8 x 1,530 flops (``spares-01``, ``signoff-13``). A copy with a functional flop
+  renamed into the spare prefix is rejected.
+- The spare check (``make own-spares``) and its two damaged copies, and CI's check of the plan on the global
+  placement.
+- Every own check of ``make signoff`` passes on the ECO's database of ``spares-01``, run by hand, the spare
+  check and the four-state walk (17 of 17 results on both seeds) among them.
+- Nets whose extraction is cut in two (two spare tie nets in ``spares-01`` and ``signoff-13``) are written
+  again as trees with the same shapes, in the copy that the ECO's extraction reads and on the ECO's
+  database after its last router pass.
+- The timing ECO's new nets get a wire load from their cells' spread before its setup repair, which
+  then sizes a new fanout buffer for its route: setup at sign-off rose from -0.726 ns (``spares-01``) to
+  -0.023 ns (``eco-09``).
+- The ECO runs in two rounds (``make flow-eco1``, ``flow-eco1-extract``, ``flow-eco``). The second round runs the
+  same ECO on the first round's result, timed with sign-off's extraction of it, and repairs what the first
+  round's routes moved. On ``eco-09``'s first round it gave setup +0.013 ns and hold +0.070 ns at sign-off,
+  with every layout and timing check that ran passing (``eco-11``, not a whole run).
+- Both rounds route again the nets of a cell whose pins the setup repair swapped (``eco-11``).
+- ``make signoff`` from an empty build folder ran to its end for the first time (``signoff-14``, commit
+  ``1caba5d``, one ECO round, ``FLOW_CORES=8 CORES=6``) in 5 h 15 min: 1 h 53 min to the GDS, 6 min for the
+  extraction, 43 min for the ECO, 2 h 27 min for the command with the own checks beside it. Its routed database is ``signoff-13``'s
+  and its ECO database ``eco-09``'s byte for byte. DRC ran on release 2.0 for the first time and found no
+  violation (8,682 s). The command passes 29 checks and leaves ``slack`` open (-0.023 ns), and every own
+  check of ``make signoff`` passes; ``make handoff`` stopped in its first timing view, because the view's
+  SDF lost a multiplexer select arc's conditional delay (0.3137 ns derated against 0.2548 ns read back on
+  ``_232600_``, ``eco-09``).
+- The hand-off view writes each SDF block's conditional delays after its unconditional ones (commit
+  ``584d7cd``), and annotates the non-unate arcs without a condition from the timer's own delays (commit
+  ``ef10ed4``), so that the view's timing equals the derated timing (``signoff-15``).
+- The run ``signoff-15``: ``make signoff FLOW_CORES=8 CORES=6`` from an empty build folder, the
+  command's verdict 6 h 15 min after the start: SIGNOFF FAIL on one setup endpoint (-0.0065 ns) alone.
+- The second ECO round keeps 0.10 ns of setup margin (commit ``8f7b314``); on ``signoff-15``'s first
+  round it gave +0.030 ns at sign-off (``eco-12``).
+
+What is open
+------------
+
+- The antenna part of design review S5: a metal-only change mends an antenna fault by a jumper, which
+  waits for the first such change.
+- The sign-off itself: ``signoff-15`` missed setup by 0.0065 ns on one endpoint, and the fix of commit
+  ``8f7b314`` has been run only as the second ECO round with a part of the checks (``eco-12``). The next
+  ``make signoff`` from an empty build folder is release 2.0's run.
+- The items that release 1.3 left open and that release 2.0 does not touch: the line search at
+  roll-offs of 0.25 and below and the rates from 129 to about 144 bins whose width lies at or below 127
+  (F1, F3, F5); the grade check's 5 um reach round a trunk net's pins; the trunk rule's spacing, which
+  rests on the own check; metal density, which the command's DRC does not check; the chain plan check's
+  copy of two procedures of the stitch stage's chain check. The README lists them.

@@ -9,122 +9,63 @@ loaded over the register ring to a format class and a rate class. It is one flat
 IHP SG13G2 at 137 MHz under a long-life grade (7% aging derate, 1.0 ns and 0.4 ns transition limits,
 double-width clock trunks), with seven SRAM macros.
 
-![Final database of release 1.3 (runs signoff-11 and signoff-12), cells coloured by top-level unit, clock trunk in black](runs/signoff-11.png)
+![Release 2.0's final database in run signoff-15 (not signed off), cells coloured by top-level unit, spare clusters in red, clock trunk in black](runs/signoff-15.png)
 
 ## Status
 
-Release 1.3 (commit `f8adc97`, run `signoff-12`) is signed off in full. It is a functional ECO of
-release 1.2, made on release 1.2's routed database: the line search now reports a symbol rate above
-half the sample rate as itself from a -3 dB width of 128 bins, where release 1.2 needed 129 (design
-review F5). Four new cells replace the five that fed the fold register, and 24 nets are routed again
-with every other net held. The sign-off command gives it **SIGNOFF PASS** with 31 checks, DRC and
-`frozen` among them, every own check of `make signoff` passes on its database, and `make handoff`
-builds and loads its views (31 of 31).
+Release 1.3 (commit `f8adc97`, run `signoff-12`) is signed off in full and stays the signed-off release.
+It is the fold ECO of release 1.2 on the old base, without spare cells, and is built from its own commit
+(`git checkout f8adc97; make signoff`).
 
-Main no longer holds the fold ECO's patch, make fragments, scripts or configuration, because release
-2.0 carries the new threshold in its RTL. Release 1.3 is built from its own commit
-(`git checkout f8adc97; make signoff`), which builds release 1.2's database, applies the ECO to it and
-judges both. *Release 1.3* in the run records gives the detail.
+Release 2.0 is **not signed off**. It is a new base: 154 clusters of spare cells (2,618 cells) let a
+later fix be made in the metal and via layers alone, and the line search's fold threshold of release 1.3
+is in the RTL. The outline, pins, macro places and grid are release 1.3's, and the abstract LEF is equal
+to release 1.3's byte for byte; synthesis, placement, the clock tree, routing and the two-round timing
+ECO are new. Its release run, `signoff-15`, ran `make signoff` from an empty build folder at commit
+`584d7cd`, and the sign-off command's verdict came 6 h 15 min after its start: SIGNOFF FAIL on one setup
+endpoint alone, -0.0065 ns at the slow corner. Every other check passes, DRC among them, every own check
+of `make signoff` passes, and the hand-off views of that database build and load (31 of 31). The second
+ECO round now keeps 0.10 ns of setup margin (commit `8f7b314`), which on the same first round gave +0.030
+ns at sign-off (run `eco-12`); the next `make signoff` from an empty build folder is release 2.0's run.
+*Release 2.0* in the run records gives the detail.
 
 ## Targets and results
 
-Every figure is from run `signoff-12` at commit `f8adc97`, the release 1.3 run, on the fold ECO's
-database with its configuration.
+Every figure is from run `signoff-15` at commit `584d7cd`, release 2.0's run, unless the row names
+another. Release 2.0 is not signed off: it misses the first row.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, setup, slow corner, derated | 7.30 ns, WNS >= 0 | met, worst +0.051 ns (spectral estimator's `total` to `moment`) |
-| Hold, every corner, both modes | >= 0 | met, worst +0.017 ns (+0.016803, fast, ingress `out_sync` to a scan data pin in the line search) |
-| Transition and load | 1.0 ns data, 0.4 ns clock, Liberty's loads | met, worst 0.877 ns and 51.0 fF |
-| Clock pin slew at typical | 150 ps | met, worst 38.0 ps |
-| Port skew at port registers, `clk` | 0.5 ns | met, 0.359 ns at slow (0 of 68 port registers over) |
+| Core clock, setup, slow corner, derated | 7.30 ns, WNS >= 0 | **missed**, -0.0065 ns on 1 of 24,878 endpoints (FFT twiddle `cos_angle[1]` to `sin_digit_n[2][0]`), listed in `signoff/pending` |
+| Hold, every corner, both modes | >= 0 | met, worst +0.074 ns (+0.074231, fast, `shift`: `u_core_link.cfg_phase_delay[4]` to a scan data pin in the tree) |
+| Transition, load and fanout | 1.0 ns data, 0.4 ns clock, Liberty's limits | met, 0 pins over; smallest margins on SRAM pins, 0.391 ns against 0.595 ns and 52.4 fF against 64 fF; fanout at most 8 |
+| Clock pin slew at typical | 150 ps | met, worst 39.0 ps |
+| Port skew at port registers, `clk` | 0.5 ns | met, 0.261 ns at slow (0 of 68 port registers over) |
 | Register ring clock | 50 ns | met |
 | Classification from 64 + 64 frames | <= 40,000 cycles | 36,682 (bench `test=workload`) |
 | Frame interval | <= 256 cycles | 256 |
 | Samples per 1,000 cycles | >= 1,000 | 1,000 |
 | West-in to east-out latency | fixed, <= 4 cycles | 3 |
-| Placed standard cells | about 86,700 planned (first estimate 31,000; 64,621 after synthesis in synth-01) | 88,254 and 7 macros (release 1.2: 88,255) |
-| Utilization | 52% at the floorplan | 64.1% routed (cell area 1,651,873 um²) |
-| Die outline | 1.6:1, at most 3,640,000 um² | 2,412.96 x 1,508.22 um (3,639,275 um²) |
-| Clock trunks on Metal4 and Metal5, double width; leaves below | all trunk and leaf nets | rule on all 601 trunk nets; no trunk wire below Metal4 away from its pins (4,748 um within 5 um of them); no leaf net on Metal4 or above (own grade check, final and route step) |
-| Trunk rule spacing, 0.42 um on Metal4 and Metal5 (own) | no gap below it | 0 gaps on 601 trunk nets (final) and 604 (route step) |
-| Full scan, 8 balanced chains | within one flop | 8 x 1,530 flops; chain check, shift simulation and four-state simulation pass |
-| Four-state walk on an unloaded table (own) | all 17 results known on two fill seeds | passes, 17 of 17 known and equal on both seeds (2,157 and 1,900 s of simulation beside the ECO's sign-off run) |
-| Clock measurement (own) | every sink within the grade, SRAM clocks ahead of their read registers | passes (SRAM clocks 0.11 to 0.31 ns ahead of their read registers), and rejects the damaged copy |
+| Placed standard cells | about 86,700 planned (first estimate 31,000; 64,621 after synthesis in synth-01) | 91,473 with the 2,618 spares, and 7 macros |
+| Utilization | 52% at the floorplan | 52.14% at the floorplan (`signoff-13`), 65.2% routed (cell area 1,688,856 um²) |
+| Die outline | 1.6:1, at most 3,640,000 um² | 2,412.96 x 1,508.22 um (3,639,275 um²), release 1.3's |
+| Clock trunks on Metal4 and Metal5, double width; leaves below | all trunk and leaf nets | rule on all 594 trunk nets (595 at the route step); no trunk wire below Metal4 away from its pins (5,019 um within 5 um of them); no leaf net on Metal4 or above (own grade check, final and route step) |
+| Trunk rule spacing, 0.42 um on Metal4 and Metal5 (own) | no gap below it | 0 gaps on 594 trunk nets (final) and 595 (route step) |
+| Full scan, 8 balanced chains | within one flop | 8 x 1,530 flops, spare flops on none; chain check, shift simulation and four-state simulation pass |
+| Spare cells (own spare check) | every planned cluster with its kinds, inputs tied, outputs open, off chains and clocks, every register within 280 um | 154 of 154 clusters, 2,618 cells, at most 8 inputs on a tie, largest distance 176.71 um |
+| Four-state walk on an unloaded table (own) | all 17 results known on two fill seeds | passes, 17 of 17 known and equal on both seeds |
+| Clock measurement (own) | every sink within the grade, SRAM clocks ahead of their read registers | passes (SRAM clocks 0.075 to 0.323 ns ahead of their read registers), and rejects the damaged copy |
 | Hand-off views | build and load together | 31 of 31 items, truncated LEF rejected |
 | Routing, antennas, LVS | clean | clean, LVS 11 of 11 |
-| DRC | no violation | none, 862 rules of the kit's deck (release 1.2's GDS: none in `signoff-12` too; density not checked, as the command notes) |
-| Static IR drop | 3% per rail | 0.051% at 85.0 mW |
-| rtl and equiv checks | every register proved or on random cycles | pass against the patched RTL and its synthesis, 38 of 13,101 registers' next states on random cycles |
-| Bench on RTL and netlist | every run passes | 15 of 15 (11 runs, with the two cases at Rs 136), gate-level 22 of 22 |
+| DRC | no violation | none, the kit's deck, 9,526 s (density not checked, as the command notes) |
+| Static IR drop | 3% per rail | 0.059% (0.704 mV on `VSS`) at 85.4 mW |
+| rtl and equiv checks | every register proved or on random cycles | pass, 38 of 40,105 compare points on random cycles |
+| Bench on RTL and netlist | every run passes | 15 of 15 (11 runs, with the two cases at Rs 136), gate-level simulation passes |
 | Coverage | 90% lines and branches | 99.2% lines, 97.3% branches |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 15 of 20 control; the ECO's fault (release threshold) caught by `test=rates` |
-| ECO's frozen figures (own targets) | ports, pins, pin order, outline, clock tree and placement unchanged; at most 4 cells added, 5 removed, 0 moved or resized, 30 nets routed again | pass: 4 added, 5 removed, 0 moved, 0 resized, 24 nets |
-| Line search above half the sample rate (ECO target) | every `--high` case within one bin, or listed with its width | 32 of 36, the 4 at Rs 136 and α 0.5 listed (widths 125 and 126) |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 15 of 20 control; the fault that puts release 1.2's fold threshold back caught by `test=rates` |
+| Line search above half the sample rate (own unit check) | every `--high` case within one bin, or listed with its width | 32 of 36, the 4 at Rs 136 and α 0.5 listed (widths 125 and 126) |
 
 The run records in `runs/` give each run's reports and pictures.
-
-## Release 2.0 (in progress)
-
-Release 2.0 is a new base for the block, with spare cells in it so that a later fix can be made in the
-metal layers alone. The fold threshold of release 1.3 is now in the RTL, the model and the tests, and
-the two cases at Rs = 136 bins are in the top-level bench. Spare cell clusters are inserted after global
-placement from the spare plan (`make flow-spares`) and locked at legalization. Because the RTL is
-synthesized again, placement, the clock tree, routing and closure are new, while the die (2,412.96 x
-1,508.22 um) and core stay those of release 1.3. `make signoff` now judges one configuration on the
-timing ECO's database, with the own checks beside it, a spare check among them.
-
-Done, with the run that showed it:
-
-- The fold threshold in the RTL, with the fault that puts release 1.2's threshold back caught by
-  `test=rates` (the command's `faults` check, 1 of 1). CI passes on it (rehearsal `ci-24`, 483 s).
-- The pinned outline. The new netlist starts at 52.14% against the 52% target (`signoff-13`).
-- The spare plan and its stage: 154 clusters (one row of 10 in each macro channel, 134 on a 140 um grid),
-  2,618 cells, four ties in each cluster with at most 8 inputs on any tie. Placed utilization at global
-  route is 65.04% with the spares and 64.13% without (`spares-01`).
-- The reach: the weakest spare (`sg13g2_o21ai_1`) drives 330 um into three loads within 1.0 ns, and the
-  plan holds every register within 280 um of a cluster along a routable path. The largest distance is
-  176.71 um on the stitched placement (`spares-01`).
-- Stitching and the chain, chain plan and floorplan checks leave the spare flops out by name and count
-  them against the plan: 8 x 1,530 flops (`spares-01`, `signoff-13`). A copy with a functional flop
-  renamed into the spare prefix is rejected.
-- The spare check (`make own-spares`) and its two damaged copies, and CI's check of the plan on the global
-  placement.
-- Every own check of `make signoff` passes on the ECO's database of `spares-01`, run by hand, the spare
-  check and the four-state walk (17 of 17 results on both seeds) among them.
-- Nets whose extraction is cut in two (two spare tie nets in `spares-01` and `signoff-13`) are written
-  again as trees with the same shapes, in the copy that the ECO's extraction reads and on the ECO's
-  database after its last router pass.
-- The timing ECO's new nets get a wire load from their cells' spread before its setup repair, which
-  then sizes a new fanout buffer for its route: setup at sign-off rose from -0.726 ns (`spares-01`) to
-  -0.023 ns (`eco-09`).
-- The ECO runs in two rounds (`make flow-eco1`, `flow-eco1-extract`, `flow-eco`). The second round runs the
-  same ECO on the first round's result, timed with sign-off's extraction of it, and repairs what the first
-  round's routes moved. On `eco-09`'s first round it gave setup +0.013 ns and hold +0.070 ns at sign-off,
-  with every layout and timing check that ran passing (`eco-11`, not a whole run).
-- Both rounds route again the nets of a cell whose pins the setup repair swapped (`eco-11`).
-- `make signoff` from an empty build folder ran to its end for the first time (`signoff-14`, commit
-  `1caba5d`, one ECO round, `FLOW_CORES=8 CORES=6`) in 5 h 15 min: 1 h 53 min to the GDS, 6 min for the
-  extraction, 43 min for the ECO, 2 h 27 min for the command with the own checks beside it. Its routed database is `signoff-13`'s
-  and its ECO database `eco-09`'s byte for byte. DRC ran on release 2.0 for the first time and found no
-  violation (8,682 s). The command passes 29 checks and leaves `slack` open (-0.023 ns), and every own
-  check of `make signoff` passes; `make handoff` stops in its first timing view (below).
-
-Open:
-
-- Release 2.0 is not signed off: no `make signoff` from an empty build folder has run with the two ECO
-  rounds (commit `d7fb63f` or later); at `FLOW_CORES=8 CORES=6` it should take about 6 h, the 5 h 15 min
-  of `signoff-14` and the second round's extraction and ECO (6 and 45 min in `eco-11`). `signoff-14`, with one round, misses setup by 0.023 ns on three
-  endpoints (`u_spectral.half_first[4]` and `[6]`, `u_tree.decoded_below_mask[9]`), which the second
-  round meets on the same database in `eco-11`. `signoff/pending` holds no row, since the command fails
-  a row under which nothing fails.
-- The hand-off views' check compares the whole design's derated timing with its SDF read back, and an
-  arc of a multiplexer's select input carries conditional delays that the SDF round trip does not keep
-  (0.3137 ns derated against 0.2548 ns from the SDF on `_232600_`, run `eco-09`). While such an arc lies
-  on the worst path, `make handoff` stops, as it did on the database of `eco-09` and `signoff-14`.
-- The integration notes still give release 1.2's and 1.3's figures. `runs/release-2.0.rst` and the
-  hand-off views of release 2.0 wait for its sign-off.
-- The antenna part of design review S5 waits for the first metal-only change.
 
 ## What is closed and what is open
 
@@ -134,11 +75,18 @@ and `shift`, and the flow from synthesis to GDS on the designed floorplan: scan 
 the clock trunk and tree, routing with antenna repair, fill, and a timing ECO in two rounds on the
 routed database, each timed with sign-off's own extraction (`flow/`). `make handoff` builds the views for chip
 integration (GDS, abstract LEF, Liberty per mode and corner, netlists, SPEF and SDC) and reads them back
-together. *Kiviuq-AMC integration notes* give their use. The release notes in the run records say what
+together; the Liberty views carry the grade's derates through an SDF, with the conditional and the
+non-unate arcs annotated so that the views time every port path as sign-off does (run `signoff-15`). *Kiviuq-AMC integration notes* give their use. The release notes in the run records say what
 each release closed.
 
 Open:
 
+- Release 2.0's sign-off. Its run `signoff-15` at commit `584d7cd` missed setup by 0.0065 ns on one
+  endpoint. The second ECO round now keeps 0.10 ns of setup margin (commit `8f7b314`), which on
+  `signoff-15`'s own first round gave +0.030 ns at sign-off (run `eco-12`, the second round and a part
+  of the checks, not a whole run). The next `make signoff` from an empty build folder is release 2.0's
+  run; `signoff/pending` holds no row, since the command fails a row under which nothing fails.
+- The antenna part of design review S5 (a jumper in a metal-only change) waits for the first such change.
 - The line search at roll-offs of 0.25 and below (design review F1, F3), and rates from 129 to about 144
   bins whose -3 dB width lies at or below 127 (F5: 793 of the 4,896 cases of `fold-01`, among them
   `qpsk_r136_a50`, a listed rate miss). No fold threshold separates them from rates below 128.
@@ -152,17 +100,16 @@ Open:
 - The command's DRC does not check metal density, as its report notes (runs `signoff-10` and `signoff-12`).
 - The chain plan check of CI repeats the `check` and `clock_root` procedures of the stitch stage's
   chain check.
-- Release 2.0's sign-off will be a `make signoff` from an empty build folder with the two ECO rounds. It
-  has not been run yet.
-
 ## Earlier releases
 
+- Release 1.3: commit `f8adc97`, run `signoff-12`, signed off in full; the fold ECO of release 1.2 on the
+  old base, without spares.
 - Release 1.2: commit `93d2eb8`, run `signoff-10`, signed off in full.
 - Release 1.1: commit `970cd09`, run `signoff-09`, SIGNOFF PASS with the own grade check failing on the
   clock layers.
 - Release 1.0: commit `9c85982`, run `signoff-06`, SIGNOFF OPEN on one setup path and the port skew.
 
-*Release 1.0* to *Release 1.3* in the run records give each release's verdict, changes and open items.
+*Release 1.0* to *Release 2.0* in the run records give each release's verdict, changes and open items.
 
 ## Tools
 
