@@ -19,6 +19,13 @@ if {[info exists ::env(KIVIUQ_ROOT)]} {
 
 source /opt/signoff/sdc.tcl
 
+# Asynchronous clear and preset arcs
+# A reset takes effect through the flops' clear pins, and some of those flops drive ports (out_valid,
+# out_frame, ring_out_valid, ring_out_data) or clock-gate enables. OpenSTA times a path through a clear
+# or preset pin to the flop's output only with this variable set, so it is set wherever these
+# constraints are read: the flow, sign-off and the checks time those paths like any other.
+set ::sta_preset_clear_arcs_enabled 1
+
 # Clocks
 if {$mode eq "func"} {
   create_clock -name clk -period 7.30 [get_ports clk]

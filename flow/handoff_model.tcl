@@ -21,8 +21,11 @@ set stream [open $work/model.sdc w]
 puts $stream [join [lsearch -all -inline -not -glob $constraints {set_driving_cell *}] \n]
 close $stream
 
-# Sign-off writes its constraints with capacitance in fF.
+# Sign-off writes its constraints with capacitance in fF. The effective constraints do not carry the
+# variable that times the flops' clear and preset arcs (the constraints' section Asynchronous clear and
+# preset arcs), so it is set here as there.
 set_cmd_units -capacitance fF
+set ::sta_preset_clear_arcs_enabled 1
 read_sdc $work/model.sdc
 if {[llength [get_ports -quiet clk]] != 1 || [llength [all_clocks]] != 2} {
   error "handoff: the constraints of $mode did not define clk and ring_clk"

@@ -25,6 +25,9 @@ module amc_line_search
 
   localparam logic [7:0] HALF_LAST = 8'(FFT_POINTS / 2 - 1);
 
+  // Spectrum addresses wrap at the FFT length: the side bins of bins 0 and 1 are bins -2 and -1
+  localparam logic [7:0] ADDR_MASK = 8'(FFT_POINTS - 1);
+
   // The width reads up to 22 bins below Rs, yet 127 at Rs = 126, so the fold moves down one bin only
   localparam logic [31:0] FOLD_WIDTH = 32'(FFT_POINTS / 2 - 1);
 
@@ -70,9 +73,9 @@ module amc_line_search
       rd_addr <= 8'd0;
     end else if (read_begin) begin
       rd_en <= 1'b1;
-      rd_addr <= guard - 8'd2;
+      rd_addr <= (guard - 8'd2) & ADDR_MASK;
     end else if (rd_en) begin
-      rd_addr <= rd_addr + 8'd1;
+      rd_addr <= (rd_addr + 8'd1) & ADDR_MASK;
       if (rd_addr == read_last) begin
         rd_en <= 1'b0;
       end

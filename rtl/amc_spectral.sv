@@ -1,9 +1,11 @@
 // Spectral estimator: band figures from the averaged power spectrum.
-// A first pass over the 256 bins, in signed-frequency order from -128 up, sums the power, finds the peak
+// A first pass over the FFT_POINTS bins, in signed-frequency order from -FFT_POINTS/2 up, sums the power, finds the peak
 // and builds the first moment from a running sum of the cumulative power. A second pass finds the 0.5% and
 // 99.5% points of the cumulative power and the outermost bins at half the peak. One sequential divider
 // serves the edge threshold, the band centre and the roll-off ratio.
-module amc_spectral (
+module amc_spectral
+  import amc_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -18,6 +20,10 @@ module amc_spectral (
   output logic [31:0] width_3db,
   output logic [31:0] rolloff
 );
+
+  // Last read index, and the address of bin -FFT_POINTS/2
+  localparam logic [7:0] LAST_INDEX = 8'(FFT_POINTS - 1);
+  localparam logic [7:0] LOW_BIN_ADDR = 8'(FFT_POINTS / 2);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -57,14 +63,14 @@ module amc_spectral (
       read_index <= 8'd0;
     end else if (rd_en) begin
       read_index <= read_index + 8'd1;
-      if (read_index == 8'd255) begin
+      if (read_index == LAST_INDEX) begin
         rd_en <= 1'b0;
       end
     end
   end
 
-  // Bin -128 is natural address 128
-  assign rd_addr = read_index ^ 8'h80;
+  // Bin -FFT_POINTS/2 is natural address FFT_POINTS/2
+  assign rd_addr = read_index ^ LOW_BIN_ADDR;
 
   // Read latency and bin index
   // The read word is registered here before any arithmetic, because it arrives from the wrapper's own
@@ -115,7 +121,7 @@ module amc_spectral (
   end
 
   logic pass_end;
-  assign pass_end = high_valid && (high_index == 8'd255);
+  assign pass_end = high_valid && (high_index == LAST_INDEX);
 
   // Divider
   logic        div_start;
@@ -171,9 +177,9 @@ module amc_spectral (
   logic       half_found;
 
   logic [48:0] moment_base;
-  assign moment_base = {2'd0, total, 7'd0};
+  assign moment_base = {9'd0, total} << (FFT_BITS - 1);
 
-  // Operands of |128 P - Q|, larger first once the sign is known
+  // Operands of |(FFT_POINTS/2) P - Q|, larger first once the sign is known
   logic [48:0] minuend;
   logic [48:0] subtrahend;
   assign minuend = moment_negative ? moment : moment_base;
@@ -325,7 +331,7 @@ module amc_spectral (
         end
       end
 
-      // Sign and magnitude of the moment 128 P - Q, then the rounding numerator 2|M| + P
+      // Sign and magnitude of the moment (FFT_POINTS/2) P - Q, then the rounding numerator 2|M| + P
       // The magnitude is taken as one of two differences rather than by a slow 49-bit negation.
       EDGE: begin
         case (prep_step)
