@@ -85,7 +85,8 @@ when the reset takes effect, appears on the east side. Section Resets gives the 
 
 The analysis frame grid counts valid samples, ``FFT_POINTS`` (256) to a frame. While no classification is
 collecting, a sample with ``in_valid`` and ``in_sync`` both high restarts the grid and becomes the first
-sample of a frame. During a collection the grid runs free, so that every analysis frame is whole. An
+sample of a frame. After a core reset the first sample taken is index 0 of a frame. During a collection
+the grid runs free, so that every analysis frame is whole. An
 ``in_sync`` that then falls off the grid sets the ``SYNC_OFF_GRID`` flag of the classification and is
 otherwise ignored. ``out_frame`` marks the sample that the grid counted as the first of a frame, 3 cycles
 after it arrived.
@@ -198,7 +199,8 @@ WO (a write acts on the field, which reads 0).
      - ``CORE_IN_RESET``
      - RO
      - 0
-     - The core reset is asserted now, as seen through a synchronizer into the ring domain
+     - The core reset is asserted now, as seen through a synchronizer into the ring domain. It can read 1 one
+       ring cycle before ``BUSY`` falls and ``ABORTED`` is set
    * -
      -
      - 4
@@ -449,7 +451,7 @@ The feature vector, in the order in which the tree addresses it:
    * - 5
      - ``RATE_BIN``
      - Symbol rate in bins: the envelope bin k of the line, or ``FFT_POINTS`` - k when ``WIDTH_3DB`` is above
-       ``FFT_POINTS``/2
+       ``FFT_POINTS``/2 - 1
    * - 6
      - ``LINE_STRENGTH``
      - Line over the mean of its two side bins, two bins away on either side, 8 fraction bits
@@ -504,6 +506,8 @@ The tree table holds 64 nodes of 64 bits. The walk starts at node 0 and reads on
    * - 3 to 0
      - Format class
 
+Other bits are ignored.
+
 A walk that visits more than 64 nodes, meets a feature index above 13, or starts while ``TABLE_LOADED`` is
 0 ends with format and rate class 0xF and sets the tree error bit.
 
@@ -519,6 +523,8 @@ from the registers when it is accepted, so writing them again while it is busy d
 
 The core serves a window command only while it is idle, one at a time. A window write and a tree walk can
 therefore never meet on the table, and a window read never meets the histogram clear or an accumulation.
+At the rated clocks a command ends within 6 ring cycles of the cycle that accepts it. At 128 points words
+128 to 255 of the spectra hold no data, and their value is free.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +542,8 @@ therefore never meet on the table, and a window read never meets the histogram c
      - Busy, then done with error
      - Untouched
    * - Issued while a classification is running or finishing (``BUSY`` set, also for a start that waits for
-       a window command) or while the core is in reset
+       a window command) or while the core is in reset, unless another command is busy, when the next row
+       applies
      - Done and error at once
      - Untouched
    * - Issued while another command is busy
@@ -567,7 +574,7 @@ instead, which runs a classification or a window command while software keeps ac
        ``TABLE_LOADED`` still takes bit 1 of the write
    * - ``START`` while the core finishes a classification that a ring reset discarded
      - Refused, ``START_REFUSED`` set. The core is seen idle again at most 4 ring cycles after
-       ``DISCARDED`` is set
+       ``DISCARDED`` is set. A window command is accepted once ``DISCARDED`` is set
    * - ``START`` while a window command is busy
      - Accepted, with ``BUSY`` set at once. The classification begins once the window command has ended, and
        a window command issued in between is refused
@@ -605,7 +612,9 @@ edges of it. A domain enters reset on the second rising edge of its own clock af
 leaves it on the second rising edge after the pin rises, so its clock must run while the pin is low. Both
 pins must be held low for at least 8 ring clock cycles (400 ns, which is at least 54 core cycles), so that
 every synchronizer and both halves of every handshake see the reset. Every output changes only on a rising
-edge of its own clock, also when a reset takes effect.
+edge of its own clock, also when a reset takes effect. Either clock may run below its rated frequency. Each
+reset must then last at least 8 ring cycles and 54 core cycles, and bounds given in cycles of the other
+clock hold at the rated frequencies.
 
 A core reset alone aborts any classification, drops every sample in flight and holds ``out_valid`` low. The
 ring keeps forwarding packets and answers for the core: ``CORE_IN_RESET`` is set while the reset lasts, a

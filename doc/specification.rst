@@ -106,8 +106,8 @@ A classification runs in this order:
    B, the -3 dB width and the roll-off. The line search then reads the envelope spectrum on its own
    axis, centred on DC, over one half from ``LINE_GUARD`` to B, because the symbol-rate line sits at
    Rs = B/(1+α), between B/2 and B. It takes the bin that stands out most above the mean of the two bins
-   two away on either side. When the -3 dB width is above ``FFT_POINTS``/2, it reports ``FFT_POINTS``
-   minus that bin. At the same time the ring fitter works on the amplitude histogram and the phase
+   two away on either side. When the -3 dB width is above ``FFT_POINTS``/2 - 1, it reports
+   ``FFT_POINTS`` minus that bin. At the same time the ring fitter works on the amplitude histogram and the phase
    statistics unit on the phase histogram.
 #. When all four are done, the tree unit walks the table over the feature vector. The results, the
    flags and the cycle count are copied into the ring domain in one transfer, which sets ``DONE``.

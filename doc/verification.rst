@@ -277,7 +277,8 @@ Sign-off runs the bench once for each entry of ``bench.plusargs`` in ``design.js
      - R6, R12
    * - ``test=regs``
      - Every register of the map against the bench's own table of the interface: its reset value at power-up
-       and again after a ring reset at the end, result registers included. Every register is written with
+       and again after a ring reset at the end, result registers and ``WIN_DATA_HI`` and ``WIN_DATA_LO``
+       (0 after either) included. Every register is written with
        all ones and all zeros, a writable one also with a walking one over the word and a walking zero over
        its writable bits, a read-only one with alternating bits, and read back after each write (writable
        bits hold, others keep their value, command bits read 0). Then every writable register is written
@@ -1316,8 +1317,6 @@ The following are not checked by the top-level bench, or only in part:
   are at least 8 ring cycles apart and a command ends in fewer.
 * ``FLAGS`` bit 1 (spectrum saturated) cannot be set with 16-bit FFT words (see the accumulator's unit
   page), so the full-scale tone shows the envelope flag only.
-* The reset values of ``WIN_DATA_HI`` and ``WIN_DATA_LO`` are not checked, because they are crossing data
-  registers without reset.
 * The cases are generated for 256 points. The bench fails at once if ``FFT_POINTS`` is 128.
 * Impulses through the delay lines (R2) and a noise-only ring fit (R17) are left to the unit benches. The
   four-state walk on an unloaded table (R16) is the ``+classify`` run of the four-state simulation, one of

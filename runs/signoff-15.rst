@@ -1,5 +1,5 @@
-signoff-15: release 2.0 from an empty build folder, signed off
-===============================================================
+signoff-15: release 2.0 from an empty build folder, one setup endpoint missed
+==============================================================================
 
 ``make signoff FLOW_CORES=8 CORES=6`` ran in a clean clone with an empty build folder and an empty
 ``HOME``. It started at commit ``3cc4ae2``. 25 minutes in, during the detailed placement, the clone was

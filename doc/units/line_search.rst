@@ -70,7 +70,7 @@ up to last + 2 in order (n + 4 words) and slides a five-word window along them.
      - E(k) = 2 S(k) - T(k), twice the height of bin k over that mean
    * - ``rate_bin``
      - The candidate k with the largest positive excess, the lowest bin on ties, or ``FFT_POINTS`` - k
-       when ``width_3db`` is above ``FFT_POINTS``/2. 0 when no bin has a positive excess as a candidate
+       when ``width_3db`` is above ``FFT_POINTS``/2 - 1. 0 when no bin has a positive excess as a candidate
    * - ``line_strength``
      - floor(512 S / T) for the winning bin, the line over the mean of its side bins with 8 fraction
        bits. It is 65,535 when that quotient does not fit 16 bits (S >= 128 T, which includes T = 0),

@@ -46,7 +46,7 @@ With the total T = Σ h[b] and m = 2, 4, 8:
 
 cos_q(a) = round(2\ :sup:`14` cos(2πa/128)) comes from a quarter-wave table of 33 entries (half up) and is at
 most 16,384 in magnitude. So \|C_m\| ≤ 2\ :sup:`14` T, c_m and s_m are at most 65,536, and all samples in one
-bin give harm_m = 65,536 within the rounding of the table (65,535 to 65,537). The sums are 40 bits, enough
+bin give harm_m = 65,536 within the rounding of the table (65,533 to 65,537). The sums are 40 bits, enough
 for any 16-bit counts, and the total is 24 bits.
 
 Sequence

@@ -168,7 +168,7 @@ Resets
 While one side sees the other in reset it holds its half of every handshake at idle and raises no request or
 acknowledge, so neither side ever waits for the other. The minimum reset of 8 ring cycles covers two
 synchronizer stages on each side and the handshake's return to idle with margin. The ring side takes at most
-3 ring cycles to see a core reset and the core at most 3 core cycles to see a ring reset, counted from the
+3 ring cycles to see a core reset or its end and the core at most 3 core cycles to see a ring reset, counted from the
 edge on which that reset takes effect.
 
 Both domains' resets take effect just after a clock edge, on the second edge after the pin falls. A request

@@ -36,7 +36,7 @@ another. Release 2.0 is not signed off: it misses the first row.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, setup, slow corner, derated | 7.30 ns, WNS >= 0 | **missed**, -0.0065 ns on 1 of 24,878 endpoints (FFT twiddle `cos_angle[1]` to `sin_digit_n[2][0]`), listed in `signoff/pending` |
+| Core clock, setup, slow corner, derated | 7.30 ns, WNS >= 0 | **missed**, -0.0065 ns on 1 of 24,878 endpoints (FFT twiddle `cos_angle[1]` to `sin_digit_n[2][0]`), listed here and under Open; `signoff/pending` holds no row |
 | Hold, every corner, both modes | >= 0 | met, worst +0.074 ns (+0.074231, fast, `shift`: `u_core_link.cfg_phase_delay[4]` to a scan data pin in the tree) |
 | Transition, load and fanout | 1.0 ns data, 0.4 ns clock, Liberty's limits | met, 0 pins over; smallest margins on SRAM pins, 0.391 ns against 0.595 ns and 52.4 fF against 64 fF; fanout at most 8 |
 | Clock pin slew at typical | 150 ps | met, worst 39.0 ps |
