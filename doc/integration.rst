@@ -451,6 +451,13 @@ the first line (``set_units -time ns -capacitance fF``) states. OpenSTA and Open
 loads become 10 pF. The SPEF files are sign-off's extraction of the final database with the kit's rules,
 and they annotate every driven net of the netlist.
 
+A reset takes ``out_valid``, ``out_frame``, ``ring_out_valid`` and ``ring_out_data`` low through their
+flops' asynchronous clear, on the clock edge where the synchronized reset asserts, and the port budgets
+above hold on those paths too. OpenSTA times a path through a clear or preset pin only with
+``sta_preset_clear_arcs_enabled`` set to 1, which the block's own constraints set but the written SDC
+files cannot carry. Set it before timing the block's netlist flat. The Liberty views already include
+these paths in their clock-to-output arcs.
+
 What the views do not model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

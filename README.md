@@ -103,7 +103,8 @@ Open:
 ## Earlier releases
 
 - Release 1.3: commit `f8adc97`, run `signoff-12`, signed off in full; the fold ECO of release 1.2 on the
-  old base, without spares.
+  old base, without spares. Its ECO scripts, patch and configuration are kept in `eco/release-1.3/` and
+  run at that commit.
 - Release 1.2: commit `93d2eb8`, run `signoff-10`, signed off in full.
 - Release 1.1: commit `970cd09`, run `signoff-09`, SIGNOFF PASS with the own grade check failing on the
   clock layers.
