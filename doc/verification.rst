@@ -38,7 +38,7 @@ with read data in bytes 3 to 6 only where this block answers. Shorter runs are c
 realistic host load for the power run.
 
 The sample source plays a case's stimulus, optionally with random gaps in ``in_valid``, and raises
-``in_sync`` on every 256th sample. A checker compares the east outputs with the west inputs three cycles
+``in_sync`` on every ``FFT_POINTS``-th sample. A checker compares the east outputs with the west inputs three cycles
 earlier in every cycle. Data must always follow ``in_valid``. ``out_valid`` must be high for exactly the
 samples that the core takes, which are those sampled while the bench's copy of the core reset is
 released, and not overtaken on their way through by the edge on which the next core reset takes effect.
@@ -71,10 +71,11 @@ move a result register at one parity only (mutant 4 under Mutants is one).
 Model and cases
 ---------------
 
-``model/amc_model.py`` composes the unit models into the datapath. Its ``classify`` takes the 32,768
-samples of one collection, the configuration and the tree table, and returns every result register except
-``CYCLES``, the four memories and the feature vector. Frames alternate power and envelope, power first,
-each using its own 256 samples, and the histograms take every sample. ``model/signals.py`` makes the
+``model/amc_model.py`` composes the unit models into the datapath. Its ``classify`` takes the samples of
+one collection (32,768 at 256 points, 16,384 at 128, set by its ``points`` argument), the configuration
+and the tree table, and returns every result register except ``CYCLES``, the four memories and the
+feature vector. Frames alternate power and envelope, power first, each using its own ``FFT_POINTS``
+samples, and the histograms take every sample. ``model/signals.py`` makes the
 stimuli: QPSK, 8PSK, BPSK and 16APSK (4+12, ring ratio 2.85) with root-raised-cosine shaping, generated
 circularly so that the 16,384-sample period has no seam, plus tones and constants, all seeded and
 quantized to 12 bits.
@@ -119,6 +120,9 @@ Each case has a stimulus file (``NAME.stim.hex``, I and Q in 24 bits) and an exp
    * - 2112
      - 0xCA5E0E0F, which marks a whole file
 
+In the cases for 128 points each spectrum fills the first 128 of its 256 words, and the other 128 are 0
+and never compared.
+
 The stimulus and tree files end with the same mark. The tree files (``NAME.tree.hex``) hold the node
 count, then 64 nodes. The main tree decides the format
 from the phase harmonics and then the rate class from ``RATE_BIN``:
@@ -140,8 +144,8 @@ from the phase harmonics and then the rate class from ``RATE_BIN``:
 
 The rate class is 0 below bin 8, then 1, 2, 3 and 4 from bins 8, 28, 44 and 60. The tree uses 39 of the 64
 nodes. ``RING_RATIO_1`` was left out, because with four rings fitted to pulse-shaped signals it differs by
-less than 5% between 8PSK and 16APSK. The other tables are a two-node loop and a node with feature
-index 15.
+less than 5% between 8PSK and 16APSK. The other tables are a two-node loop, a node with feature
+index 15, and a single leaf (format 0, rate class 0) for the runs at 128 points.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -204,6 +208,16 @@ index 15.
    * - ``qpsk_r32_loop``, ``_badindex``, ``_unloaded``
      - ``qpsk_r32`` with the loop table, the bad index table, and ``TABLE_LOADED`` clear
      - class 0xFF, tree error
+   * - ``p128_tone``
+     - At 128 points, a tone of amplitude 900 on bin 5 with Gaussian noise of standard deviation 20 on I
+       and Q, reset configuration
+     - model only
+   * - ``p128_qpsk_r16``
+     - At 128 points, the stream of ``qpsk_r32``, which is QPSK at 16 bins of 128
+     - bin 16
+   * - ``p128_constant``, ``_g1``
+     - At 128 points, I = 700 and Q = -300 in every sample, ``ENV_SHIFT`` 24, ``LINE_GUARD`` 0 and 1
+     - bin 0 with ``LINE_STRENGTH`` 65,535, bin 1
 
 Every result register must equal the model exactly. On top of that, the format and rate classes must equal
 the signal's true classes and ``RATE_BIN`` must lie within one bin of the symbol rate, so a model and RTL
@@ -325,6 +339,119 @@ Sign-off runs the bench once for each entry of ``bench.plusargs`` in ``design.js
 
 Every run begins with both resets at the minimum length, and in gate-level simulation from a random
 start. The 2-port wrapper's same-address assertion is live in every run.
+
+Runs at 128 points
+~~~~~~~~~~~~~~~~~~
+
+The RTL also accepts ``FFT_POINTS`` = 128, and two runs check the spectral estimator and the line search
+there, with the one-leaf table. ``tests/unit/run_points128.sh``, one of the scripts of ``make unit``,
+copies the package into its build folder (``build/points128/unit``, or ``points128`` under
+``UNIT_BUILD``) with ``FFT_POINTS`` set to 128, builds the bench with it and the other RTL files of
+``design.json``, and plays both runs with ``+verilator+seed+1``. It fails on any error, a build failure,
+or a missing tool or kit file. The build took 43 s at ``-j 2`` and each run under a second. Every other
+run refuses a build at 128 points at once, and these two refuse one at 256.
+
+At 128 points the accumulator writes words 0 to 127 of each spectrum, and the kit's SRAM model in
+Verilator starts from zeros, which can hide a read of the words above. The script therefore defines
+``RANDOM_SPECTRA``, and the bench then fills all 256 words of both spectrum macros with random values at
+power-up, drawn from the seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``test=spectral_128``
+     - ``p128_tone`` with every result register against the model and 8 words of each memory (words 3,
+       35, 67 and 99 of each spectrum), then ``p128_qpsk_r16`` with ``RATE_BIN`` within one bin of 16
+   * - ``test=line_128``
+     - ``p128_constant``, whose envelope spectrum holds the DC term and the window's side bins, so the
+       search from bin 0 must report bin 0 with ``LINE_STRENGTH`` 65,535, then ``p128_constant_g1``,
+       which must report bin 1. The side bins of bins 0 and 1 are bins -2 and -1, at addresses 126 and 127
+
+The model and the RTL gave these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 9 9 9 9 10 18
+
+   * - Case
+     - ``TOTAL_POWER``
+     - Centre
+     - B
+     - -3 dB
+     - Roll-off
+     - Rate bin
+     - ``LINE_STRENGTH``
+   * - ``p128_tone``
+     - 0x00012901
+     - 5
+     - 3
+     - 1
+     - 512
+     - 0
+     - 0
+   * - ``p128_qpsk_r16``
+     - 0x0000C20E
+     - 0
+     - 21
+     - 15
+     - 102
+     - 16
+     - 852
+   * - ``p128_constant``
+     - 0x0000D43C
+     - 0
+     - 3
+     - 1
+     - 512
+     - 0
+     - 65,535
+   * - ``p128_constant_g1``
+     - 0x0000D43C
+     - 0
+     - 3
+     - 1
+     - 512
+     - 1
+     - 512
+
+We showed both runs failing on copies of the project in ``/tmp`` with one of two faults in the RTL: a
+spectral estimator that reads 256 words whatever ``FFT_POINTS`` is (last index 255, address index XOR
+0x80, moment base 128 P), and a line search that takes its read address modulo 256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Copy
+     - ``test=spectral_128``
+     - ``test=line_128``
+   * - Spectral estimator reading 256 words
+     - FAIL, 14 errors. ``p128_tone`` gives ``TOTAL_POWER`` 0x3C8450D3, centre -65, B 128, -3 dB width
+       127, and ``p128_qpsk_r16`` ``RATE_BIN`` 112
+     - FAIL, 15 errors. B is 128 in both cases, and the fold reports bins 128 and 127
+   * - Line search modulo 256
+     - PASS
+     - FAIL, 5 errors. ``RATE_BIN`` 0 and ``LINE_STRENGTH`` 0 at both guards (no line)
+   * - Both
+     - FAIL, 14 errors
+     - FAIL, 15 errors
+   * - Unchanged RTL
+     - PASS
+     - PASS
+
+.. code-block:: text
+
+   ERROR 375903.7 ns [spectral_128] p128_qpsk_r16: RATE_BIN 112, the symbol rate is 16 bins
+   ERROR 160103.7 ns [line_128] FEATURE6: expected 0x0000ffff, got 0x00000000
+   ERROR 160103.7 ns [line_128] LINE_GUARD 0: RATE_BIN 0 LINE_STRENGTH 0, the DC term is a line of strength 65535
+
+Without ``RANDOM_SPECTRA`` both runs still fail on their fault, but each on one case only.
+``p128_tone`` then passes on the first copy, where ``p128_qpsk_r16`` reads B 128 and ``RATE_BIN`` 112,
+and ``p128_constant`` passes on the second, where ``p128_constant_g1`` reads ``LINE_STRENGTH`` 65,535
+instead of 512.
 
 Results
 -------
@@ -1093,8 +1220,9 @@ placement and judges the stitched chains there. The thread counts add up to the 
      - What runs
    * - Unit
      - 2
-     - ``make unit``: the unit benches, each built by Verilator at ``-j 2`` and run in one thread, then
-       the line search's rate checks (``line_rate_check.py`` and ``line_rate_check.py --high``)
+     - ``make unit``: the unit benches and the top-level testbench at 128 points, each built by
+       Verilator at ``-j 2`` and run in one thread, then the line search's rate checks
+       (``line_rate_check.py`` and ``line_rate_check.py --high``)
    * - Function
      - 5
      - ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 5`` for each
@@ -1125,7 +1253,9 @@ Where each check runs
      - ``make signoff``
    * - Constraints (``flow/ci_checks.tcl``)
      - In ``func`` and ``shift``, every warning while the SDC is read (a name that matches nothing) and
-       every warning of ``check_setup`` (unconstrained endpoints, missing clocks, loops)
+       every warning of ``check_setup`` (unconstrained endpoints, missing clocks, loops). In ``func``, a
+       timed path through the clear pin of the flop behind each port that a reset clears (``out_valid``,
+       ``out_frame``, ``ring_out_valid``, ``ring_out_data``)
      - The command's ``sdc``, ``constrained`` and ``exceptions`` checks in every mode and corner
    * - Macros
      - Seven, fixed, inside the core, on the manufacturing grid and clear of each other
@@ -1178,12 +1308,15 @@ Failing cases
 
 The constraint, floorplan and chain plan checks each have a rejection case that runs in every CI, and
 all three failed as they must in ``ci-20``. A copy of the SDC without the output delays of ``out_frame``
-(``ci-constraints-rejects``) gives::
+and without ``sta_preset_clear_arcs_enabled`` (``ci-constraints-rejects``) gives, on the global placement
+of run ``signoff-16``::
 
-   Warning: There is 1 unconstrained endpoint.
-     out_frame
-   ci_checks: mode func, 1 failures
+   ci_checks: mode func, 12 failures
      setup: Warning: There is 1 unconstrained endpoint. out_frame
+     reset: no timed path to out_valid through u_ingress.out_valid$_DFF_PN0_/RESET_B
+     reset: no timed path to out_frame through u_ingress.out_frame$_DFF_PN0_/RESET_B
+     reset: no timed path to ring_out_valid through u_ring_node.ring_out_valid$_DFF_PN0_/RESET_B
+     ...
 
 A copy of the global placement with the power spectrum macro flipped and ``in_valid`` moved to the south
 edge (``check-floorplan-rejects``) gives::
@@ -1317,7 +1450,11 @@ The following are not checked by the top-level bench, or only in part:
   are at least 8 ring cycles apart and a command ends in fewer.
 * ``FLAGS`` bit 1 (spectrum saturated) cannot be set with 16-bit FFT words (see the accumulator's unit
   page), so the full-scale tone shows the envelope flag only.
-* The cases are generated for 256 points. The bench fails at once if ``FFT_POINTS`` is 128.
+* At 128 points only ``test=spectral_128`` and ``test=line_128`` run, on four cases with the one-leaf
+  table. The other runs' cases are generated for 256 points, so the tree walk, the classification time,
+  the stream and the resets are judged at 256 points alone. The random spectrum words exist only in the
+  Verilator build of ``tests/unit/run_points128.sh``, since the bench reaches the macro model's array by
+  name. Sign-off's bench check and the gate-level runs start the macros as the kit's model does.
 * Impulses through the delay lines (R2) and a noise-only ring fit (R17) are left to the unit benches. The
   four-state walk on an unloaded table (R16) is the ``+classify`` run of the four-state simulation, one of
   the own checks of ``make signoff``. It passes on the routed netlist of run ``signoff-03`` and, with the

@@ -46,6 +46,41 @@ foreach warning $warnings {
   lappend failures "setup: $line [lrange $items 0 4]"
 }
 
+# Reset paths to the ports
+# The east and ring outputs that a reset clears fall through their flop's clear pin, and each must
+# carry a timed path through that pin, which OpenSTA gives only with its clear and preset arcs enabled.
+if {[info exists ::env(MODE)] && $::env(MODE) eq "func"} {
+  proc port_clear {port} {
+    set net [get_nets -quiet [get_full_name $port]]
+    for {set level 0} {$level < 8} {incr level} {
+      set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+      set clear [get_pins -quiet -of_objects $cell -filter "lib_pin_name == RESET_B"]
+      if {[llength $clear]} {
+        return $clear
+      }
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $inputs] != 1} {
+        return {}
+      }
+      set net [get_nets -of_objects $inputs]
+    }
+    return {}
+  }
+  foreach port [get_ports {out_valid out_frame ring_out_valid ring_out_data*}] {
+    set name [get_full_name $port]
+    set clears [port_clear $port]
+    if {[llength $clears] != 1} {
+      lappend failures "reset: no flop with a clear pin drives $name through buffers"
+      continue
+    }
+    if {![llength [find_timing_paths -through $clears -to $port -path_delay max]]} {
+      lappend failures "reset: no timed path to $name through [get_full_name $clears]"
+    } else {
+      puts "ci_checks: $name has a timed path through [get_full_name $clears]"
+    }
+  }
+}
+
 # Macros
 # Each one stays where the plan puts it, inside the core, on the manufacturing grid and clear of
 # every other macro.

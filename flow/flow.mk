@@ -243,7 +243,8 @@ flow-report: flow-place
 
 # CI checks on the global placement
 # ci-constraints-MODE runs the constraint, macro and supply checks in one mode. Their rejection reads a
-# copy of the SDC in which out_frame has no output delay, and must report it as an unconstrained endpoint.
+# copy of the SDC in which out_frame has no output delay and the clear arcs are not timed, and must report
+# out_frame as an unconstrained endpoint and out_valid without a timed path through its flop's clear.
 CI_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 CI_WORK := $(FLOW_WORK)/ci
 
@@ -253,14 +254,17 @@ ci-constraints-%: flow-spares
 
 ci-constraints-rejects: flow-spares
 	mkdir -p $(CI_WORK)/bad
-	sed 's/^\(set_output_delay .*\)\[get_ports out_\*\]$$/\1[get_ports {out_valid out_i* out_q* out_sync}]/' \
+	sed -e 's/^\(set_output_delay .*\)\[get_ports out_\*\]$$/\1[get_ports {out_valid out_i* out_q* out_sync}]/' \
+	  -e '/^set ::sta_preset_clear_arcs_enabled 1$$/d' \
 	  $(FLOW_ROOT)/constraints/kiviuq_amc.sdc > $(CI_WORK)/bad/kiviuq_amc.sdc
 	test $$(grep -c 'out_valid out_i\* out_q\* out_sync' $(CI_WORK)/bad/kiviuq_amc.sdc) -eq 2
+	! grep -q sta_preset_clear_arcs_enabled $(CI_WORK)/bad/kiviuq_amc.sdc
 	if MODE=func KIVIUQ_ROOT=$(FLOW_ROOT) FLOW_ODB=$(CI_ODB) CI_SDC=$(CI_WORK)/bad/kiviuq_amc.sdc \
 	    $(OPENROAD) $(FLOW_ROOT)/flow/ci_checks.tcl > $(CI_WORK)/bad/ci_checks.log 2>&1; then \
 	  echo "ci-constraints-rejects: the damaged SDC passed"; exit 1; \
 	fi
 	grep -F "setup: Warning: There is 1 unconstrained endpoint. out_frame" $(CI_WORK)/bad/ci_checks.log
+	grep -E "reset: no timed path to out_valid through " $(CI_WORK)/bad/ci_checks.log
 
 # The stitcher's chain plan on the global placement, from its listing; the stitched copy is not used.
 # The plan check must reject a plan with one flop moved between chains, and a database with a chained
