@@ -38,8 +38,8 @@ with read data in bytes 3 to 6 only where this block answers. Shorter runs are c
 realistic host load for the power run.
 
 The sample source plays a case's stimulus, optionally with random gaps in ``in_valid``, and raises
-``in_sync`` on every ``FFT_POINTS``-th sample. A checker compares the east outputs with the west inputs three cycles
-earlier in every cycle. Data must always follow ``in_valid``. ``out_valid`` must be high for exactly the
+``in_sync`` on every ``FFT_POINTS``-th sample. A checker compares the east outputs with the west inputs
+three cycles earlier in every cycle. Data must always follow ``in_valid``. ``out_valid`` must be high for exactly the
 samples that the core takes, which are those sampled while the bench's copy of the core reset is
 released, and not overtaken on their way through by the edge on which the next core reset takes effect.
 For example, with a sample in every cycle, the sample on the second edge after the release must not appear
@@ -348,8 +348,8 @@ there, with the one-leaf table. ``tests/unit/run_points128.sh``, one of the scri
 copies the package into its build folder (``build/points128/unit``, or ``points128`` under
 ``UNIT_BUILD``) with ``FFT_POINTS`` set to 128, builds the bench with it and the other RTL files of
 ``design.json``, and plays both runs with ``+verilator+seed+1``. It fails on any error, a build failure,
-or a missing tool or kit file. The build took 43 s at ``-j 2`` and each run under a second. Every other
-run refuses a build at 128 points at once, and these two refuse one at 256.
+or a missing tool or kit file. Every other run refuses a build at 128 points at once, and these two
+refuse one at 256.
 
 At 128 points the accumulator writes words 0 to 127 of each spectrum, and the kit's SRAM model in
 Verilator starts from zeros, which can hide a read of the words above. The script therefore defines
@@ -363,8 +363,9 @@ power-up, drawn from the seed.
    * - Run
      - What it checks
    * - ``test=spectral_128``
-     - ``p128_tone`` with every result register against the model and 8 words of each memory (words 3,
-       35, 67 and 99 of each spectrum), then ``p128_qpsk_r16`` with ``RATE_BIN`` within one bin of 16
+     - ``p128_tone`` with every result register against the model, words 3, 35, 67 and 99 of each
+       spectrum and 8 words of each histogram, then ``p128_qpsk_r16`` with ``RATE_BIN`` within one bin
+       of 16
    * - ``test=line_128``
      - ``p128_constant``, whose envelope spectrum holds the DC term and the window's side bins, so the
        search from bin 0 must report bin 0 with ``LINE_STRENGTH`` 65,535, then ``p128_constant_g1``,
@@ -417,9 +418,9 @@ The model and the RTL gave these results:
      - 1
      - 512
 
-We showed both runs failing on copies of the project in ``/tmp`` with one of two faults in the RTL: a
-spectral estimator that reads 256 words whatever ``FFT_POINTS`` is (last index 255, address index XOR
-0x80, moment base 128 P), and a line search that takes its read address modulo 256.
+Both runs fail on scratch copies of the project, each with one or both of two faults in its RTL: a spectral estimator that reads 256 words whatever ``FFT_POINTS`` is (last index 255, address
+index XOR 0x80, moment base 128 P), and a line search that takes its read address modulo 256. Every
+copy ran the script above.
 
 .. list-table::
    :header-rows: 1
@@ -429,16 +430,16 @@ spectral estimator that reads 256 words whatever ``FFT_POINTS`` is (last index 2
      - ``test=spectral_128``
      - ``test=line_128``
    * - Spectral estimator reading 256 words
-     - FAIL, 14 errors. ``p128_tone`` gives ``TOTAL_POWER`` 0x3C8450D3, centre -65, B 128, -3 dB width
-       127, and ``p128_qpsk_r16`` ``RATE_BIN`` 112
-     - FAIL, 15 errors. B is 128 in both cases, and the fold reports bins 128 and 127
+     - FAIL, 16 errors. ``p128_tone`` gives ``TOTAL_POWER`` 0x3C8450D3, centre -65, B 128 and -3 dB
+       width 127, and ``p128_qpsk_r16`` gives ``RATE_BIN`` 112
+     - FAIL, 16 errors. B is 128 in both cases, and the fold reports bins 128 and 127
    * - Line search modulo 256
      - PASS
-     - FAIL, 5 errors. ``RATE_BIN`` 0 and ``LINE_STRENGTH`` 0 at both guards (no line)
-   * - Both
-     - FAIL, 14 errors
-     - FAIL, 15 errors
-   * - Unchanged RTL
+     - FAIL, 7 errors. ``RATE_BIN`` 0 and ``LINE_STRENGTH`` 0 at both guards (no line)
+   * - Both faults
+     - FAIL, 16 errors
+     - FAIL, 17 errors
+   * - Neither
      - PASS
      - PASS
 
@@ -448,10 +449,10 @@ spectral estimator that reads 256 words whatever ``FFT_POINTS`` is (last index 2
    ERROR 160103.7 ns [line_128] FEATURE6: expected 0x0000ffff, got 0x00000000
    ERROR 160103.7 ns [line_128] LINE_GUARD 0: RATE_BIN 0 LINE_STRENGTH 0, the DC term is a line of strength 65535
 
-Without ``RANDOM_SPECTRA`` both runs still fail on their fault, but each on one case only.
-``p128_tone`` then passes on the first copy, where ``p128_qpsk_r16`` reads B 128 and ``RATE_BIN`` 112,
-and ``p128_constant`` passes on the second, where ``p128_constant_g1`` reads ``LINE_STRENGTH`` 65,535
-instead of 512.
+Without ``RANDOM_SPECTRA`` each run still fails on its own fault, but on one case only. On the first
+copy ``p128_tone`` then passes, while ``p128_qpsk_r16`` gives B 128, -3 dB width 128 and ``RATE_BIN``
+112 (7 errors). On the second ``p128_constant`` passes, while ``p128_constant_g1`` gives
+``LINE_STRENGTH`` 65,535 instead of 512 (2 errors).
 
 Results
 -------

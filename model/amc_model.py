@@ -41,19 +41,22 @@ def _cordic_bins(i, q, amp_scale, phase_step, phase_delay):
     return amp_bins, cordic_unit.delayed_difference(phase_bins, phase_delay)
 
 
-def classify(i, q, config=None, table=None, loaded=True):
-    """Classify one collection: i and q hold its 32,768 samples in order, power frame first.
+def classify(i, q, config=None, table=None, loaded=True, points=POINTS):
+    """Classify one collection: i and q hold its 2 x 64 frames of `points` samples in order (32,768
+    samples at 256 points), power frame first.
 
     config holds env_shift, amp_scale, phase_step, fit_config, line_guard and phase_delay as register
     values; table is the list of 64 tree nodes. Returns the result registers in RESULT_NAMES order, the
-    four memories (power, envelope, amplitude, phase, 256 words each) and the named features.
+    four memories (power and envelope of `points` words, amplitude and phase of 256) and the named
+    features.
     """
     config = dict(DEFAULT_CONFIG, **(config or {}))
     table = table if table is not None else [0] * 64
     i = [int(value) for value in i]
     q = [int(value) for value in q]
-    if len(i) != COLLECTION or len(q) != COLLECTION:
-        raise ValueError(f"a collection holds {COLLECTION} samples")
+    collection = 2 * FRAMES_PER_KIND * points
+    if len(i) != collection or len(q) != collection:
+        raise ValueError(f"a collection holds {collection} samples")
 
     env_shift = config["env_shift"] & 0x3F
     amp_scale = config["amp_scale"] & 0xFFF
@@ -68,20 +71,20 @@ def classify(i, q, config=None, table=None, loaded=True):
     env_saturated = False
     for frame in range(2 * FRAMES_PER_KIND):
         kind = frame % 2
-        first = frame * POINTS
-        re, im, saturated = window_frame(i[first:first + POINTS], q[first:first + POINTS], kind, env_shift)
+        first = frame * points
+        re, im, saturated = window_frame(i[first:first + points], q[first:first + points], kind, env_shift)
         env_saturated |= any(saturated)
         bins_re, bins_im = fft_frame(re, im)
         frames.append((kind, bins_re, bins_im))
-    power, envelope, spec_saturated = accumulate(frames)
+    power, envelope, spec_saturated = accumulate(frames, points)
 
     # Histograms over every sample of the collection
     amp_bins, phase_bins = _cordic_bins(i, q, amp_scale, phase_step, phase_delay)
     amp_hist, phase_hist = histograms(amp_bins, phase_bins)
 
     # Post-processing
-    band = spectral(power)
-    line = line_search(envelope, band["bandwidth"], line_guard, band["width_3db"])
+    band = spectral(power, points)
+    line = line_search(envelope, band["bandwidth"], line_guard, band["width_3db"], points)
     fit = ring_fit(amp_hist, iterations, rings)
     harmonics = phase_stat(phase_hist)
 

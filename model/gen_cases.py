@@ -78,7 +78,11 @@ def bad_index_tree():
     return [internal(HARM_4, 1 << 14, 2, 1), internal(15, 0, 2, 2), leaf(QPSK, 0)]
 
 
-TREES = {"tree": main_tree, "loop": loop_tree, "badindex": bad_index_tree}
+def leaf_tree():
+    return [leaf(0, 0)]
+
+
+TREES = {"tree": main_tree, "loop": loop_tree, "badindex": bad_index_tree, "leaf": leaf_tree}
 
 
 def rate_class(rate_bin):
@@ -92,7 +96,8 @@ def ramp(offset_bins):
 # name: signal, configuration, tree, TABLE_LOADED, true format, nominal rate. Cases that end in a
 # name from SHARED reuse that case's stimulus file.
 SHARED = {"qpsk_r32_loop": "qpsk_r32", "qpsk_r32_badindex": "qpsk_r32", "qpsk_r32_unloaded": "qpsk_r32",
-          "8psk_o3_ramp": "8psk_o3", "8psk_drift_delay": "8psk_drift"}
+          "8psk_o3_ramp": "8psk_o3", "8psk_drift_delay": "8psk_drift", "p128_qpsk_r16": "qpsk_r32",
+          "p128_constant_g1": "p128_constant"}
 
 # Cases whose symbol-rate line the line search is known to miss (the line search unit page gives the
 # reason). The testbench then requires RATE_BIN to miss the rate, so the list stays true. The -3 dB
@@ -120,7 +125,16 @@ CASES = {
     "qpsk_r32_loop": (("qpsk", 32, 0.35, 0), {}, "loop", True, None, 32),
     "qpsk_r32_badindex": (("qpsk", 32, 0.35, 0), {}, "badindex", True, None, 32),
     "qpsk_r32_unloaded": (("qpsk", 32, 0.35, 0), {}, "tree", False, None, 32),
+    "p128_tone": (("tone_noise", 900, 5, 20.0, 128), {}, "leaf", True, None, None),
+    "p128_qpsk_r16": (("qpsk", 32, 0.35, 0), {}, "leaf", True, None, 16),
+    "p128_constant": (("constant", 700, -300), {"env_shift": 24, "line_guard": 0}, "leaf", True, None, None),
+    "p128_constant_g1": (("constant", 700, -300), {"env_shift": 24, "line_guard": 1}, "leaf", True, None, None),
 }
+
+# Cases for the RTL built at 128 points. A collection is then the whole 16,384-sample period, so each
+# sample is counted once. Signal rates are given in bins of 256 points, so qpsk_r32's stream is QPSK at
+# 16 bins of 128. The spectra are 128 words, and the expected file fills its last 128 words with 0.
+CASE_POINTS = {"p128_tone": 128, "p128_qpsk_r16": 128, "p128_constant": 128, "p128_constant_g1": 128}
 
 
 def stimulus(signal):
@@ -129,13 +143,16 @@ def stimulus(signal):
         return signals.constant(signal[1], signal[2], length=PERIOD)
     if kind == "tone":
         return signals.tone(signal[1], dbfs=signal[2], length=PERIOD)
+    if kind == "tone_noise":
+        amplitude, bin_index, sigma, points = signal[1:5]
+        return signals.tone_in_noise(amplitude, bin_index, sigma, points=points, length=PERIOD)
     rate, rolloff, offset = signal[1:4]
     dbfs = signal[4] if len(signal) > 4 else -9.0
     return signals.modulated(kind, rate, rolloff, offset, dbfs=dbfs, snr_db=25, length=PERIOD, seed=rate)
 
 
-def collection(i, q, first_frame):
-    index = (np.arange(amc_model.COLLECTION) + first_frame * POINTS) % len(i)
+def collection(i, q, first_frame, points=POINTS):
+    index = (np.arange(2 * amc_model.FRAMES_PER_KIND * points) + first_frame * points) % len(i)
     return i[index], q[index]
 
 
@@ -163,6 +180,7 @@ def generate(out_dir, only=None):
         if only and name not in only:
             continue
         i, q = stimulus(signal)
+        points = CASE_POINTS.get(name, POINTS)
         table, _ = table_of(tree)
         full = dict(amc_model.DEFAULT_CONFIG, **config)
 
@@ -179,10 +197,11 @@ def generate(out_dir, only=None):
         results = []
         memories = []
         for parity in (0, 1):
-            case_i, case_q = collection(i, q, parity)
-            answer = amc_model.classify(case_i, case_q, config, table, loaded)
+            case_i, case_q = collection(i, q, parity, points)
+            answer = amc_model.classify(case_i, case_q, config, table, loaded, points)
             results.append(answer["results"])
-            memories.append([word for memory in answer["memories"] for word in memory])
+            padded = [memory + [0] * (256 - len(memory)) for memory in answer["memories"]]
+            memories.append([word for memory in padded for word in memory])
 
         words = header + results[0] + results[1] + [0] * (64 - 16 - 2 * len(results[0])) + memories[0] + memories[1] + [END_MARK]
         write_words(os.path.join(out_dir, f"{name}.expect.hex"), words, 8)

@@ -96,6 +96,16 @@ def tone(bin_index, dbfs=0.0, phase=0.0, length=8192):
     return quantize(amplitude * np.exp(1j * (2 * np.pi * bin_index * n / POINTS + phase)))
 
 
+def tone_in_noise(amplitude, bin_index, sigma, points=POINTS, length=8192, seed=1):
+    """Complex exponential of a given peak on a bin of a `points`-point frame, with Gaussian noise of
+    standard deviation sigma on I and on Q."""
+    rng = np.random.default_rng(seed)
+    n = np.arange(length)
+    signal = amplitude * np.exp(2j * np.pi * bin_index * n / points)
+    signal = signal + sigma * (rng.standard_normal(length) + 1j * rng.standard_normal(length))
+    return quantize(signal)
+
+
 def constant(i, q, length=8192):
     return np.full(length, i, dtype=np.int64), np.full(length, q, dtype=np.int64)
 

@@ -4,22 +4,22 @@ POINTS = 256
 MASK32 = (1 << 32) - 1
 
 
-def signed_order(words):
-    """Words of a natural-order spectrum, from bin -128 up to bin 127."""
-    half = POINTS // 2
-    return [words[(index + half) % POINTS] for index in range(POINTS)]
+def signed_order(words, points=POINTS):
+    """Words of a natural-order spectrum, from bin -points/2 up to bin points/2 - 1."""
+    half = points // 2
+    return [words[(index + half) % points] for index in range(points)]
 
 
-def spectral(power):
-    """Returns the five result words of amc_spectral for a 256-word power spectrum."""
-    bins = [int(word) & MASK32 for word in signed_order(power)]
+def spectral(power, points=POINTS):
+    """Returns the five result words of amc_spectral for a power spectrum of `points` words."""
+    bins = [int(word) & MASK32 for word in signed_order(power, points)]
     total = sum(bins)
     peak = max(bins)
     if total == 0:
         return dict(total_power=0, centre=0, bandwidth=0, width_3db=0, rolloff=0)
 
     # Band centre, power-weighted mean of the signed bin, rounded half away from zero
-    half = POINTS // 2
+    half = points // 2
     moment = sum((index - half) * word for index, word in enumerate(bins))
     magnitude = (2 * abs(moment) + total) // (2 * total)
     centre = -magnitude if moment < 0 else magnitude

@@ -634,6 +634,8 @@ module kiviuq_amc_tb;
       "qpsk_r32_loop", "qpsk_r32_badindex", "qpsk_r32_unloaded": return "qpsk_r32";
       "8psk_o3_ramp": return "8psk_o3";
       "8psk_drift_delay": return "8psk_drift";
+      "p128_qpsk_r16": return "qpsk_r32";
+      "p128_constant_g1": return "p128_constant";
       default: return name;
     endcase
   endfunction
@@ -823,12 +825,15 @@ module kiviuq_amc_tb;
              results[16], parity);
   endtask
 
+  // The spectra hold FFT_POINTS words, so at 128 points their upper half is never written.
   task automatic check_memories(int parity, int count, bit only_nonzero = 0);
     logic [63:0] want;
     for (int memory = 0; memory < memory_count; memory++) begin
       int checked;
+      int words;
       checked = 0;
-      for (int address = 0; address < 256; address++) begin
+      words = (memory < 2) ? FFT_POINTS : 256;
+      for (int address = 0; address < words; address++) begin
         want = {32'd0, expected[EXPECT_MEMORY + parity * MEMORY_WORDS + memory * 256 + address]};
         if ((only_nonzero && want != 0) || address % (256 / count) == 3) begin
           window_expect(3'(memory + 1), address, want, $sformatf("memory %0d word %0d", memory + 1, address));
@@ -1408,6 +1413,39 @@ module kiviuq_amc_tb;
       fail($sformatf("%s: CLASS 0x%04h FLAGS 0x%0h", what, results[0], results[16]));
   endtask
 
+  // Runs on the RTL built at 128 points
+  task automatic show_band(string name);
+    $display("case %s: TOTAL_POWER 0x%08h CENTRE %0d BANDWIDTH %0d WIDTH_3DB %0d ROLLOFF %0d", name, results[1],
+             $signed(results[2]), results[3], results[4], results[5]);
+    $display("case %s: RATE_BIN %0d LINE_STRENGTH %0d", name, results[6], results[7]);
+  endtask
+
+  // Spectral estimator over the 128 words: a tone on bin 5 in noise, then a QPSK line at bin 16
+  task automatic run_spectral_128();
+    int parity;
+    write_tree("leaf", 0);
+    classify("p128_tone", parity);
+    show_band("p128_tone");
+    check_memories(parity, 8);
+    classify("p128_qpsk_r16", parity);
+    show_band("p128_qpsk_r16");
+  endtask
+
+  // Line search from bins 0 and 1, whose side bins -2 and -1 sit at addresses 126 and 127. A constant
+  // input leaves the envelope spectrum with its DC term and the window's side bins alone.
+  task automatic run_line_128();
+    int parity;
+    write_tree("leaf", 0);
+    classify("p128_constant", parity);
+    show_band("p128_constant");
+    if (results[6] !== 32'd0 || results[7] !== 32'hFFFF)
+      fail($sformatf("LINE_GUARD 0: RATE_BIN %0d LINE_STRENGTH %0d, the DC term is a line of strength 65535",
+                     results[6], results[7]));
+    classify("p128_constant_g1", parity);
+    show_band("p128_constant_g1");
+    if (results[6] !== 32'd1) fail($sformatf("LINE_GUARD 1: RATE_BIN %0d, bin 1 is the line", results[6]));
+  endtask
+
   // Ring resets: mid-packet, leaving reset mid-packet, in each cycle of the start and window-write
   // transfers, mid-classification
   int cut_bytes[4] = '{3, 4, 5, 6};
@@ -1808,9 +1846,23 @@ module kiviuq_amc_tb;
       "reset_ring": run_reset_ring();
       "reset_core": run_reset_core();
       "results_copy": run_results_copy();
+      "spectral_128": run_spectral_128();
+      "line_128": run_line_128();
       default: fail({"unknown test ", name});
     endcase
   endtask
+
+`ifdef RANDOM_SPECTRA
+  // Both spectrum macros power up with random words, where the kit's model in a two-state simulator
+  // starts from zeros. At 128 points the accumulator never writes words 128 to 255, and a unit that reads
+  // them then gives a wrong result. The model's array is reached by name, so this is for the RTL build alone.
+  initial begin
+    for (int address = 0; address < 256; address++) begin
+      dut.u_accum.u_spec_power.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = $urandom;
+      dut.u_accum.u_spec_env.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = $urandom;
+    end
+  end
+`endif
 
   // Watchdog, in simulated time
   real watchdog_ns = 8.0e6;
@@ -1829,7 +1881,9 @@ module kiviuq_amc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
     void'($value$plusargs("max_errors=%d", max_errors));
-    if (FFT_POINTS != 256) fail("the cases are generated for 256-point frames");
+    if (test_name == "spectral_128" || test_name == "line_128") begin
+      if (FFT_POINTS != 128) fail("this run needs the RTL built at 128 points");
+    end else if (FFT_POINTS != 256) fail("the cases are generated for 256-point frames");
     power_up();
     run_test(test_name);
     core_wait(20);

@@ -52,10 +52,12 @@ Ports
 Arithmetic
 ----------
 
-The search covers bins first = ``guard`` to last = min(B, 127), where 127 is ``FFT_POINTS``/2 - 1, so
-n = last - first + 1 bins. S(k) is the envelope word at natural address k, with addresses taken modulo
-256, and T(k) = S(k - 2) + S(k + 2) is the sum of its two side bins. The unit reads addresses first - 2
-up to last + 2 in order (n + 4 words) and slides a five-word window along them.
+The search covers bins first = ``guard`` to last = min(B, ``FFT_POINTS``/2 - 1), which is 127 at 256
+points and 63 at 128, so n = last - first + 1 bins. S(k) is the envelope word at natural address k, with
+addresses taken modulo ``FFT_POINTS``, and T(k) = S(k - 2) + S(k + 2) is the sum of its two side bins.
+The side bins of bins 0 and 1 are therefore bins -2 and -1, at addresses ``FFT_POINTS`` - 2 and
+``FFT_POINTS`` - 1 (126 and 127 at 128 points). The unit reads addresses first - 2 up to last + 2 in
+order (n + 4 words) and slides a five-word window along them.
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +84,10 @@ the range is empty, nothing is read, and both results are 0. A zero or flat spec
 
 The fold covers symbol rates above half the sample rate. The -3 dB width of a raised-cosine band is
 close to Rs, and when Rs is above ``FFT_POINTS``/2 the envelope line at Rs shows at its alias
-``FFT_POINTS`` - Rs in the half that we search. QPSK at Rs = 160 bins and α = 0.35, for example, has a
--3 dB width of 154 and its line at bin 96, and the unit reports 160. The folded word reaches 254 for a
-guard of 2, and ``FFT_POINTS`` itself for a line on bin 0 with a guard of 0.
+``FFT_POINTS`` - Rs in the half that we search. QPSK at Rs = 160 bins and α = 0.35 at 256 points, for
+example, has a -3 dB width of 154 and its line at bin 96, and the unit reports 160. The folded word
+reaches ``FFT_POINTS`` - 2 for a guard of 2, and ``FFT_POINTS`` itself for a line on bin 0 with a guard
+of 0.
 
 T needs 33 bits and 3 T 35 bits, and E fits 33 bits for every candidate. The saturation test is
 floor(S / 128) >= T. Otherwise the divider (see Spectral estimator, Divider) takes 512 S as its dividend
@@ -102,12 +105,13 @@ reaches 1.5 times its side bins, while bin 32 does, so ``rate_bin`` is 32 with a
 Cycles
 ------
 
-Here n is the number of candidate bins, min(B, 127) - guard + 1. A run takes n + 49 cycles when the
-strength needs the division, n + 16 when it saturates and n + 15 when there is no line, so 177 at most
-(n = 128, guard 0). An empty range takes 2 cycles. The three counts are read from the unit testbench run
-by ``tests/unit/run_post.sh``, whose longest run is 175 cycles (n = 126 with a division), and the
-maximum follows from them. With the spectral estimator's 627 cycles, the two units take at most 804
-cycles.
+Here n is the number of candidate bins, min(B, ``FFT_POINTS``/2 - 1) - guard + 1. A run takes n + 49
+cycles when the strength needs the division, n + 16 when it saturates and n + 15 when there is no line,
+so 177 at most at 256 points (n = 128, guard 0) and 113 at 128 points (n = 64). An empty range takes 2
+cycles. The three counts are read from the unit testbench run by ``tests/unit/run_post.sh``, whose
+longest run is 175 cycles (n = 126 with a division), and the maximum follows from them. With the
+spectral estimator, the two units take at most
+804 cycles at 256 points and 484 at 128.
 
 The window test is pipelined over six stages, and every sum and comparison in it is split at bit 16 or
 17 with the carry or borrow registered between stages:
@@ -154,6 +158,10 @@ spectrum, and random words, bandwidths and widths. The fold is tested at a -3 dB
 256 and 2\ :sup:`32` - 1, and on a line at bin 0 that folds to 256. On a copy of the RTL at release
 1.2's threshold (fold above 128), the bench fails on the case at 128. It also resets the core during the
 scan.
+
+The unit testbench runs at 256 points. At 128 points the top-level run ``test=line_128`` searches from
+bins 0 and 1 of a constant input, whose side bins -2 and -1 come from the top of the 128 words (see
+*Kiviuq-AMC verification*, section Runs at 128 points).
 
 ``tests/unit/line_rate_check.py`` runs the model on the same measured chain over every kind, rate and
 roll-off (96 cases, with the offset and SNR stepped along the grid) and requires each case to find its

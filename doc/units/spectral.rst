@@ -2,10 +2,11 @@ Spectral estimator
 ==================
 
 ``amc_spectral`` (instance ``u_spectral``) turns the averaged power spectrum into five features: total
-power, band centre, occupied bandwidth B, the -3 dB width and the roll-off. It reads the 256 words of
-``u_accum.u_spec_power`` twice, always from bin -128 up to bin 127, so that a band that sits around DC is
-seen in one piece. Every figure is an exact integer function of the 256 words, and the reference model
-(``model/spectral.py``) gives the same words bit for bit.
+power, band centre, occupied bandwidth B, the -3 dB width and the roll-off. It reads the ``FFT_POINTS``
+words of ``u_accum.u_spec_power`` twice, always from bin -``FFT_POINTS``/2 up to bin ``FFT_POINTS``/2 - 1,
+so that a band that sits around DC is seen in one piece. Every figure is an exact integer function of
+those words, and the reference model (``model/spectral.py``) gives the same words bit for bit. At 128
+points the macro's words 128 to 255 are never written, and the unit never reads them.
 
 Ports
 -----
@@ -40,16 +41,17 @@ the second to decide whether the rate line is seen at its alias.
 Operation
 ---------
 
-We number the bins on the signed axis, k = -128 to 127, where natural address a holds bin a for a below
-128 and bin a - 256 otherwise. S(k) is the word of bin k and C(k) the cumulative sum of S from bin -128 up
-to and including bin k, so the total power P is C(127). P needs 40 bits.
+We write N for ``FFT_POINTS`` and number the bins on the signed axis, k = -N/2 to N/2 - 1, where natural
+address a holds bin a for a below N/2 and bin a - N otherwise. At 256 points that is k = -128 to 127. S(k)
+is the word of bin k and C(k) the cumulative sum of S from bin -N/2 up to and including bin k, so the
+total power P is C(N/2 - 1). P needs 40 bits.
 
-The first pass sums P, keeps the peak word and adds up C(k) over all 256 bins into a sum Q. That gives
+The first pass sums P, keeps the peak word and adds up C(k) over all N bins into a sum Q. That gives
 the first moment without a multiplier, because
 
 .. math::
 
-   \sum_k k\,S(k) = 128\,P - Q .
+   \sum_k k\,S(k) = \frac{N}{2}\,P - Q .
 
 The divider then forms D = floor(P / 200) while the moment is turned into its sign and magnitude. The
 second pass runs the cumulative sum again and compares it with D and P - D, and marks the first and last
@@ -66,9 +68,10 @@ Arithmetic
    * - Result
      - Definition
    * - ``total_power``
-     - P >> 8. P is at most 256 x (2\ :sup:`32` - 1), so this always fits 32 bits and never saturates
+     - P >> 8 at either length. P is at most N x (2\ :sup:`32` - 1), so this always fits 32 bits and
+       never saturates
    * - ``centre``
-     - With M = 128 P - Q, the magnitude floor((2 \|M\| + P) / (2 P)) carries the sign of M. This is the
+     - With M = (N/2) P - Q, the magnitude floor((2 \|M\| + P) / (2 P)) carries the sign of M. This is the
        power-weighted mean bin rounded half away from zero, as a two's complement word
    * - ``bandwidth``
      - high - low + 1, where low is the first bin with C(k) > D and high the first bin with
@@ -86,11 +89,11 @@ the first bin where the cumulative power passes 0.5% of P, and the upper edge th
 An empty spectrum (P = 0) gives zero in all five results, B included, and ends after the first pass. A
 zero B makes the line search range empty, which is what we want when there is no signal.
 
-As an example, an ideal raised-cosine power spectrum at Rs = 32 bins with α = 0.35 and a peak of
-1,000,000 gives ``total_power`` 124,999, ``centre`` 0, ``bandwidth`` 39, ``width_3db`` 33 and ``rolloff``
-46 (0.18). B comes out at 39 rather than Rs(1 + α) = 43 because the outer parts of the roll-off hold
-little power. The envelope line at 32 still lies inside the searched range. Moving the same band to -20
-bins gives ``centre`` 0xFFFFFFEC.
+As an example, at 256 points an ideal raised-cosine power spectrum at Rs = 32 bins with α = 0.35 and a
+peak of 1,000,000 gives ``total_power`` 124,999, ``centre`` 0, ``bandwidth`` 39, ``width_3db`` 33 and
+``rolloff`` 46 (0.18). B comes out at 39 rather than Rs(1 + α) = 43 because the outer parts of the
+roll-off hold little power. The envelope line at 32 still lies inside the searched range. Moving the same
+band to -20 bins gives ``centre`` 0xFFFFFFEC.
 
 Divider
 -------
@@ -128,7 +131,7 @@ are on the critical cycle count.
    * - Centre
      - 2 P
      - 8
-     - 128
+     - N/2
    * - Roll-off ratio
      - width_3db
      - 17
@@ -137,10 +140,11 @@ are on the critical cycle count.
 Cycles
 ------
 
-A run takes 627 cycles from ``start`` to ``done`` for any spectrum with power, and 263 for an empty one.
-The two passes take 261 cycles each (256 reads, the read latency and the split sums), the edge division
-66 and the roll-off division 34, and the centre division is hidden in the second pass. These counts come
-from the unit testbench run by ``tests/unit/run_post.sh``.
+At 256 points a run takes 627 cycles from ``start`` to ``done`` for any spectrum with power, and 263 for
+an empty one. The two passes take 261 cycles each (256 reads, the read latency and the split sums), the
+edge division 66 and the roll-off division 34, and the centre division is hidden in the second pass.
+These counts come from the unit testbench run by ``tests/unit/run_post.sh``. At 128 points each pass
+reads 128 words fewer, so a run takes 371 cycles.
 
 Pipeline
 --------
@@ -173,3 +177,8 @@ measured spectra of QPSK, 8PSK and 16APSK, 40 random bands over a small floor (s
 end of the axis), and random words. It also resets the core in the middle of a
 pass and checks that the read port closes. Each run of ``tests/unit/run_post.sh`` also feeds the bench one
 deliberately wrong expected word and requires it to fail.
+
+The unit testbench runs at 256 points. At 128 points the unit is checked through the whole datapath by
+the top-level run ``test=spectral_128`` (see *Kiviuq-AMC verification*, section Runs at 128 points),
+with the unwritten words of the spectrum macro filled with random values, so that a read of any of them
+changes a result.
