@@ -54,7 +54,7 @@ CI_unit := -j 1 unit
 CI_function := -k -j 1 function CORES=$(CI_FUNCTION_CORES)
 CI_flow := ci-flow
 CI_global-place := -j 1 flow-spares FLOW_CORES=$(CI_FLOW_CORES)
-CI_constraints-func := -j 1 ci-constraints-func ci-constraints-rejects FLOW_CORES=1
+CI_constraints-func := -j 1 ci-constraints-func ci-constraints-rejects ci-clear-exception FLOW_CORES=1
 CI_constraints-shift := ci-constraints-shift FLOW_CORES=1
 CI_floorplan := -j 1 check-floorplan check-floorplan-rejects check-spares check-spares-rejects PLACED_STAGE=3_3_place_gp \
   FLOW_CORES=1

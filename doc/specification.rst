@@ -500,7 +500,20 @@ pin that falls just before an edge would otherwise clear some of the flops behin
 that edge and leave others to capture on it, which no timing check sees. The pin reaches nothing but the
 first flop of its synchronizer and the ``scan_mode`` bypass, and the clock must run while the pin is low.
 In ``scan_mode`` the bypass takes the pins straight to the domains, so the tester drives the resets
-directly. What a reset of one
+directly.
+
+A reset takes ``out_valid``, ``out_frame``, ``ring_out_valid`` and ``ring_out_data`` low through their
+flops' clear, and the state flops behind the units' clock-gate enables change the same way. Static timing
+therefore follows the clear pins to the flops' outputs (OpenSTA's ``sta_preset_clear_arcs_enabled``, set
+in the constraints), so those paths meet the port budgets and the gating checks like any other. A path
+from the core reset through a clear into a core register is false and carries an exception: the
+capturing flop is then held in reset itself, which its recovery check makes sure of, or its synchronous
+reset masks the data, or it takes no reset and is loaded again before it is read, as after power-up.
+The ring domain has no such path into its own registers. The reset tree is slow (about 5 ns at its far
+end), so the place stage gives each clear pin on a timed path through a clear an inverter of its own on
+a strong trunk from the tree's root.
+
+What a reset of one
 domain alone does at the ports and registers is given in *Kiviuq-AMC interface*, section Resets. Inside the
 block it works as follows.
 

@@ -252,6 +252,24 @@ ci-constraints-%: flow-spares
 	MODE=$* KIVIUQ_ROOT=$(FLOW_ROOT) FLOW_ODB=$(CI_ODB) \
 	  $(OPENROAD) $(FLOW_ROOT)/flow/ci_checks.tcl 2>&1 | tee $(FLOW_REPORTS)/ci_checks_$*.log
 
+# The false path through the clears into core registers, on a copy of the SDC without it, must cover
+# paths, and none once the clear arcs are not timed.
+CLEAR_EXCEPTION := /^set_false_path -from \[get_clocks clk\] -through \[get_pins -hierarchical \*\/RESET_B\]/d
+
+ci-clear-exception: flow-spares
+	mkdir -p $(CI_WORK)/clear
+	sed '$(CLEAR_EXCEPTION)' $(FLOW_ROOT)/constraints/kiviuq_amc.sdc > $(CI_WORK)/clear/kiviuq_amc.sdc
+	test $$(grep -c core_flop_data_pins $(CI_WORK)/clear/kiviuq_amc.sdc) -eq 2
+	MODE=func KIVIUQ_ROOT=$(FLOW_ROOT) CHECK_ODB=$(CI_ODB) CHECK_SDC=$(CI_WORK)/clear/kiviuq_amc.sdc \
+	  $(OPENROAD) $(FLOW_ROOT)/scripts/check_clear_exception.tcl 2>&1 | tee $(FLOW_REPORTS)/ci_clear_exception.log
+	sed -e '$(CLEAR_EXCEPTION)' -e '/^set ::sta_preset_clear_arcs_enabled 1$$/d' \
+	  $(FLOW_ROOT)/constraints/kiviuq_amc.sdc > $(CI_WORK)/clear/untimed.sdc
+	if MODE=func KIVIUQ_ROOT=$(FLOW_ROOT) CHECK_ODB=$(CI_ODB) CHECK_SDC=$(CI_WORK)/clear/untimed.sdc \
+	    $(OPENROAD) $(FLOW_ROOT)/scripts/check_clear_exception.tcl > $(CI_WORK)/clear/untimed.log 2>&1; then \
+	  echo "ci-clear-exception: the copy without timed clear arcs passed"; exit 1; \
+	fi
+	grep -F "FAIL the false path through the clears into core registers matches no path" $(CI_WORK)/clear/untimed.log
+
 ci-constraints-rejects: flow-spares
 	mkdir -p $(CI_WORK)/bad
 	sed -e 's/^\(set_output_delay .*\)\[get_ports out_\*\]$$/\1[get_ports {out_valid out_i* out_q* out_sync}]/' \
