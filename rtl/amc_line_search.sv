@@ -1,8 +1,8 @@
 // Symbol-rate line search on the envelope spectrum.
-// We read the positive half from two bins below the DC guard to two bins above min(B, FFT_POINTS/2 - 1)
-// and slide a five-word window along it. The centre bin is a line candidate when it stands at least 1.5
-// times above the mean of the bins two away on either side, and the candidate with the largest excess over
-// that mean wins. The line strength is the centre over that mean, from the sequential divider. A -3 dB width
+// We read the positive half from two bins below the DC guard to two bins above min(B, 127) and slide a
+// five-word window along it. The centre bin is a line candidate when it stands at least 1.5 times above
+// the mean of the bins two away on either side, and the candidate with the largest excess over that
+// mean wins. The line strength is the centre over that mean, from the sequential divider. A -3 dB width
 // of half the FFT length or more marks a symbol rate above half the sample rate, whose line we see at
 // its alias, so the winning bin k is then reported as FFT_POINTS - k.
 module amc_line_search
