@@ -118,9 +118,19 @@ scan-shift-rejects: check-chains-rejects
 	grep -F "scan_shift: FAIL two-port SRAMs" $(FLOW_WORK)/bad/scan_shift.log
 
 # Trunk, tree, SRAM clock pins, trunk rule, then setup and hold repair with propagated clocks
+# clock.tcl reads the SDC again once the tree is built. With the false path through the clears already
+# loaded, every clock arrival that the port budgets measure would print its 46,000 pins, which took
+# hours, so the stage starts from a copy of the placed SDC without it, and the file is put back after.
+CTS_SDC_FULL = $(FLOW_WORK)/3_place.full.sdc
+CTS_COMMAND = cp $(FLOW_RESULTS)/3_place.sdc $(CTS_SDC_FULL) && \
+  sed '/^set core_flop_data_pins {}$$/,/^set_false_path -from \[get_clocks clk\] -through/d' $(CTS_SDC_FULL) \
+    > $(FLOW_RESULTS)/3_place.sdc && \
+  test $$(grep -c core_flop_data_pins $(FLOW_RESULTS)/3_place.sdc) -eq 0 && \
+  ( $(ORFS) do-cts; status=$$?; cp $(CTS_SDC_FULL) $(FLOW_RESULTS)/3_place.sdc; exit $$status )
+
 flow-cts: flow-stitch
 	$(call flow_stage,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROOT)/flow/trunk.tcl \
-	  $(FLOW_ROOT)/flow/clock.tcl $(FLOW_ROOT)/flow/chains.tcl $(FLOW_ROOT)/flow/setup.tcl $(FLOW_ROOT)/flow/config.mk,$(ORFS) do-cts)
+	  $(FLOW_ROOT)/flow/clock.tcl $(FLOW_ROOT)/flow/chains.tcl $(FLOW_ROOT)/flow/setup.tcl $(FLOW_ROOT)/flow/config.mk,$(CTS_COMMAND))
 
 flow-grt: flow-cts
 	$(call flow_stage,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/routing.tcl $(FLOW_ROOT)/flow/clock_route.tcl \
