@@ -119,13 +119,13 @@ scan-shift-rejects: check-chains-rejects
 
 # Trunk, tree, SRAM clock pins, trunk rule, then setup and hold repair with propagated clocks
 # clock.tcl reads the SDC again once the tree is built. With the false path through the clears already
-# loaded, every clock arrival that the port budgets measure would print its 46,000 pins, which took
+# loaded, every clock arrival that the port budgets measure would print its 24,000 pins, which took
 # hours, so the stage starts from a copy of the placed SDC without it, and the file is put back after.
+# In that written SDC the false path is the one set_false_path without options on its first line.
 CTS_SDC_FULL = $(FLOW_WORK)/3_place.full.sdc
 CTS_COMMAND = cp $(FLOW_RESULTS)/3_place.sdc $(CTS_SDC_FULL) && \
-  sed '/^set core_flop_data_pins {}$$/,/^set_false_path -from \[get_clocks clk\] -through/d' $(CTS_SDC_FULL) \
-    > $(FLOW_RESULTS)/3_place.sdc && \
-  test $$(grep -c core_flop_data_pins $(FLOW_RESULTS)/3_place.sdc) -eq 0 && \
+  sed '/^set_false_path\\$$/,/[^\\]$$/d' $(CTS_SDC_FULL) > $(FLOW_RESULTS)/3_place.sdc && \
+  grep -q RESET_B $(CTS_SDC_FULL) && ! grep -q RESET_B $(FLOW_RESULTS)/3_place.sdc && \
   ( $(ORFS) do-cts; status=$$?; cp $(CTS_SDC_FULL) $(FLOW_RESULTS)/3_place.sdc; exit $$status )
 
 flow-cts: flow-stitch
