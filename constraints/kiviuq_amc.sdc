@@ -109,12 +109,15 @@ if {$mode eq "func" && ![info exists ::env(SCAN_PINS_FREE)]} {
 }
 
 # Clears into core registers
-# A path from the core reset through a flop's clear pin into a core register is false. The capturing flop
-# either has a clear on the same reset, which the recovery check brings in before the capture edge, or a
-# synchronous reset that masks its data input, or no reset, and then it is loaded again before it is read,
-# as after power-up. Every core reset lasts at least 54 core cycles. These paths run through the whole
-# reset tree into ordinary logic and would miss by several ns. Ports, SRAM pins and clock-gate enables
-# keep their paths through the clears, and the ring domain has no such path into its own registers.
+# A path from the core reset through a flop's clear pin into a core register is false. The capturing
+# flop either has a clear on the same reset, which the recovery check brings in before the capture edge,
+# or a synchronous reset that masks its data input, or no reset, and then it is loaded again before it
+# is read, as after power-up. Every core reset lasts at least 54 core cycles. These paths run through the
+# whole reset tree into ordinary logic and would miss by several ns. Ports, SRAM pins and clock-gate
+# enables keep their paths through the clears, and the ring domain has no such path into its own
+# registers. The exception starts at the synchronizer's second flop, not at clk, because a timer that
+# prints a clock path's exceptions (as the mean clock arrival of the port budgets does) would otherwise
+# list its 24,000 pins for every register.
 set core_flop_data_pins {}
 foreach pin [all_registers -clock clk -edge_triggered -data_pins] {
   if {[get_property $pin lib_pin_name] ne "RESET_B"
@@ -122,7 +125,8 @@ foreach pin [all_registers -clock clk -edge_triggered -data_pins] {
     lappend core_flop_data_pins $pin
   }
 }
-set_false_path -from [get_clocks clk] -through [get_pins -hierarchical */RESET_B] -to $core_flop_data_pins
+set core_reset_flop [get_cells u_core_reset.held*]
+set_false_path -from $core_reset_flop -through [get_pins -hierarchical */RESET_B] -to $core_flop_data_pins
 
 # Clock domain crossings
 if {$mode eq "func"} {

@@ -1257,9 +1257,9 @@ Where each check runs
        every warning of ``check_setup`` (unconstrained endpoints, missing clocks, loops). In ``func``, a
        timed path through the clear pin of the flop behind each port that a reset clears (``out_valid``,
        ``out_frame``, ``ring_out_valid``, ``ring_out_data``). ``ci-clear-exception`` counts the paths that
-       the false path through the clears into core registers covers, on a copy of the SDC without it, and
-       requires some (3,061 on the global placement of ``signoff-16``); on a copy without the clear arcs
-       timed it must find none and fail
+       the false path from the core reset through the clears into core registers covers, on a copy of the
+       SDC without it, and requires some (3,061 on the global placement of ``signoff-16``); on a copy
+       without the clear arcs timed it must find none and fail
      - The command's ``sdc``, ``constrained`` and ``exceptions`` checks in every mode and corner
    * - Macros
      - Seven, fixed, inside the core, on the manufacturing grid and clear of each other

@@ -118,19 +118,9 @@ scan-shift-rejects: check-chains-rejects
 	grep -F "scan_shift: FAIL two-port SRAMs" $(FLOW_WORK)/bad/scan_shift.log
 
 # Trunk, tree, SRAM clock pins, trunk rule, then setup and hold repair with propagated clocks
-# clock.tcl reads the SDC again once the tree is built. With the false path through the clears already
-# loaded, every clock arrival that the port budgets measure would print its 24,000 pins, which took
-# hours, so the stage starts from a copy of the placed SDC without it, and the file is put back after.
-# In that written SDC the false path is the one set_false_path without options on its first line.
-CTS_SDC_FULL = $(FLOW_WORK)/3_place.full.sdc
-CTS_COMMAND = cp $(FLOW_RESULTS)/3_place.sdc $(CTS_SDC_FULL) && \
-  sed '/^set_false_path\\$$/,/[^\\]$$/d' $(CTS_SDC_FULL) > $(FLOW_RESULTS)/3_place.sdc && \
-  grep -q RESET_B $(CTS_SDC_FULL) && ! grep -q RESET_B $(FLOW_RESULTS)/3_place.sdc && \
-  ( $(ORFS) do-cts; status=$$?; cp $(CTS_SDC_FULL) $(FLOW_RESULTS)/3_place.sdc; exit $$status )
-
 flow-cts: flow-stitch
 	$(call flow_stage,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROOT)/flow/trunk.tcl \
-	  $(FLOW_ROOT)/flow/clock.tcl $(FLOW_ROOT)/flow/chains.tcl $(FLOW_ROOT)/flow/setup.tcl $(FLOW_ROOT)/flow/config.mk,$(CTS_COMMAND))
+	  $(FLOW_ROOT)/flow/clock.tcl $(FLOW_ROOT)/flow/chains.tcl $(FLOW_ROOT)/flow/setup.tcl $(FLOW_ROOT)/flow/config.mk,$(ORFS) do-cts)
 
 flow-grt: flow-cts
 	$(call flow_stage,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/routing.tcl $(FLOW_ROOT)/flow/clock_route.tcl \
@@ -264,7 +254,7 @@ ci-constraints-%: flow-spares
 
 # The false path through the clears into core registers, on a copy of the SDC without it, must cover
 # paths, and none once the clear arcs are not timed.
-CLEAR_EXCEPTION := /^set_false_path -from \[get_clocks clk\] -through \[get_pins -hierarchical \*\/RESET_B\]/d
+CLEAR_EXCEPTION := /^set_false_path -from \$$core_reset_flop -through \[get_pins -hierarchical \*\/RESET_B\]/d
 
 ci-clear-exception: flow-spares
 	mkdir -p $(CI_WORK)/clear

@@ -69,21 +69,9 @@ puts "clock network: [dict size $clock_nets] nets, [llength $trunk_nets] trunk, 
 
 # Derates as the constraints set them
 # The SDC is read at each corner role and written back, and each derate is compared with the grade.
-# OpenSTA keeps the last value of each derate, and each role sets all of them. Only the first read
-# measures the mean clock arrival for the port budgets. In a later one, with the false path through the
-# clears already loaded, that measurement prints the exception's pins for every clock path and takes
-# hours, so the clocks are made ideal for the read and propagated again after it.
+# OpenSTA keeps the last value of each derate, and each role sets all of them.
 set ::MODE func
 set ::clock_tree_built 1
-proc read_constraints {} {
-  if {[info exists ::constraints_read]} {
-    unset_propagated_clock [all_clocks]
-    set ::clock_tree_built 0
-  }
-  read_sdc $::env(KIVIUQ_ROOT)/constraints/kiviuq_amc.sdc
-  set_propagated_clock [all_clocks]
-  set ::constraints_read 1
-}
 set grade_aged 1.1235
 set expected_derates [dict create \
   slow [dict create "cell late data" $grade_aged "cell late clock" $grade_aged "cell early data" 0.95 "cell early clock" 0.95 \
@@ -94,7 +82,7 @@ set expected_derates [dict create \
 foreach role {slow fast} {
   set ::SIGNOFF_ROLE $role
   unset_timing_derate
-  read_constraints
+  read_sdc $::env(KIVIUQ_ROOT)/constraints/kiviuq_amc.sdc
   write_sdc -no_timestamp $work/grade_$role.sdc
   set stream [open $work/grade_$role.sdc]
   set written [read $stream]
@@ -226,7 +214,7 @@ set groups [list "cell clock" $clock_arcs "net clock" $clock_net_arcs "cell data
 foreach role {slow fast} {
   set ::SIGNOFF_ROLE $role
   unset_timing_derate
-  read_constraints
+  read_sdc $::env(KIVIUQ_ROOT)/constraints/kiviuq_amc.sdc
   set derated {}
   foreach {group arcs} $groups {
     dict set derated $group [arc_delays $arcs]

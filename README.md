@@ -30,10 +30,8 @@ ns at sign-off (run `eco-12`). Three repairs have gone in since that run, to be 
 spectral estimator and the line search follow `FFT_POINTS` at 128 points, and static timing now follows
 the flops' clear pins, so that the paths by which a reset takes the east and ring outputs and the
 clock-gate enables low meet their budgets (*Kiviuq-AMC specification*, section Clocks, resets and
-modes). The next `make signoff` from an empty build folder is release 2.0's run. The sign-off command's
-exceptions check reads the one false path of those clear paths as matching nothing, which is listed in
-`signoff/pending` as a tool item, so that run can give SIGNOFF OPEN at best. *Release 2.0* in the run
-records gives the detail.
+modes). The next `make signoff` from an empty build folder is release 2.0's run. *Release 2.0* in the
+run records gives the detail.
 
 ## Targets and results
 
@@ -92,11 +90,6 @@ Open:
   `signoff-15`'s own first round gave +0.030 ns at sign-off (run `eco-12`, the second round and a part
   of the checks, not a whole run). The next `make signoff` from an empty build folder is release 2.0's
   run; `signoff/pending` holds no row, since the command fails a row under which nothing fails.
-- The exceptions check of the sign-off command (`signoff/pending`, a tool item): it reports the false
-  path from `clk` through the clear pins into the core registers as matching no path in any mode, while
-  OpenSTA with the same constraints times 3,061 such paths on a global placement and the false path
-  removes them. The own check `ci-clear-exception` stands in (*Kiviuq-AMC verification*, section
-  Continuous integration).
 - The antenna part of design review S5 (a jumper in a metal-only change) waits for the first such change.
 - The line search at roll-offs of 0.25 and below (design review F1, F3), and rates from 129 to about 144
   bins whose -3 dB width lies at or below 127 (F5: 793 of the 4,896 cases of `fold-01`, among them
