@@ -105,6 +105,18 @@ Each step, with the run that showed it:
   command's verdict 6 h 15 min after the start: SIGNOFF FAIL on one setup endpoint (-0.0065 ns) alone.
 - The second ECO round keeps 0.10 ns of setup margin (commit ``8f7b314``); on ``signoff-15``'s first
   round it gave +0.030 ns at sign-off (``eco-12``).
+- At 128 points the spectral estimator reads the 128 words that the accumulator writes, and the line
+  search takes its addresses modulo ``FFT_POINTS`` (commit ``c29909b``). The bench runs
+  ``test=spectral_128`` and ``test=line_128`` on the RTL built at 128 points, in ``make unit``, and both
+  fail on the RTL before the fix (16 and 17 errors).
+- Static timing follows the flops' clear pins (``sta_preset_clear_arcs_enabled`` in the constraints and
+  the hand-off view), so that the reset's paths to ``out_valid``, ``out_frame``, ``ring_out_valid``,
+  ``ring_out_data`` and the clock-gate enables are timed. A path from the core reset through a clear into
+  a core register is false, from ``u_core_reset.held``, and the place stage gives each clear pin on a
+  timed path through a clear an inverter of its own on a trunk from the reset tree's root. At placement
+  ``out_valid`` went from -2.09 ns with the false path alone to +0.24 ns (``signoff-16``, not judged by
+  sign-off). CI checks that each of the 12 ports has a timed path through its flop's clear and that the
+  false path covers paths (3,061), and rejects copies of the SDC without the clear arcs timed.
 
 What is open
 ------------
@@ -112,8 +124,10 @@ What is open
 - The antenna part of design review S5: a metal-only change mends an antenna fault by a jumper, which
   waits for the first such change.
 - The sign-off itself: ``signoff-15`` missed setup by 0.0065 ns on one endpoint, and the fix of commit
-  ``8f7b314`` has been run only as the second ECO round with a part of the checks (``eco-12``). The next
-  ``make signoff`` from an empty build folder is release 2.0's run.
+  ``8f7b314`` has been run only as the second ECO round with a part of the checks (``eco-12``). The two
+  128-point repairs and the timed clear paths have been laid out to the routed database but not judged
+  (``signoff-16``). The next ``make signoff`` from an empty build folder is release 2.0's run, with the
+  port budgets and gating checks through the clears judged in it.
 - The items that release 1.3 left open and that release 2.0 does not touch: the line search at
   roll-offs of 0.25 and below and the rates from 129 to about 144 bins whose width lies at or below 127
   (F1, F3, F5); the grade check's 5 um reach round a trunk net's pins; the trunk rule's spacing, which
