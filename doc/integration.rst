@@ -455,8 +455,9 @@ A reset takes ``out_valid``, ``out_frame``, ``ring_out_valid`` and ``ring_out_da
 flops' asynchronous clear, on the clock edge where the synchronized reset asserts, and the port budgets
 above hold on those paths too. OpenSTA times a path through a clear or preset pin only with
 ``sta_preset_clear_arcs_enabled`` set to 1, which the block's own constraints set but the written SDC
-files cannot carry. Set it before timing the block's netlist flat. The Liberty views already include
-these paths in their clock-to-output arcs.
+files cannot carry. Set it before timing the block's netlist flat. The view generator sets it too, so
+that the views' clock-to-output arcs include these paths; no views have been built with it yet, and the
+views and figures in this document are those of run ``signoff-15``, before the clear paths were timed.
 
 What the views do not model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
