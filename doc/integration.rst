@@ -456,8 +456,9 @@ flops' asynchronous clear, on the clock edge where the synchronized reset assert
 above hold on those paths too. OpenSTA times a path through a clear or preset pin only with
 ``sta_preset_clear_arcs_enabled`` set to 1, which the block's own constraints set but the written SDC
 files cannot carry. Set it before timing the block's netlist flat. The view generator sets it too, so
-that the views' clock-to-output arcs include these paths; no views have been built with it yet, and the
-views and figures in this document are those of run ``signoff-15``, before the clear paths were timed.
+that the views' clock-to-output arcs include these paths: in the views of run ``signoff-17`` ``out_valid``
+meets its budget by 0.814 ns on the path from the core reset. The other figures in this document are
+those of run ``signoff-15``, before the clear paths were timed.
 
 What the views do not model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

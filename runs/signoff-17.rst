@@ -7,11 +7,64 @@ line search following ``FFT_POINTS``, and static timing through the flops' clear
 into core registers from ``u_core_reset.held`` and the place stage's reset branches (``signoff-16`` gives
 how these came about). Later commits change only documents and run records.
 
-The run had finished its first ECO round and its extraction, and was in the second ECO round, when
-this record was written; nothing after that is recorded here, and no database of it has been judged by the sign-off command yet. Release 2.0 is therefore still
-not signed off. In our own timing of the first round's database with sign-off's extraction (slow corner,
-``func``, derated) the worst setup slack is +0.06 ns (``u_fft.u_twiddle1.re_sum_q[30]``), and every
-path through a clear that stays timed meets its budget.
+The flow ran to its end, both ECO rounds included, and the sign-off command started on its database.
+When this record was written the command had passed 27 of its checks, ``slack``, ``routing`` and
+``lvs`` among them, and was still running its DRC and the checks after it, so the run has no verdict here and release 2.0 is still
+not signed off. Every own check that ``make signoff`` runs beside the command was still running then,
+but for the clock measurement and the hand-off views, which were run beside it on the same database and
+extraction (below).
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 267 s
+   PASS  constrained  19 of 19 items passed, 433 s
+   PASS  exceptions   3 of 3 items passed, 434 s
+           note: not proved here, and so in need of the project's proof or assertion: the multicycle
+                 paths, or false paths inside one clock, at constraints/kiviuq_amc.sdc:129
+   PASS  clocks       16 of 16 items passed, 434 s
+   PASS  sdc          23 of 23 items passed, 438 s
+   PASS  gatesim      22 of 22 items passed, 487 s
+   PASS  mutants      2 of 2 items passed, 531 s
+
+The checks that had passed: lock, design, bench (15 of 15), size, structure, antenna, crossings, equiv,
+placement, coverage, grid, electrical, parasitics, corners, slack, constrained, exceptions, clocks, sdc,
+gatesim (22 of 22), macros, power, mutants, routing, rtl, ir and lvs (11 of 11); frozen and rebuilt are
+not applicable. The proof that
+the note asks for is the reasoning in the constraints and in *Kiviuq-AMC specification*, section Clocks,
+resets and modes; no bench assertion covers that false path. The mutant run left 4 survivors of the
+functional sample and 5 of the control sample, among them ``u_ring_fit.u_gate.en`` stuck at 1, which no
+bench run tells from the right design, since a clock gate held open changes only power.
+
+The command's own timing, from its ``sta.tsv`` at the slow corner in ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Check
+     - Worst slack
+     - Where
+   * - Setup
+     - +0.020 ns
+     - ``u_fft.u_twiddle1.re_sum_q[30]``
+   * - Hold (fast corner, ``func`` and ``shift``)
+     - +0.057 ns
+     - ``u_fft.g_stage[6].u_butterfly.out_tag[3]``
+   * - ``out_valid`` through its clear (3.3 ns output delay)
+     - +0.814 ns
+     - from ``u_core_reset.held``
+   * - ``out_frame`` through its clear
+     - +0.865 ns
+     - from ``u_core_reset.held``
+   * - ``ring_out_valid`` through its clear (22 ns)
+     - +24.672 ns
+     - from ``u_ring_reset.held``
+   * - Clock-gate enables through a clear
+     - +0.196 ns
+     - ``u_fft.u_pipe_gate``, then ``u_ring_fit`` +0.210 ns
+   * - Recovery
+     - +0.448 ns
+     - ``u_tree.decoded_rate[1]``
 
 Stage times
 -----------
@@ -54,11 +107,13 @@ From ``build/flow/stage_times.txt``, at 14 threads:
      - 1,944
    * - Sign-off extraction of the first round's result
      - 196
+   * - Second ECO round with its passes, final report and GDS
+     - 1,561
 
-The flow reached the GDS in 4,781 s (1 h 20 min), against 6,521 s at 8 threads in ``signoff-15``. The
-machine's memory in use, sampled every 20 s, peaked at 33.9 GB up to the first round's end, with light
-work beside the run (a CI rehearsal of 7 min during the detailed placement, single-thread timing
-sessions).
+The flow took 8,758 s (2 h 26 min): 4,781 s to the GDS, against 6,521 s at 8 threads in
+``signoff-15``, and 3,967 s for the two ECO rounds with their extractions. The machine's memory in use,
+sampled every 20 s, peaked at 33.9 GB up to the first round's end, with light work beside the run (a CI
+rehearsal of 7 min during the detailed placement, single-thread timing sessions).
 
 The clear paths
 ---------------
@@ -120,9 +175,29 @@ through the reset trunk and its own inverter:
                   6.24   data required time
                   0.34   slack (MET)
 
+Clock measurement and hand-off views
+------------------------------------
+
+The clock measurement (``make own-clocks``) and the hand-off views (``make handoff-views``) were run
+beside the command on its extraction and constraints, copied as the command wrote them, into folders of
+their own. The clock measurement passed, every SRAM clock ahead of its read registers by 0.270 to
+0.342 ns at the slow corner, and rejected the damaged copy. The views were built with the clear arcs
+timed, and each view's check read the same worst slacks from the SDF as derated:
+
+.. code-block:: text
+
+   handoff: 108156 arcs of non-unate cell paths without a condition annotated from the timer
+   handoff: setup_wns 0.0201 ns derated, 0.0201 ns from the SDF        (func, slow)
+   handoff: hold_wns 0.0572 ns derated, 0.0571 ns from the SDF         (func, fast)
+
+The shift views read the same both ways too, and ``make handoff-load handoff-load-rejects`` loaded every
+view together (31 items, 0 failed, the func timing at setup +0.020 ns) and rejected the truncated LEF
+(``FAIL lef_read ODB-0292``). In the views' port report ``out_valid`` meets its budget by the sign-off
+figure, +0.814 ns from ``u_core_reset.held``.
+
 Not judged
 ----------
 
-The sign-off command, the own checks, the clock measurement and the hand-off views have not run on any
-database of this run. The figures above are our own ``report_checks`` at the slow corner in ``func``;
-the fast corner, ``shift``, hold and the command's gating and recovery checks are not among them.
+When this record was written the command's DRC and the checks after it had not reported, nor had the
+own checks that ``make signoff`` runs beside the command. The stage columns above, but for the command's own
+figures, are our own ``report_checks`` at the slow corner in ``func``.

@@ -30,10 +30,11 @@ ns at sign-off (run `eco-12`). Three repairs have gone in since that run, to be 
 spectral estimator and the line search follow `FFT_POINTS` at 128 points, and static timing now follows
 the flops' clear pins, so that the paths by which a reset takes the east and ring outputs and the
 clock-gate enables low meet their budgets (*Kiviuq-AMC specification*, section Clocks, resets and
-modes). Run `signoff-17` laid them out from an empty build folder at commit `d3015d1` through the first
-ECO round, where our own timing with sign-off's extraction meets every budget through the clears and
-setup by +0.06 ns, but no database with them has been judged by the sign-off command. The next `make
-signoff` from an empty build folder to its end is release 2.0's run. *Release 2.0* in the run records
+modes). Run `signoff-17`, `make signoff` from an empty build folder at commit `d3015d1`, laid them out
+with both ECO rounds, and the sign-off command passed 27 of its checks on that database, setup (+0.020
+ns), hold (+0.057 ns), `out_valid` through its clear (+0.814 ns), routing and LVS among them; its DRC
+had not reported when this was written, so the run has no verdict here. The hand-off views of that
+database build and load (31 of 31). *Release 2.0* in the run records
 gives the detail.
 
 ## Targets and results
@@ -91,11 +92,10 @@ Open:
 - Release 2.0's sign-off. Its run `signoff-15` at commit `584d7cd` missed setup by 0.0065 ns on one
   endpoint. The second ECO round now keeps 0.10 ns of setup margin (commit `8f7b314`), which on
   `signoff-15`'s own first round gave +0.030 ns at sign-off (run `eco-12`, the second round and a part
-  of the checks, not a whole run). The 128-point repairs and the timed clear paths have been laid out
-  with it only through the first ECO round (`signoff-17`), and the paths through the clears have been
-  timed only in our own sessions, not by the command. The next `make signoff` from an empty build folder
-  to its end is release 2.0's run; `signoff/pending` holds no row, since the command fails a row under
-  which nothing fails.
+  of the checks, not a whole run). Run `signoff-17` carries it with the 128-point repairs and the timed
+  clear paths, and its command had passed 27 checks but not yet reported DRC and the checks after it
+  (run record). A `make signoff` from an empty build folder to its verdict is release 2.0's run;
+  `signoff/pending` holds no row, since the command fails a row under which nothing fails.
 - The antenna part of design review S5 (a jumper in a metal-only change) waits for the first such change.
 - The line search at roll-offs of 0.25 and below (design review F1, F3), and rates from 129 to about 144
   bins whose -3 dB width lies at or below 127 (F5: 793 of the 4,896 cases of `fold-01`, among them
