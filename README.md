@@ -96,6 +96,10 @@ Open:
   clear paths, and its command had passed 27 checks but not yet reported DRC and the checks after it
   (run record). A `make signoff` from an empty build folder to its verdict is release 2.0's run;
   `signoff/pending` holds no row, since the command fails a row under which nothing fails.
+- In run `signoff-17` the command's mutant run left `u_ring_fit.u_gate.en` stuck at 1 among its
+  survivors: a clock gate held open changes only power, and no bench run tells it apart. The false path
+  from the core reset through the clears into core registers rests on the reasoning written in the
+  constraints and the specification, and no bench assertion covers it.
 - The antenna part of design review S5 (a jumper in a metal-only change) waits for the first such change.
 - The line search at roll-offs of 0.25 and below (design review F1, F3), and rates from 129 to about 144
   bins whose -3 dB width lies at or below 127 (F5: 793 of the 4,896 cases of `fold-01`, among them
