@@ -10,9 +10,27 @@ how these came about). Later commits change only documents and run records.
 The flow ran to its end, both ECO rounds included, and the sign-off command started on its database.
 When this record was written the command had passed 27 of its checks, ``slack``, ``routing`` and
 ``lvs`` among them, and was still running its DRC and the checks after it, so the run has no verdict here and release 2.0 is still
-not signed off. Every own check that ``make signoff`` runs beside the command was still running then,
-but for the clock measurement and the hand-off views, which were run beside it on the same database and
-extraction (below).
+not signed off.
+
+The own checks that ``make signoff`` runs beside the command had all reported: floorplan, chains,
+scan-shift, spares, fourstate, fourstate-walk, trunk-spacing, trunk-spacing-routed, power-sources and
+unit pass, and **grade and grade-routed fail**, each on one trunk net with wire below Metal4 away from
+its pins:
+
+.. code-block:: text
+
+   FAIL trunk_layers 586 of 586 trunk nets with wires, 135124 um on Metal4 and Metal5, 4714 um below,
+        1 nets below Metal4 away from their pins (clknet_4_6_0_u_accum.gclk), 18 nets without Metal4 or Metal5
+   FAIL trunk_layers 588 of 588 trunk nets with wires, 134658 um on Metal4 and Metal5, 4888 um below,
+        1 nets below Metal4 away from their pins (clknet_5_5_0_clk_trunk_band_regs), 18 nets without Metal4 or Metal5
+
+The second is the route step's database, where the clock layer passes routed
+``clknet_5_5_0_clk_trunk_band_regs`` again, found two spacing faults on it at (846.7, 287.3) um and left
+it out of their next pass; the first is the ECO's database, where the second round routed every clock
+net again. The grade asks for every trunk on Metal4 and Metal5, so the run misses it on one net of
+586, which a metal-only pass on that net must mend before release 2.0 can be signed off. The clock
+measurement and the hand-off views were run beside the command on the same database and extraction
+(below).
 
 .. code-block:: text
 

@@ -33,7 +33,8 @@ clock-gate enables low meet their budgets (*Kiviuq-AMC specification*, section C
 modes). Run `signoff-17`, `make signoff` from an empty build folder at commit `d3015d1`, laid them out
 with both ECO rounds, and the sign-off command passed 27 of its checks on that database, setup (+0.020
 ns), hold (+0.057 ns), `out_valid` through its clear (+0.814 ns), routing and LVS among them; its DRC
-had not reported when this was written, so the run has no verdict here. The hand-off views of that
+had not reported when this was written, so the run has no verdict here. The own grade check fails on
+one clock trunk net routed below Metal4, and every other own check passes; the hand-off views of that
 database build and load (31 of 31). *Release 2.0* in the run records
 gives the detail.
 
@@ -96,6 +97,10 @@ Open:
   clear paths, and its command had passed 27 checks but not yet reported DRC and the checks after it
   (run record). A `make signoff` from an empty build folder to its verdict is release 2.0's run;
   `signoff/pending` holds no row, since the command fails a row under which nothing fails.
+- In run `signoff-17` the own grade check fails on one trunk net of 586 with wire below Metal4 away from
+  its pins (`clknet_4_6_0_u_accum.gclk` on the ECO's database, `clknet_5_5_0_clk_trunk_band_regs` on
+  the route step's, which the clock layer passes left out after two spacing faults). Every other own
+  check passes.
 - In run `signoff-17` the command's mutant run left `u_ring_fit.u_gate.en` stuck at 1 among its
   survivors: a clock gate held open changes only power, and no bench run tells it apart. The false path
   from the core reset through the clears into core registers rests on the reasoning written in the
