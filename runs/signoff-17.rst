@@ -27,7 +27,8 @@ its pins:
 The second is the route step's database, where the clock layer passes routed
 ``clknet_5_5_0_clk_trunk_band_regs`` again, found two spacing faults on it at (846.7, 287.3) um and left
 it out of their next pass; the first is the ECO's database, where the second round routed every clock
-net again. The grade asks for every trunk on Metal4 and Metal5, so the run misses it on one net of
+net again and its trunk pass, run twice, left ``delaynet_12_clk`` and ``clknet_4_6_0_u_accum.gclk`` off
+Metal4 by its own count (the grade check passes the first within 5 um of its pins). The grade asks for every trunk on Metal4 and Metal5, so the run misses it on one net of
 586, which a metal-only pass on that net must mend before release 2.0 can be signed off. The clock
 measurement and the hand-off views were run beside the command on the same database and extraction
 (below).
