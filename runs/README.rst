@@ -592,7 +592,7 @@ so the rows compare flows only roughly. The records:
 - ``signoff-15.rst``: release 2.0's ``make signoff`` from an empty build folder with two ECO rounds; one setup endpoint misses by 6.5 ps; the hand-off views' SDF mended
 - ``eco-12.rst``: the second ECO round with a setup margin of 0.10 ns on signoff-15's first round
 - ``signoff-16.rst``: release 2.0 with the 128-point repairs and the clear paths timed; the false path into core registers, the reset branches, and the exception that hung the clock tree stage; stopped before sign-off
-- ``signoff-17.rst``: release 2.0's ``make signoff`` from an empty build folder at ``d3015d1``, recorded before the command's DRC reported; the paths through the clears at each stage, the command's timing, the clock measurement and the hand-off views
+- ``signoff-17.rst``: release 2.0's ``make signoff`` from an empty build folder at ``d3015d1``, SIGNOFF PASS, own grade check failing on one trunk net; the paths through the clears at each stage, the command's timing, the clock measurement and the hand-off views
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its ``kiviuq_amc``
 rows are those of ``signoff-15`` (release 2.0's flow with two ECO rounds, setup missed by 6.5 ps; release

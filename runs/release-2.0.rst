@@ -126,9 +126,9 @@ What is open
 - The sign-off itself: ``signoff-15`` missed setup by 0.0065 ns on one endpoint, and the fix of commit
   ``8f7b314`` has been run only as the second ECO round with a part of the checks (``eco-12``). The two
   128-point repairs and the timed clear paths were laid out in run ``signoff-17`` (commit ``d3015d1``),
-  whose command passed 27 checks, setup +0.020 ns, hold +0.057 ns and ``out_valid`` through its clear
-  +0.814 ns among them, but had not reported DRC and the checks after it when its record was written.
-  A ``make signoff`` from an empty build folder to its verdict is release 2.0's run.
+  whose command gives SIGNOFF PASS (30 checks, DRC clean, setup +0.020 ns, hold +0.057 ns,
+  ``out_valid`` through its clear +0.814 ns); the own grade check fails there on one clock trunk net
+  of 586 below Metal4 (``clknet_4_6_0_u_accum.gclk``).
 - The items that release 1.3 left open and that release 2.0 does not touch: the line search at
   roll-offs of 0.25 and below and the rates from 129 to about 144 bins whose width lies at or below 127
   (F1, F3, F5); the grade check's 5 um reach round a trunk net's pins; the trunk rule's spacing, which

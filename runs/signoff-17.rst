@@ -8,9 +8,14 @@ into core registers from ``u_core_reset.held`` and the place stage's reset branc
 how these came about). Later commits change only documents and run records.
 
 The flow ran to its end, both ECO rounds included, and the sign-off command started on its database.
-When this record was written the command had passed 27 of its checks, ``slack``, ``routing`` and
-``lvs`` among them, and was still running its DRC and the checks after it, so the run has no verdict here and release 2.0 is still
-not signed off.
+The command gives **SIGNOFF PASS** with 30 checks, its DRC finding no violation in 5,623 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5623 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 35 s
+   SIGNOFF PASS kiviuq_amc: 30 passed; not applicable: frozen, rebuilt, levels, record
 
 The own checks that ``make signoff`` runs beside the command had all reported: floorplan, chains,
 scan-shift, spares, fourstate, fourstate-walk, trunk-spacing, trunk-spacing-routed, power-sources and
@@ -217,6 +222,6 @@ figure, +0.814 ns from ``u_core_reset.held``.
 Not judged
 ----------
 
-When this record was written the command's DRC and the checks after it had not reported, nor had the
-own checks that ``make signoff`` runs beside the command. The stage columns above, but for the command's own
+``make signoff``'s own clock measurement and hand-off steps after the command had not run when this
+record was written; the same steps had been run beside the command on its extraction (above). The stage columns above, but for the command's own
 figures, are our own ``report_checks`` at the slow corner in ``func``.

@@ -31,11 +31,10 @@ spectral estimator and the line search follow `FFT_POINTS` at 128 points, and st
 the flops' clear pins, so that the paths by which a reset takes the east and ring outputs and the
 clock-gate enables low meet their budgets (*Kiviuq-AMC specification*, section Clocks, resets and
 modes). Run `signoff-17`, `make signoff` from an empty build folder at commit `d3015d1`, laid them out
-with both ECO rounds, and the sign-off command passed 27 of its checks on that database, setup (+0.020
-ns), hold (+0.057 ns), `out_valid` through its clear (+0.814 ns), routing and LVS among them; its DRC
-had not reported when this was written, so the run has no verdict here. The own grade check fails on
-one clock trunk net routed below Metal4, and every other own check passes; the hand-off views of that
-database build and load (31 of 31). *Release 2.0* in the run records
+with both ECO rounds, and the sign-off command gives **SIGNOFF PASS** on that database (30 checks, DRC
+with no violation in 5,623 s, setup +0.020 ns, hold +0.057 ns, `out_valid` through its clear +0.814 ns).
+The own grade check fails on one clock trunk net of 586 routed below Metal4, listed under Open, and
+every other own check passes; the hand-off views of that database build and load (31 of 31). *Release 2.0* in the run records
 gives the detail.
 
 ## Targets and results
@@ -94,9 +93,8 @@ Open:
   endpoint. The second ECO round now keeps 0.10 ns of setup margin (commit `8f7b314`), which on
   `signoff-15`'s own first round gave +0.030 ns at sign-off (run `eco-12`, the second round and a part
   of the checks, not a whole run). Run `signoff-17` carries it with the 128-point repairs and the timed
-  clear paths, and its command had passed 27 checks but not yet reported DRC and the checks after it
-  (run record). A `make signoff` from an empty build folder to its verdict is release 2.0's run;
-  `signoff/pending` holds no row, since the command fails a row under which nothing fails.
+  clear paths and gives SIGNOFF PASS; what stays open of release 2.0 is the own grade check's one
+  trunk net below.
 - In run `signoff-17` the own grade check fails on one trunk net of 586 with wire below Metal4 away from
   its pins (`clknet_4_6_0_u_accum.gclk` on the ECO's database, `clknet_5_5_0_clk_trunk_band_regs` on
   the route step's, which the clock layer passes left out after two spacing faults). Every other own
