@@ -595,7 +595,7 @@ so the rows compare flows only roughly. The records:
 - ``signoff-17.rst``: release 2.0's ``make signoff`` from an empty build folder at ``d3015d1``, SIGNOFF PASS, own grade check failing on one trunk net; the paths through the clears at each stage, the command's timing, the clock measurement and the hand-off views
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its ``kiviuq_amc``
-rows are those of ``signoff-15`` (release 2.0's flow with two ECO rounds, setup missed by 6.5 ps; release
+rows are those of ``signoff-17`` (release 2.0 with the clear paths timed, SIGNOFF PASS; release
 1.2's rows of ``signoff-10`` are in the file's history) and its fold ECO rows those of ``signoff-11``'s rerun, which
 ``signoff-12`` wrote again unchanged. The release notes (``release-1.0.rst`` to ``release-2.0.rst``) name each release's run.
 
