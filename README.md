@@ -13,11 +13,11 @@ double-width clock trunks), with seven SRAM macros.
 
 ## Status
 
-Release 1.3 (commit `f8adc97`, run `signoff-12`) is signed off in full and stays the signed-off release.
+Release 1.3 (commit `f8adc97`, run `signoff-12`) is signed off in full and stays the release signed off in full.
 It is the fold ECO of release 1.2 on the old base, without spare cells, and is built from its own commit
 (`git checkout f8adc97; make signoff`).
 
-Release 2.0 is **not signed off**. It is a new base: 154 clusters of spare cells (2,618 cells) let a
+Release 2.0 gives SIGNOFF PASS in run `signoff-17` but is **not signed off in full**, because the own grade check fails there on one clock trunk net. It is a new base: 154 clusters of spare cells (2,618 cells) let a
 later fix be made in the metal and via layers alone, and the line search's fold threshold of release 1.3
 is in the RTL. The outline, pins, macro places and grid are release 1.3's, and the abstract LEF is equal
 to release 1.3's byte for byte; synthesis, placement, the clock tree, routing and the two-round timing
