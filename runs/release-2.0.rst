@@ -6,7 +6,9 @@ after tape-out can be fixed in the metal and via layers alone, and the line sear
 release 1.3 in its RTL, model, tests and bench. It keeps release 1.3's outline, pins, pin order, macro
 places and power grid; its synthesis, placement, clock tree, routing and timing ECO are new.
 
-Release 2.0 is **not signed off**. Its run ``signoff-15`` ran ``make signoff FLOW_CORES=8 CORES=6`` from
+Release 2.0 gives SIGNOFF PASS in run ``signoff-17`` (commit ``d3015d1``) but is **not signed off in
+full**, because the own grade check fails there on one clock trunk net below Metal4. The earlier run
+``signoff-15`` ran ``make signoff FLOW_CORES=8 CORES=6`` from
 an empty build folder; the flow and the sign-off command ran as at commit ``584d7cd`` and the hand-off
 views with ``ef10ed4``, which changes only their script (the run record gives the detail). Release 1.3
 (commit ``f8adc97``, run ``signoff-12``) stays the signed-off release.
