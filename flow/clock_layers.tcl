@@ -6,7 +6,17 @@
 # Metal4 more than 5 um from their pins are routed again with Metal1 to Metal3 blocked outside 3 um of
 # their pins. Every other net is held meanwhile. Each pass needs a session of its own, because the
 # router keeps its layer range and its view of the nets from its first run in a session, so a pass that
-# leaves misses starts the next one, up to five of a kind.
+# leaves misses starts the next one, up to twelve of a kind.
+# A pass is kept whole or not at all. The nets of a pass that is not kept are left out of the next
+# passes, and once only such nets remain, they are tried again one at a time, each with the next step
+# of a ladder, since the router repeats itself on the same input (in run signoff-17 it left the same
+# faults on clknet_5_5_0_clk_trunk_band_regs three times, and on clknet_4_6_0_u_accum.gclk after the
+# ECO). For a trunk net the steps are: (1) pin windows of 4.5 um, inside the grade check's 5 um, and
+# the trunk nets whose wires lie within 2 um of the net's wire below Metal4 routed again with it, since
+# those hold the Metal4 and Metal5 tracks that it needs there; (2) a new global route of the net alone,
+# with the lower layers blocked and every other net held, so that its guides leave the crowded place;
+# (3) both. A leaf net gets one try alone. A net that has used its ladder stays as it is, and the
+# grade check reports it.
 # The spacing pass mends gaps below the trunk rule's spacing. The detailed router draws a trunk net's
 # via stack and wire patches at a pin under the default rule (DEF TAPER): its checker exempts tapered
 # shapes from a non-default rule's spacing, and detailed_route has no setting to stop the tapering in
@@ -68,21 +78,30 @@ proc ::amc::layer_misses {pass} {
   return $misses
 }
 
-# A pass that is not kept lists the nets of its faults, and the next pass of the kind leaves them out.
+# A pass that is not kept lists the nets of its faults, and the next passes of the kind leave them
+# out. The list holds each such net with the ladder step it last had (0 for a pass of many nets).
 set skip_file $reports/clock_layers_${pass}_skip.txt
 set round [expr {[info exists ::env(LAYERS_ROUND)] ? $::env(LAYERS_ROUND) : 1}]
 if {$round == 1} {
   file delete $skip_file
 }
-set skip {}
+set steps [dict create]
 if {[file exists $skip_file]} {
   set stream [open $skip_file]
-  set skip [split [string trim [read $stream]] "\n"]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {[llength $line] == 2} {
+      dict set steps {*}$line
+    } elseif {[llength $line]} {
+      utl::error FLW 25 "Clock layers: unreadable line in $skip_file: $line"
+    }
+  }
   close $stream
 }
+set skip [dict keys $steps]
+set last_step [expr {$pass eq "trunk" ? 3 : 1}]
 set ::amc::layers_script [info script]
 proc ::amc::next_pass {round left} {
-  if {$left && $round < 5} {
+  if {$left && $round < 12} {
     set ::env(LAYERS_ROUND) [expr {$round + 1}]
     exec -ignorestderr openroad -no_init -threads [thread_count] -exit $::amc::layers_script >@ stdout 2>@ stderr
   }
@@ -154,10 +173,53 @@ if {$pass eq "spacing"} {
   set misses [::amc::layer_misses $pass]
 }
 set targets [lmap net $misses {expr {[$net getName] in $skip ? [continue] : $net}}]
-# Once only left-out nets remain, they are tried again by themselves.
+# Once only left-out nets remain, the first of them with a step left is tried again alone, with the
+# next step of its ladder.
+set step 0
 if {![llength $targets] && [llength $misses]} {
-  file delete $skip_file
-  set targets $misses
+  foreach net $misses {
+    if {[dict get $steps [$net getName]] < $last_step} {
+      set step [expr {[dict get $steps [$net getName]] + 1}]
+      set targets [list $net]
+      break
+    }
+  }
+  if {![llength $targets]} {
+    puts "Clock layers: pass $round, [llength $misses] $pass nets left after every step of their ladder:\
+      [join [lmap net $misses {$net getName}]]"
+    exit
+  }
+  puts "Clock layers: [[lindex $targets 0] getName] tried again alone, step $step"
+}
+set window 3.0
+set near {}
+if {$pass eq "trunk" && $step % 2 == 1} {
+  set window 4.5
+  # The trunk nets within 2 um of the target's wire below Metal4 away from its pins
+  set target [lindex $targets 0]
+  set pins [::amc::pin_boxes $target]
+  set low {}
+  foreach shape [::amc::wire_shapes $target] {
+    if {[lindex $shape 0] ne "via" && [[lindex $shape 1] getName] ni {Metal4 Metal5} && \
+        ![::amc::near_pin [lrange $shape 2 5] $pins [expr {round(5.0 * $units)}]]} {
+      lappend low [lrange $shape 2 5]
+    }
+  }
+  set gap [expr {round(2.0 * $units)}]
+  foreach net [$block getNets] {
+    if {$net eq $target || [$net getNonDefaultRule] eq "NULL" || [$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach shape [::amc::wire_shapes $net] {
+      if {[lindex $shape 0] ne "via" && [::amc::near_pin [lrange $shape 2 5] $low $gap]} {
+        lappend near $net
+        break
+      }
+    }
+  }
+  lappend targets {*}$near
+  puts "Clock layers: pin windows of $window um, and [llength $near] trunk nets near its wire below Metal4 routed again\
+    with it: [join [lmap net $near {$net getName}]]"
 }
 puts "Clock layers: pass $round, [llength $misses] $pass nets [expr {$pass eq "spacing" ? "facing a trunk net too closely" : "on the wrong layers"}],\
   [llength $targets] to route again: [join [lrange [lmap net $targets {$net getName}] 0 19]]"
@@ -185,10 +247,11 @@ foreach net $targets {
 }
 utl::report "Clock layers: [dict size $held] nets held"
 
-# Lower layers blocked for the trunk outside windows of 3 um round its pins, in bands across the die
+# Lower layers blocked for the trunk outside windows round its pins (3 um, 4.5 um on some steps of the
+# ladder), in bands across the die
 set blockages {}
 if {$pass eq "trunk"} {
-  set margin [expr {round(3.0 * $units)}]
+  set margin [expr {round($window * $units)}]
   set die [$block getDieArea]
   set windows {}
   foreach net $targets {
@@ -231,6 +294,13 @@ if {$pass eq "trunk"} {
     }
   }
   utl::report "Clock layers: Metal1 to Metal3 blocked in [llength $bands] bands round [llength $windows] pin windows"
+  # Steps 2 and 3 of the ladder: the global router routes the targets alone, with the held nets as
+  # blockages and the lower layers blocked, on the flow's layers and capacities.
+  if {$step >= 2} {
+    source $::env(KIVIUQ_ROOT)/flow/routing.tcl
+    global_route -allow_congestion
+    utl::report "Clock layers: [llength $targets] nets routed globally again"
+  }
 } elseif {$pass eq "spacing"} {
   foreach keepout $keepouts {
     lappend blockages [odb::dbObstruction_create $block {*}$keepout]
@@ -300,8 +370,17 @@ if {[llength $open] || $violations || $antennas || [llength $spacing]} {
       }
     }
   }
-  set stream [open $skip_file a]
-  puts $stream [join [lsort -unique $faulty] "\n"]
+  # A net tried alone is listed with its step even where the faults name only its neighbours.
+  if {$step} {
+    lappend faulty [[lindex $targets 0] getName]
+  }
+  foreach name [lsort -unique $faulty] {
+    dict set steps $name [expr {$name eq [[lindex $targets 0] getName] ? $step : ([dict exists $steps $name] ? [dict get $steps $name] : 0)}]
+  }
+  set stream [open $skip_file w]
+  dict for {name net_step} $steps {
+    puts $stream [list $name $net_step]
+  }
   close $stream
   puts "Clock layers: the $pass pass is not kept, and [llength [lsort -unique $faulty]] nets are left out of the next"
   # The router repeats itself on the same nets, so a spacing pass that is not kept is not tried again.
