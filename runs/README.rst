@@ -537,6 +537,26 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      - 0
      - 1,688,394
      - 91,378
+   * - signoff-17
+     - base_eco
+     - ``make signoff`` from an empty build folder at ``d3015d1``, SIGNOFF PASS; own grade check fails on one trunk net on each database
+     - 0.020
+     - 0
+     - 0.057
+     - 0
+     - 0
+     - 1,689,301
+     - 91,065
+   * - layers-04
+     - t1, t2
+     - the clock layer passes' ladder on signoff-17's route step and second ECO round databases (grade check passes on both)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
@@ -593,6 +613,7 @@ so the rows compare flows only roughly. The records:
 - ``eco-12.rst``: the second ECO round with a setup margin of 0.10 ns on signoff-15's first round
 - ``signoff-16.rst``: release 2.0 with the 128-point repairs and the clear paths timed; the false path into core registers, the reset branches, and the exception that hung the clock tree stage; stopped before sign-off
 - ``signoff-17.rst``: release 2.0's ``make signoff`` from an empty build folder at ``d3015d1``, SIGNOFF PASS, own grade check failing on one trunk net; the paths through the clears at each stage, the command's timing, the clock measurement and the hand-off views
+- ``layers-04.rst``: why the clock layer passes of signoff-17 left one trunk net below Metal4 on each database, and the ladder of retries that mends both on copies
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its ``kiviuq_amc``
 rows are those of ``signoff-17`` (release 2.0 with the clear paths timed, SIGNOFF PASS; release
