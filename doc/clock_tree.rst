@@ -25,7 +25,17 @@ both route every clock net again, ``flow/clock_layers.tcl`` routes those nets ag
 every other net held (run ``eco-11`` gives the second round's passes). Leaf
 nets may then use Metal3 at most, and trunk nets may use Metal1 to Metal3 only within 3 um of their own
 pins. A pass is kept only if it leaves no open net and no router or antenna fault, and a pass that is not
-kept leaves its faulty nets out of the next (runs ``layers-01`` and ``eco-08``). In ``signoff-08`` the
+kept leaves its faulty nets out of the next (runs ``layers-01`` and ``eco-08``). Once only such nets
+remain, the first of them is tried again alone with the next step of a ladder, one step a pass, since
+the router repeats itself on the same input: (1) pin windows of 4.5 um, inside the grade check's reach
+of 5 um, with the trunk nets whose wire lies within 2 um of the net's wire below Metal4 routed again with
+it; (2) a new global route of the net alone, with the lower layers blocked and every other net held; (3)
+both. A leaf net gets one try alone, and a pass of a kind runs at most twelve times. In ``signoff-17``
+the passes without the ladder repeated the same input and left one trunk net below Metal4 on each
+database: at the route step ``clknet_5_5_0_clk_trunk_band_regs``, whose only way across two held trunk
+nets' Metal4 wires lay below Metal4, and after the ECO ``clknet_4_6_0_u_accum.gclk``, whose global route
+round an SRAM came down to Metal4 0.17 um from the SRAM's shapes. On copies of those databases step 1
+mends the first and step 2 the second, and the grade check passes on both (run ``layers-04``). In ``signoff-08`` the
 passes mended 13 leaf and 20 trunk nets after the route step and 13 and 44 after the ECO, each in one
 pass. The router reads the held nets as special wiring, and the first passes copied their wires and vias but not the patches that the router
 adds at via pads to meet the minimum area. In ``signoff-08`` it then routed beside 6 of those patches
