@@ -99,11 +99,15 @@ if {[file exists $skip_file]} {
 }
 set skip [dict keys $steps]
 set last_step [expr {$pass eq "trunk" ? 3 : 1}]
-set ::amc::layers_script [info script]
+# The next pass is started by the caller (CLOCK_LAYERS in flow/flow.mk) when this file names it. A
+# session that started the next one itself stayed in memory meanwhile, about 7 GB each.
+set next_file $reports/clock_layers_${pass}_next.txt
+file delete $next_file
 proc ::amc::next_pass {round left} {
   if {$left && $round < 12} {
-    set ::env(LAYERS_ROUND) [expr {$round + 1}]
-    exec -ignorestderr openroad -no_init -threads [thread_count] -exit $::amc::layers_script >@ stdout 2>@ stderr
+    set stream [open $::next_file w]
+    puts $stream [expr {$round + 1}]
+    close $stream
   }
   exit
 }
@@ -348,6 +352,21 @@ source $::env(KIVIUQ_ROOT)/flow/spacing.tcl
 write_def $reports/clock_layers_$pass.def
 set spacing [::amc::spacing_faults $targets [::amc::def_patches $reports/clock_layers_$pass.def]]
 file delete $reports/clock_layers_$pass.def
+# A trunk net's gap to an ordinary signal net is left to the spacing pass, which routes that net again.
+# In run signoff-18 the first ECO round's trunk pass met the same 0.328 um gap at a tapered via stack of
+# clknet_5_7_0_clk_trunk_band_regs on every step of its ladder.
+if {$pass eq "trunk"} {
+  set faults $spacing
+  set spacing {}
+  foreach fault $faults {
+    set other [$block findNet [lindex $fault 1]]
+    if {$other ne "NULL" && ![$other isSpecial] && [$other getNonDefaultRule] eq "NULL" && [$other getSigType] ne "CLOCK"} {
+      puts [format "Clock layers: gap left to the spacing pass %s %s %s gap %.3f um, needs %.3f um, at (%.3f, %.3f)" {*}$fault]
+    } else {
+      lappend spacing $fault
+    }
+  }
+}
 foreach fault $spacing {
   puts [format "Clock layers: spacing fault %s %s %s gap %.3f um, needs %.3f um, at (%.3f, %.3f)" {*}$fault]
 }

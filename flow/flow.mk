@@ -129,8 +129,13 @@ flow-grt: flow-cts
 
 # Clock nets left on the wrong layers routed again, leaves first, on a database with its reports; then
 # the ordinary nets that face a trunk net closer than its rule's spacing (flow/clock_layers.tcl)
-CLOCK_LAYERS = KIVIUQ_ROOT=$(FLOW_ROOT) LAYERS_ODB=$(1) LAYERS_PASS=$(2) LAYERS_REPORTS=$(3) \
-  $(OPENROAD) $(FLOW_ROOT)/flow/clock_layers.tcl 2>&1 | tee $(3)/clock_layers_$(2).log
+# Each pass is a session of its own, and a pass names the next in clock_layers_KIND_next.txt.
+CLOCK_LAYERS = ( round=1; : > $(3)/clock_layers_$(2).log; \
+  while [ -n "$$round" ]; do \
+    KIVIUQ_ROOT=$(FLOW_ROOT) LAYERS_ODB=$(1) LAYERS_PASS=$(2) LAYERS_REPORTS=$(3) LAYERS_ROUND=$$round \
+      $(OPENROAD) $(FLOW_ROOT)/flow/clock_layers.tcl 2>&1 | tee -a $(3)/clock_layers_$(2).log || exit 1; \
+    round=$$(cat $(3)/clock_layers_$(2)_next.txt 2>/dev/null || true); \
+  done )
 FLOW_ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/clock_layers.tcl \
   $(FLOW_ROOT)/flow/hold.tcl $(FLOW_ROOT)/flow/spacing.tcl
 
