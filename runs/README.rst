@@ -548,8 +548,8 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      - 1,689,301
      - 91,065
    * - layers-04
-     - t1, t2
-     - the clock layer passes' ladder on signoff-17's route step and second ECO round databases (grade check passes on both)
+     - t1 to t3
+     - the clock layer passes' ladder on signoff-17's route step and second ECO round databases and signoff-18's first round (grade check passes on all three)
      -
      -
      -
@@ -613,7 +613,7 @@ so the rows compare flows only roughly. The records:
 - ``eco-12.rst``: the second ECO round with a setup margin of 0.10 ns on signoff-15's first round
 - ``signoff-16.rst``: release 2.0 with the 128-point repairs and the clear paths timed; the false path into core registers, the reset branches, and the exception that hung the clock tree stage; stopped before sign-off
 - ``signoff-17.rst``: release 2.0's ``make signoff`` from an empty build folder at ``d3015d1``, SIGNOFF PASS, own grade check failing on one trunk net; the paths through the clears at each stage, the command's timing, the clock measurement and the hand-off views
-- ``layers-04.rst``: why the clock layer passes of signoff-17 left one trunk net below Metal4 on each database, and the ladder of retries that mends both on copies
+- ``layers-04.rst``: why the clock layer passes of signoff-17 left one trunk net below Metal4 on each database, the ladder of retries that mends both on copies, and the first ECO round of the stopped run signoff-18
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its ``kiviuq_amc``
 rows are those of ``signoff-17`` (release 2.0 with the clear paths timed, SIGNOFF PASS; release

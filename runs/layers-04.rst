@@ -14,9 +14,9 @@ wire below Metal4 away from its pins:
         1 nets below Metal4 away from their pins (clknet_5_5_0_clk_trunk_band_regs), 18 nets without Metal4 or Metal5
 
 This run reads the clock layer passes' logs of ``signoff-17``, finds why each net was left, and judges
-a change to the passes on copies of ``signoff-17``'s databases: the route step's ``5_2_route.odb`` and
-the second ECO round's ``6_1_fill.odb``, each as the passes left it, read from ``signoff-17``'s build
-folder. Each try ran in a working folder of its own with 3 or 4 threads. The tries ``e1`` to ``e4`` ran
+a change to the passes on copies of ``signoff-17``'s databases (the route step's ``5_2_route.odb`` and
+the second ECO round's ``6_1_fill.odb``, each as the passes left it) and of the first ECO round's
+database of the stopped run ``signoff-18``. Each try ran in a working folder of its own with 3 or 4 threads. The tries ``e1`` to ``e4`` ran
 a scratch copy of ``flow/clock_layers.tcl`` of commit ``78ffcc4`` with three settings added (the pin
 window, further nets to route again, a global route first); ``t1`` and ``t2`` ran the committed pass of
 commit ``46dc6b6`` unchanged, from its first pass.
@@ -139,7 +139,43 @@ The own grade check (``scripts/grade_check.tcl`` of commit ``46dc6b6``, 2 thread
 
 In ``t2`` the net's wire below Metal4 lies only at its pins, but its new global route goes round the
 SRAM's west end further out (x = 63.16 um), about 1,090 um of wire against 880 um (segment lengths
-summed from the wire walk). The pass runs after the
-ECO's timing repair, so that wire's delay is seen only by sign-off; the whole run that follows gives
-its figures. These tries judge the passes alone: no extraction, timing, DRC or sign-off ran on the
-copies, and the whole run, ``signoff-18``, lays the change out from the route step on.
+summed from the wire walk). The pass runs after the ECO's timing repair, so that wire's delay is seen
+only by sign-off. These tries judge the passes alone: no extraction, timing, DRC or sign-off ran on the
+copies. Run ``signoff-19`` lays the change out from the route step on.
+
+The first ECO round of signoff-18
+---------------------------------
+
+Run ``signoff-18`` (``make signoff`` at commit ``46dc6b6`` in ``signoff-17``'s build folder) took the
+ladder through the route step, where it mended ``clknet_5_5_0_clk_trunk_band_regs`` at step 1 as in
+``t1``, and then was stopped in the first ECO round's trunk pass, with 48 GB of the machine's 48 GB in
+use. Each pass had started the next from inside its own session and waited for it, so the seven
+sessions of that pass held about 7 GB each. The round's database had two nets left: ``clknet_4_6_0_u_accum.gclk``
+(a router violation) and ``clknet_5_7_0_clk_trunk_band_regs``, whose every step met the same gap:
+
+.. code-block:: text
+
+   spacing fault clknet_5_7_0_clk_trunk_band_regs _010681_ Metal4 gap 0.328 um, needs 0.420 um, at (832.080, 534.425)
+
+That is the tapered via stack of run ``layers-03`` facing an ordinary Metal4 wire, which the spacing
+pass that follows mends by routing the ordinary net again. Commit ``9e087f3`` therefore leaves a trunk
+net's gap to an ordinary signal net to the spacing pass, and make now starts each pass in a loop, one
+session at a time. On a copy of that round's database (``t3``, 4 threads, the loop of commit ``9e087f3``
+from its first pass):
+
+.. code-block:: text
+
+   trunk pass 1: 2 nets, 1 router violation, not kept; the gap left to the spacing pass
+   trunk pass 2: clknet_5_7_0_clk_trunk_band_regs, 0 faults, kept
+   trunk pass 3: clknet_4_6_0_u_accum.gclk, step 1, 1 router violation, not kept
+   trunk pass 4: clknet_4_6_0_u_accum.gclk, step 2, 0 faults, kept; 0 still on the wrong layers
+   spacing pass 1: _010681_ routed again round 383 obstructions, 0 faults, 0 with gaps left
+
+The own grade check of commit ``9e087f3`` on ``t3`` after both passes:
+
+.. code-block:: text
+
+   PASS trunk_layers 587 of 587 trunk nets with wires, 135346 um on Metal4 and Metal5, 4735 um below,
+        0 nets below Metal4 away from their pins, 18 nets without Metal4 or Metal5
+   PASS leaf_layers 1642 of 1642 leaf nets with wires, 0 on Metal4 or above
+   grade_check: 0 failed
