@@ -262,7 +262,7 @@ so.
      - The spare check (``make own-spares``) counts 616 ties driving 4,312 spare inputs, at most 8 each,
        on the stitched placement of run ``spares-01``. The command's electrical check passes on the
        ECO's database of ``spares-01`` (19 of 19 items, fanout at most 8). Both pass again on release
-       2.0's final database in its release run ``signoff-15``
+       2.0's final database in its release run ``signoff-19``
    * - S2
      - The stitch stage traces every scan flop's clock to a port, so a spare flop's tied clock stops it,
        and the chain, floorplan and chain plan checks would find about 135 flops off the chains.
@@ -275,7 +275,7 @@ so.
        placement and reject a copy with a functional flop renamed into the spare prefix
        (``spare_c999_flop_0``) (rehearsal ``ci-24``). The own chain, floorplan and scan shift checks
        on the ECO's database of ``spares-01``, with the chain check's damaged copies, pass, and so do
-       they on release 2.0's final database (8 x 1,530, run ``signoff-15``)
+       they on release 2.0's final database (8 x 1,530, run ``signoff-19``)
    * - S3
      - The fold threshold in the RTL means a new synthesis (the patched one had about 1,100 more cells),
        and the floorplan derived the die from the synthesized area. Above +0.57% the core gains a row and
@@ -286,7 +286,7 @@ so.
      - The floorplan check holds die and core to the pinned figures and rejects a copy grown by one row
        (rehearsal ``ci-24``). The new netlist starts at 52.14% (run ``signoff-13``). The command's
        die-area goal passes on the ECO's database of ``spares-01`` and on release 2.0's (3,639,275 um²,
-       run ``signoff-15``)
+       run ``signoff-19``)
    * - S4
      - A square grid of 140 um leaves no cluster row in one of the macro channels at about 42% of its
        offsets. A channel register at x = 1,000 um then routes round a macro, about 574 um, further than
@@ -298,7 +298,8 @@ so.
        it 1.101 ns into three loads
      - The spare check's largest register-to-cluster distance along routable paths is 176.71 um against
        280 um on the stitched placement of run ``spares-01``, and the spare check passes on its ECO's
-       database and on release 2.0's final database, with the same 176.71 um (run ``signoff-15``). ``scripts/spare_reach.tcl`` gives the reach and fails when the planned figure puts any
+       database with the same figure and on release 2.0's final database with 171.18 um (run
+       ``signoff-19``). ``scripts/spare_reach.tcl`` gives the reach and fails when the planned figure puts any
        spare above 1.0 ns
    * - S5
      - A cluster with its scan flop is about 180 um², so the spares take about 1.7% of the cell area with
@@ -310,7 +311,7 @@ so.
        after legalization instead of ``dont_touch``, and an antenna mended by a jumper to a higher layer
      - The spare check finds every cluster with its delay cell, locked, and every spare where
        legalization put it, on the ECO's database of run ``spares-01`` and on release 2.0's (run
-       ``signoff-15``). The jumper waits for the first
+       ``signoff-19``). The jumper waits for the first
        metal-only ECO's run record, which does not exist yet, so that part is open
 
 Open rows
@@ -334,7 +335,5 @@ Open rows
 * F5 is open in part. The fold ECO (release 1.3) gains the cases at a width of 128, and the 793 cases of
   run ``fold-01`` whose width lies on the wrong side of any threshold that keeps release 1.2's cases, at
   rates from 129 to 144 bins, stay missed.
-* S1 to S4 and most of S5 are met in run ``spares-01`` and on release 2.0's final database in run
-  ``signoff-15``, a ``make signoff`` from an empty build folder whose only miss is one setup endpoint
-  (-0.0065 ns), so release 2.0 is not signed off yet. The antenna part of S5 stays open until a
-  metal-only ECO is made.
+* S1 to S4 and most of S5 are met in run ``spares-01`` and on release 2.0's final database in its
+  release run ``signoff-19``. The antenna part of S5 stays open until a metal-only ECO is made.

@@ -11,14 +11,11 @@ release 1.0's synthesized area and kept since, and measures 2,412.96 x 1,508.22 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its power grid. The chip may
 route over the block only on TopMetal2, which is also where its supply straps cross the block.
 
-The views are built from the final database of release 2.0 in run ``signoff-15``, a ``make signoff`` from
-an empty build folder. Release 2.0 is **not signed off**: the sign-off command passes every check on that
-database but one setup endpoint, which misses by 0.0065 ns at the slow corner, and the next run carries
-the ECO's fix (the README gives the state). Until then the signed-off views are release 1.3's, whose
-figures are in its release note. Hold is met at +0.074 ns at the fast corner, and the ``clk`` port
-registers' clocks lie within 0.261 ns of the mean against the limit of 0.5 ns. Every figure below is from
-``signoff-15`` unless it names another run; a run that repeats the flow with the fix changes the timing
-figures by a few picoseconds, and the release that it makes will give its own.
+The views are built from the final database of release 2.0 in run ``signoff-19``, which is signed off
+in full: the sign-off command gives SIGNOFF PASS on that database and every own check passes. Setup is
+met at +0.0199 ns at the slow corner and hold at +0.074 ns at the fast corner, and the ``clk`` port
+registers' clocks lie within 0.324 ns of the mean against the limit of 0.5 ns. Every figure below is
+from ``signoff-19`` unless it names another run.
 
 Release 2.0 is a new base. It carries spare cells for changes in the metal layers alone (section Spare
 cells) and the line search's fold threshold of release 1.3 in its RTL. It keeps release 1.3's outline,
@@ -36,10 +33,10 @@ What changes for the chip against release 1.3
 * New: the GDS, both netlists, the SPEF, the SDC and the Liberty views. The netlists hold the 2,618
   spare cells, named ``spare_*``, with their tie cells; the spare inputs are tied and their outputs
   unloaded, so they change no function.
-* The clock insertion moves: the mean ``clk`` arrival at the registers is 2.239 ns at the slow corner and
-  1.022 ns at the fast corner, against 2.279 and 1.047 ns in release 1.3 (run ``signoff-12``), and the
+* The clock insertion moves: the mean ``clk`` arrival at the registers is 2.274 ns at the slow corner and
+  1.034 ns at the fast corner, against 2.279 and 1.047 ns in release 1.3 (run ``signoff-12``), and the
   chip's tree must balance the new views' ``min_clock_tree_path`` and ``max_clock_tree_path`` below.
-* Power at the workload is 85.4 mW against 85.0 mW in release 1.3, with 0.024 mW of leakage.
+* Power at the workload is 84.9 mW against 85.0 mW in release 1.3, with 0.024 mW of leakage.
 
 Pins and edges
 --------------
@@ -101,12 +98,12 @@ Port budgets
 
 The budgets count from the mean arrival of the clock at the block's registers, not from the clock pin,
 so the chip must add the block's clock insertion delay (next section) when it checks them. The block
-keeps the rest of the cycle for itself. The mean over the 11,508 ``clk`` registers is 2.239 ns after
-the edge at the ``clk`` pin at the slow corner and 1.022 ns at the fast corner. The specification holds
+keeps the rest of the cycle for itself. The mean over the 11,508 ``clk`` registers is 2.274 ns after
+the edge at the ``clk`` pin at the slow corner and 1.034 ns at the fast corner. The specification holds
 every port register's clock to within 0.5 ns of the mean, and all 68 are within it at every corner. The
-farthest is ``u_ingress.west_q[10]``, the register of ``in_q[10]``, at 2.500 ns at the slow corner (0.261
-ns after the mean) and 0.130 ns after the mean at the fast corner. The 53 sample registers lie from
-2.406 to 2.500 ns at the slow corner. The port slacks below count each register's own arrival.
+farthest at the slow corner is ``u_ingress.west_q[11]``, the register of ``in_q[11]``, at 2.598 ns (0.324
+ns after the mean), and it is 0.145 ns after the mean at the fast corner. The 53 sample registers lie
+from 2.444 to 2.598 ns at the slow corner. The port slacks below count each register's own arrival.
 
 .. list-table::
    :header-rows: 1
@@ -142,28 +139,28 @@ these.
      - Hold slack, fast corner
    * - West samples
      - ``func``
-     - 2.124 ns (``in_i[3]``)
-     - 0.127 ns (``in_valid``)
+     - 1.781 ns (``in_q[6]``)
+     - 0.088 ns (``in_q[0]``)
    * - East samples
      - ``func``
-     - 2.435 ns (``out_q[4]``)
-     - 0.280 ns (``out_i[0]``)
+     - 0.724 ns (``out_valid``, through its clear)
+     - 0.246 ns (``out_i[8]``)
    * - Ring input
      - ``func``
-     - 20.329 ns (``ring_in_data[1]``)
-     - 0.153 ns (``ring_in_valid``)
+     - 21.328 ns (``ring_in_data[7]``)
+     - 0.172 ns (``ring_in_valid``)
    * - Ring output
      - ``func``
-     - 26.744 ns (``ring_out_data[5]``)
-     - 0.201 ns (``ring_out_valid``)
+     - 23.607 ns (``ring_out_data[6]``)
+     - 0.266 ns (``ring_out_data[7]``)
    * - Scan input
      - ``shift``
-     - 35.385 ns (``scan_in[3]``)
-     - 0.161 ns (``scan_in[4]``)
+     - 35.291 ns (``scan_in[3]``)
+     - 0.074 ns (``scan_in[6]``)
    * - Scan output
      - ``shift``
-     - 36.025 ns (``scan_out[0]``)
-     - 0.163 ns (``scan_out[5]``)
+     - 36.306 ns (``scan_out[0]``)
+     - 0.279 ns (``scan_out[6]``)
 
 The hold margins are small because the budgets allow the chip a minimum delay of zero. A chip path that
 arrives early by more than these margins breaks hold in the block.
@@ -217,35 +214,35 @@ derates) gives these figures.
      - Skew
    * - ``clk``
      - slow
-     - 2.057 to 2.894 ns
-     - 2.419 ns
-     - 0.837 ns
+     - 2.092 to 2.841 ns
+     - 2.458 ns
+     - 0.749 ns
    * - ``clk``
      - fast
-     - 0.935 to 1.386 ns
-     - 1.102 ns
-     - 0.450 ns
+     - 0.946 to 1.312 ns
+     - 1.115 ns
+     - 0.366 ns
    * - ``ring_clk``
      - slow
-     - 0.933 to 0.983 ns
-     - 0.961 ns
-     - 0.050 ns
+     - 0.995 to 1.106 ns
+     - 1.028 ns
+     - 0.112 ns
    * - ``ring_clk``
      - fast
-     - 0.390 to 0.434 ns
-     - 0.412 ns
-     - 0.044 ns
+     - 0.419 to 0.487 ns
+     - 0.445 ns
+     - 0.068 ns
 
 The hand-off reports (``reports/MODE_CORNER_clocks.rpt``, same database and extraction, ports driven by
-``sg13g2_buf_4``) give the same late arrivals and add the early ones: 1.752 to 2.466 ns for ``clk`` and
-0.802 to 0.846 ns for ``ring_clk`` at the slow corner, and 0.801 to 1.188 ns and 0.336 to 0.375 ns at the
+``sg13g2_buf_4``) give the same late arrivals and add the early ones: 1.779 to 2.414 ns for ``clk`` and
+0.856 to 0.953 ns for ``ring_clk`` at the slow corner, and 0.808 to 1.132 ns and 0.362 to 0.422 ns at the
 fast corner. The Liberty views carry the insertion as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` of each clock pin, from an ideal rising edge at the pin: 1.700 and 2.834 ns for
-``clk`` and 0.589 and 0.742 ns for ``ring_clk`` at the slow corner, and 0.782 and 1.365 ns and 0.278 and
-0.368 ns at the fast corner. The chip's tool should take the insertion from the
+``max_clock_tree_path`` of each clock pin, from an ideal rising edge at the pin: 1.727 and 2.933 ns for
+``clk`` and 0.630 and 0.852 ns for ``ring_clk`` at the slow corner, and 0.790 and 1.341 ns and 0.300 and
+0.424 ns at the fast corner. The chip's tool should take the insertion from the
 views, which use the extraction. Note that the insertion falls by more than half from the slow to the
 fast corner. A chip tree balanced at one corner with cells that scale differently can therefore lose hold
-at the other, and the small hold margins of the west samples (0.127 ns) leave little room for that.
+at the other, and the small hold margins of the west samples (0.088 ns) leave little room for that.
 
 Resets
 ------
@@ -294,12 +291,12 @@ stripes, and ``scripts/power_sources.tcl`` writes them into the sign-off configu
 
 The static IR-drop limit of 3% on each rail is this level's share and is measured from the TopMetal1 pins
 down to the cell rails and the macro pins. At 1.20 V that is 36 mV. Fed at those points, the block
-drops 0.662 mV (0.0552%) on ``VDD`` and 0.704 mV (0.0587%) on ``VSS`` at 85.4 mW.
+drops 0.862 mV (0.0718%) on ``VDD`` and 0.648 mV (0.054%) on ``VSS`` at 84.9 mW.
 The chip's drop from its pads through its straps to these pins adds to the block's, so the chip's total
-limit must cover both. For example, a chip that holds the total to 3% per rail has 2.9448% on ``VDD``
-and 2.9413% on ``VSS`` left for its own grid while the block stays at this run's drop, and nothing at all
+limit must cover both. For example, a chip that holds the total to 3% per rail has 2.9282% on ``VDD``
+and 2.946% on ``VSS`` left for its own grid while the block stays at this run's drop, and nothing at all
 if the block uses its whole share. The chip should therefore budget the block's share explicitly. Note
-that the 85.4 mW rests on sign-off's simulation of the testbench without cell delays, which leaves out
+that the 84.9 mW rests on sign-off's simulation of the testbench without cell delays, which leaves out
 glitch power.
 
 TopMetal2 carries no shape of the block. The load check of ``make handoff`` fails on any pin or
@@ -372,7 +369,7 @@ are from the views of release 2.0.
      - Size
    * - ``kiviuq_amc.gds``
      - Layout, with the SRAMs and cells merged
-     - 120.0 MB
+     - 119.6 MB
    * - ``kiviuq_amc.lef``
      - Abstract: outline, pins, obstructions
      - 23 kB
@@ -381,19 +378,19 @@ are from the views of release 2.0.
      - 74 kB each
    * - ``kiviuq_amc_shift_slow.lib``, ``kiviuq_amc_shift_fast.lib``
      - Timing views of ``shift``
-     - 75 kB each
+     - 81 kB each
    * - ``kiviuq_amc.v``
      - Final netlist without supply pins
      - 12.0 MB
    * - ``kiviuq_amc_pg.v``
      - Final netlist with ``VDD`` and ``VSS`` on every cell
-     - 14.8 MB
+     - 14.7 MB
    * - ``kiviuq_amc_slow_1p08V_125C.spef`` and the fast and typical files
      - Sign-off's extraction, one file per corner
-     - 100.6 MB each
+     - 100.1 MB each
    * - ``kiviuq_amc_func_slow.sdc`` and the other three
      - Each mode's constraints at each corner as sign-off applied them
-     - 39 to 78 kB
+     - 3.3 MB each, most of it the pin list of the false path into core registers
    * - ``reports/``
      - Setup at the slow corner, hold at the fast corner, port budgets, transitions and clocks, by mode
      -
@@ -401,7 +398,7 @@ are from the views of release 2.0.
 The netlists leave out the fill cells, which have no signal pins. The kit's DRC deck found no violation
 on the GDS, though its density rules were not checked. The ``shift`` views differ
 from the ``func`` views in the reset ports, which ``func`` bounds as asynchronous inputs and ``shift``
-times on the tester's clock (142 timing groups against 136).
+times on the tester's clock (153 timing groups against 136).
 
 ``make handoff`` ends by reading every view together in a fresh session (``scripts/handoff_load.tcl``):
 the kit's LEFs and the block's LEF, the kit's and the block's Liberty in four scenes (each mode at each
@@ -428,10 +425,13 @@ The views were written with ideal inputs, without the ``sg13g2_buf_4`` drivers o
 constraints, because the view generator counts a port's driving cell into every arc from that port.
 Each input's capacitance includes the block's wire to its first cell, so the chip's tool adds the delay
 of the chip's real driver. Outputs carry clock-to-output tables over loads from 1 fF to 300 fF, or to
-600 fF or 1.2 pF where the output's driver is stronger. At 10 fF, for example, ``out_*`` switch 3.185 to
-3.739 ns after the ``clk`` edge at the pin at the slow corner and 1.409 to 1.615 ns at the fast corner. Inputs carry setup and hold constraints against the clock pin, in which the block's
-insertion delay is included. The hold constraint of the west samples is at most 1.489 ns at the slow
-corner, which is the block's clock insertion showing through.
+600 fF or 1.2 pF where the output's driver is stronger. At 10 fF, for example, ``out_i``, ``out_q`` and
+``out_sync`` switch 3.130 to 3.711 ns after the ``clk`` edge at the pin at the slow corner and 1.394 to
+1.597 ns at the fast corner. In the ``func`` views ``out_valid`` and ``out_frame`` fall up to 5.435 ns
+(slow) and 2.276 ns (fast) after the edge on which the synchronized core reset asserts. Inputs carry
+setup and hold constraints against the clock pin, in which the block's insertion delay is included. The
+hold constraint of the west samples is at most 1.628 ns at the slow corner, which is the block's clock
+insertion showing through.
 
 Using the LEF
 ~~~~~~~~~~~~~
@@ -456,19 +456,17 @@ flops' asynchronous clear, on the clock edge where the synchronized reset assert
 above hold on those paths too. OpenSTA times a path through a clear or preset pin only with
 ``sta_preset_clear_arcs_enabled`` set to 1, which the block's own constraints set but the written SDC
 files cannot carry. Set it before timing the block's netlist flat. The view generator sets it too, so
-that the views' clock-to-output arcs include these paths: in the views of run ``signoff-17`` ``out_valid``
-meets its budget by 0.814 ns on the path from the core reset. The other figures in this document are
-those of run ``signoff-15``, before the clear paths were timed.
+that the views' clock-to-output arcs include these paths, on which ``out_valid`` meets its budget by
+0.724 ns from the core reset.
 
 What the views do not model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Paths inside the block. The Liberty views hold only the port arcs, so the block's own margins (setup
-  -0.0065 ns at the slow corner, the miss above, and hold +0.074 ns at the fast corner) stand only in
-  its reports.
+  +0.0199 ns at the slow corner and hold +0.074 ns at the fast corner) stand only in its reports.
 * Delays that the SDF cannot carry. The grade's derates go into the views through an SDF, which keeps
   one delay for each output edge of an unconditional arc. The non-unate arcs without a condition (XOR,
-  XNOR and multiplexer select inputs, 107,364 arcs) are therefore annotated from the timer's own delays
+  XNOR and multiplexer select inputs, 108,156 arcs) are therefore annotated from the timer's own delays
   with the derates, and the conditional arcs are read after the unconditional ones. Before a view is
   written, ``make handoff`` checks that the annotated design gives the derated worst setup, hold and
   setup TNS within 2 ps, and a probe found the worst slack from every input and to every output (175 at

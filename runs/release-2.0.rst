@@ -3,37 +3,43 @@ Release 2.0
 
 Release 2.0 of ``kiviuq_amc`` is a new base. It carries 154 clusters of spare cells, so that a fault found
 after tape-out can be fixed in the metal and via layers alone, and the line search's fold threshold of
-release 1.3 in its RTL, model, tests and bench. It keeps release 1.3's outline, pins, pin order, macro
+release 1.3 in its RTL, model, tests and bench. Its spectral estimator and line search follow
+``FFT_POINTS`` at 128 points, and its static timing follows the flops' clear pins. It keeps release 1.3's outline, pins, pin order, macro
 places and power grid; its synthesis, placement, clock tree, routing and timing ECO are new.
 
-Release 2.0 gives SIGNOFF PASS in run ``signoff-17`` (commit ``d3015d1``) but is **not signed off in
-full**, because the own grade check fails there on one clock trunk net below Metal4. The earlier run
-``signoff-15`` ran ``make signoff FLOW_CORES=8 CORES=6`` from
-an empty build folder; the flow and the sign-off command ran as at commit ``584d7cd`` and the hand-off
-views with ``ef10ed4``, which changes only their script (the run record gives the detail). Release 1.3
-(commit ``f8adc97``, run ``signoff-12``) stays the signed-off release.
+Release 2.0 is **signed off in full** in run ``signoff-19`` (commit ``9e087f3``): the sign-off
+command gives SIGNOFF PASS and every own check of ``make signoff`` passes. The run kept the stages up to
+global routing from ``signoff-17`` (commit ``d3015d1``), whose inputs were the same, and ran the route
+step again. Its result equalled that of the stopped run ``signoff-18``, so the final report, the GDS and
+the first extraction were kept from that run, and both ECO rounds, the command, the own checks, the clock
+measurement and the hand-off views ran in ``signoff-19``.
+Release 1.3 (commit ``f8adc97``, run ``signoff-12``) is the release before it.
 
 Verdict
 -------
 
-Release 2.0 is **not signed off** (run ``signoff-15``). The sign-off command gives SIGNOFF FAIL on one item:
+The command gives **SIGNOFF PASS** with 30 checks, its DRC finding no violation in 6,844 s:
 
 .. code-block:: text
 
-   FAIL  slack        41 of 42 items passed, 423 s
-           fail setup/func/slow_1p08V_125C: -0.006527 ns (at least 0), u_fft.u_twiddle1.cos_angle[1]$_DFF_P_/Q
-                to u_fft.u_twiddle1.sin_digit_n[2][0]$_DFF_P_/D; 1 of 24878 endpoints miss, by 0.006527 ns in all
-   PASS  drc          3 of 3 items passed, 9526 s
-   SIGNOFF FAIL kiviuq_amc (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, record
+   PASS  slack        42 of 42 items passed, 307 s
+   PASS  lvs          11 of 11 items passed, 939 s
+   PASS  drc          3 of 3 items passed, 6844 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 41 s
+   SIGNOFF PASS kiviuq_amc: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-The other 29 checks pass: DRC with no marker, LVS 11 of 11, hold +0.074 ns, port skew 0.261 ns, 85.37 mW
-with 0.059% static drop, bench 15 of 15, gate-level simulation 22 of 22, coverage, mutants and the fault
-of release 1.2's threshold. Every own check of ``make signoff`` passes on its database: floorplan,
-chains, scan-shift, spares, fourstate, fourstate-walk, grade, grade-routed, trunk-spacing,
-trunk-spacing-routed, power-sources and unit, and the clock measurement run beside it on the same
-database and extraction. The hand-off views of its database
-build and load (31 of 31), and the truncated LEF is rejected. The miss and its fix are in the records of
-``signoff-15`` and ``eco-12``.
+The other checks pass as well: lock, design, size, bench (15 of 15), structure, placement, antenna,
+crossings, equiv, coverage (99.2% lines, 97.3% branches), grid, parasitics, electrical, corners,
+exceptions, clocks (port skew 0.324 ns at the slow corner), constrained, sdc, macros, gatesim (22 of
+22), power (84.94 mW), mutants, routing, rtl and ir (0.072%, 0.862 mV on ``VDD``).
+
+Every own check of ``make signoff`` passes on its databases: floorplan, chains, scan-shift, spares,
+fourstate, fourstate-walk, grade and grade-routed (no trunk net below Metal4 away from its pins, no leaf
+net on Metal4 or above), trunk-spacing and trunk-spacing-routed (0 gaps on 587 and 588 trunk nets),
+power-sources and unit, and after the command the clock measurement on its extraction. The hand-off views of
+its database build and load (31 of 31), and the truncated LEF is rejected.
+The record of ``signoff-19`` gives the detail.
 
 What changed since 1.3
 ----------------------
@@ -119,18 +125,27 @@ Each step, with the run that showed it:
   ``out_valid`` went from -2.09 ns with the false path alone to +0.24 ns (``signoff-16``, not judged by
   sign-off). CI checks that each of the 12 ports has a timed path through its flop's clear and that the
   false path covers paths (3,061), and rejects copies of the SDC without the clear arcs timed.
+- Run ``signoff-17`` (commit ``d3015d1``, ``make signoff`` from an empty build folder) laid out the
+  128-point repairs and the timed clear paths: SIGNOFF PASS with 30 checks, but the own grade check
+  failed on one trunk net below Metal4 on each database, which the clock layer passes had left after
+  repeating the same pass.
+- The clock layer passes try such a net again alone with a ladder of steps (its trunk neighbours routed
+  again with pin windows of 4.5 um, a new global route, both), leave a trunk net's gap to an ordinary
+  net to the spacing pass, and run one session at a time (``layers-04``, commits ``46dc6b6`` and
+  ``9e087f3``). Run ``signoff-18`` was stopped when the nested pass sessions of its first ECO round
+  filled the memory; ``signoff-19`` is the release run.
 
 What is open
 ------------
 
 - The antenna part of design review S5: a metal-only change mends an antenna fault by a jumper, which
   waits for the first such change.
-- The sign-off itself: ``signoff-15`` missed setup by 0.0065 ns on one endpoint, and the fix of commit
-  ``8f7b314`` has been run only as the second ECO round with a part of the checks (``eco-12``). The two
-  128-point repairs and the timed clear paths were laid out in run ``signoff-17`` (commit ``d3015d1``),
-  whose command gives SIGNOFF PASS (30 checks, DRC clean, setup +0.020 ns, hold +0.057 ns,
-  ``out_valid`` through its clear +0.814 ns); the own grade check fails there on one clock trunk net
-  of 586 below Metal4 (``clknet_4_6_0_u_accum.gclk``).
+- The mutants that survive in ``signoff-19`` (4 of 30 functional, 5 of 20 control, listed in its record),
+  among them ``u_ring_fit.u_gate.en`` stuck at 1: a clock gate held open changes only power, and no bench
+  run tells it apart. Each needs a better test.
+- The false path from the core reset through the clears into core registers rests on the reasoning in
+  the constraints and in *Kiviuq-AMC specification*, section Clocks, resets and modes; no bench
+  assertion covers it.
 - The items that release 1.3 left open and that release 2.0 does not touch: the line search at
   roll-offs of 0.25 and below and the rates from 129 to about 144 bins whose width lies at or below 127
   (F1, F3, F5); the grade check's 5 um reach round a trunk net's pins; the trunk rule's spacing, which

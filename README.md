@@ -9,68 +9,61 @@ loaded over the register ring to a format class and a rate class. It is one flat
 IHP SG13G2 at 137 MHz under a long-life grade (7% aging derate, 1.0 ns and 0.4 ns transition limits,
 double-width clock trunks), with seven SRAM macros.
 
-![Release 2.0's final database in run signoff-15 (not signed off), cells coloured by top-level unit, spare clusters in red, clock trunk in black](runs/signoff-15.png)
+![Release 2.0's final database in run signoff-19, cells coloured by top-level unit, spare clusters in red, clock trunk in black](runs/signoff-19.png)
 
 ## Status
 
-Release 1.3 (commit `f8adc97`, run `signoff-12`) is signed off in full and stays the release signed off in full.
-It is the fold ECO of release 1.2 on the old base, without spare cells, and is built from its own commit
-(`git checkout f8adc97; make signoff`).
+Release 2.0 is signed off in full in run `signoff-19`: `make signoff` at commit `9e087f3` gives
+**SIGNOFF PASS** from the sign-off command (30 checks, DRC with no violation in 6,844 s), and
+every own check of `make signoff` passes, the grade's clock layers on the route step's database and on
+the final one among them. The run kept the stages up to global routing from run `signoff-17`, whose
+inputs were the same. It ran the route step again, whose result equalled that of the stopped run
+`signoff-18` (so that run's final report, GDS and first extraction were kept), then both ECO rounds, the
+command, the own checks, the clock measurement and the hand-off views. Later commits change documents
+and run records only.
 
-Release 2.0 gives SIGNOFF PASS in run `signoff-17` but is **not signed off in full**, because the own grade check fails there on one clock trunk net. It is a new base: 154 clusters of spare cells (2,618 cells) let a
-later fix be made in the metal and via layers alone, and the line search's fold threshold of release 1.3
-is in the RTL. The outline, pins, macro places and grid are release 1.3's, and the abstract LEF is equal
-to release 1.3's byte for byte; synthesis, placement, the clock tree, routing and the two-round timing
-ECO are new. Its release run, `signoff-15`, ran `make signoff` from an empty build folder at commit
-`584d7cd`, and the sign-off command's verdict came 6 h 15 min after its start: SIGNOFF FAIL on one setup
-endpoint alone, -0.0065 ns at the slow corner. Every other check passes, DRC among them, every own check
-of `make signoff` passes, and the hand-off views of that database build and load (31 of 31). The second
-ECO round now keeps 0.10 ns of setup margin (commit `8f7b314`), which on the same first round gave +0.030
-ns at sign-off (run `eco-12`). Three repairs have gone in since that run, to be laid out together: the
-spectral estimator and the line search follow `FFT_POINTS` at 128 points, and static timing now follows
-the flops' clear pins, so that the paths by which a reset takes the east and ring outputs and the
-clock-gate enables low meet their budgets (*Kiviuq-AMC specification*, section Clocks, resets and
-modes). Run `signoff-17`, `make signoff` from an empty build folder at commit `d3015d1`, laid them out
-with both ECO rounds, and the sign-off command gives **SIGNOFF PASS** on that database (30 checks, DRC
-with no violation in 5,623 s, setup +0.020 ns, hold +0.057 ns, `out_valid` through its clear +0.814 ns).
-The own grade check fails on one clock trunk net of 586 routed below Metal4, listed under Open, and
-every other own check passes; the hand-off views of that database build and load (31 of 31). *Release 2.0* in the run records
-gives the detail.
+Release 2.0 is a new base. It carries 154 clusters of spare cells (2,618 cells) for later fixes in the
+metal and via layers alone, the line search's fold threshold of release 1.3, the spectral estimator and
+the line search following `FFT_POINTS` at 128 points, and static timing through the flops' clear pins,
+so that the paths by which a reset takes the east and ring outputs and the clock-gate enables low meet
+their budgets (*Kiviuq-AMC specification*, section Clocks, resets and modes). The outline, pins, macro
+places and grid are release 1.3's, and the abstract LEF is equal to release 1.3's byte for byte.
+*Release 2.0* in the run records gives the detail.
 
 ## Targets and results
 
-Every figure is from run `signoff-15` at commit `584d7cd`, release 2.0's run, unless the row names
-another. Release 2.0 is not signed off: it misses the first row.
+Every figure is from run `signoff-19` at commit `9e087f3` unless the row names another.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, setup, slow corner, derated | 7.30 ns, WNS >= 0 | **missed**, -0.0065 ns on 1 of 24,878 endpoints (FFT twiddle `cos_angle[1]` to `sin_digit_n[2][0]`), listed here and under Open; `signoff/pending` holds no row |
-| Hold, every corner, both modes | >= 0 | met, worst +0.074 ns (+0.074231, fast, `shift`: `u_core_link.cfg_phase_delay[4]` to a scan data pin in the tree) |
-| Transition, load and fanout | 1.0 ns data, 0.4 ns clock, Liberty's limits | met, 0 pins over; smallest margins on SRAM pins, 0.391 ns against 0.595 ns and 52.4 fF against 64 fF; fanout at most 8 |
-| Clock pin slew at typical | 150 ps | met, worst 39.0 ps |
-| Port skew at port registers, `clk` | 0.5 ns | met, 0.261 ns at slow (0 of 68 port registers over) |
+| Core clock, setup, slow corner, derated | 7.30 ns, WNS >= 0 | met, +0.0199 ns (FFT twiddle `a_re[15]` to `re_sum_q[30]`) |
+| Hold, every corner, both modes | >= 0 | met, worst +0.074 ns (fast corner, `scan_in[6]` to the scan data pin of `u_phase_stat.part_low_2[9]`) |
+| Reset through the clears: `out_valid`, `out_frame`, `ring_out_*`, clock-gate enables | port budgets, WNS >= 0 | met: `out_valid` +0.724 ns, `out_frame` +0.768 ns, `ring_out_valid` +24.673 ns, gate enables from +0.096 ns, recovery +0.326 ns |
+| Transition, load and fanout | 1.0 ns data, 0.4 ns clock, Liberty's limits | met, 0 pins over; worst slew 0.994 ns (`wire13284/A`, slow corner), worst load 55.8 fF against 64 fF on an SRAM output, fanout at most 8 |
+| Clock pin slew at typical | 150 ps | met, worst 40.2 ps |
+| Port skew at port registers, `clk` | 0.5 ns | met, 0.324 ns at slow (0 of 68 port registers over) |
 | Register ring clock | 50 ns | met |
 | Classification from 64 + 64 frames | <= 40,000 cycles | 36,682 (bench `test=workload`) |
 | Frame interval | <= 256 cycles | 256 |
 | Samples per 1,000 cycles | >= 1,000 | 1,000 |
 | West-in to east-out latency | fixed, <= 4 cycles | 3 |
-| Placed standard cells | about 86,700 planned (first estimate 31,000; 64,621 after synthesis in synth-01) | 91,473 with the 2,618 spares, and 7 macros |
-| Utilization | 52% at the floorplan | 52.14% at the floorplan (`signoff-13`), 65.2% routed (cell area 1,688,856 um²) |
+| Placed standard cells | about 86,700 planned (first estimate 31,000; 64,621 after synthesis in synth-01) | 91,031 with the 2,618 spares, and 7 macros |
+| Utilization | 52% at the floorplan | 52.14% at the floorplan (`signoff-13`), 65.2% routed (cell area 1,688,718 um²) |
 | Die outline | 1.6:1, at most 3,640,000 um² | 2,412.96 x 1,508.22 um (3,639,275 um²), release 1.3's |
-| Clock trunks on Metal4 and Metal5, double width; leaves below | all trunk and leaf nets | rule on all 594 trunk nets (595 at the route step); no trunk wire below Metal4 away from its pins (5,019 um within 5 um of them); no leaf net on Metal4 or above (own grade check, final and route step) |
-| Trunk rule spacing, 0.42 um on Metal4 and Metal5 (own) | no gap below it | 0 gaps on 594 trunk nets (final) and 595 (route step) |
+| Clock trunks on Metal4 and Metal5, double width; leaves below | all trunk and leaf nets | rule on all 587 trunk nets (588 at the route step); no trunk wire below Metal4 away from its pins (4,653 um within 5 um of them); no leaf net on Metal4 or above (own grade check, final and route step) |
+| Trunk rule spacing, 0.42 um on Metal4 and Metal5 (own) | no gap below it | 0 gaps on 587 trunk nets (final) and 588 (route step) |
 | Full scan, 8 balanced chains | within one flop | 8 x 1,530 flops, spare flops on none; chain check, shift simulation and four-state simulation pass |
-| Spare cells (own spare check) | every planned cluster with its kinds, inputs tied, outputs open, off chains and clocks, every register within 280 um | 154 of 154 clusters, 2,618 cells, at most 8 inputs on a tie, largest distance 176.71 um |
+| Spare cells (own spare check) | every planned cluster with its kinds, inputs tied, outputs open, off chains and clocks, every register within 280 um | 154 of 154 clusters, 2,618 cells, at most 8 inputs on a tie, largest distance 171.18 um |
 | Four-state walk on an unloaded table (own) | all 17 results known on two fill seeds | passes, 17 of 17 known and equal on both seeds |
-| Clock measurement (own) | every sink within the grade, SRAM clocks ahead of their read registers | passes (SRAM clocks 0.075 to 0.323 ns ahead of their read registers), and rejects the damaged copy |
+| Clock measurement (own) | every sink within the grade, SRAM clocks ahead of their read registers | passes (SRAM clocks 0.131 to 0.338 ns ahead of their read registers), and rejects the damaged copy |
 | Hand-off views | build and load together | 31 of 31 items, truncated LEF rejected |
 | Routing, antennas, LVS | clean | clean, LVS 11 of 11 |
-| DRC | no violation | none, the kit's deck, 9,526 s (density not checked, as the command notes) |
-| Static IR drop | 3% per rail | 0.059% (0.704 mV on `VSS`) at 85.4 mW |
+| DRC | no violation | none, the kit's deck, 6,844 s (density not checked, as the command notes) |
+| Static IR drop | 3% per rail | 0.072% (0.862 mV on `VDD`) at 84.9 mW |
 | rtl and equiv checks | every register proved or on random cycles | pass, 38 of 40,105 compare points on random cycles |
-| Bench on RTL and netlist | every run passes | 15 of 15 (11 runs, with the two cases at Rs 136), gate-level simulation passes |
+| Bench on RTL and netlist | every run passes | 15 of 15 (11 runs, with the two cases at Rs 136), gate-level simulation 22 of 22 |
 | Coverage | 90% lines and branches | 99.2% lines, 97.3% branches |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 15 of 20 control; the fault that puts release 1.2's fold threshold back caught by `test=rates` |
+| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 15 of 20 control; the fault that puts release 1.2's fold threshold back caught by `test=rates` |
 | Line search above half the sample rate (own unit check) | every `--high` case within one bin, or listed with its width | 32 of 36, the 4 at Rs 136 and α 0.5 listed (widths 125 and 126) |
 
 The run records in `runs/` give each run's reports and pictures.
@@ -89,27 +82,18 @@ each release closed.
 
 Open:
 
-- Release 2.0's sign-off. Its run `signoff-15` at commit `584d7cd` missed setup by 0.0065 ns on one
-  endpoint. The second ECO round now keeps 0.10 ns of setup margin (commit `8f7b314`), which on
-  `signoff-15`'s own first round gave +0.030 ns at sign-off (run `eco-12`, the second round and a part
-  of the checks, not a whole run). Run `signoff-17` carries it with the 128-point repairs and the timed
-  clear paths and gives SIGNOFF PASS; what stays open of release 2.0 is the own grade check's one
-  trunk net below.
-- In run `signoff-17` the own grade check fails on one trunk net of 586 with wire below Metal4 away from
-  its pins (`clknet_4_6_0_u_accum.gclk` on the ECO's database, `clknet_5_5_0_clk_trunk_band_regs` on
-  the route step's, which the clock layer passes left out after two spacing faults). Every other own
-  check passes.
-- In run `signoff-17` the command's mutant run left `u_ring_fit.u_gate.en` stuck at 1 among its
-  survivors: a clock gate held open changes only power, and no bench run tells it apart. The false path
-  from the core reset through the clears into core registers rests on the reasoning written in the
-  constraints and the specification, and no bench assertion covers it.
+- In run `signoff-19` the command's mutant run left 4 of 30 and 5 of 20 control mutants alive (its record lists them), among them `u_ring_fit.u_gate.en` stuck at 1 among its survivors: a clock gate held
+  open changes only power, and no bench run tells it apart. The false path from the core reset through
+  the clears into core registers rests on the reasoning written in the constraints and the
+  specification, and no bench assertion covers it.
 - The antenna part of design review S5 (a jumper in a metal-only change) waits for the first such change.
 - The line search at roll-offs of 0.25 and below (design review F1, F3), and rates from 129 to about 144
   bins whose -3 dB width lies at or below 127 (F5: 793 of the 4,896 cases of `fold-01`, among them
   `qpsk_r136_a50`, a listed rate miss). No fold threshold separates them from rates below 128.
-- The grade check's 5 um reach round a trunk net's pins passes 20 trunk nets with no Metal4 or Metal5,
-  among them links of the root delay chain and a tree level whose pins span up to 32 um. The record of
-  `signoff-10` lists them.
+- The grade check's 5 um reach round a trunk net's pins passes 18 trunk nets with no Metal4 or Metal5 on
+  the final database of run `signoff-19` (`scripts/trunk_lower.tcl`): 16 two-pin nets from a clock gate
+  or the register band's root to the first buffer, their pins within 15 um (half-perimeter), and two tree
+  nets whose pins span 33 and 39 um, with Metal3 pieces of up to 15 um.
 - The own checks on the route step's database measure trunk nets only. Run `layers-03` saw one leaf-net
   gap of 0.17 um on Metal2 there, which the ECO removes by routing the clock net again. The command's
   routing check notes that it holds nets with a non-default rule to the layer's spacing, so the trunk
@@ -117,6 +101,7 @@ Open:
 - The command's DRC does not check metal density, as its report notes (runs `signoff-10` and `signoff-12`).
 - The chain plan check of CI repeats the `check` and `clock_root` procedures of the stitch stage's
   chain check.
+
 ## Earlier releases
 
 - Release 1.3: commit `f8adc97`, run `signoff-12`, signed off in full; the fold ECO of release 1.2 on the
