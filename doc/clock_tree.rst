@@ -38,7 +38,9 @@ round an SRAM came down to Metal4 0.17 um from the SRAM's shapes. On copies of t
 mends the first and step 2 the second, and the grade check passes on both (run ``layers-04``). A trunk
 net's gap to an ordinary signal net does not stop a trunk pass, because the spacing pass that follows
 routes that net again. Each pass is a session of its own, and make starts the next while the last one
-names it. In ``signoff-08`` the
+names it. In ``signoff-19`` the route step's trunk passes needed step 1 for one net, the first ECO
+round's step 2 for one net, and the second round's one pass, and the grade check passes on the route
+step's and the final database. In ``signoff-08`` the
 passes mended 13 leaf and 20 trunk nets after the route step and 13 and 44 after the ECO, each in one
 pass. The router reads the held nets as special wiring, and the first passes copied their wires and vias but not the patches that the router
 adds at via pads to meet the minimum area. In ``signoff-08`` it then routed beside 6 of those patches

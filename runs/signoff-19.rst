@@ -2,9 +2,9 @@ signoff-19: release 2.0 with the clock layer passes' ladder
 ===========================================================
 
 ``make signoff FLOW_CORES=14 CORES=12`` ran at commit ``9e087f3`` in a clone whose build folder held
-the stages of ``signoff-17`` (commit ``d3015d1``), with an empty ``HOME``. Between the two commits only
-the clock layer passes changed (``flow/clock_layers.tcl`` and the loop that starts them in
-``flow/flow.mk``), with documents and run records. Each stage runs again when the content of its inputs
+the stages of ``signoff-17`` (commit ``d3015d1``), with a ``HOME`` that was emptied before
+``signoff-18``. Between the two commits only the clock layer passes changed (``flow/clock_layers.tcl``
+and the loop that starts them in ``flow/flow.mk``), besides documents, run records and the pending list. Each stage runs again when the content of its inputs
 changes, so synthesis, the floorplan, placement, the spares, stitching, the clock tree and global
 routing were kept from ``signoff-17``, and the route step and everything after it ran again. The route
 step's database came out equal to that of the stopped run ``signoff-18`` (commit ``46dc6b6``, the same
