@@ -175,8 +175,10 @@ own-trunk-spacing-routed:
 
 # The clock measurement reads the routed wires where MEASURE_SPEF names an extraction (CORNER stands
 # for the kit's corner name), else placement estimates, which read about half the routed clock slew. It
-# must also reject a copy with the farthest register hung on the head's net. That copy has no extraction
-# of its own, so it is read with estimates: a MEASURE_SPEF given to make reaches the recipe's environment,
+# must also reject a copy with the farthest register hung on the head's net, and a copy in which the
+# buffer that drives the longest net of leaf buffers is sg13g2_buf_1, on that net's farthest leaf buffer
+# input in func and in shift. Those copies have no extraction of their own, so they are read with
+# estimates: a MEASURE_SPEF given to make reaches the recipe's environment,
 # and with the original layout's extraction the copy read 38.3 ps at worst and passed (run signoff-06).
 MEASURE_SPEF ?=
 own-clocks:
@@ -188,6 +190,14 @@ own-clocks:
 	fi
 	grep -F "FAIL register_slew_clk_typical" build/check/clocks_bad/clock_measure.log
 	grep -F "sink $$(cat build/check/clocks_bad/clock_bad_pin.txt): slew" build/check/clocks_bad/clock_measure.log
+	MEASURE_ODB=$(FINAL_ODB) BAD_DIR=build/check/clocks_bad BAD_KIND=tree $(OPENROAD) scripts/clock_measure_bad.tcl
+	if MEASURE_ODB=build/check/clocks_bad/clock_bad_tree.odb MEASURE_SPEF= KIVIUQ_ROOT=$(CURDIR) MODE=func \
+	    $(OPENROAD) scripts/clock_measure.tcl > build/check/clocks_bad/clock_measure_tree.log 2>&1; then \
+	  echo "own-clocks: the database with the weak tree buffer passed"; exit 1; \
+	fi
+	grep -F "FAIL network_slew_clk_slow" build/check/clocks_bad/clock_measure_tree.log
+	grep -F "FAIL network_slew_clk_shift_slow" build/check/clocks_bad/clock_measure_tree.log
+	grep -F "pin $$(cat build/check/clocks_bad/clock_bad_tree_pin.txt): slew" build/check/clocks_bad/clock_measure_tree.log
 
 # The committed feed points must be those of the final database.
 own-power-sources:

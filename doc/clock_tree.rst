@@ -271,8 +271,11 @@ Measurement
 ``scripts/clock_measure.tcl`` measures the tree in one session for each of the slow, fast and typical
 corners. It reports the insertion delay, the skew and the worst sink slew of each clock. It fails on a
 sink over the grade's clock transition limit at any corner and on a register clock pin over sign-off's
-150 ps at typical. The project's own checks also run it on a copy of the final database in which the
-register farthest from the head buffer hangs on the head's net, and that copy must fail. On the tree of
+150 ps at typical. It holds every pin of the clock network, the tree's own buffer and gate pins among
+them, to the grade's clock transition limit, in ``func`` at each corner and in ``shift`` at the slow and
+fast corners. The project's own checks also run it on a copy of the final database in which the
+register farthest from the head buffer hangs on the head's net, and on a copy in which the buffer that
+drives the longest net of leaf buffers is ``sg13g2_buf_1``, and each copy must fail. On the tree of
 ``cts-08`` the copy failed with 1,172.6 ps at typical on ``u_fft.g_stage[3].u_delay.line[15][24]``.
 Without ``MEASURE_SPEF`` it uses placement parasitics, which at slow gave 175 ps on
 ``u_fft.u_stage1.wait_valid[0]`` against 356 ps routed. With sign-off's extraction of ``signoff-03`` it read the same 304.8 ps as

@@ -1159,8 +1159,13 @@ at every register, latch and SRAM clock pin, with the corner's derates and SPEF 
 ``MEASURE_SPEF`` names them (else placement parasitics). The traced sinks must equal the timer's registers.
 It also runs a typical session and reports the worst sink slew of each clock at each corner, and it
 fails on a sink over the grade's 0.4 ns at any corner or on a register clock pin over sign-off's 150 ps
-at typical. ``make own-clocks`` requires it to fail on a copy with the farthest register hung on the
-head buffer's net, which read 1,172.6 ps at typical on the tree of ``cts-09``. ``make signoff`` gives it
+at typical. It holds every other pin of the traced clock nets to the same 0.4 ns: the inputs and outputs
+of the tree's buffers, delay cells and clock gates, in ``func`` at the slow, fast and typical corners and
+in ``shift`` at the slow and fast ones (the shift sessions judge only the trace and these transitions).
+``make own-clocks`` requires it to fail on a copy with the farthest register hung on the
+head buffer's net, which read 1,172.6 ps at typical on the tree of ``cts-09``, and on a copy in which the
+buffer that drives the longest net of leaf buffers is ``sg13g2_buf_1``, on that net's farthest leaf buffer
+input, in both modes. ``make signoff`` gives it
 sign-off's extraction, because placement parasitics read about half the routed clock slew.
 The same script gives the outline and the utilization of the database. The specification sets no limit on
 insertion delay or skew, so these are figures. It does set one rule, that no SRAM's clock arrives later

@@ -163,6 +163,127 @@ if {$trim_input ne ""} {
 report_worst_slack -max
 report_worst_slack -min
 
+# Clock network transitions
+# The grade holds every pin of the clock network to its clock transition limit, the inputs of the
+# tree's own buffers as well as the sinks. The tree is built on estimates and every round routes each
+# clock net again, so a net can end over the limit: on the final database of run signoff-19, four leaf
+# buffer inputs on one net of the FFT's gated pipeline branch read up to 0.4135 ns at the slow corner
+# against 0.4 ns. That net's driver, an sg13g2_buf_16 like every buffer of the tree, stands about 200 um
+# from its four loads, leaf buffers that are sg13g2_buf_16 too (16 fF each).
+# Each clock net with a load pin above the limit less ECO_CLOCK_SLEW_MARGIN (0.05 ns unless set) in
+# this round's parasitics is eased: a driver smaller than sg13g2_buf_16 becomes sg13g2_buf_16, and
+# where the driver is already that, the tree buffers among the net's loads go down one drive (16 to 8,
+# 8 to 4), which lowers the net's load while their own nets keep their wires. A buffer whose own net
+# would then be over the target goes back to its drive and stays there. The parasitics of the wires
+# are those of the extraction, so the timer reads each change as it stands until the routes that
+# follow; the nets are read again after each step, for at most four steps. A net that stays over is
+# reported, and the clock measurement of the final database fails on it if it is still over the limit.
+set clock_slew_margin [expr {[info exists ::env(ECO_CLOCK_SLEW_MARGIN)] ? $::env(ECO_CLOCK_SLEW_MARGIN) : 0.05}]
+set clock_slew_target [expr {$::grade_clock_transition - $clock_slew_margin}]
+proc ::amc::pin_slew {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+# Worst slew on the load pins of a net, and the pin
+proc ::amc::net_slew {net} {
+  set worst 0.0
+  set worst_pin ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    set slew [::amc::pin_slew $iterm]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  list $worst $worst_pin
+}
+set clock_resized_names {}
+set clock_first_width [dict create]
+set clock_kept [dict create]
+set clock_left {}
+set clock_changes 0
+for {set step 1} {$step <= 4} {incr step} {
+  set over 0
+  set worst 0.0
+  set changes {}
+  set clock_left {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [::amc::net_slew $net] net_worst net_pin
+    set worst [expr {max($worst, $net_worst)}]
+    if {$net_worst <= $clock_slew_target} {
+      continue
+    }
+    incr over
+    set driver [[$net getFirstOutput] getInst]
+    set changed 0
+    if {[regexp {^sg13g2_buf_([0-9]+)$} [[$driver getMaster] getName] -> drive] && $drive < 16} {
+      lappend changes [list $driver sg13g2_buf_16 $net $net_worst $net_pin]
+      set changed 1
+    } else {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $clock_kept [$load getName]] ||
+            ![regexp {^sg13g2_buf_([0-9]+)$} [[$load getMaster] getName] -> drive] || $drive < 8} {
+          continue
+        }
+        set output [[$load findITerm X] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+          continue
+        }
+        lappend changes [list $load sg13g2_buf_[expr {$drive / 2}] $net $net_worst $net_pin]
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      lappend clock_left [format "%s (driver %s, %s) %.4f ns at %s" [$net getName] [$driver getName] \
+        [[$driver getMaster] getName] $net_worst $net_pin]
+    }
+  }
+  utl::report [format "ECO: clock transitions, step %d: %d clock nets over %.3f ns, worst %.4f ns, %d buffers to change" \
+    $step $over $clock_slew_target $worst [llength $changes]]
+  if {![llength $changes]} {
+    break
+  }
+  set done {}
+  foreach entry $changes {
+    lassign $entry inst master net slew pin
+    set old [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lappend done [list $inst $old $master $net $slew $pin]
+  }
+  # A buffer sized down whose own net is now over the target goes back.
+  foreach entry $done {
+    lassign $entry inst old master net slew pin
+    set output [[$inst findITerm X] getNet]
+    set own [lindex [::amc::net_slew $output] 0]
+    if {[$output getFirstOutput] ne "NULL" && $own > $clock_slew_target && [$inst getName] ne [[[$net getFirstOutput] getInst] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      dict set clock_kept [$inst getName] 1
+      utl::report [format "ECO: clock buffer %s stays %s, its net %s would read %.4f ns as %s" [$inst getName] $old \
+        [$output getName] $own $master]
+      continue
+    }
+    if {[$inst getName] ni $clock_resized_names} {
+      lappend clock_resized_names [$inst getName]
+      dict set clock_first_width [$inst getName] [[[ord::get_db] findMaster $old] getWidth]
+    }
+    incr clock_changes
+    utl::report [format "ECO: clock buffer %s from %s to %s for %s, %.4f ns at %s; its own net %.4f ns" [$inst getName] \
+      $old $master [$net getName] $slew $pin $own]
+  }
+}
+foreach line $clock_left {
+  utl::warn FLW 47 "ECO: clock net left over the transition target: $line"
+}
+utl::report "ECO: [llength $clock_resized_names] clock buffers resized in $clock_changes changes,\
+  [llength $clock_left] clock nets left over the target"
+
 # Clock network stays as built
 # Tree buffers and gates are never sized or buffered, and registers, latches and SRAMs keep their size
 # through the setup repair. The electrical repair may buffer a net in front of a clock cell's data pin,
@@ -313,10 +434,14 @@ foreach sta_net $loaded {
 # Legalization must not move a tree buffer or gate, or its nets are routed again and the clock
 # arrivals that the repair was based on are gone. In run eco-03 the tree's wires changed under the
 # round, and a hold check of +0.083 ns read -0.128 ns at the fast corner.
-# Every register, latch, SRAM and tree cell on a clock net is held.
+# Every register, latch, SRAM and tree cell on a clock net is held, but for a tree buffer that the
+# transition step above made wider, which must find a legal place for its new width.
 set frozen {}
 foreach name [concat $clock_drivers $clock_sinks] {
   set inst [$block findInst $name]
+  if {[dict exists $clock_first_width $name] && [[$inst getMaster] getWidth] > [dict get $clock_first_width $name]} {
+    continue
+  }
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus FIRM
     lappend frozen $inst

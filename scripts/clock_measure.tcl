@@ -1,27 +1,30 @@
-# Clock insertion delay and skew at every register and SRAM clock pin, utilization and outline
+# Clock insertion delay and skew at every register and SRAM clock pin, transitions on the clock network,
+# utilization and outline
 if {![info exists ::env(MEASURE_ODB)] || ![file exists $::env(MEASURE_ODB)]} {
   puts "FAIL database MEASURE_ODB is not set or does not exist"
   exit 1
 }
 
-# One session for each corner
+# One session for each corner and mode
 # Each corner is loaded alone, because a session with several corners mixes their clock latencies.
-# Without MEASURE_CORNER the script runs itself once for each corner.
+# Without MEASURE_CORNER the script runs itself once for each corner in func, and once for the slow and
+# the fast corner in shift, where only the trace and the clock network's transitions are judged.
 if {![info exists ::env(MEASURE_CORNER)]} {
   set failed 0
-  foreach corner {slow fast typical} {
+  foreach {mode corner} {func slow func fast func typical shift slow shift fast} {
     set ::env(MEASURE_CORNER) $corner
+    set ::env(MEASURE_MODE) $mode
     set threads [expr {[info exists ::env(MEASURE_THREADS)] ? $::env(MEASURE_THREADS) : 2}]
     if {[catch {exec openroad -no_init -no_splash -threads $threads -exit [info script] 2>@1} output]} {
       set failed 1
     }
     foreach line [split $output \n] {
-      if {[regexp {^(PASS|FAIL|clock |sink |moved |utilization|outline|database|corner|parasitics)} $line]} {
+      if {[regexp {^(PASS|FAIL|clock |sink |pin |moved |utilization|outline|database|corner|mode|parasitics)} $line]} {
         puts $line
       }
     }
     if {![regexp -line {^clock_measure: } $output]} {
-      puts "FAIL session_$corner the $corner session ended without its verdict"
+      puts "FAIL session_${mode}_$corner the $mode session at $corner ended without its verdict"
       set failed 1
     }
   }
@@ -30,6 +33,11 @@ if {![info exists ::env(MEASURE_CORNER)]} {
 }
 
 set corner $::env(MEASURE_CORNER)
+set mode [expr {[info exists ::env(MEASURE_MODE)] ? $::env(MEASURE_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  puts "FAIL mode MEASURE_MODE is $mode, not func or shift"
+  exit 1
+}
 source $::env(KIVIUQ_ROOT)/flow/setup.tcl
 set kit_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typical typ_1p20V_25C} $corner]
 set libraries [string map {slow_1p08V_125C typ_1p20V_25C} [dict get $::amc::liberty slow]]
@@ -44,6 +52,9 @@ read_db $::env(MEASURE_ODB)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 puts "database: $::env(MEASURE_ODB)"
 puts "corner: $corner"
+puts "mode: $mode"
+# Items carry the corner's name in func and shift_CORNER in shift.
+set where [expr {$mode eq "func" ? $corner : "shift_$corner"}]
 
 set failures 0
 proc verdict {condition item text} {
@@ -55,7 +66,7 @@ proc verdict {condition item text} {
   }
 }
 
-set ::MODE func
+set ::MODE $mode
 set ::clock_tree_built 1
 set ::SIGNOFF_ROLE $corner
 read_sdc $::env(KIVIUQ_ROOT)/constraints/kiviuq_amc.sdc
@@ -85,6 +96,7 @@ set units [$block getDbUnitsPerMicron]
 # Traced from each clock port through buffers, inverters and clock gates. Every other load is a sink:
 # a register or latch clock pin, or an SRAM clock pin.
 set sinks {}
+set clock_nets {}
 set cells 0
 foreach clock {clk ring_clk} {
   set queue [list [[$block findBTerm $clock] getNet]]
@@ -96,6 +108,7 @@ foreach clock {clk ring_clk} {
       continue
     }
     dict set seen [$net getName] 1
+    dict lappend clock_nets $clock $net
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -131,7 +144,7 @@ foreach clock {clk ring_clk} {
   }
   set missing [llength [lmap pin [dict keys $timed] {expr {[dict exists $traced $pin] ? [continue] : $pin}}]]
   set extra [llength [lmap pin [dict keys $traced] {expr {[dict exists $timed $pin] ? [continue] : $pin}}]]
-  verdict {$missing == 0 && $extra == 0} sinks_${clock}_$corner \
+  verdict {$missing == 0 && $extra == 0} sinks_${clock}_$where \
     "[dict size $traced] register and SRAM clock pins traced, [dict size $timed] in the timer, $missing missing from the trace, $extra not timed as registers"
 }
 
@@ -142,7 +155,7 @@ if {[info exists ::grade_clock_transition]} {
   set slew_limit $::grade_clock_transition
 } else {
   set slew_limit 0.0
-  verdict 0 slew_limit_$corner "the constraints set no clock transition limit"
+  verdict 0 slew_limit_$where "the constraints set no clock transition limit"
 }
 foreach clock {clk ring_clk} {
   set slews {}
@@ -159,11 +172,11 @@ foreach clock {clk ring_clk} {
     lappend slews [list $name $kind [expr {max($rise, $fall)}]]
   }
   if {![llength $slews]} {
-    verdict 0 slew_${clock}_$corner "no sink slew, [llength $unknown] sinks without one"
+    verdict 0 slew_${clock}_$where "no sink slew, [llength $unknown] sinks without one"
     continue
   }
   set slews [lsort -real -decreasing -index 2 $slews]
-  set checks [list slew_${clock}_$corner {register macro} $slew_limit]
+  set checks [list slew_${clock}_$where {register macro} $slew_limit]
   if {$corner eq "typical"} {
     lappend checks register_slew_${clock}_$corner register 0.150
   }
@@ -171,15 +184,67 @@ foreach clock {clk ring_clk} {
     set judged [lmap entry $slews {expr {[lindex $entry 1] in $kinds ? $entry : [continue]}}]
     set over [lmap entry $judged {expr {[lindex $entry 2] > $limit + 1e-6 ? $entry : [continue]}}]
     lassign [lindex $judged 0] worst_pin worst_kind worst_slew
-    puts [format "clock %s %s: worst %s slew %.1f ps at %s, limit %.0f ps" $clock $corner [join $kinds " and "] \
+    puts [format "clock %s %s: worst %s slew %.1f ps at %s, limit %.0f ps" $clock $where [join $kinds " and "] \
       [expr {1000 * $worst_slew}] $worst_pin [expr {1000 * $limit}]]
     foreach entry [lrange $over 0 9] {
-      puts [format "sink %s: slew %.1f ps at %s" [lindex $entry 0] [expr {1000 * [lindex $entry 2]}] $corner]
+      puts [format "sink %s: slew %.1f ps at %s" [lindex $entry 0] [expr {1000 * [lindex $entry 2]}] $where]
     }
     verdict {![llength $over] && ![llength $unknown]} $item \
       [format "%d of %d pins over %.0f ps (worst %.1f ps), %d without a slew" [llength $over] [llength $judged] \
         [expr {1000 * $limit}] [expr {1000 * $worst_slew}] [llength $unknown]]
   }
+}
+
+# Clock network transitions
+# The grade's clock transition limit holds on every pin of the clock network, not at the sinks alone:
+# the inputs and outputs of the tree's buffers, inverters and delay cells, the clock gates' CLK and GCLK
+# pins and the sinks, on every net that the trace passed. Ports are left out, since their transition is
+# the constraints' input transition. A pin without a slew in the timer fails.
+foreach clock {clk ring_clk} {
+  set slews {}
+  set unknown {}
+  set seen_pins [dict create]
+  foreach net [dict get $clock_nets $clock] {
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $seen_pins $name] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      dict set seen_pins $name 1
+      set pin [get_pins $name]
+      set rise [get_property $pin slew_max_rise]
+      set fall [get_property $pin slew_max_fall]
+      if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+        lappend unknown $name
+        continue
+      }
+      lappend slews [list $name [expr {max($rise, $fall)}]]
+    }
+  }
+  set slews [lsort -real -decreasing -index 1 $slews]
+  set over [lmap entry $slews {expr {[lindex $entry 1] > $slew_limit + 1e-6 ? $entry : [continue]}}]
+  lassign [lindex $slews 0] worst_pin worst_slew
+  if {![llength $slews]} {
+    verdict 0 network_slew_${clock}_$where "no pin of the clock network with a slew, [llength $unknown] without one"
+    continue
+  }
+  puts [format "clock %s %s: worst network slew %.1f ps at %s, limit %.0f ps" $clock $where [expr {1000 * $worst_slew}] \
+    $worst_pin [expr {1000 * $slew_limit}]]
+  foreach entry [lrange $over 0 9] {
+    puts [format "pin %s: slew %.1f ps at %s" [lindex $entry 0] [expr {1000 * [lindex $entry 1]}] $where]
+  }
+  foreach name [lrange $unknown 0 9] {
+    puts "pin $name: no slew at $where"
+  }
+  verdict {![llength $over] && ![llength $unknown]} network_slew_${clock}_$where \
+    [format "%d of %d clock network pins over %.0f ps (worst %.1f ps), %d without a slew" [llength $over] [llength $slews] \
+      [expr {1000 * $slew_limit}] [expr {1000 * $worst_slew}] [llength $unknown]]
+}
+
+# The shift sessions end here: insertion, order and outline are the same in both modes.
+if {$mode eq "shift"} {
+  puts "clock_measure: $failures failed"
+  exit [expr {$failures ? 1 : 0}]
 }
 
 # Insertion delay and skew
