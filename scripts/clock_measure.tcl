@@ -148,6 +148,17 @@ foreach clock {clk ring_clk} {
     "[dict size $traced] register and SRAM clock pins traced, [dict size $timed] in the timer, $missing missing from the trace, $extra not timed as registers"
 }
 
+# The worst of a pin's rising and falling slew, or empty where the timer has none
+proc pin_slew {name} {
+  set pin [get_pins $name]
+  set rise [get_property $pin slew_max_rise]
+  set fall [get_property $pin slew_max_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    return ""
+  }
+  expr {max($rise, $fall)}
+}
+
 # Clock pin slew
 # The grade holds every clock net to its clock transition limit (0.4 ns) at each corner, and sign-off
 # holds every register clock pin to 150 ps at the typical corner.
@@ -162,14 +173,12 @@ foreach clock {clk ring_clk} {
   set unknown {}
   foreach sink [dict get $sinks $clock] {
     lassign $sink name kind
-    set pin [get_pins $name]
-    set rise [get_property $pin slew_max_rise]
-    set fall [get_property $pin slew_max_fall]
-    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    set slew [pin_slew $name]
+    if {$slew eq ""} {
       lappend unknown $name
       continue
     }
-    lappend slews [list $name $kind [expr {max($rise, $fall)}]]
+    lappend slews [list $name $kind $slew]
   }
   if {![llength $slews]} {
     verdict 0 slew_${clock}_$where "no sink slew, [llength $unknown] sinks without one"
@@ -211,14 +220,12 @@ foreach clock {clk ring_clk} {
         continue
       }
       dict set seen_pins $name 1
-      set pin [get_pins $name]
-      set rise [get_property $pin slew_max_rise]
-      set fall [get_property $pin slew_max_fall]
-      if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+      set slew [pin_slew $name]
+      if {$slew eq ""} {
         lappend unknown $name
         continue
       }
-      lappend slews [list $name [expr {max($rise, $fall)}]]
+      lappend slews [list $name $slew]
     }
   }
   set slews [lsort -real -decreasing -index 1 $slews]
