@@ -243,6 +243,36 @@ paths from the reset register ``u_core_reset.held`` on the late free-running tre
 gate. The ECO's trim of the root chain (above) brings the register tree about 0.3 ns closer to the gated branches. It moves hold and
 setup in opposite directions on these crossings, which the ECO's hold repair then makes up.
 
+Transitions on the clock network
+--------------------------------
+
+The grade's clock transition limit of 0.4 ns holds on every pin of the clock network, the inputs of the
+tree's own buffers as well as the sinks. Every buffer that the builder places is an ``sg13g2_buf_16``, so
+a net whose wire is long still has no stronger driver to take. On the route step's database of run
+``signoff-20`` one net is over the limit at the slow corner: ``clknet_6_8__leaf_u_fft.g_stage[2].u_butterfly.pipe_clk``,
+whose driver stands about 200 um from its four loads, leaf buffers that are ``sg13g2_buf_16`` too
+(16 fF of input each). Its loads read 0.440 to 0.448 ns with sign-off's extraction. No other clock net
+has a load pin above 0.30 ns there.
+
+The timing ECO therefore eases each clock net with a load pin above the limit less 0.05 ns
+(``flow/eco.tcl``, ``ECO_CLOCK_SLEW_MARGIN``), before its repairs: a driver smaller than
+``sg13g2_buf_16`` becomes one, and under an ``sg13g2_buf_16`` the tree buffers among the net's loads go
+down one drive, back again where their own net would then go over. The step times each change with the
+extraction's wires, since only the cells change, and repeats up to four times. In the first round of
+``signoff-20`` it took the four leaf buffers to ``sg13g2_buf_8`` (0.370 ns) and then to
+``sg13g2_buf_4`` (0.326 ns), with their own nets at 0.084 to 0.101 ns. The second round found no clock
+net above 0.35 ns (worst 0.3125 ns on the first round's extraction) and changed nothing. The setup and
+hold repairs that follow in each round take the new arrivals into account. The weaker leaf buffers give
+their registers slower edges: the worst register clock pin at typical is now one of theirs,
+``u_fft.g_stage[7].u_butterfly.out_data[0]`` at 67.1 ps against sign-off's 150 ps (40.2 ps in
+``signoff-19``). On the final database of ``signoff-20`` the worst pin of the clock network reads
+312.5 ps at the slow corner, on the same net.
+
+The sign-off command's electrical check does not judge these pins: OpenROAD's timer, asked for the
+violators of ``report_check_types -max_slew`` with the constraints' ``set_max_transition -clock_path 0.4``,
+lists none on the route step's database, where ``clkbuf_leaf_10_u_fft.g_stage[2].u_butterfly.pipe_clk/A``
+reads 0.448 ns. The clock measurement below is therefore what holds the clock network to the limit.
+
 SRAM clocks
 -----------
 

@@ -11,11 +11,12 @@ release 1.0's synthesized area and kept since, and measures 2,412.96 x 1,508.22 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its power grid. The chip may
 route over the block only on TopMetal2, which is also where its supply straps cross the block.
 
-The views are built from the final database of release 2.0 in run ``signoff-19``, which is signed off
+The views are built from the final database of release 2.1 in run ``signoff-20``, which is signed off
 in full: the sign-off command gives SIGNOFF PASS on that database and every own check passes. Setup is
-met at +0.0199 ns at the slow corner and hold at +0.074 ns at the fast corner, and the ``clk`` port
+met at +0.01995 ns at the slow corner and hold at +0.073 ns at the fast corner, and the ``clk`` port
 registers' clocks lie within 0.324 ns of the mean against the limit of 0.5 ns. Every figure below is
-from ``signoff-19`` unless it names another run.
+from ``signoff-20`` unless it names another run; those of the views and their reports are read by
+``scripts/integration_figures.py``.
 
 Release 2.0 is a new base. It carries spare cells for changes in the metal layers alone (section Spare
 cells) and the line search's fold threshold of release 1.3 in its RTL. It keeps release 1.3's outline,
@@ -25,11 +26,26 @@ and the chip must take all of the views of release 2.0 together. Releases 1.0 to
 old base, without spares; release 1.3 (run ``signoff-12``) is the last of them, and the release notes in
 the run records give their figures. The README lists every open miss.
 
+What changes for the chip against release 2.0
+---------------------------------------------
+
+Release 2.1 holds every pin of the clock network to the grade's 0.4 ns. In release 2.0 the inputs of
+four leaf buffers of the FFT's gated pipeline branch read up to 0.4135 ns at the slow corner. The timing
+ECO now takes those four buffers from ``sg13g2_buf_16`` to ``sg13g2_buf_4``, and its repairs follow
+from there, so the final database, its GDS, netlists and SPEF and the Liberty views are new. The
+synthesis, placement, clock tree and routing up to the ECO have the same inputs as release 2.0's, and
+the ECO moves no pin, macro or stripe. The chip must take all of the views of release 2.1 together.
+The figures that move are in this page: the east samples' worst setup slack is now ``out_frame`` at
+0.697 ns (``out_valid`` at 0.743 ns), the west samples' hold margin 0.089 ns, and the ``clk`` insertion
+at the fast corner 0.946 to 1.297 ns. The port budgets, clocks, resets, scan ports and chain lengths
+are unchanged. The abstract LEF of release 2.1 was not compared with release 2.0's in this run.
+
 What changes for the chip against release 1.3
 ---------------------------------------------
 
 * Unchanged: the outline, every pin with its layer, size and place, the supply stripes and their feed
-  points, the abstract LEF (byte for byte), the port budgets, clocks, resets, scan ports and chain lengths.
+  points, the port budgets, clocks, resets, scan ports and chain lengths. Release 2.0's abstract LEF was
+  equal to release 1.3's byte for byte (run ``signoff-19``).
 * New: the GDS, both netlists, the SPEF, the SDC and the Liberty views. The netlists hold the 2,618
   spare cells, named ``spare_*``, with their tie cells; the spare inputs are tied and their outputs
   unloaded, so they change no function.
@@ -140,19 +156,19 @@ these.
    * - West samples
      - ``func``
      - 1.781 ns (``in_q[6]``)
-     - 0.088 ns (``in_q[0]``)
+     - 0.089 ns (``in_q[0]``)
    * - East samples
      - ``func``
-     - 0.724 ns (``out_valid``, through its clear)
+     - 0.697 ns (``out_frame``, through its clear)
      - 0.246 ns (``out_i[8]``)
    * - Ring input
      - ``func``
-     - 21.328 ns (``ring_in_data[7]``)
-     - 0.172 ns (``ring_in_valid``)
+     - 21.341 ns (``ring_in_data[7]``)
+     - 0.174 ns (``ring_in_valid``)
    * - Ring output
      - ``func``
-     - 23.607 ns (``ring_out_data[6]``)
-     - 0.266 ns (``ring_out_data[7]``)
+     - 23.609 ns (``ring_out_data[6]``)
+     - 0.264 ns (``ring_out_data[7]``)
    * - Scan input
      - ``shift``
      - 35.291 ns (``scan_in[3]``)
@@ -219,30 +235,31 @@ derates) gives these figures.
      - 0.749 ns
    * - ``clk``
      - fast
-     - 0.946 to 1.312 ns
+     - 0.946 to 1.297 ns
      - 1.115 ns
-     - 0.366 ns
+     - 0.352 ns
    * - ``ring_clk``
      - slow
-     - 0.995 to 1.106 ns
-     - 1.028 ns
+     - 0.991 to 1.103 ns
+     - 1.027 ns
      - 0.112 ns
    * - ``ring_clk``
      - fast
-     - 0.419 to 0.487 ns
-     - 0.445 ns
-     - 0.068 ns
+     - 0.415 to 0.485 ns
+     - 0.443 ns
+     - 0.070 ns
 
 The hand-off reports (``reports/MODE_CORNER_clocks.rpt``, same database and extraction, ports driven by
-``sg13g2_buf_4``) give the same late arrivals and add the early ones: 1.779 to 2.414 ns for ``clk`` and
-0.856 to 0.953 ns for ``ring_clk`` at the slow corner, and 0.808 to 1.132 ns and 0.362 to 0.422 ns at the
+``sg13g2_buf_4``) give the same late arrivals and add the early ones: 1.779 to 2.415 ns for ``clk`` and
+0.853 to 0.950 ns for ``ring_clk`` at the slow corner, and 0.808 to 1.110 ns and 0.358 to 0.420 ns at the
 fast corner. The Liberty views carry the insertion as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` of each clock pin, from an ideal rising edge at the pin: 1.727 and 2.933 ns for
-``clk`` and 0.630 and 0.852 ns for ``ring_clk`` at the slow corner, and 0.790 and 1.341 ns and 0.300 and
-0.424 ns at the fast corner. The chip's tool should take the insertion from the
+``max_clock_tree_path`` of each clock pin, from an ideal rising edge at the pin (the lower of the two
+edges' minimum and the higher of their maximum): 1.727 and 2.933 ns for
+``clk`` and 0.627 and 0.848 ns for ``ring_clk`` at the slow corner, and 0.789 and 1.341 ns and 0.297 and
+0.422 ns at the fast corner. The chip's tool should take the insertion from the
 views, which use the extraction. Note that the insertion falls by more than half from the slow to the
 fast corner. A chip tree balanced at one corner with cells that scale differently can therefore lose hold
-at the other, and the small hold margins of the west samples (0.088 ns) leave little room for that.
+at the other, and the small hold margins of the west samples (0.089 ns) leave little room for that.
 
 Resets
 ------
@@ -291,9 +308,9 @@ stripes, and ``scripts/power_sources.tcl`` writes them into the sign-off configu
 
 The static IR-drop limit of 3% on each rail is this level's share and is measured from the TopMetal1 pins
 down to the cell rails and the macro pins. At 1.20 V that is 36 mV. Fed at those points, the block
-drops 0.862 mV (0.0718%) on ``VDD`` and 0.648 mV (0.054%) on ``VSS`` at 84.9 mW.
+drops 0.864 mV (0.072%) on ``VDD`` and 0.648 mV (0.054%) on ``VSS`` at 84.9 mW.
 The chip's drop from its pads through its straps to these pins adds to the block's, so the chip's total
-limit must cover both. For example, a chip that holds the total to 3% per rail has 2.9282% on ``VDD``
+limit must cover both. For example, a chip that holds the total to 3% per rail has 2.928% on ``VDD``
 and 2.946% on ``VSS`` left for its own grid while the block stays at this run's drop, and nothing at all
 if the block uses its whole share. The chip should therefore budget the block's share explicitly. Note
 that the 84.9 mW rests on sign-off's simulation of the testbench without cell delays, which leaves out
@@ -328,7 +345,7 @@ be read back after a classification, through the memory window that *Kiviuq-AMC 
 Spare cells
 -----------
 
-Release 2.0 carries spare cells, so that a fault found after tape-out can be fixed in the block's metal
+Releases 2.0 and 2.1 carry spare cells, so that a fault found after tape-out can be fixed in the block's metal
 and via layers alone. It keeps release 1.3's outline, pins, macro places and grid. The spares stand in
 clusters, and every cluster contains two NAND2, two NOR2, two inverters, a buffer, a 2:1 mux, an AND-OR,
 an OR-AND-invert, an XOR, a delay cell and a scan flop with reset, all of drive 1, with four tie cells
@@ -358,7 +375,7 @@ extraction and constraints of the sign-off run in ``build/signoff/kiviuq_amc``. 
 written in a session of its own, with only that corner's libraries loaded, because with several corners
 in one session the fast view gets the slow corner's clock-to-output. The make variables ``HANDOFF``,
 ``HANDOFF_ODB``, ``HANDOFF_GDS`` and ``HANDOFF_SIGNOFF`` point the step at other folders. The sizes below
-are from the views of release 2.0.
+are from the views of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -426,9 +443,9 @@ constraints, because the view generator counts a port's driving cell into every 
 Each input's capacitance includes the block's wire to its first cell, so the chip's tool adds the delay
 of the chip's real driver. Outputs carry clock-to-output tables over loads from 1 fF to 300 fF, or to
 600 fF or 1.2 pF where the output's driver is stronger. At 10 fF, for example, ``out_i``, ``out_q`` and
-``out_sync`` switch 3.130 to 3.711 ns after the ``clk`` edge at the pin at the slow corner and 1.394 to
-1.597 ns at the fast corner. In the ``func`` views ``out_valid`` and ``out_frame`` fall up to 5.435 ns
-(slow) and 2.276 ns (fast) after the edge on which the synchronized core reset asserts. Inputs carry
+``out_sync`` switch 3.130 to 3.708 ns after the ``clk`` edge at the pin at the slow corner and 1.394 to
+1.596 ns at the fast corner. In the ``func`` views ``out_valid`` and ``out_frame`` fall up to 5.506 ns
+(slow) and 2.307 ns (fast) after the edge on which the synchronized core reset asserts. Inputs carry
 setup and hold constraints against the clock pin, in which the block's insertion delay is included. The
 hold constraint of the west samples is at most 1.628 ns at the slow corner, which is the block's clock
 insertion showing through.
@@ -457,13 +474,13 @@ above hold on those paths too. OpenSTA times a path through a clear or preset pi
 ``sta_preset_clear_arcs_enabled`` set to 1, which the block's own constraints set but the written SDC
 files cannot carry. Set it before timing the block's netlist flat. The view generator sets it too, so
 that the views' clock-to-output arcs include these paths, on which ``out_valid`` meets its budget by
-0.724 ns from the core reset.
+0.743 ns and ``out_frame`` by 0.697 ns from the core reset.
 
 What the views do not model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Paths inside the block. The Liberty views hold only the port arcs, so the block's own margins (setup
-  +0.0199 ns at the slow corner and hold +0.074 ns at the fast corner) stand only in its reports.
+  +0.01995 ns at the slow corner and hold +0.073 ns at the fast corner) stand only in its reports.
 * Delays that the SDF cannot carry. The grade's derates go into the views through an SDF, which keeps
   one delay for each output edge of an unconditional arc. The non-unate arcs without a condition (XOR,
   XNOR and multiplexer select inputs, 108,156 arcs) are therefore annotated from the timer's own delays

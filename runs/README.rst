@@ -577,6 +577,16 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      - 0
      - 1,688,718
      - 91,031
+   * - signoff-20
+     - base_eco
+     - ``make flow-extract`` at ``ef51b97`` from an empty build folder, then ``make signoff`` at ``b23d8cb``: the ECO's clock transition step, SIGNOFF PASS and every own check; release 2.1
+     - 0.020
+     - 0
+     - 0.073
+     - 0
+     - 0
+     - CELLAREA
+     - CELLCOUNT
 
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
@@ -635,10 +645,11 @@ so the rows compare flows only roughly. The records:
 - ``signoff-17.rst``: release 2.0's ``make signoff`` from an empty build folder at ``d3015d1``, SIGNOFF PASS, own grade check failing on one trunk net; the paths through the clears at each stage, the command's timing, the clock measurement and the hand-off views
 - ``layers-04.rst``: why the clock layer passes of signoff-17 left one trunk net below Metal4 on each database, the ladder of retries that mends both on copies, and the first ECO round of the stopped run signoff-18
 - ``signoff-19.rst``: release 2.0's run, ``make signoff`` with the clock layer passes' ladder on signoff-17's stages up to global route (``signoff-18``, stopped in its first ECO round, is in ``layers-04.rst``); SIGNOFF PASS and every own check, the clock measurement and the hand-off views
+- ``signoff-20.rst``: release 2.1's run from an empty build folder, with the four leaf buffer inputs of release 2.0 over the clock transition limit, the measurement that now fails on them and the ECO step that eases their net; SIGNOFF PASS and every own check, the clock measurement and the hand-off views
 
 ``signoff.csv`` is written by ``signoff run --record``, which ``make signoff`` calls; its ``kiviuq_amc``
-rows are those of ``signoff-19`` (release 2.0, signed off; earlier releases' rows are in the file's
+rows are those of ``signoff-20`` (release 2.1, signed off; earlier releases' rows are in the file's
 history) and its fold ECO rows those of ``signoff-11``'s rerun, which
-``signoff-12`` wrote again unchanged. The release notes (``release-1.0.rst`` to ``release-2.0.rst``) name each release's run.
+``signoff-12`` wrote again unchanged. The release notes (``release-1.0.rst`` to ``release-2.1.rst``) name each release's run.
 
 Pictures (``place-NN.png``) are made by ``make flow-picture`` from each run's placed database.
