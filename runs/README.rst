@@ -585,8 +585,8 @@ area counts standard cells only (no fill), and instances leave out the seven mac
      - 0.073
      - 0
      - 0
-     - CELLAREA
-     - CELLCOUNT
+     - 1,688,541
+     - 91,023
 
 The RTL grew between runs (9,792 flops in place-01 and place-02, 10,238 in place-03, 10,239 in place-04 and place-05, 10,240 in
 place-06),
